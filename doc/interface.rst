@@ -1,0 +1,355 @@
+.. ======================================================================
+.. interface.rst  Ports, packets, registers and ordering rules
+.. ======================================================================
+
+================================
+Clamper-DCU interface
+================================
+
+1 Overview
+==========
+
+Clamper-DCU connects eight cores to the cluster's crossbar. Each core
+issues loads and stores to its own partition (``dcu_part``), which holds
+an 8 KB four-way write-through L1 data cache. Load misses and every
+store leave as requests on the crossbar request port. Fills, store
+acknowledgments and invalidations arrive on the crossbar return port,
+which is broadcast to all eight partitions. The register port, on its
+own clock, controls the clamps and resets of the partitions.
+
+Addresses are 40-bit byte addresses. An L1 line is 16 bytes and a
+dword is 8 bytes. The fields of an address are given in the table below.
+
+.. table:: Address fields
+
+   ==========  ============  =============================================
+   Field       Bits          Use
+   ==========  ============  =============================================
+   offset      ``[2:0]``     byte within the dword, ignored
+   word        ``[3]``       dword within the line
+   set         ``[10:4]``    one of 128 sets
+   tag         ``[39:11]``   29-bit tag
+   line        ``[39:4]``    36-bit line address
+   dword       ``[39:3]``    37-bit dword address
+   ==========  ============  =============================================
+
+2 Clocks and resets
+===================
+
+All ports except the register port are synchronous to ``clk_core``.
+The register port is synchronous to ``clk_reg``, which is asynchronous
+to ``clk_core``. Both resets are active low and asynchronous at the
+pins. Each is synchronized inside its own domain, and its assertion
+takes effect within three cycles of that domain's clock.
+
+.. table:: Clock and reset ports
+
+   ===============  =====  ====================================================
+   Port             Dir    Description
+   ===============  =====  ====================================================
+   ``clk_core``     in     core clock, 1.111 ns (900 MHz)
+   ``clk_reg``      in     register clock, 10 ns, asynchronous to clk_core
+   ``rst_core_n``   in     reset of every clk_core register
+   ``rst_reg_n``    in     reset of the register port's clk_reg logic
+   ===============  =====  ====================================================
+
+2.1 Reset of clk_core alone
+---------------------------
+
+While ``rst_core_n`` is asserted, and for a few cycles after it is
+released, the DCU accepts no transfer on any port:
+``coreN_req_ready`` and ``coreN_req_store_ready`` are low,
+``xbar_rtn_ready`` is low and no request is sent. The reset clears every
+L1 valid bit, buffer, queue and credit count. It sets every clamp and
+holds every partition in reset (``CLAMP`` and ``PART_RESET`` read
+``0xff``), so software must open them again through the register port.
+
+The crossbar must honour the exchange below while ``xbar_rtn_ready`` is
+low. The DCU keeps no state of earlier requests after the reset.
+
+* The crossbar discards every request of this DCU that it still holds,
+  and every return addressed to it.
+* Both request credit pools return to their reset values
+  (``XBAR_REQ_CREDITS`` and ``XBAR_ACK_CREDITS``) on both sides.
+* After ``xbar_rtn_ready`` rises, the L2 sends again every invalidation
+  that this DCU has not acknowledged.
+
+A register access in progress during a clk_core reset completes after
+the reset ends. Its write is applied once the reset has ended, or not at
+all if the request had already been withdrawn. The order is free.
+
+2.2 Reset of clk_reg alone
+--------------------------
+
+``rst_reg_n`` resets only the register port's clk_reg logic.
+``reg_ack`` is low while it is asserted and no access is accepted. The
+clamp and partition-reset state, which is held on clk_core, is left
+unchanged, and traffic on every other port goes on undisturbed. An
+access in progress when the reset arrives is either completed in full
+on the clk_core side or not at all. Its ``reg_ack`` is not given.
+
+2.3 Reset of one partition
+--------------------------
+
+Writing 1 to bit N of ``PART_RESET`` holds partition N in reset. Its
+core port then accepts nothing, and its top request queue and its
+credits are cleared with it. A grant already issued to that queue sends
+nothing and gives its crossbar credit back. The partition stays in
+reset, even after bit N is cleared, until every load and store that it
+had sent to the crossbar has returned, so no return of an older request
+can reach it afterwards. ``STATUS`` shows this drain. While a partition
+is in reset, and for ``INV_GUARD`` cycles after it leaves reset, its
+invalidation result is taken as done, so every invalidation in those
+cycles is still acknowledged.
+
+3 Core port
+===========
+
+Each core has its own port, prefixed ``core0_`` to ``core7_`` at the
+top. The partition has the same signals with the prefix ``core_``.
+
+.. table:: Core port signals
+
+   ========================  =====  ==================================================
+   Port                      Dir    Description
+   ========================  =====  ==================================================
+   ``req_valid``             in     a request is offered
+   ``req_ready[7:0]``        out    per-thread ready, registered
+   ``req_store_ready``       out    stores may be offered, registered
+   ``req_store``             in     1 for a store, 0 for a load
+   ``req_thread[2:0]``       in     thread of the request
+   ``req_addr[39:0]``        in     byte address
+   ``req_wdata[63:0]``       in     store data, byte lanes as in memory
+   ``req_mask[7:0]``         in     store byte mask, ignored for a load
+   ``rsp_valid``             out    a load response
+   ``rsp_thread[2:0]``       out    thread of the response
+   ``rsp_rdata[63:0]``       out    the addressed dword
+   ``rsp_error``             out    a tag parity error was seen and corrected
+   ``store_pending[7:0]``    out    per thread, stores awaiting acknowledgment
+   ========================  =====  ==================================================
+
+A request is transferred in a cycle in which ``req_valid`` and
+``req_ready[req_thread]`` are high, and for a store also
+``req_store_ready``. Both ready signals come from registers, so the core
+can see before it offers which threads may send. A request that is not
+transferred may be changed or withdrawn in the next cycle.
+
+Each thread has at most one request inside the partition's pipeline, so
+``req_ready[t]`` falls in the cycle after thread t's request is
+transferred. It stays low while thread t's load miss is outstanding,
+while all ``SAB_DEPTH`` of thread t's store entries are in use, and
+while the partition holds too few request credits for the requests in
+its pipeline. It also falls for one cycle when the fill queue takes an
+SRAM slot (section 7). ``req_store_ready`` falls when the stores' share
+of the fill queue (56 entries) is used up.
+
+A load that hits is answered four cycles after it is transferred (on
+the fourth rising edge after the transfer cycle). A load that misses is
+answered when its fill is replayed. Responses of different threads can
+come in any order, and each thread gets its responses in request order.
+Stores are not answered. ``store_pending[t]`` is high from the cycle
+after a store of thread t is transferred until its last acknowledgment
+has been replayed.
+
+``rsp_error`` is high on a response whose lookup found a tag parity
+error in a valid way of its set. The ways in error are invalidated and
+the load is served as a miss, so its data is correct.
+
+4 Crossbar request port
+=======================
+
+The DCU sends at most one 130-bit packet a cycle. There is no ready.
+The DCU sends a load or store only against a request credit, and an
+invalidation acknowledgment only against an acknowledgment credit.
+
+.. table:: Request port signals
+
+   =========================  =====  =============================================
+   Port                       Dir    Description
+   =========================  =====  =============================================
+   ``xbar_req_valid``         out    a packet is sent
+   ``xbar_req_data[129:0]``   out    the packet
+   ``xbar_req_credit[1:0]``   in     one-cycle pulses, each returning one credit:
+                                     bit 0 a request credit, bit 1 an
+                                     acknowledgment credit
+   =========================  =====  =============================================
+
+The credit pools start at ``XBAR_REQ_CREDITS`` = 4 and
+``XBAR_ACK_CREDITS`` = 2.
+
+.. table:: Request packet fields
+
+   ============  ==========  ==================================================
+   Field         Bits        Meaning
+   ============  ==========  ==================================================
+   kind          ``[129:128]``  0 load, 1 store, 2 invalidation acknowledgment
+   core          ``[127:125]``  core number (0 in an acknowledgment)
+   thread        ``[124:122]``  thread (0 in an acknowledgment)
+   epoch         ``[121]``   reset epoch of the partition, echoed in the return
+   ============  ==========  ==================================================
+
+.. table:: Load fields
+
+   ============  ==========  ==================================================
+   Field         Bits        Meaning
+   ============  ==========  ==================================================
+   install       ``[120]``   1 if the line will be installed in the L1
+   way           ``[119:118]``  way chosen for the line, valid if install is 1
+   word          ``[117]``   requested dword within the line
+   line          ``[116:81]``   line address
+   ============  ==========  ==================================================
+
+.. table:: Store fields
+
+   ============  ==========  ==================================================
+   Field         Bits        Meaning
+   ============  ==========  ==================================================
+   entry         ``[120:117]``  store-acknowledgment entry of the thread
+   mask          ``[116:109]``  byte mask
+   dword         ``[108:72]``   dword address
+   data          ``[63:0]``  store data
+   ============  ==========  ==================================================
+
+An acknowledgment carries the invalidation's identifier in ``[7:0]``.
+Every bit not named is 0.
+
+The L2 must keep, for each core, a directory of its L1 lines by set and
+way. An installing load of line X into set S and way W replaces the
+record of (S, W) and removes every other record of X for that core. A
+non-allocating load (install 0) changes no record. An invalidation must
+name every (S, W) pair that the directory holds for the block.
+
+The L2 answers the requests of one core in the order they are sent, and
+the crossbar keeps that order on the return port. Returns of different
+cores may be interleaved.
+
+5 Crossbar return port
+======================
+
+The return port carries one 145-bit packet a cycle and has no flow
+control in operation. ``xbar_rtn_ready`` is low from the start of a
+clk_core reset until the DCU can take returns, and the crossbar sends
+nothing while it is low.
+
+.. table:: Return port signals
+
+   =========================  =====  =============================================
+   Port                       Dir    Description
+   =========================  =====  =============================================
+   ``xbar_rtn_valid``         in     a packet is delivered
+   ``xbar_rtn_data[144:0]``   in     the packet
+   ``xbar_rtn_ready``         out    the DCU can take returns
+   =========================  =====  =============================================
+
+.. table:: Return packet header
+
+   ============  ==============  ==============================================
+   Field         Bits            Meaning
+   ============  ==============  ==============================================
+   kind          ``[144:143]``   0 fill, 1 store acknowledgment, 2 invalidation
+   core          ``[142:140]``   core addressed (fill and acknowledgment)
+   thread        ``[139:137]``   thread addressed (fill and acknowledgment)
+   epoch         ``[136]``       epoch copied from the request
+   ============  ==============  ==============================================
+
+A fill carries the whole 16-byte line in ``[127:0]``, dword 0 in
+``[63:0]``. A store acknowledgment carries the entry in ``[135:132]``.
+
+An invalidation names one 64-byte block, that is four consecutive sets
+(``set = {base, pair}``). For each core c and pair p, the three bits
+at ``[12c + 3p + 2 : 12c + 3p]`` hold a valid bit (the upper bit) and
+a way. The set base ``addr[10:6]`` is in ``[100:96]`` and the
+identifier in ``[111:104]``. Kind 3 is reserved and ignored.
+
+Every partition applies each invalidation within five ``clk_core``
+edges of the one that launches it outside the DCU: its pairs' valid
+bits are cleared, and every outstanding load miss and store entry with
+a matching set and way is marked, by the fourth edge. The DCU then
+sends one acknowledgment with the same identifier. The L2 may have at
+most ``INV_QUEUE_DEPTH`` = 8 invalidations unacknowledged.
+
+A fill or acknowledgment whose epoch differs from the partition's
+current epoch is dropped.
+
+6 Register port
+===============
+
+The register port is synchronous to ``clk_reg`` and uses a four-phase
+handshake. The host raises ``reg_req`` with ``reg_write``, ``reg_addr``
+and ``reg_wdata`` stable. The DCU performs the access and raises
+``reg_ack``, with ``reg_rdata`` valid for a read. The host then lowers
+``reg_req``, and the DCU lowers ``reg_ack``. The host must hold its
+inputs until ``reg_ack`` is high, and may raise ``reg_req`` again once
+``reg_ack`` is low. Every access crosses into clk_core, so it takes
+about five ``clk_reg`` cycles.
+
+.. table:: Register port signals
+
+   =======================  =====  ==============================================
+   Port                     Dir    Description
+   =======================  =====  ==============================================
+   ``reg_req``              in     access requested
+   ``reg_ack``              out    access done
+   ``reg_write``            in     1 for a write
+   ``reg_addr[7:0]``        in     byte address of a 32-bit register
+   ``reg_wdata[31:0]``      in     write data
+   ``reg_rdata[31:0]``      out    read data, valid while ``reg_ack`` is high
+   =======================  =====  ==============================================
+
+.. table:: Registers
+
+   ========  ==============  ======  ======================================================
+   Address   Name            Access  Bits
+   ========  ==============  ======  ======================================================
+   ``0x00``  ``CLAMP``       RW      ``[7:0]`` 1 clamps every output of partition N;
+                                     reset ``0xff``
+   ``0x04``  ``PART_RESET``  RW      ``[7:0]`` 1 holds partition N in reset; reset ``0xff``
+   ``0x08``  ``STATUS``      RO      ``[7:0]`` partition N is in reset, drain included;
+                                     ``[15:8]`` partition N has loads or stores at the
+                                     crossbar; ``[16]`` an invalidation missed its
+                                     result (sticky, cleared by a write of 1)
+   ``0x0c``  ``ID``          RO      ``0x0dc0_0001``
+   ========  ==============  ======  ======================================================
+
+Other addresses read 0 and ignore writes. Bits not named read 0.
+
+7 Ordering and conflict outcomes
+================================
+
+The cases below give the outcome wherever two requests can meet on one
+address or resource.
+
+.. table:: Outcomes of conflicts
+
+   ===============================================  =================================================================
+   Case                                             Outcome
+   ===============================================  =================================================================
+   store then load of one line, one thread          The load is sent to the L2 as a non-allocating load behind the
+                                                    store and returns the stored data.
+   two threads store to one dword                   Both reach the L2 in transfer order. The later one wins in the
+                                                    L2, and in the L1 when both hit.
+   store to a line with a load miss outstanding     The load miss is marked. Its fill answers the load and is not
+                                                    installed.
+   store in the pipeline while a fill of its        The fill is not installed. A store that hit earlier is unaffected.
+   line is installed
+   two load misses to one line                      The second is sent as a non-allocating load.
+   two load misses to one set                       The second never takes a way held by an outstanding miss. With no
+                                                    free way it is sent as a non-allocating load.
+   load miss victimizing a way that store entries   The victim's valid bit is cleared and those store entries are
+   hold                                             marked, so their acknowledgments do not write the L1.
+   invalidation against a fill                      A fill whose entry is marked before the edge that sets its valid
+                                                    bit is not installed. A clear in the same cycle as the set wins.
+   invalidation against an acknowledgment           A marked entry does not write the L1.
+   invalidation against an allocation or a          The request is marked and allocates marked.
+   request in the pipeline
+   fill replay against core access                  Replay takes SRAM slots. Core ready falls one cycle ahead of a
+                                                    taken slot, and the order between them is free.
+   SAB of a thread full                             That thread's ready falls until an acknowledgment is replayed.
+   LMB entry busy                                   That thread's ready falls until its fill is replayed.
+   fill queue store share full                      ``req_store_ready`` falls. Loads go on.
+   top request queue full                           All ready signals of the core fall.
+   crossbar request credits used up                 No load or store is granted. Acknowledgments go on.
+   responder queue full                             Not allowed by the L2 (at most ``INV_QUEUE_DEPTH`` outstanding).
+   returns during a clk_core reset                  Not sent (``xbar_rtn_ready`` low).
+   returns after a partition reset                  None can arrive. The partition leaves reset only when drained.
+   ===============================================  =================================================================

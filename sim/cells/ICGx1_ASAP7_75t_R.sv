@@ -1,0 +1,24 @@
+// ======================================================================
+// ICGx1_ASAP7_75t_R.sv  Simulation model of the kit's clock gate
+// ======================================================================
+
+// Written from the Liberty function (latch_posedge_precontrol), for
+// simulators that cannot read the kit's primitives.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
