@@ -174,41 +174,41 @@ invalidation acknowledgment only against an acknowledgment credit.
                                      acknowledgment credit
    =========================  =====  =============================================
 
-The credit pools start at ``XBAR_REQ_CREDITS`` = 4 and
+The credit pools start at ``XBAR_REQ_CREDITS`` = 8 and
 ``XBAR_ACK_CREDITS`` = 2.
 
 .. table:: Request packet fields
 
-   ============  ==========  ==================================================
-   Field         Bits        Meaning
-   ============  ==========  ==================================================
-   kind          ``[129:128]``  0 load, 1 store, 2 invalidation acknowledgment
-   core          ``[127:125]``  core number (0 in an acknowledgment)
-   thread        ``[124:122]``  thread (0 in an acknowledgment)
-   epoch         ``[121]``   reset epoch of the partition, echoed in the return
-   ============  ==========  ==================================================
+   ============  ==============  ==================================================
+   Field         Bits            Meaning
+   ============  ==============  ==================================================
+   kind          ``[129:128]``   0 load, 1 store, 2 invalidation acknowledgment
+   core          ``[127:125]``   core number (0 in an acknowledgment)
+   thread        ``[124:122]``   thread (0 in an acknowledgment)
+   epoch         ``[121]``       reset epoch of the partition, echoed in the return
+   ============  ==============  ==================================================
 
 .. table:: Load fields
 
-   ============  ==========  ==================================================
-   Field         Bits        Meaning
-   ============  ==========  ==================================================
-   install       ``[120]``   1 if the line will be installed in the L1
-   way           ``[119:118]``  way chosen for the line, valid if install is 1
-   word          ``[117]``   requested dword within the line
-   line          ``[116:81]``   line address
-   ============  ==========  ==================================================
+   ============  ==============  ==================================================
+   Field         Bits            Meaning
+   ============  ==============  ==================================================
+   install       ``[120]``       1 if the line will be installed in the L1
+   way           ``[119:118]``   way chosen for the line, valid if install is 1
+   word          ``[117]``       requested dword within the line
+   line          ``[116:81]``    line address
+   ============  ==============  ==================================================
 
 .. table:: Store fields
 
-   ============  ==========  ==================================================
-   Field         Bits        Meaning
-   ============  ==========  ==================================================
-   entry         ``[120:117]``  store-acknowledgment entry of the thread
-   mask          ``[116:109]``  byte mask
-   dword         ``[108:72]``   dword address
-   data          ``[63:0]``  store data
-   ============  ==========  ==================================================
+   ============  ==============  ==================================================
+   Field         Bits            Meaning
+   ============  ==============  ==================================================
+   entry         ``[120:117]``   store-acknowledgment entry of the thread
+   mask          ``[116:109]``   byte mask
+   dword         ``[108:72]``    dword address
+   data          ``[63:0]``      store data
+   ============  ==============  ==================================================
 
 An acknowledgment carries the invalidation's identifier in ``[7:0]``.
 Every bit not named is 0.
@@ -353,3 +353,47 @@ address or resource.
    returns during a clk_core reset                  Not sent (``xbar_rtn_ready`` low).
    returns after a partition reset                  None can arrive. The partition leaves reset only when drained.
    ===============================================  =================================================================
+
+8 Partition boundary
+====================
+
+The partition ``dcu_part`` is hardened once and placed eight times. Its
+ports are listed below. Every output comes from a register and every
+input goes to a register, because each partition output also passes a
+clamp gate in the top.
+
+.. table:: Partition ports
+
+   ==============================  =====  ====================================================
+   Port                            Dir    Description
+   ==============================  =====  ====================================================
+   ``clk_core``                    in     core clock
+   ``rst_n``                       in     partition reset, active low, synchronous, from a
+                                          top register
+   ``core_id[2:0]``                in     core number, tied in the top
+   ``core_req_ready[7:0]``         out    the ready signals of section 3
+   ``core_req_store_ready``        out    the store ready signal of section 3
+   other ``core_req_*``            in     the request signals of section 3
+   ``core_rsp_*``                  out    the response signals of section 3
+   ``core_store_pending[7:0]``     out    the store-pending flags of section 3
+   ``req_valid``                   out    a request for the top queue
+   ``req_data[129:0]``             out    the request packet of section 4
+   ``req_credit``                  in     one-cycle pulse, one top-queue entry freed
+   ``rtn_valid``                   in     return bus, broadcast from the top
+   ``rtn_data[144:0]``             in     the return packet of section 5
+   ``inv_done``                    out    one-cycle pulse, an invalidation applied
+   ``scan_en``                     in     scan shift enable
+   ``scan_in[3:0]``                in     scan chain inputs
+   ``scan_out[3:0]``               out    scan chain outputs
+   ==============================  =====  ====================================================
+
+The partition starts with ``REQ_QUEUE_DEPTH`` = 10 request credits,
+one for each entry of its top queue, and takes one when it accepts a
+request into its pipeline. A load that hits gives its credit back as it
+leaves the pipeline. The top queue returns one on ``req_credit`` for
+each entry it frees.
+
+The partition captures ``rtn_valid`` and ``rtn_data`` in registers on
+every edge. For an invalidation captured on edge C, the valid bits are
+cleared and the entries marked on edge C + 1, and ``inv_done`` is high
+for the one cycle after edge C + 1. The top samples it on edge C + 2.
