@@ -65,10 +65,20 @@ package dcu_pkg;
   localparam logic [1:0] RTN_INV     = 2'd2;
 
   // Crossbar credits and responder
-  localparam int XBAR_REQ_CREDITS = 4;
+  localparam int XBAR_REQ_CREDITS = 8;
   localparam int XBAR_ACK_CREDITS = 2;
   localparam int INV_QUEUE_DEPTH  = 8;
   localparam int INV_ID_W         = 8;
+
+  // Per-core request queue, sized to its credit loop
+  localparam int REQ_QUEUE_DEPTH  = 10;
+
+  // Cycles after a partition reset during which inv_done is forced
+  localparam int INV_GUARD        = 4;
+
+  // Arbiter head ages, in cycles since enqueue
+  localparam int AGE_W            = 8;
+  localparam int AGE_LIMIT        = 64;
 
   // Fill queue
   localparam int FILLQ_DEPTH      = 64;

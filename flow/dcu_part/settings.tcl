@@ -1,0 +1,68 @@
+# ======================================================================
+# settings.tcl  Partition floorplan, grid and placement settings
+# ======================================================================
+
+# One "set name value" a line; the Python scripts read this file too.
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+set utilization       0.52
+set utilization_band  0.03
+set repair_growth     1.05
+set core_margin       2.16
+set site_width        0.054
+set row_height        0.27
+set width_step        0.432
+set height_step       2.16
+set outer_edge        north
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+set data_macro        fakeram_256x64
+set tag_macro         fakeram7_128x64
+set fill_macro        fakeregfile_64x64
+set macro_halo        2.0
+set macro_edge_slack  0.1
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set outer_pins        {core_req_* core_rsp_* core_store_pending* clk_core rst_n core_id* req_credit req_valid req_data*}
+set inner_pins        {scan_en scan_in* rtn_valid rtn_data* inv_done scan_out*}
+set pin_layer_ns      M5
+set pin_layer_ew      M4
+set pin_corner_keep   4.32
+
+# ----------------------------------------------------------------------
+# Routing and power
+# ----------------------------------------------------------------------
+
+set min_layer         M2
+set max_layer         M6
+set power_net         VDD_CL
+set ground_net        VSS
+set supply_pin_layer  M6
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chains       4
+set scan_clock        clk_core
+set scan_enable       scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_port_buffer  BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density     0.60
