@@ -387,11 +387,11 @@ clamp gate in the top.
    ``scan_out[3:0]``               out    scan chain outputs
    ==============================  =====  ====================================================
 
-The partition starts with ``REQ_QUEUE_DEPTH`` = 10 request credits,
+The partition starts with ``REQ_QUEUE_DEPTH`` = 9 request credits,
 one for each entry of its top queue, and takes one when it accepts a
 request into its pipeline. A load that hits gives its credit back as it
-leaves the pipeline. The top queue returns one on ``req_credit`` for
-each entry it frees.
+leaves the pipeline. The top queue returns one on ``req_credit`` in
+the cycle in which it reads an entry out.
 
 The partition captures ``rtn_valid`` and ``rtn_data`` in registers on
 every edge. For an invalidation captured on edge C, the valid bits are

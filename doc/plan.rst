@@ -75,7 +75,7 @@ Parameter               Value    Use
 ``FILLQ_DEPTH``         64       fill-queue entries per partition
 ``FILLQ_LOAD_SHARE``    8        fill-queue entries kept for load misses
 ``INV_GUARD``           4        cycles after a partition reset in which ``inv_done`` is forced
-``AGE_LIMIT``           32       cycles after enqueue at which a queue head joins the aged class
+``AGE_LIMIT``           64       cycles after enqueue at which a queue head joins the aged class
 ======================  =======  ====================================================================
 
 2 Function
@@ -227,10 +227,22 @@ behind stores, and threads share the 56 unevenly. At ``SAB_DEPTH`` = 7
 the SAB and LMB fill the queue exactly.
 
 ``REQ_QUEUE_DEPTH`` covers the credit loop of the top queue, which is
-ten cycles long. It counts four pipeline stages, one cycle into the top
-queue, one for the arbiter's copy, one to grant, one for the grant to
-reach the queue, one to read the head out, and one for the credit to
-return to the partition.
+nine cycles long, so one core alone can send a request every cycle. The
+loop is given below, counting from the edge that accepts a request into
+P0.
+
+=====  ================================================================
+Edge   Event
+=====  ================================================================
+0      request accepted, one credit taken
+3      request registered in P3, toward the top
+4      queue and the arbiter's copy written, across up to 650 um
+5      grant registered in the east column
+6      grant registered beside the queue, head read, ``req_credit`` high
+7      credit captured by the partition, head in the crossbar register
+8      ready register reflects the credit
+9      the next request backed by that credit is accepted
+=====  ================================================================
 
 2.7 Coherence and replay rules
 ------------------------------

@@ -71,7 +71,7 @@ package dcu_pkg;
   localparam int INV_ID_W         = 8;
 
   // Per-core request queue, sized to its credit loop
-  localparam int REQ_QUEUE_DEPTH  = 10;
+  localparam int REQ_QUEUE_DEPTH  = 9;
 
   // Cycles after a partition reset during which inv_done is forced
   localparam int INV_GUARD        = 4;

@@ -1,0 +1,267 @@
+// ======================================================================
+// top_arb.sv  Crossbar request arbiter and output register
+// ======================================================================
+
+// Classes as in "QBNoC: QoS-aware bufferless NoC architecture", section
+// 2.3 and Algorithm 2: the highest class with a candidate wins, and the
+// oldest head within it. As in "A low-cost strategy to provide full QoS
+// support in Advanced Switching networks", section 4, only queue heads
+// compete, so each core's requests leave in order.
+module top_arb
+  import dcu_pkg::*;
+(
+  input  logic                          clk_core,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // Queue writes, for the copies
+  input  logic [CORES-1:0]              queue_reset,
+  input  logic [CORES-1:0]              queue_write,
+  input  logic [CORES-1:0]              queue_write_store,
+
+  // Grants west, and the heads that come back
+  output logic [CORES-1:0]              grant,
+  input  logic [CORES-1:0]              send_valid,
+  input  logic [CORES-1:0][REQ_W-1:0]   send_data,
+
+  // Responder
+  input  logic                          ack_available,
+  output logic                          grant_ack,
+  input  logic                          ack_send_valid,
+  input  logic [INV_ID_W-1:0]           ack_send_id,
+
+  // Crossbar request port
+  output logic                          xbar_req_valid,
+  output logic [REQ_W-1:0]              xbar_req_data,
+  input  logic [1:0]                    xbar_req_credit
+);
+
+  localparam int RANK_W  = 2;
+  localparam int KEY_W   = RANK_W + AGE_W;
+  localparam int REQ_CW  = $clog2(XBAR_REQ_CREDITS + 1);
+  localparam int ACK_CW  = $clog2(XBAR_ACK_CREDITS + 1);
+
+  localparam logic [RANK_W-1:0] RANK_STORE = 2'd0;
+  localparam logic [RANK_W-1:0] RANK_LOAD  = 2'd1;
+  localparam logic [RANK_W-1:0] RANK_AGED  = 2'd2;
+
+  // ----------------------------------------------------------------------
+  // Time counter
+  // ----------------------------------------------------------------------
+
+  logic [AGE_W-1:0] now;
+  logic [AGE_W-1:0] now_next;
+
+  assign now_next = now + 1'b1;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now_next;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Queue copies
+  // ----------------------------------------------------------------------
+
+  logic [CORES-1:0]              pick;
+  logic [CORES-1:0]              head_valid;
+  logic [CORES-1:0]              head_store;
+  logic [CORES-1:0]              head_aged;
+  logic [CORES-1:0][AGE_W-1:0]   head_age;
+
+  for (genvar q = 0; q < CORES; q++) begin : g_copy
+    top_arb_copy u_copy (
+      .clk_core    (clk_core),
+      .reset       (queue_reset[q]),
+      .scan_en     (scan_en),
+      .write       (queue_write[q]),
+      .write_store (queue_write_store[q]),
+      .stamp       (now_next),
+      .now         (now),
+      .pop         (pick[q]),
+      .head_valid  (head_valid[q]),
+      .head_store  (head_store[q]),
+      .head_aged   (head_aged[q]),
+      .head_age    (head_age[q])
+    );
+  end
+
+  // ----------------------------------------------------------------------
+  // Crossbar credits
+  // ----------------------------------------------------------------------
+
+  logic [1:0]         credit_in;
+  logic [REQ_CW-1:0]  req_credits;
+  logic [ACK_CW-1:0]  ack_credits;
+  logic               grant_req;
+  logic               grant_req_d1;
+  logic               grant_req_d2;
+  logic               refund;
+  logic               req_ok;
+  logic               ack_ok;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      credit_in <= '0;
+    end else begin
+      credit_in <= xbar_req_credit;
+    end
+  end
+
+  // A request slot that reaches the output register empty was granted
+  // to a queue reset in the meantime, and its credit is given back.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      grant_req_d1 <= 1'b0;
+      grant_req_d2 <= 1'b0;
+    end else begin
+      grant_req_d1 <= grant_req;
+      grant_req_d2 <= grant_req_d1;
+    end
+  end
+
+  assign refund = grant_req_d2 && !xbar_req_valid;
+
+  // Counts are taken on the edge after the grant, so the grant in the
+  // output register is held aside when judging the remaining credits.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      req_credits <= REQ_CW'(XBAR_REQ_CREDITS);
+    end else begin
+      req_credits <= req_credits - REQ_CW'(grant_req) + REQ_CW'(credit_in[0]) + REQ_CW'(refund);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      ack_credits <= ACK_CW'(XBAR_ACK_CREDITS);
+    end else begin
+      ack_credits <= ack_credits - ACK_CW'(grant_ack) + ACK_CW'(credit_in[1]);
+    end
+  end
+
+  assign req_ok = req_credits > REQ_CW'(grant_req);
+  assign ack_ok = ack_available && (ack_credits > ACK_CW'(grant_ack));
+
+  // ----------------------------------------------------------------------
+  // Arbitration
+  // ----------------------------------------------------------------------
+
+  logic [CORES-1:0]                  candidate;
+  logic [CORES-1:0][KEY_W-1:0]       key;
+  logic [CORES-1:0][CORES-1:0]       beats;
+
+  // Class and age of each head
+  always_comb begin
+    for (int q = 0; q < CORES; q++) begin
+      if (head_aged[q]) begin
+        key[q] = {RANK_AGED, head_age[q]};
+      end else if (head_store[q]) begin
+        key[q] = {RANK_STORE, head_age[q]};
+      end else begin
+        key[q] = {RANK_LOAD, head_age[q]};
+      end
+    end
+  end
+
+  // An acknowledgment outranks every request. A queue being reset takes
+  // no grant, so no grant can reach it after its reset ends.
+  assign candidate = head_valid & ~queue_reset & {CORES{req_ok && !ack_ok}};
+
+  // Pairwise order, ties to the lower queue number
+  always_comb begin
+    for (int i = 0; i < CORES; i++) begin
+      for (int j = 0; j < CORES; j++) begin
+        if (i == j) begin
+          beats[i][j] = 1'b1;
+        end else if (i < j) begin
+          beats[i][j] = key[i] >= key[j];
+        end else begin
+          beats[i][j] = key[i] > key[j];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < CORES; i++) begin
+      pick[i] = candidate[i] && ((beats[i] | ~candidate) == '1);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      grant     <= '0;
+      grant_ack <= 1'b0;
+    end else begin
+      grant     <= pick;
+      grant_ack <= ack_ok;
+    end
+  end
+
+  assign grant_req = grant != '0;
+
+  // ----------------------------------------------------------------------
+  // Output register, beside the east pins
+  // ----------------------------------------------------------------------
+
+  logic [REQ_W-1:0] ack_packet;
+  logic [REQ_W-1:0] merged;
+
+  always_comb begin
+    ack_packet = '0;
+    ack_packet[REQ_KIND_HI:REQ_KIND_LO] = REQ_INV_ACK;
+    ack_packet[REQ_INVID_HI:REQ_INVID_LO] = ack_send_id;
+  end
+
+  // At most one queue or the responder drives its lines in a cycle.
+  always_comb begin
+    merged = ack_packet & {REQ_W{ack_send_valid}};
+    for (int q = 0; q < CORES; q++) begin
+      merged = merged | send_data[q];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      xbar_req_valid <= 1'b0;
+    end else begin
+      xbar_req_valid <= (send_valid != '0) || ack_send_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    xbar_req_data <= merged;
+  end
+
+  // ----------------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------------
+
+  logic [CORES:0] grants;
+  logic [CORES:0] senders;
+
+  assign grants  = {grant, grant_ack};
+  assign senders = {send_valid, ack_send_valid};
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n) begin
+      assert (req_credits <= REQ_CW'(XBAR_REQ_CREDITS))
+        else $error("request credits above their pool");
+      assert (ack_credits <= ACK_CW'(XBAR_ACK_CREDITS))
+        else $error("acknowledgment credits above their pool");
+      assert ((grants & (grants - 1'b1)) == '0)
+        else $error("more than one grant in a cycle");
+      assert ((senders & (senders - 1'b1)) == '0)
+        else $error("more than one packet for the request port");
+      assert (!(grant_req && req_credits == '0))
+        else $error("request granted without a credit");
+      assert (!(grant_ack && ack_credits == '0))
+        else $error("acknowledgment granted without a credit");
+    end
+  end
+
+endmodule
