@@ -1,0 +1,822 @@
+# ======================================================================
+# dcu_model.py  Transaction-level reference model of the DCU
+# ======================================================================
+
+from __future__ import annotations
+
+from collections import deque
+from dataclasses import dataclass, field
+
+# ----------------------------------------------------------------------
+# Sizes and register values
+# ----------------------------------------------------------------------
+
+CORES            = 8
+THREADS          = 8
+SETS             = 128
+WAYS             = 4
+LINE_BYTES       = 16
+SAB_DEPTH        = 8
+FILLQ_DEPTH      = 64
+FILLQ_LOAD_SHARE = 8
+STORE_SHARE      = FILLQ_DEPTH - FILLQ_LOAD_SHARE
+REQ_QUEUE_DEPTH  = 10
+XBAR_REQ_CREDITS = 8
+XBAR_ACK_CREDITS = 2
+INV_QUEUE_DEPTH  = 8
+INV_GUARD        = 4
+
+REG_CLAMP      = 0x00
+REG_PART_RESET = 0x04
+REG_STATUS     = 0x08
+REG_ID         = 0x0C
+ID_VALUE       = 0x0DC0_0001
+
+REQ_LOAD, REQ_STORE, REQ_INV_ACK = 0, 1, 2
+RTN_FILL, RTN_ACK, RTN_INV = 0, 1, 2
+
+
+class ModelError(Exception):
+    """A packet or request that the interface does not allow."""
+
+
+# ----------------------------------------------------------------------
+# Address fields
+# ----------------------------------------------------------------------
+
+def word_of(addr: int) -> int:
+    return (addr >> 3) & 1
+
+
+def set_of(addr: int) -> int:
+    return (addr >> 4) & (SETS - 1)
+
+
+def tag_of(addr: int) -> int:
+    return addr >> 11
+
+
+def line_of(addr: int) -> int:
+    return addr >> 4
+
+
+def dword_of(addr: int) -> int:
+    return addr >> 3
+
+
+def line_set(line: int) -> int:
+    return line & (SETS - 1)
+
+
+def line_tag(line: int) -> int:
+    return line >> 7
+
+
+def merge(old: int, data: int, mask: int) -> int:
+    out = old
+    for byte in range(8):
+        if mask >> byte & 1:
+            out &= ~(0xFF << 8 * byte)
+            out |= data & (0xFF << 8 * byte)
+    return out
+
+
+def dword_from_line(line_data: bytes, word: int) -> int:
+    return int.from_bytes(line_data[8 * word:8 * word + 8], "little")
+
+
+# ----------------------------------------------------------------------
+# Packets
+# ----------------------------------------------------------------------
+
+@dataclass
+class LoadRequest:
+    core: int
+    thread: int
+    epoch: int
+    install: bool
+    way: int | None
+    word: int
+    line: int
+
+    def encode(self) -> int:
+        value = REQ_LOAD << 128 | self.core << 125 | self.thread << 122
+        value |= self.epoch << 121 | int(self.install) << 120
+        value |= (self.way or 0) << 118 | self.word << 117 | self.line << 81
+        return value
+
+
+@dataclass
+class StoreRequest:
+    core: int
+    thread: int
+    epoch: int
+    entry: int
+    mask: int
+    dword: int
+    data: int
+
+    @property
+    def line(self) -> int:
+        return self.dword >> 1
+
+    def encode(self) -> int:
+        value = REQ_STORE << 128 | self.core << 125 | self.thread << 122
+        value |= self.epoch << 121 | self.entry << 117 | self.mask << 109
+        value |= self.dword << 72 | self.data
+        return value
+
+
+@dataclass
+class InvAck:
+    ident: int
+
+    def encode(self) -> int:
+        return REQ_INV_ACK << 128 | self.ident
+
+
+@dataclass
+class Fill:
+    core: int
+    thread: int
+    epoch: int
+    data: bytes
+
+    def encode(self) -> int:
+        value = RTN_FILL << 143 | self.core << 140 | self.thread << 137
+        return value | self.epoch << 136 | int.from_bytes(self.data, "little")
+
+
+@dataclass
+class StoreAck:
+    core: int
+    thread: int
+    epoch: int
+    entry: int
+
+    def encode(self) -> int:
+        value = RTN_ACK << 143 | self.core << 140 | self.thread << 137
+        return value | self.epoch << 136 | self.entry << 132
+
+
+@dataclass
+class Invalidation:
+    base: int
+    ident: int
+    pairs: dict[int, list[int | None]] = field(default_factory=dict)
+
+    def ways_for(self, core: int) -> list[int | None]:
+        return self.pairs.get(core, [None] * 4)
+
+    def encode(self) -> int:
+        value = RTN_INV << 143 | self.ident << 104 | self.base << 96
+        for core, ways in self.pairs.items():
+            for pair, way in enumerate(ways):
+                if way is not None:
+                    value |= (4 | way) << (12 * core + 3 * pair)
+        return value
+
+
+def decode_request(value: int):
+    kind = value >> 128 & 3
+    core = value >> 125 & 7
+    thread = value >> 122 & 7
+    epoch = value >> 121 & 1
+    if kind == REQ_LOAD:
+        install = bool(value >> 120 & 1)
+        way = value >> 118 & 3 if install else None
+        line = value >> 81 & (1 << 36) - 1
+        return LoadRequest(core, thread, epoch, install, way, value >> 117 & 1, line)
+    if kind == REQ_STORE:
+        dword = value >> 72 & (1 << 37) - 1
+        return StoreRequest(core, thread, epoch, value >> 117 & 0xF, value >> 109 & 0xFF,
+                            dword, value & (1 << 64) - 1)
+    if kind == REQ_INV_ACK:
+        return InvAck(value & 0xFF)
+    return None
+
+
+def decode_return(value: int):
+    kind = value >> 143 & 3
+    core = value >> 140 & 7
+    thread = value >> 137 & 7
+    epoch = value >> 136 & 1
+    if kind == RTN_FILL:
+        data = (value & (1 << 128) - 1).to_bytes(LINE_BYTES, "little")
+        return Fill(core, thread, epoch, data)
+    if kind == RTN_ACK:
+        return StoreAck(core, thread, epoch, value >> 132 & 0xF)
+    if kind == RTN_INV:
+        inv = Invalidation(value >> 96 & 0x1F, value >> 104 & 0xFF)
+        for core in range(CORES):
+            ways = []
+            for pair in range(4):
+                field_bits = value >> (12 * core + 3 * pair) & 7
+                ways.append(field_bits & 3 if field_bits & 4 else None)
+            if any(way is not None for way in ways):
+                inv.pairs[core] = ways
+        return inv
+    return None
+
+
+# ----------------------------------------------------------------------
+# Partition state
+# ----------------------------------------------------------------------
+
+@dataclass
+class LoadMiss:
+    line: int
+    word: int
+    install: bool
+    way: int | None
+    mark: bool = False
+    error: bool = False
+
+
+@dataclass
+class StoreEntry:
+    entry: int
+    dword: int
+    mask: int
+    data: int
+    hit: bool
+    way: int | None
+    mark: bool = False
+
+    @property
+    def line(self) -> int:
+        return self.dword >> 1
+
+
+@dataclass
+class Lookup:
+    thread: int
+    store: bool
+    addr: int
+    data: int
+    mask: int
+    hit: bool = False
+    way: int | None = None
+    read_data: int | None = None
+    lmb_match: bool = False
+    own_store: bool = False
+    error: bool = False
+    mark: bool = False
+
+    @property
+    def line(self) -> int:
+        return line_of(self.addr)
+
+
+@dataclass
+class Response:
+    thread: int
+    data: int
+    error: bool = False
+
+
+@dataclass
+class Replay:
+    kind: str
+    installed: bool = False
+    written: bool = False
+    response: Response | None = None
+
+
+class Partition:
+    """One core's L1 and its buffers, as seen at the partition ports."""
+
+    def __init__(self, core: int, sab_depth: int = SAB_DEPTH):
+        if not 4 <= sab_depth <= 12:
+            raise ValueError("SAB_DEPTH must be within 4 to 12")
+        self.core = core
+        self.sab_depth = sab_depth
+        self.epoch = 0
+        self.clear()
+
+    def clear(self) -> None:
+        self.valid = [[False] * WAYS for _ in range(SETS)]
+        self.tags = [[0] * WAYS for _ in range(SETS)]
+        self.data = [[bytes(LINE_BYTES)] * WAYS for _ in range(SETS)]
+        self.lmb: list[LoadMiss | None] = [None] * THREADS
+        self.sab: list[deque[StoreEntry]] = [deque() for _ in range(THREADS)]
+        self.next_entry = [0] * THREADS
+        self.fillq: deque = deque()
+        self.pipeline: list[Lookup] = []
+        self.credits = REQ_QUEUE_DEPTH
+        self.responses: list[Response] = []
+
+    def reset(self, new_epoch: int | None = None) -> None:
+        self.clear()
+        self.epoch = self.epoch ^ 1 if new_epoch is None else new_epoch
+
+    # Readiness
+
+    def store_reservations(self) -> int:
+        held = sum(len(entries) for entries in self.sab)
+        return held + sum(1 for item in self.pipeline if item.store)
+
+    def ready(self, thread: int) -> bool:
+        if any(item.thread == thread for item in self.pipeline):
+            return False
+        if self.lmb[thread] is not None:
+            return False
+        if len(self.sab[thread]) >= self.sab_depth:
+            return False
+        return self.credits > 0
+
+    def store_ready(self) -> bool:
+        return self.store_reservations() < STORE_SHARE
+
+    def store_pending(self, thread: int) -> bool:
+        return len(self.sab[thread]) > 0
+
+    # Lookup functions
+
+    def hit_way(self, line: int) -> int | None:
+        set_index = line_set(line)
+        for way in range(WAYS):
+            if self.valid[set_index][way] and self.tags[set_index][way] == line_tag(line):
+                return way
+        return None
+
+    def allocating_miss_to(self, line: int) -> bool:
+        return any(entry is not None and entry.install and entry.line == line
+                   for entry in self.lmb)
+
+    def ways_held(self, set_index: int) -> set[int]:
+        return {entry.way for entry in self.lmb
+                if entry is not None and entry.install and line_set(entry.line) == set_index}
+
+    def legal_ways(self, set_index: int) -> list[int]:
+        held = self.ways_held(set_index)
+        return [way for way in range(WAYS) if way not in held]
+
+    def mark_stores_on(self, set_index: int, way: int) -> None:
+        for entries in self.sab:
+            for entry in entries:
+                if entry.hit and line_set(entry.line) == set_index and entry.way == way:
+                    entry.mark = True
+
+    # P1 lookup
+
+    def begin(self, thread: int, addr: int, store: bool = False, data: int = 0,
+              mask: int = 0xFF, parity_error_ways: tuple[int, ...] = ()) -> Lookup:
+        if not self.ready(thread):
+            raise ModelError(f"thread {thread} is not ready")
+        if store and not self.store_ready():
+            raise ModelError("store offered while req_store_ready is low")
+
+        self.credits -= 1
+        item = Lookup(thread, store, addr, data, mask)
+        set_index = set_of(addr)
+
+        if not store:
+            for way in parity_error_ways:
+                if self.valid[set_index][way]:
+                    self.valid[set_index][way] = False
+                    item.error = True
+
+        way = self.hit_way(item.line)
+        if way is not None:
+            item.hit = True
+            item.way = way
+            if not store:
+                item.read_data = dword_from_line(self.data[set_index][way], word_of(addr))
+        item.lmb_match = self.allocating_miss_to(item.line)
+        item.own_store = any(entry.line == item.line for entry in self.sab[thread])
+        self.pipeline.append(item)
+        return item
+
+    # P3 response or allocation
+
+    def finish(self, item: Lookup, way: int | None = None):
+        self.pipeline.remove(item)
+        if item.store:
+            return self._allocate_store(item)
+
+        if item.hit and not item.own_store:
+            self.credits += 1
+            response = Response(item.thread, item.read_data, item.error)
+            self.responses.append(response)
+            return response
+
+        set_index = set_of(item.addr)
+        legal = self.legal_ways(set_index)
+        install = not (item.own_store or item.lmb_match or
+                       self.allocating_miss_to(item.line) or not legal)
+        if install:
+            if way is None:
+                free = [w for w in legal if not self.valid[set_index][w]]
+                way = (free or legal)[0]
+            if way not in legal:
+                raise ModelError(f"way {way} is held by an outstanding load miss")
+            self.valid[set_index][way] = False
+            self.mark_stores_on(set_index, way)
+        else:
+            way = None
+
+        self.lmb[item.thread] = LoadMiss(item.line, word_of(item.addr), install, way,
+                                         error=item.error)
+        return LoadRequest(self.core, item.thread, self.epoch, install, way,
+                           word_of(item.addr), item.line)
+
+    def _allocate_store(self, item: Lookup) -> StoreRequest:
+        set_index = set_of(item.addr)
+        hit = item.hit and self.valid[set_index][item.way]
+        entry_id = self.next_entry[item.thread]
+        self.next_entry[item.thread] = (entry_id + 1) % self.sab_depth
+        entry = StoreEntry(entry_id, dword_of(item.addr), item.mask, item.data,
+                           hit, item.way if hit else None, item.mark)
+        self.sab[item.thread].append(entry)
+
+        for miss in self.lmb:
+            if miss is not None and miss.line == item.line:
+                miss.mark = True
+
+        return StoreRequest(self.core, item.thread, self.epoch, entry_id,
+                            item.mask, dword_of(item.addr), item.data)
+
+    def load(self, thread: int, addr: int, way: int | None = None,
+             parity_error_ways: tuple[int, ...] = ()):
+        item = self.begin(thread, addr, parity_error_ways=parity_error_ways)
+        return self.finish(item, way)
+
+    def store(self, thread: int, addr: int, data: int, mask: int = 0xFF) -> StoreRequest:
+        item = self.begin(thread, addr, store=True, data=data, mask=mask)
+        return self.finish(item)
+
+    def credit(self) -> None:
+        if self.credits >= REQ_QUEUE_DEPTH:
+            raise ModelError("request credit returned with none taken")
+        self.credits += 1
+
+    # Return port
+
+    def receive(self, packet) -> str:
+        if isinstance(packet, Invalidation):
+            self.invalidate(packet)
+            return "applied"
+        if packet.core != self.core:
+            return "ignored"
+        if packet.epoch != self.epoch:
+            return "dropped"
+        if len(self.fillq) >= FILLQ_DEPTH:
+            raise ModelError("fill queue overflow")
+        self.fillq.append(packet)
+        return "queued"
+
+    def invalidate(self, packet: Invalidation) -> None:
+        for pair, way in enumerate(packet.ways_for(self.core)):
+            if way is None:
+                continue
+            set_index = packet.base << 2 | pair
+            self.valid[set_index][way] = False
+            for miss in self.lmb:
+                if (miss is not None and miss.install and miss.way == way
+                        and line_set(miss.line) == set_index):
+                    miss.mark = True
+            self.mark_stores_on(set_index, way)
+            for item in self.pipeline:
+                if item.hit and item.way == way and set_of(item.addr) == set_index:
+                    item.mark = True
+
+    def replay(self, invalidation: Invalidation | None = None) -> Replay | None:
+        """Replays the head of the fill queue. An invalidation passed here
+        arrives on the edge that sets the valid bit."""
+        if not self.fillq:
+            return None
+        packet = self.fillq.popleft()
+        if isinstance(packet, Fill):
+            result = self._replay_fill(packet, invalidation)
+        else:
+            result = self._replay_ack(packet)
+        if invalidation is not None:
+            self.invalidate(invalidation)
+        return result
+
+    def _replay_fill(self, packet: Fill, invalidation: Invalidation | None) -> Replay:
+        miss = self.lmb[packet.thread]
+        if miss is None:
+            raise ModelError(f"fill for thread {packet.thread} with no load miss")
+        set_index = line_set(miss.line)
+        store_in_pipeline = any(item.store and item.line == miss.line
+                                for item in self.pipeline)
+        installed = miss.install and not miss.mark and not store_in_pipeline
+        if installed:
+            self.data[set_index][miss.way] = bytes(packet.data)
+            self.tags[set_index][miss.way] = line_tag(miss.line)
+            self.valid[set_index][miss.way] = True
+        response = Response(packet.thread, dword_from_line(packet.data, miss.word), miss.error)
+        self.responses.append(response)
+        self.lmb[packet.thread] = None
+        return Replay("fill", installed=installed, response=response)
+
+    def _replay_ack(self, packet: StoreAck) -> Replay:
+        entries = self.sab[packet.thread]
+        if not entries:
+            raise ModelError(f"acknowledgment for thread {packet.thread} with no store")
+        if entries[0].entry != packet.entry:
+            raise ModelError("store acknowledgment out of order")
+        entry = entries.popleft()
+        written = entry.hit and not entry.mark
+        if written:
+            set_index = line_set(entry.line)
+            row = bytearray(self.data[set_index][entry.way])
+            word = entry.dword & 1
+            old = int.from_bytes(row[8 * word:8 * word + 8], "little")
+            row[8 * word:8 * word + 8] = merge(old, entry.data, entry.mask).to_bytes(8, "little")
+            self.data[set_index][entry.way] = bytes(row)
+        return Replay("ack", written=written)
+
+
+# ----------------------------------------------------------------------
+# Top: queues, arbiter, responder, registers and clamps
+# ----------------------------------------------------------------------
+
+@dataclass
+class Grant:
+    source: str
+    core: int | None = None
+
+
+class Dcu:
+    """The eight partitions and the always-on top."""
+
+    def __init__(self, sab_depth: int = SAB_DEPTH):
+        self.parts = [Partition(core, sab_depth) for core in range(CORES)]
+        self.status_missed = False
+        self.reg_pending: tuple[int, int] | None = None
+        self.reset_core()
+
+    # Resets
+
+    def reset_core(self) -> None:
+        for part in self.parts:
+            part.clear()
+            part.epoch = 0
+        self.queues = [deque() for _ in range(CORES)]
+        self.sequence = 0
+        self.req_credits = XBAR_REQ_CREDITS
+        self.ack_credits = XBAR_ACK_CREDITS
+        self.responder: deque[int] = deque()
+        self.outstanding = [0] * CORES
+        self.clamp = 0xFF
+        self.part_reset = 0xFF
+        self.held = [True] * CORES
+        self.guard = [0] * CORES
+        self.rtn_ready = False
+
+    def release_core_reset(self) -> None:
+        self.rtn_ready = True
+
+    def reset_reg(self, completes: bool) -> None:
+        """rst_reg_n alone. A write in progress is applied in full or not
+        at all, and the clamp and partition-reset state is kept."""
+        if self.reg_pending is not None and completes:
+            self._apply_write(*self.reg_pending)
+        self.reg_pending = None
+
+    def reset_partition(self, core: int) -> None:
+        self.parts[core].reset()
+        self.queues[core].clear()
+        self.held[core] = True
+
+    def advance(self, cycles: int = 1) -> None:
+        for _ in range(cycles):
+            for core in range(CORES):
+                if self.guard[core] > 0:
+                    self.guard[core] -= 1
+                if (self.held[core] and not self.part_reset >> core & 1
+                        and self.outstanding[core] == 0):
+                    self.held[core] = False
+                    self.guard[core] = INV_GUARD
+
+    # Registers
+
+    def write_reg(self, addr: int, value: int) -> None:
+        self.reg_pending = (addr, value)
+        self._apply_write(addr, value)
+        self.reg_pending = None
+
+    def _apply_write(self, addr: int, value: int) -> None:
+        if addr == REG_CLAMP:
+            self.clamp = value & 0xFF
+        elif addr == REG_PART_RESET:
+            self.part_reset = value & 0xFF
+            for core in range(CORES):
+                if self.part_reset >> core & 1 and not self.held[core]:
+                    self.reset_partition(core)
+        elif addr == REG_STATUS and value >> 16 & 1:
+            self.status_missed = False
+
+    def read_reg(self, addr: int) -> int:
+        if addr == REG_CLAMP:
+            return self.clamp
+        if addr == REG_PART_RESET:
+            return self.part_reset
+        if addr == REG_STATUS:
+            in_reset = sum(1 << core for core in range(CORES) if self.held[core])
+            busy = sum(1 << core for core in range(CORES) if self.outstanding[core])
+            return in_reset | busy << 8 | int(self.status_missed) << 16
+        if addr == REG_ID:
+            return ID_VALUE
+        return 0
+
+    # Core ports
+
+    def open(self, core: int) -> bool:
+        return not (self.clamp >> core & 1) and not self.held[core] and self.rtn_ready
+
+    def core_ready(self, core: int, thread: int) -> bool:
+        return self.open(core) and self.parts[core].ready(thread)
+
+    def core_store_ready(self, core: int) -> bool:
+        return self.open(core) and self.parts[core].store_ready()
+
+    def store_pending(self, core: int, thread: int) -> bool:
+        return self.open(core) and self.parts[core].store_pending(thread)
+
+    def _enqueue(self, core: int, request) -> None:
+        if len(self.queues[core]) >= REQ_QUEUE_DEPTH:
+            raise ModelError(f"top request queue {core} overflow")
+        self.sequence += 1
+        self.queues[core].append((self.sequence, request))
+
+    def begin(self, core: int, thread: int, addr: int, **kwargs) -> Lookup:
+        if not self.open(core):
+            raise ModelError(f"core {core} port is closed")
+        return self.parts[core].begin(thread, addr, **kwargs)
+
+    def finish(self, core: int, item: Lookup, way: int | None = None):
+        outcome = self.parts[core].finish(item, way)
+        if isinstance(outcome, (LoadRequest, StoreRequest)):
+            self._enqueue(core, outcome)
+        return outcome
+
+    def load(self, core: int, thread: int, addr: int, way: int | None = None, **kwargs):
+        return self.finish(core, self.begin(core, thread, addr, **kwargs), way)
+
+    def store(self, core: int, thread: int, addr: int, data: int, mask: int = 0xFF):
+        item = self.begin(core, thread, addr, store=True, data=data, mask=mask)
+        return self.finish(core, item)
+
+    # Arbiter and crossbar request port
+
+    def grant(self) -> Grant | None:
+        """Acknowledgments first, then loads, then stores, and the oldest
+        queue head within a class."""
+        if self.responder and self.ack_credits > 0:
+            self.ack_credits -= 1
+            return Grant("ack")
+        if self.req_credits == 0:
+            return None
+        for kind in (LoadRequest, StoreRequest):
+            heads = [(queue[0][0], core) for core, queue in enumerate(self.queues)
+                     if queue and isinstance(queue[0][1], kind)]
+            if heads:
+                self.req_credits -= 1
+                return Grant("request", min(heads)[1])
+        return None
+
+    def complete(self, grant: Grant):
+        if grant.source == "ack":
+            return InvAck(self.responder.popleft())
+        queue = self.queues[grant.core]
+        if not queue:
+            self.req_credits += 1
+            return None
+        _, request = queue.popleft()
+        self.parts[grant.core].credit()
+        self.outstanding[grant.core] += 1
+        return request
+
+    def send(self):
+        grant = self.grant()
+        return None if grant is None else self.complete(grant)
+
+    def credit(self, request: int = 0, ack: int = 0) -> None:
+        self.req_credits += request
+        self.ack_credits += ack
+        if self.req_credits > XBAR_REQ_CREDITS or self.ack_credits > XBAR_ACK_CREDITS:
+            raise ModelError("crossbar credit returned with none taken")
+
+    # Crossbar return port
+
+    def deliver(self, packet) -> None:
+        if not self.rtn_ready:
+            raise ModelError("return sent while xbar_rtn_ready is low")
+        if isinstance(packet, Invalidation):
+            for core, part in enumerate(self.parts):
+                if not self.held[core]:
+                    part.receive(packet)
+            if len(self.responder) >= INV_QUEUE_DEPTH:
+                raise ModelError("responder queue overflow")
+            self.responder.append(packet.ident)
+            return
+        if self.outstanding[packet.core] == 0:
+            raise ModelError(f"return for core {packet.core} with nothing outstanding")
+        self.outstanding[packet.core] -= 1
+        if not self.held[packet.core]:
+            self.parts[packet.core].receive(packet)
+
+    def inv_done_forced(self, core: int) -> bool:
+        return bool(self.clamp >> core & 1) or self.held[core] or self.guard[core] > 0
+
+    def replay(self, core: int, invalidation: Invalidation | None = None):
+        """Replays one core's queue head. An invalidation passed here
+        arrives on the edge that sets the fill's valid bit."""
+        result = self.parts[core].replay(invalidation)
+        if invalidation is not None:
+            for other, part in enumerate(self.parts):
+                if other != core and not self.held[other]:
+                    part.receive(invalidation)
+            if len(self.responder) >= INV_QUEUE_DEPTH:
+                raise ModelError("responder queue overflow")
+            self.responder.append(invalidation.ident)
+        return result
+
+
+# ----------------------------------------------------------------------
+# L2 with a directory of each core's sets and ways
+# ----------------------------------------------------------------------
+
+class L2:
+    def __init__(self):
+        self.mem: dict[int, bytes] = {}
+        self.directory: list[dict[tuple[int, int], int]] = [{} for _ in range(CORES)]
+        self.unacked: deque[Invalidation] = deque()
+        self.next_ident = 0
+
+    def line_data(self, line: int) -> bytes:
+        return self.mem.get(line, bytes(LINE_BYTES))
+
+    def take(self, request) -> list:
+        """Answers one request. Returns the packets for the return port,
+        an invalidation first if other cores held the line."""
+        if isinstance(request, InvAck):
+            self.acknowledge(request.ident)
+            return []
+        if isinstance(request, LoadRequest):
+            if request.install:
+                records = self.directory[request.core]
+                for key in [key for key, line in records.items() if line == request.line]:
+                    del records[key]
+                records[(line_set(request.line), request.way)] = request.line
+            data = self.line_data(request.line)
+            return [Fill(request.core, request.thread, request.epoch, data)]
+
+        out = []
+        inv = self.write(request.dword << 3, request.data, request.mask, request.core)
+        if inv is not None:
+            out.append(inv)
+        out.append(StoreAck(request.core, request.thread, request.epoch, request.entry))
+        return out
+
+    def write(self, addr: int, data: int, mask: int = 0xFF, writer: int | None = None):
+        line = line_of(addr)
+        row = bytearray(self.line_data(line))
+        word = word_of(addr)
+        old = int.from_bytes(row[8 * word:8 * word + 8], "little")
+        row[8 * word:8 * word + 8] = merge(old, data, mask).to_bytes(8, "little")
+        self.mem[line] = bytes(row)
+        cores = [core for core in range(CORES) if core != writer]
+        return self.invalidate([line], cores)
+
+    def invalidate(self, lines: list[int], cores: list[int]) -> Invalidation | None:
+        base = line_set(lines[0]) >> 2
+        if any(line >> 2 != lines[0] >> 2 for line in lines):
+            raise ModelError("an invalidation names one 64-byte block")
+        inv = Invalidation(base, self.next_ident)
+        for core in cores:
+            records = self.directory[core]
+            ways: list[int | None] = [None] * 4
+            for (set_index, way), line in list(records.items()):
+                if line in lines:
+                    pair = set_index & 3
+                    if ways[pair] is not None:
+                        raise ModelError("the directory holds one line in two ways")
+                    ways[pair] = way
+                    del records[(set_index, way)]
+            if any(way is not None for way in ways):
+                inv.pairs[core] = ways
+        if not inv.pairs:
+            return None
+        if len(self.unacked) >= INV_QUEUE_DEPTH:
+            raise ModelError("more than INV_QUEUE_DEPTH invalidations unacknowledged")
+        self.next_ident = (self.next_ident + 1) % 256
+        self.unacked.append(inv)
+        return inv
+
+    def acknowledge(self, ident: int) -> None:
+        if not self.unacked:
+            raise ModelError(f"acknowledgment {ident} with no invalidation outstanding")
+        if self.unacked[0].ident != ident:
+            raise ModelError(f"acknowledgment {ident} out of order")
+        self.unacked.popleft()
+
+    def reset_exchange(self) -> list[Invalidation]:
+        """The clk_core reset exchange. Held requests and returns are
+        dropped by the crossbar, and every unacknowledged invalidation is
+        sent again once xbar_rtn_ready rises."""
+        return list(self.unacked)
