@@ -3,7 +3,7 @@
 # ======================================================================
 
 # Times in ps, loads in fF. DCU_MODE selects func (the default), shift, or
-# flow, which leaves scan_en and test_mode free.
+# flow, which leaves scan_en free.
 if {[info exists ::env(DCU_MODE)]} {
     set mode $::env(DCU_MODE)
 } else {
@@ -68,6 +68,14 @@ if {$mode eq "func"} {
 # pass SI and every clamp is open.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# flow leaves scan_en free, so synthesis and layout see the scan muxes.
+# It holds test_mode at 0, because test_mode opens the clamps only in
+# shift, at 10 ns, and would otherwise be timed at the core period into
+# every clamp gate.
+if {$mode eq "flow"} {
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------------

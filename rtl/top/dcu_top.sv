@@ -186,6 +186,7 @@ module dcu_top
   logic [CORES-1:0]                    isolate;
   logic [CORES-1:0]                    part_reset_bits;
   logic [CORES-1:0]                    part_rst_n;
+  logic [CORES-1:0]                    part_in_reset;
   logic [CORES-1:0]                    busy;
   logic                                miss;
 
@@ -217,8 +218,10 @@ module dcu_top
   logic [CORES-1:0]                    queue_store;
   logic [CORES-1:0]                    req_credit;
   logic [CORES-1:0]                    grant;
-  logic [CORES-1:0]                    send_valid;
-  logic [CORES-1:0][REQ_W-1:0]         send_data;
+  logic [CORES-1:0]                    bus_valid;
+  logic [CORES-1:0][REQ_W-1:0]         bus_data;
+  logic [1:0]                          row_valid;
+  logic [1:0][REQ_W-1:0]               row_data;
   logic [CORES-1:0]                    inv_done;
   logic                                ack_available;
   logic                                grant_ack;
@@ -242,7 +245,7 @@ module dcu_top
     .core_rst_n (core_rst_n),
     .clamp      (clamp),
     .part_reset (part_reset_bits),
-    .in_reset   (~part_rst_n),
+    .in_reset   (part_in_reset),
     .busy       (busy),
     .miss       (miss)
   );
@@ -258,11 +261,10 @@ module dcu_top
     .rtn_kind        (rtn_s0_kind),
     .rtn_core        (rtn_s0_core),
     .part_rst_n      (part_rst_n),
+    .in_reset        (part_in_reset),
     .busy            (busy)
   );
 
-  // test_mode opens every clamp.
-  assign isolate = clamp & {CORES{!test_mode}};
 
   // ======================================================================
   // Return port
@@ -734,27 +736,60 @@ module dcu_top
   assign scan_out[34:32] = '0;
 
   // ======================================================================
-  // Request queues
+  // Request queues and clamp enables, beside each partition
   // ======================================================================
 
+  // Each row's queues chain their heads east on the row's request bus,
+  // from column 0 to column 3, and the last stage feeds the arbiter.
   for (genvar q = 0; q < CORES; q++) begin : g_queue
+    logic             clamp_near;
+    logic             chain_valid;
+    logic [REQ_W-1:0] chain_data;
+
+    // The CLAMP bit is registered again beside its partition, so the
+    // clamp gates on the core outputs are not timed from the west strip.
+    // The clamp therefore opens and closes one cycle after CLAMP changes.
+    // test_mode opens every clamp.
+    always_ff @(posedge clk_core) begin
+      if (!core_rst_n) begin
+        clamp_near <= 1'b1;
+      end else begin
+        clamp_near <= clamp[q];
+      end
+    end
+
+    assign isolate[q] = clamp_near && !test_mode;
+
+    if (q % COLUMNS == 0) begin : g_first
+      assign chain_valid = 1'b0;
+      assign chain_data  = '0;
+    end else begin : g_next
+      assign chain_valid = bus_valid[q-1];
+      assign chain_data  = bus_data[q-1];
+    end
+
     assign queue_reset[q] = !core_rst_n || !part_rst_n[q];
     assign queue_store[q] = queue_data[q][REQ_KIND_LO];
 
     top_reqq #(
       .CORE (3'(q))
     ) u_reqq (
-      .clk_core   (clk_core),
-      .reset      (queue_reset[q]),
-      .scan_en    (scan_en),
-      .in_valid   (queue_valid[q]),
-      .in_data    (queue_data[q]),
-      .credit     (req_credit[q]),
-      .grant      (grant[q]),
-      .send_valid (send_valid[q]),
-      .send_data  (send_data[q])
+      .clk_core      (clk_core),
+      .reset_in      (queue_reset[q]),
+      .scan_en       (scan_en),
+      .in_valid      (queue_valid[q]),
+      .in_data       (queue_data[q]),
+      .credit        (req_credit[q]),
+      .grant         (grant[q]),
+      .bus_in_valid  (chain_valid),
+      .bus_in_data   (chain_data),
+      .bus_out_valid (bus_valid[q]),
+      .bus_out_data  (bus_data[q])
     );
   end
+
+  assign row_valid = {bus_valid[CORES-1], bus_valid[COLUMNS-1]};
+  assign row_data  = {bus_data[CORES-1], bus_data[COLUMNS-1]};
 
   // ======================================================================
   // Arbiter and responder, east column
@@ -764,12 +799,12 @@ module dcu_top
     .clk_core          (clk_core),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .queue_reset       (queue_reset),
     .queue_write       (queue_valid),
     .queue_write_store (queue_store),
+    .part_reset        (part_in_reset),
     .grant             (grant),
-    .send_valid        (send_valid),
-    .send_data         (send_data),
+    .row_valid         (row_valid),
+    .row_data          (row_data),
     .ack_available     (ack_available),
     .grant_ack         (grant_ack),
     .ack_send_valid    (ack_send_valid),
@@ -786,7 +821,7 @@ module dcu_top
     .rtn_kind       (rtn_s0_kind),
     .rtn_id         (rtn_s0_id),
     .inv_done       (inv_done),
-    .part_reset     (~part_rst_n),
+    .part_reset     (part_in_reset),
     .ack_available  (ack_available),
     .grant_ack      (grant_ack),
     .ack_send_valid (ack_send_valid),

@@ -15,14 +15,14 @@ module top_arb
   input  logic                          scan_en,
 
   // Queue writes, for the copies
-  input  logic [CORES-1:0]              queue_reset,
   input  logic [CORES-1:0]              queue_write,
   input  logic [CORES-1:0]              queue_write_store,
+  input  logic [CORES-1:0]              part_reset,
 
-  // Grants west, and the heads that come back
+  // Grants west, and the row buses that bring the heads back
   output logic [CORES-1:0]              grant,
-  input  logic [CORES-1:0]              send_valid,
-  input  logic [CORES-1:0][REQ_W-1:0]   send_data,
+  input  logic [1:0]                    row_valid,
+  input  logic [1:0][REQ_W-1:0]         row_data,
 
   // Responder
   input  logic                          ack_available,
@@ -36,14 +36,8 @@ module top_arb
   input  logic [1:0]                    xbar_req_credit
 );
 
-  localparam int RANK_W  = 2;
-  localparam int KEY_W   = RANK_W + AGE_W;
   localparam int REQ_CW  = $clog2(XBAR_REQ_CREDITS + 1);
   localparam int ACK_CW  = $clog2(XBAR_ACK_CREDITS + 1);
-
-  localparam logic [RANK_W-1:0] RANK_STORE = 2'd0;
-  localparam logic [RANK_W-1:0] RANK_LOAD  = 2'd1;
-  localparam logic [RANK_W-1:0] RANK_AGED  = 2'd2;
 
   // ----------------------------------------------------------------------
   // Time counter
@@ -66,16 +60,27 @@ module top_arb
   // Queue copies
   // ----------------------------------------------------------------------
 
+  logic [CORES-1:0]              copy_reset;
   logic [CORES-1:0]              pick;
   logic [CORES-1:0]              head_valid;
   logic [CORES-1:0]              head_store;
   logic [CORES-1:0]              head_aged;
   logic [CORES-1:0][AGE_W-1:0]   head_age;
+  logic [CORES-1:0][AGE_W-1:0]   next_age;
+  logic [CORES-1:0]              advance;
+  logic [CORES-1:0]              fresh;
+
+  // Registered here on the same edge as in the queue, so each copy is
+  // cleared in the same cycle as its queue. The queue takes the same term
+  // from part_rst_n, so the two share no gate across the die.
+  always_ff @(posedge clk_core) begin
+    copy_reset <= {CORES{!rst_n}} | part_reset;
+  end
 
   for (genvar q = 0; q < CORES; q++) begin : g_copy
     top_arb_copy u_copy (
       .clk_core    (clk_core),
-      .reset       (queue_reset[q]),
+      .reset       (copy_reset[q]),
       .scan_en     (scan_en),
       .write       (queue_write[q]),
       .write_store (queue_write_store[q]),
@@ -85,7 +90,10 @@ module top_arb
       .head_valid  (head_valid[q]),
       .head_store  (head_store[q]),
       .head_aged   (head_aged[q]),
-      .head_age    (head_age[q])
+      .head_age    (head_age[q]),
+      .next_age    (next_age[q]),
+      .advance     (advance[q]),
+      .fresh       (fresh[q])
     );
   end
 
@@ -147,48 +155,90 @@ module top_arb
   assign ack_ok = ack_available && (ack_credits > ACK_CW'(grant_ack));
 
   // ----------------------------------------------------------------------
-  // Arbitration
+  // Age order of the heads
   // ----------------------------------------------------------------------
 
-  logic [CORES-1:0]                  candidate;
-  logic [CORES-1:0][KEY_W-1:0]       key;
-  logic [CORES-1:0][CORES-1:0]       beats;
+  // older[i][j] is set when the head of queue i was enqueued before the
+  // head of queue j, ties to the lower queue number. Only i < j is held
+  // in flops. The order is updated on every edge from the compares of
+  // the entries behind the heads, so the grant cycle holds no age
+  // compare. A head loaded from a write on this edge is younger than
+  // every head already there, and one queue advances per edge at most.
+  logic [CORES-1:0][CORES-1:0] older;
+  logic [CORES-1:0][CORES-1:0] next_older;
 
-  // Class and age of each head
-  always_comb begin
-    for (int q = 0; q < CORES; q++) begin
-      if (head_aged[q]) begin
-        key[q] = {RANK_AGED, head_age[q]};
-      end else if (head_store[q]) begin
-        key[q] = {RANK_STORE, head_age[q]};
-      end else begin
-        key[q] = {RANK_LOAD, head_age[q]};
-      end
-    end
-  end
-
-  // An acknowledgment outranks every request. A queue being reset takes
-  // no grant, so no grant can reach it after its reset ends.
-  assign candidate = head_valid & ~queue_reset & {CORES{req_ok && !ack_ok}};
-
-  // Pairwise order, ties to the lower queue number
   always_comb begin
     for (int i = 0; i < CORES; i++) begin
       for (int j = 0; j < CORES; j++) begin
-        if (i == j) begin
-          beats[i][j] = 1'b1;
-        end else if (i < j) begin
-          beats[i][j] = key[i] >= key[j];
+        if (i < j) begin
+          next_older[i][j] = next_age[i] >= head_age[j];
         end else begin
-          beats[i][j] = key[i] > key[j];
+          next_older[i][j] = next_age[i] > head_age[j];
         end
       end
     end
   end
 
+  for (genvar i = 0; i < CORES; i++) begin : g_order_row
+    assign older[i][i] = 1'b1;
+
+    for (genvar j = i + 1; j < CORES; j++) begin : g_order
+      logic first;
+
+      always_ff @(posedge clk_core) begin
+        if (!rst_n) begin
+          first <= 1'b1;
+        end else if (fresh[i] && fresh[j]) begin
+          first <= 1'b1;
+        end else if (fresh[i]) begin
+          first <= 1'b0;
+        end else if (fresh[j]) begin
+          first <= 1'b1;
+        end else if (advance[i]) begin
+          first <= next_older[i][j];
+        end else if (advance[j]) begin
+          first <= !next_older[j][i];
+        end
+      end
+
+      assign older[i][j] = first;
+      assign older[j][i] = !first;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Arbitration
+  // ----------------------------------------------------------------------
+
+  logic [CORES-1:0] candidate;
+  logic [CORES-1:0] aged_class;
+  logic [CORES-1:0] load_class;
+  logic [CORES-1:0] store_class;
+  logic [CORES-1:0] winners;
+
+  // An acknowledgment outranks every request. A queue whose partition is
+  // in reset takes no grant, from the cycle before its queue is cleared
+  // to the last cycle of that clear, so no grant can reach it after its
+  // reset ends. A clk_core reset clears the grant register instead.
+  assign candidate = head_valid & ~part_reset & ~copy_reset & {CORES{req_ok && !ack_ok}};
+
+  assign aged_class  = candidate & head_aged;
+  assign load_class  = candidate & ~head_aged & ~head_store;
+  assign store_class = candidate & ~head_aged & head_store;
+
+  always_comb begin
+    if (aged_class != '0) begin
+      winners = aged_class;
+    end else if (load_class != '0) begin
+      winners = load_class;
+    end else begin
+      winners = store_class;
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < CORES; i++) begin
-      pick[i] = candidate[i] && ((beats[i] | ~candidate) == '1);
+      pick[i] = winners[i] && ((older[i] | ~winners) == '1);
     end
   end
 
@@ -209,7 +259,6 @@ module top_arb
   // ----------------------------------------------------------------------
 
   logic [REQ_W-1:0] ack_packet;
-  logic [REQ_W-1:0] merged;
 
   always_comb begin
     ack_packet = '0;
@@ -217,24 +266,17 @@ module top_arb
     ack_packet[REQ_INVID_HI:REQ_INVID_LO] = ack_send_id;
   end
 
-  // At most one queue or the responder drives its lines in a cycle.
-  always_comb begin
-    merged = ack_packet & {REQ_W{ack_send_valid}};
-    for (int q = 0; q < CORES; q++) begin
-      merged = merged | send_data[q];
-    end
-  end
-
+  // At most one row or the responder drives its lines in a cycle.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       xbar_req_valid <= 1'b0;
     end else begin
-      xbar_req_valid <= (send_valid != '0) || ack_send_valid;
+      xbar_req_valid <= row_valid[0] || row_valid[1] || ack_send_valid;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    xbar_req_data <= merged;
+    xbar_req_data <= row_data[0] | row_data[1] | (ack_packet & {REQ_W{ack_send_valid}});
   end
 
   // ----------------------------------------------------------------------
@@ -242,10 +284,10 @@ module top_arb
   // ----------------------------------------------------------------------
 
   logic [CORES:0] grants;
-  logic [CORES:0] senders;
+  logic [2:0]     senders;
 
   assign grants  = {grant, grant_ack};
-  assign senders = {send_valid, ack_send_valid};
+  assign senders = {row_valid, ack_send_valid};
 
   always_ff @(posedge clk_core) begin
     if (rst_n) begin
@@ -257,6 +299,8 @@ module top_arb
         else $error("more than one grant in a cycle");
       assert ((senders & (senders - 1'b1)) == '0)
         else $error("more than one packet for the request port");
+      assert ((advance & (advance - 1'b1)) == '0)
+        else $error("more than one queue copy advanced in a cycle");
       assert (!(grant_req && req_credits == '0))
         else $error("request granted without a credit");
       assert (!(grant_ack && ack_credits == '0))

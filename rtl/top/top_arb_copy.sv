@@ -18,11 +18,16 @@ module top_arb_copy
   // Popped on the edge that registers the grant
   input  logic              pop,
 
-  // Head class and age
+  // Head class, and the ages of the head and the entry behind it
   output logic              head_valid,
   output logic              head_store,
   output logic              head_aged,
-  output logic [AGE_W-1:0]  head_age
+  output logic [AGE_W-1:0]  head_age,
+  output logic [AGE_W-1:0]  next_age,
+
+  // How the head changes on this edge
+  output logic              advance,
+  output logic              fresh
 );
 
   localparam int DEPTH   = REQ_QUEUE_DEPTH;
@@ -39,7 +44,9 @@ module top_arb_copy
   logic                         next_store;
   logic [AGE_W-1:0]             next_stamp;
   logic [AGE_W-1:0]             head_stamp;
-  logic                         aged_before;
+  logic                         more;
+  logic                         head_aging;
+  logic                         next_aged;
 
   assign accept = write && !reset;
 
@@ -120,45 +127,45 @@ module top_arb_copy
   // Head
   // ----------------------------------------------------------------------
 
-  // The head keeps its stamp, so a grant only selects the next entry's
-  // class and stamp, with no sum behind it. The stamp is the time counter
-  // of the cycle after the write, so the age is 0 in that cycle.
+  // The stamp is the time counter of the cycle after the write, so the
+  // age is 0 in that cycle. A head written into an empty copy is the
+  // youngest of all heads.
+  assign more    = count > COUNT_W'(1);
+  assign advance = pop && more;
+  assign fresh   = accept && (!head_valid || (pop && !more));
+
+  assign head_age = now - head_stamp;
+  assign next_age = now - next_stamp;
+
+  // Aged flags for the next cycle, so the grant never waits on a sum.
+  // A head stays aged once it has been, even if its age wraps. An entry
+  // that waits behind its head for more than 2^AGE_W cycles wraps to a
+  // younger age, which changes only the order of service.
+  assign head_aging = head_age >= AGE_W'(AGE_LIMIT - 1);
+  assign next_aged  = next_age >= AGE_W'(AGE_LIMIT - 1);
+
   always_ff @(posedge clk_core) begin
     if (reset) begin
       head_valid <= 1'b0;
       head_store <= 1'b0;
       head_stamp <= '0;
-    end else if (pop && count > COUNT_W'(1)) begin
-      head_valid <= 1'b1;
+      head_aged  <= 1'b0;
+    end else if (advance) begin
       head_store <= next_store;
       head_stamp <= next_stamp;
-    end else if (pop && accept) begin
+      head_aged  <= next_aged;
+    end else if (fresh) begin
       head_valid <= 1'b1;
       head_store <= write_store;
       head_stamp <= stamp;
+      head_aged  <= 1'b0;
     end else if (pop) begin
       head_valid <= 1'b0;
-    end else if (!head_valid && accept) begin
-      head_valid <= 1'b1;
-      head_store <= write_store;
-      head_stamp <= stamp;
-    end
-  end
-
-  assign head_age = now - head_stamp;
-
-  // A head stays aged once it has been, even if its age wraps. An entry
-  // that waits behind its head for more than 2^AGE_W cycles wraps to a
-  // younger age, which changes only the order of service.
-  always_ff @(posedge clk_core) begin
-    if (reset || pop) begin
-      aged_before <= 1'b0;
+      head_aged  <= 1'b0;
     end else begin
-      aged_before <= head_aged;
+      head_aged  <= head_valid && (head_aged || head_aging);
     end
   end
-
-  assign head_aged = head_valid && (aged_before || head_age >= AGE_W'(AGE_LIMIT));
 
   // ----------------------------------------------------------------------
   // Checks

@@ -21,6 +21,7 @@ module top_drain
 
   // Partition resets, drain included
   output logic [CORES-1:0]      part_rst_n,
+  output logic [CORES-1:0]      in_reset,
   output logic [CORES-1:0]      busy
 );
 
@@ -68,13 +69,19 @@ module top_drain
   // cleared, until every request it sent has returned.
   logic [CORES-1:0] draining;
 
+  // in_reset is part_rst_n inverted, in flops of its own. part_rst_n
+  // runs to the partition pins and the queues beside them, and in_reset
+  // to the arbiter, the responder and STATUS, so no gate on the arbiter's
+  // paths hangs on a net that also reaches the far end of a row.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       draining   <= '0;
       part_rst_n <= '0;
+      in_reset   <= '1;
     end else begin
       draining   <= (part_reset_bits | draining) & busy;
       part_rst_n <= ~(part_reset_bits | draining);
+      in_reset   <= part_reset_bits | draining;
     end
   end
 

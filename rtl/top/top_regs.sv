@@ -140,10 +140,12 @@ module top_regs
   // Registers
   // ----------------------------------------------------------------------
 
-  logic write_clamp;
-  logic write_part_reset;
-  logic clear_miss;
-  logic miss_flag;
+  logic             write_clamp;
+  logic             write_part_reset;
+  logic             clear_miss;
+  logic             miss_flag;
+  logic [CORES-1:0] clamp_bits;
+  logic [CORES-1:0] reset_bits;
 
   assign write_clamp      = access && hold_write && (hold_addr == ADDR_CLAMP);
   assign write_part_reset = access && hold_write && (hold_addr == ADDR_PART_RESET);
@@ -151,15 +153,28 @@ module top_regs
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
+      clamp_bits <= '1;
+      reset_bits <= '1;
+    end else begin
+      if (write_clamp) begin
+        clamp_bits <= hold_wdata[CORES-1:0];
+      end
+      if (write_part_reset) begin
+        reset_bits <= hold_wdata[CORES-1:0];
+      end
+    end
+  end
+
+  // CLAMP and PART_RESET leave through flops of their own, so the write
+  // and read selects share no gate with the clamp enables along the strips
+  // or with the drain logic in the east column.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
       clamp      <= '1;
       part_reset <= '1;
     end else begin
-      if (write_clamp) begin
-        clamp <= hold_wdata[CORES-1:0];
-      end
-      if (write_part_reset) begin
-        part_reset <= hold_wdata[CORES-1:0];
-      end
+      clamp      <= clamp_bits;
+      part_reset <= reset_bits;
     end
   end
 
@@ -176,20 +191,30 @@ module top_regs
   // Read data
   // ----------------------------------------------------------------------
 
-  logic [31:0] read_value;
+  logic [31:0]       read_value;
+  logic [CORES-1:0]  status_reset;
+  logic [CORES-1:0]  status_busy;
+
+  // The status sources stand in the east column. They are registered
+  // here first, so the read select and its address decode stay in the
+  // west strip.
+  always_ff @(posedge clk_core) begin
+    status_reset <= in_reset;
+    status_busy  <= busy;
+  end
 
   always_comb begin
     read_value = '0;
     case (hold_addr)
       ADDR_CLAMP: begin
-        read_value[CORES-1:0] = clamp;
+        read_value[CORES-1:0] = clamp_bits;
       end
       ADDR_PART_RESET: begin
-        read_value[CORES-1:0] = part_reset;
+        read_value[CORES-1:0] = reset_bits;
       end
       ADDR_STATUS: begin
-        read_value[CORES-1:0]         = in_reset;
-        read_value[2*CORES-1:CORES]   = busy;
+        read_value[CORES-1:0]         = status_reset;
+        read_value[2*CORES-1:CORES]   = status_busy;
         read_value[STATUS_MISS]       = miss_flag;
       end
       ADDR_ID: begin

@@ -8,7 +8,7 @@ module top_reqq
   parameter logic [2:0] CORE = 3'd0
 ) (
   input  logic              clk_core,
-  input  logic              reset,
+  input  logic              reset_in,
   input  logic              scan_en,
 
   // From the partition, through its clamp
@@ -16,10 +16,14 @@ module top_reqq
   input  logic [REQ_W-1:0]  in_data,
   output logic              credit,
 
-  // Grant from the arbiter, and the head sent east
+  // Grant from the arbiter
   input  logic              grant,
-  output logic              send_valid,
-  output logic [REQ_W-1:0]  send_data
+
+  // Row request bus, from the west neighbour and on to the east
+  input  logic              bus_in_valid,
+  input  logic [REQ_W-1:0]  bus_in_data,
+  output logic              bus_out_valid,
+  output logic [REQ_W-1:0]  bus_out_data
 );
 
   localparam int DEPTH   = REQ_QUEUE_DEPTH;
@@ -30,38 +34,32 @@ module top_reqq
   localparam int MIDDLE_W = REQ_THREAD_HI - REQ_DWORD_LO + 1;
   localparam int STORED_W = 1 + MIDDLE_W + 64;
 
+  logic                            reset;
   logic [DEPTH-1:0]                write_slot;
   logic [DEPTH-1:0]                read_slot;
   logic [COUNT_W-1:0]              count;
-  logic                            granted;
   logic                            write;
+  logic                            pop;
   logic [DEPTH-1:0]                load;
   logic [STORED_W-1:0]             stored;
   logic [DEPTH-1:0][STORED_W-1:0]  selected;
   logic [STORED_W-1:0]             head;
+  logic                            send_valid;
+  logic [STORED_W-1:0]             send_head;
+  logic [REQ_W-1:0]                send_data;
+
+  // The core and partition resets arrive from both ends of the die. They
+  // are registered here, so no gate of the queue is shared with the
+  // arbiter's copy, which registers the same term in the east column.
+  always_ff @(posedge clk_core) begin
+    reset <= reset_in;
+  end
 
   assign write = in_valid && !reset;
 
-  // ----------------------------------------------------------------------
-  // Grant stage, beside the queue
-  // ----------------------------------------------------------------------
-
-  always_ff @(posedge clk_core) begin
-    if (reset) begin
-      granted <= 1'b0;
-    end else begin
-      granted <= grant;
-    end
-  end
-
-  // A grant that finds the queue reset or empty sends nothing, and the
-  // arbiter takes its crossbar credit back.
-  assign send_valid = granted && (count != '0) && !reset;
-
-  // The entry is freed on the read edge, but the credit is returned in
-  // the read cycle itself. The partition needs at least six more cycles
-  // to fill it again.
-  assign credit = send_valid;
+  // The head is always in the entries when its grant arrives, because
+  // the arbiter's copy is written on the same edge as the queue.
+  assign pop = grant && (count != '0) && !reset;
 
   // ----------------------------------------------------------------------
   // Pointers
@@ -78,7 +76,7 @@ module top_reqq
   always_ff @(posedge clk_core) begin
     if (reset) begin
       read_slot <= DEPTH'(1);
-    end else if (send_valid) begin
+    end else if (pop) begin
       read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
     end
   end
@@ -86,9 +84,9 @@ module top_reqq
   always_ff @(posedge clk_core) begin
     if (reset) begin
       count <= '0;
-    end else if (write && !send_valid) begin
+    end else if (write && !pop) begin
       count <= count + 1'b1;
-    end else if (!write && send_valid) begin
+    end else if (!write && pop) begin
       count <= count - 1'b1;
     end
   end
@@ -121,10 +119,6 @@ module top_reqq
     assign selected[e] = value & {STORED_W{read_slot[e]}};
   end
 
-  // ----------------------------------------------------------------------
-  // Head
-  // ----------------------------------------------------------------------
-
   always_comb begin
     head = '0;
     for (int e = 0; e < DEPTH; e++) begin
@@ -132,14 +126,68 @@ module top_reqq
     end
   end
 
+  // ----------------------------------------------------------------------
+  // Output register
+  // ----------------------------------------------------------------------
+
+  // The granted head is registered here and crosses east in a cycle of
+  // its own. The grant only enables the register, and the head is read
+  // from local flops.
+  logic send_clk;
+
+  clock_gate u_send_gate (
+    .clk         (clk_core),
+    .enable      (pop || reset),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    send_head <= head & {STORED_W{!reset}};
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      send_valid <= 1'b0;
+    end else begin
+      send_valid <= pop;
+    end
+  end
+
+  // The entry is freed on the edge that loads the output register, and
+  // its credit goes back in the cycle after. The credit has a flop of its
+  // own, equal to send_valid, so the net to the partition pin carries
+  // none of the row bus logic.
+  always_ff @(posedge clk_core) begin
+    if (reset) begin
+      credit <= 1'b0;
+    end else begin
+      credit <= pop;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Row bus stage
+  // ----------------------------------------------------------------------
+
   always_comb begin
     send_data = '0;
-    send_data[REQ_KIND_LO]                 = head[STORED_W-1];
+    send_data[REQ_KIND_LO]                 = send_head[STORED_W-1];
     send_data[REQ_CORE_HI:REQ_CORE_LO]     = CORE;
-    send_data[REQ_THREAD_HI:REQ_DWORD_LO]  = head[64 +: MIDDLE_W];
-    send_data[63:0]                        = head[63:0];
-    send_data                              = send_data & {REQ_W{send_valid}};
+    send_data[REQ_THREAD_HI:REQ_DWORD_LO]  = send_head[64 +: MIDDLE_W];
+    send_data[63:0]                        = send_head[63:0];
   end
+
+  // The stage outputs are kept, so synthesis cannot regroup the row's OR
+  // across the stages. Regrouped, one gate could take terms of both rows
+  // and of queues at both ends of a strip.
+  (* keep *) logic              stage_valid;
+  (* keep *) logic [REQ_W-1:0]  stage_data;
+
+  assign stage_valid   = bus_in_valid || send_valid;
+  assign stage_data    = bus_in_data | (send_data & {REQ_W{send_valid}});
+  assign bus_out_valid = stage_valid;
+  assign bus_out_data  = stage_data;
 
   // ----------------------------------------------------------------------
   // Checks
@@ -147,10 +195,12 @@ module top_reqq
 
   always_ff @(posedge clk_core) begin
     if (!reset) begin
-      assert (!(write && !send_valid && count == COUNT_W'(DEPTH)))
+      assert (!(write && !pop && count == COUNT_W'(DEPTH)))
         else $error("request queue written while full");
-      assert (!(grant && granted && count == COUNT_W'(1) && !write))
-        else $error("two grants for one queued request");
+      assert (!(grant && count == '0))
+        else $error("grant for an empty request queue");
+      assert (!(bus_in_valid && send_valid))
+        else $error("two queues of one row send in the same cycle");
       assert (!(write && (in_data[REQ_KIND_HI] || in_data[REQ_CORE_HI:REQ_CORE_LO] != CORE || in_data[71:64] != '0)))
         else $error("request from core %0d with a bit set that the queue does not keep", CORE);
     end
