@@ -120,7 +120,7 @@ interface gives in full.
 
 * Return one request credit or one acknowledgment credit per pulse of
   ``xbar_req_credit``, from pools of ``XBAR_REQ_CREDITS`` = 8 and
-  ``XBAR_ACK_CREDITS`` = 2.
+  ``XBAR_ACK_CREDITS`` = 8.
 * Send nothing on the return port while ``xbar_rtn_ready`` is low. At
   any other time the block takes one return a cycle without
   backpressure.
@@ -132,7 +132,7 @@ interface gives in full.
   load replaces the record of its set and way and removes every other
   record of its line, and a non-allocating load changes none. An
   invalidation names every set and way that holds the block.
-* Keep at most ``INV_QUEUE_DEPTH`` = 8 invalidations unacknowledged.
+* Keep at most ``INV_QUEUE_DEPTH`` = 16 invalidations unacknowledged.
 * Return the answers to one core's requests in the order sent.
 
 7 Power off and on

@@ -175,7 +175,10 @@ invalidation acknowledgment only against an acknowledgment credit.
    =========================  =====  =============================================
 
 The credit pools start at ``XBAR_REQ_CREDITS`` = 8 and
-``XBAR_ACK_CREDITS`` = 2.
+``XBAR_ACK_CREDITS`` = 8. An acknowledgment leaves about nine cycles
+after its invalidation arrives, so an invalidation on every return
+cycle is sustained when the crossbar returns each acknowledgment credit
+within eight cycles.
 
 .. table:: Request packet fields
 
@@ -266,10 +269,15 @@ edges of the one that launches it outside the DCU: its pairs' valid
 bits are cleared, and every outstanding load miss and store entry with
 a matching set and way is marked, by the fourth edge. The DCU then
 sends one acknowledgment with the same identifier. The L2 may have at
-most ``INV_QUEUE_DEPTH`` = 8 invalidations unacknowledged.
+most ``INV_QUEUE_DEPTH`` = 16 invalidations unacknowledged, which
+covers the acknowledgment's round trip at one invalidation a cycle. If
+a partition that is neither clamped nor in reset fails to report an
+invalidation done at the fixed latency, no acknowledgment is sent and
+``STATUS`` bit 16 is set.
 
-A fill or acknowledgment whose epoch differs from the partition's
-current epoch is dropped.
+The partition sends every request with epoch 0 and drops a fill or
+acknowledgment with epoch 1. Old returns are kept out by the drain of
+section 2.3, not by the epoch.
 
 6 Register port
 ===============

@@ -66,8 +66,8 @@ package dcu_pkg;
 
   // Crossbar credits and responder
   localparam int XBAR_REQ_CREDITS = 8;
-  localparam int XBAR_ACK_CREDITS = 2;
-  localparam int INV_QUEUE_DEPTH  = 8;
+  localparam int XBAR_ACK_CREDITS = 8;
+  localparam int INV_QUEUE_DEPTH  = 16;
   localparam int INV_ID_W         = 8;
 
   // Per-core request queue, sized to its credit loop
