@@ -17,8 +17,23 @@ and the interface.
 
 A finding is rated high when its case loses data, a transfer or an
 acknowledgment, deadlocks, or misses a target, and medium when it costs
-throughput only. The last column names the testbench run, protocol
-model or timing run that covers it.
+throughput only. The last column names where each case is exercised,
+and does not record a result. The names used there are listed below.
+
+======================================  ============================================================================
+Name                                    Meaning
+======================================  ============================================================================
+``races``, ``full`` and the like        a run of the sign-off testbench (Clamper-DCU specification, section 7.1)
+``messages``, ``pipeline``              a protocol model, with the variant constant set false where one is named
+                                        (Clamper-DCU verification plan, section 2)
+``test_...``                            a test of the Python reference model under ``tests/model``
+``off-state``, ``parity-test`` and      a project check (Clamper-DCU specification, section 7.3)
+the like
+======================================  ============================================================================
+
+Cases marked *model only* are exercised by the models but cannot be
+produced at the ports, and cases marked *not at the ports* change state
+that the ports cannot show.
 
 2 First review
 ==============
@@ -27,7 +42,7 @@ The findings of the first review are listed below.
 
 .. list-table:: First review
    :header-rows: 1
-   :widths: 5 36 8 30 21
+   :widths: 5 34 7 28 26
 
    * - ID
      - Failing case
@@ -43,9 +58,13 @@ The findings of the first review are listed below.
      - high
      - One request per thread in P0 to P3, with ready falling on
        acceptance. P3 checks again against the state updated in that
-       cycle, and the matcher marks requests in P1 to P3.
-     - ``races`` (each case at spacings of 1, 2 and 3 cycles),
-       ``pipeline`` model
+       cycle, and an invalidation clears the ways that requests in P1
+       to P3 carry.
+     - ``races`` (a thread offering 14 stores into its SAB, store then
+       load at spacings of 1, 2 and 3 cycles, a victim with stores to
+       its set), ``full`` (SAB full), ``pipeline`` (P3 rechecks and the
+       own-store compare, each removed in a copy). The clearing of
+       requests in P1 and P2 is *not at the ports*.
    * - R2
      - An invalidation of a fill's set and way arrives while the fill's
        rows are written, after the fill read its mark, and is
@@ -57,18 +76,21 @@ The findings of the first review are listed below.
        and a clear wins over a set. A miss never takes a way held by
        an LMB entry, and a load matching an allocating entry is
        non-allocating.
-     - ``races`` (invalidation swept over every cycle of a fill, two
-       threads missing on one line and on one set), ``pipeline`` model
+     - ``invalidate`` (an invalidation swept over every cycle of a
+       fill), ``races`` (misses on one line and on one set),
+       ``pipeline``, ``test_invalidation_clear_wins_over_fill_set``,
+       ``test_miss_cannot_take_held_way``
    * - R3
      - A fill's tag write in a store slot collides with the store's
        tag read at another set, so either the store sees a false hit or
        the write is lost. Writing one way also overwrites the partner
        way's tag in the same row.
      - high
-     - A fill reads and rewrites its tag row in two stolen or empty
-       slots. Store slots carry only acknowledgment data writes.
-     - ``races`` (fills to one set under a stream of stores, partner
-       tag and parity checked)
+     - A fill reads its tag pair row in slot A and writes it with both
+       ways in slot B, both in empty slots. Store slots carry only
+       acknowledgment data writes.
+     - ``races`` (fills to one set under a stream of stores, both ways
+       read back from two cores)
    * - R4
      - A queue head 650 um from the pins needs a crossing, an
        arbitration and two more crossings in one cycle, about 1,500 ps.
@@ -76,22 +98,29 @@ The findings of the first review are listed below.
        nowhere to go, and an invalidation acknowledgment waits behind a
        store that the L2 holds for that acknowledgment.
      - high
-     - Grants from a copy of the queue heads in the east column, with a
-       registered stage each way. ``REQ_QUEUE_DEPTH`` sized to its
-       credit loop. A credit-based request port with a separate pool
-       for acknowledgments.
-     - placed and flat timing of the top, ``stores`` (one core storing
-       every cycle), ``full`` (request credits withheld)
+     - Grants from a copy of the queues in the east column with an
+       age-order matrix kept a cycle ahead, the grant registered west,
+       and the granted head registered beside its queue before it
+       crosses east. ``REQ_QUEUE_DEPTH`` = 9 sized to its credit loop.
+       A credit-based request port with a separate pool for
+       acknowledgments.
+     - placed timing of the top at SS, WNS +41 ps after the crossing
+       was registered (-365 ps before), ``stores`` (one core storing
+       every cycle), ``full`` with ``+seed=5`` (request credits
+       withheld, listed as a miss),
+       ``test_request_credits_hold_loads_and_stores_not_acks``
    * - R5
      - An invalidation that arrives during ``rst_core_n`` is taken with
        no ready and never acknowledged. After the reset an old fill,
        matched only by core and thread, is installed under a new
        miss's tag.
      - high
-     - ``xbar_rtn_ready`` is low during a ``clk_core`` reset. Every
-       request carries a reset epoch that its return echoes, and
-       returns of an earlier epoch are dropped.
-     - ``reset_core``
+     - ``xbar_rtn_ready`` is low during a ``clk_core`` reset. Old
+       returns are kept out by the crossbar's reset exchange (S5) and
+       the drain (S3). The epoch field is fixed at 0, and a return
+       with epoch 1 is dropped.
+     - ``reset_core``, ``test_core_reset_mid_traffic_and_first_access_after``,
+       ``test_old_epoch_return_is_dropped``
    * - R6
      - ``rst_reg_n`` alone resets the clamp registers to clamped, and a
        request that spent its credits and a load response are ANDed
@@ -103,7 +132,8 @@ The findings of the first review are listed below.
        by a handshake that ``rst_reg_n`` leaves alone. Each top queue
        resets with its partition. ``inv_done`` forced to 1 while
        clamped or in reset.
-     - ``reset_reg``, ``reset_part``, off-state simulation
+     - ``reset_reg``, ``reset_part``, ``off-state``, ``xprop-reset``,
+       ``test_reg_reset_keeps_clamp_state``
    * - R7
      - Seven threads hold eight stores and a miss each and the eighth
        holds one store, which uses all 64 fill-queue entries. The
@@ -115,8 +145,12 @@ The findings of the first review are listed below.
        the other 56 under ``req_store_ready``. Size figures corrected.
        Keeping ``SAB_DEPTH`` at 8 regardless of size was not adopted,
        because 4 to 12 is accepted and the planned size is asked for.
+       ``SAB_DEPTH`` is 6 after the first synthesis.
      - ``full`` (every SAB full, then a miss on each thread), cell
-       count of the first synthesis
+       counts of the first synthesis (Clamper-DCU specification,
+       section 8), ``test_store_share_holds_stores_only``. At a depth
+       of 6 the store share cannot be used up, so its limit is
+       *model only*.
    * - R8
      - Sustained 32-bit stores to consecutive addresses each need a
        read and a write of one data SRAM at acknowledgment, so
@@ -124,7 +158,8 @@ The findings of the first review are listed below.
      - medium
      - A one-row merge buffer lets consecutive acknowledgments to one
        row share the read.
-     - ``stores`` (sustained partial stores with their acceptance rate)
+     - ``stores`` (sustained partial stores on cores 0 and 5, printing
+       their acceptance rates)
 
 3 Second review
 ===============
@@ -133,7 +168,7 @@ The cases of the second review are listed below.
 
 .. list-table:: Second review
    :header-rows: 1
-   :widths: 5 36 8 30 21
+   :widths: 5 34 7 28 26
 
    * - ID
      - Failing case
@@ -149,8 +184,11 @@ The cases of the second review are listed below.
      - A fill is not installed when a store in P1 to P3 addresses its
        line on the installing edge. A load's P1 match against an
        allocating LMB entry is carried to P3.
-     - ``races`` (a store at every cycle across a fill's install),
-       ``pipeline`` model
+     - ``races`` (a store, and a second load, at every offset across a
+       fill's install), ``pipeline`` with ``INSTALL_CHECKS_STORES``
+       and with ``LOAD_CARRIES_LMB_MATCH``,
+       ``test_store_in_pipeline_blocks_install``,
+       ``test_miss_matched_in_p1_stays_non_allocating``
    * - S2
      - The L2 can record one line in two ways of a core, while an
        invalidation names only one of them.
@@ -158,8 +196,12 @@ The cases of the second review are listed below.
      - An installing load replaces the record of its set and way and
        removes every other record of the line for that core. A
        non-allocating load changes no record.
-     - ``random`` and ``races`` against the testbench's directory by
-       core, set and way, ``messages`` model
+     - ``races`` (a second load across a fill's install, then an
+       outside store) and ``random`` against the testbench's directory
+       by core, set and way, ``messages`` with
+       ``L2_DROPS_OTHER_RECORDS``,
+       ``test_install_replaces_record_and_drops_other_ways``. The path
+       through a tag parity error is *model only*.
    * - S3
      - A one-bit epoch accepts an old return after two resets or a
        power cycle.
@@ -167,9 +209,10 @@ The cases of the second review are listed below.
      - A partition put in reset by ``PART_RESET`` stays in reset until
        the top's count of its loads and stores at the crossbar is
        zero, shown in ``STATUS``. For ``rst_core_n`` the crossbar's
-       reset exchange discards returns. The epoch stays as a second
-       guard.
-     - ``reset_part`` (two resets with returns outstanding), ``power``
+       reset exchange discards returns. The epoch is fixed at 0.
+     - ``reset_part`` (the bit set and cleared twice with returns
+       held), ``power``, ``messages`` with ``PART_RESET_DRAINS``,
+       ``test_partition_reset_waits_for_drain``
    * - S4
      - An invalidation already in the return pipeline when a partition
        leaves reset is never applied by it and never acknowledged.
@@ -177,7 +220,9 @@ The cases of the second review are listed below.
      - ``inv_done`` is forced to 1 for ``INV_GUARD`` cycles after the
        partition leaves reset, covering the latency from ``rtn_s0`` to
        the responder's sample.
-     - ``reset_part`` (invalidations across the release)
+     - ``reset_part`` (an invalidation on every return cycle across the
+       release), ``test_invalidation_done_forced_in_reset_and_guard``.
+       Not in the protocol models.
    * - S5
      - A reset of ``clk_core`` alone loses invalidation
        acknowledgments and crossbar credits.
@@ -186,12 +231,20 @@ The cases of the second review are listed below.
        requests and returns, both credit pools return to their reset
        values, and the L2 then resends every unacknowledged
        invalidation.
-     - ``reset_core``
+     - ``reset_core`` (returns held and acknowledgment credits withheld
+       at the reset, then every credit pool checked), ``messages``
+       (credit restart and resend, each removed in a copy)
    * - S6
      - A partition reset between a grant and the queue read leaks a
        crossbar request credit.
      - high
-     - The queue and the arbiter's copy of it are cleared together. A
-       grant that reaches a cleared or empty queue sends nothing and
-       returns its credit in that cycle.
-     - ``reset_part`` (reset with a grant in flight)
+     - The queue and the arbiter's copy of it are cleared together, one
+       cycle after the partition's reset asserts, and the arbiter
+       grants the queue nothing from that assertion. A grant that
+       reaches the queue in the first cycle is still sent and counted
+       by the drain. A grant that finds the queue cleared sends nothing
+       and returns its credit.
+     - ``reset_part`` (reset while credits return to filled queues,
+       then every credit pool checked),
+       ``test_grant_to_reset_queue_returns_credit``. Not in the
+       protocol models.

@@ -110,7 +110,9 @@ used synchronously after its synchronizer. After ``rst_core_n``, every
 partition is clamped and held in reset. Software then writes ``0x00``
 to ``CLAMP`` and, in a later access, ``0x00`` to ``PART_RESET``. The
 clamps must open first, because a partition that runs behind a closed
-clamp can accept a request that its core never saw accepted.
+clamp can accept a request that its core never saw accepted. The
+clamps follow a ``CLAMP`` write two ``clk_core`` cycles after it is
+applied, well inside one register access.
 
 6 Crossbar obligations
 ======================
@@ -120,20 +122,27 @@ interface gives in full.
 
 * Return one request credit or one acknowledgment credit per pulse of
   ``xbar_req_credit``, from pools of ``XBAR_REQ_CREDITS`` = 8 and
-  ``XBAR_ACK_CREDITS`` = 8.
+  ``XBAR_ACK_CREDITS`` = 8. An invalidation on every return cycle is
+  sustained only when each acknowledgment credit comes back within
+  eight cycles.
 * Send nothing on the return port while ``xbar_rtn_ready`` is low. At
   any other time the block takes one return a cycle without
   backpressure.
 * While ``xbar_rtn_ready`` is low after a ``clk_core`` reset, discard
   every held request of the block and every return addressed to it,
-  reset both credit pools, and send every unacknowledged invalidation
-  again once ready rises.
+  reset both credit pools, and once ready rises send every
+  unacknowledged invalidation again, with those created meanwhile.
 * Keep, per core, a directory of L1 lines by set and way. An installing
   load replaces the record of its set and way and removes every other
   record of its line, and a non-allocating load changes none. An
-  invalidation names every set and way that holds the block.
-* Keep at most ``INV_QUEUE_DEPTH`` = 16 invalidations unacknowledged.
-* Return the answers to one core's requests in the order sent.
+  invalidation names every set and way that holds the block, and its
+  records are removed when it is sent.
+* Keep at most ``INV_QUEUE_DEPTH`` = 16 invalidations unacknowledged,
+  each with an identifier distinct from the others. The block's
+  acknowledgment queue holds 16 entries and sends the acknowledgments
+  in invalidation order.
+* Return the answers to one core's requests in the order sent, so each
+  thread's store acknowledgments return in the order of its stores.
 
 7 Power off and on
 ==================

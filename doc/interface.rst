@@ -72,7 +72,8 @@ low. The DCU keeps no state of earlier requests after the reset.
 * Both request credit pools return to their reset values
   (``XBAR_REQ_CREDITS`` and ``XBAR_ACK_CREDITS``) on both sides.
 * After ``xbar_rtn_ready`` rises, the L2 sends again every invalidation
-  that this DCU has not acknowledged.
+  that this DCU has not acknowledged, together with those it created
+  while ``xbar_rtn_ready`` was low.
 
 A register access in progress during a clk_core reset completes after
 the reset ends. Its write is applied once the reset has ended, or not at
@@ -93,8 +94,10 @@ on the clk_core side or not at all. Its ``reg_ack`` is not given.
 
 Writing 1 to bit N of ``PART_RESET`` holds partition N in reset. Its
 core port then accepts nothing, and its top request queue and its
-credits are cleared with it. A grant already issued to that queue sends
-nothing and gives its crossbar credit back. The partition stays in
+credits are cleared with it, one cycle after the partition's reset
+asserts. A request granted in that first cycle is still sent. A grant
+that finds the queue cleared sends nothing and gives its crossbar
+credit back. The partition stays in
 reset, even after bit N is cleared, until every load and store that it
 had sent to the crossbar has returned, so no return of an older request
 can reach it afterwards. ``STATUS`` shows this drain. While a partition
@@ -137,11 +140,13 @@ transferred may be changed or withdrawn in the next cycle.
 Each thread has at most one request inside the partition's pipeline, so
 ``req_ready[t]`` falls in the cycle after thread t's request is
 transferred. It stays low while thread t's load miss is outstanding,
-while all ``SAB_DEPTH`` of thread t's store entries are in use, and
+while all ``SAB_DEPTH`` = 6 of thread t's store entries are in use, and
 while the partition holds too few request credits for the requests in
 its pipeline. It also falls for one cycle when the fill queue takes an
 SRAM slot (section 7). ``req_store_ready`` falls when the stores' share
-of the fill queue (56 entries) is used up.
+of the fill queue (56 entries) is used up. At ``SAB_DEPTH`` = 6 the
+stores hold at most 48 entries, so ``req_store_ready`` never falls
+while the partition runs.
 
 A load that hits is answered four cycles after it is transferred (on
 the fourth rising edge after the transfer cycle). A load that misses is
@@ -153,7 +158,11 @@ has been replayed.
 
 ``rsp_error`` is high on a response whose lookup found a tag parity
 error in a valid way of its set. The ways in error are invalidated and
-the load is served as a miss, so its data is correct.
+the load is sent to the L2 as a non-allocating miss, so its data is
+correct. A store whose lookup finds a parity error invalidates the ways
+in error as well, and hits only an error-free way with a matching tag.
+Otherwise it is sent as a miss. In neither case is the L2 told of the
+invalidated ways.
 
 4 Crossbar request port
 =======================
@@ -188,7 +197,7 @@ within eight cycles.
    kind          ``[129:128]``   0 load, 1 store, 2 invalidation acknowledgment
    core          ``[127:125]``   core number (0 in an acknowledgment)
    thread        ``[124:122]``   thread (0 in an acknowledgment)
-   epoch         ``[121]``       reset epoch of the partition, echoed in the return
+   epoch         ``[121]``       always 0, echoed in the return (section 5)
    ============  ==============  ==================================================
 
 .. table:: Load fields
@@ -197,7 +206,7 @@ within eight cycles.
    Field         Bits            Meaning
    ============  ==============  ==================================================
    install       ``[120]``       1 if the line will be installed in the L1
-   way           ``[119:118]``   way chosen for the line, valid if install is 1
+   way           ``[119:118]``   way chosen for the line if install is 1, else 0
    word          ``[117]``       requested dword within the line
    line          ``[116:81]``    line address
    ============  ==============  ==================================================
@@ -207,24 +216,28 @@ within eight cycles.
    ============  ==============  ==================================================
    Field         Bits            Meaning
    ============  ==============  ==================================================
-   entry         ``[120:117]``   store-acknowledgment entry of the thread
+   entry         ``[120:117]``   lowest free store-acknowledgment entry of the thread
    mask          ``[116:109]``   byte mask
    dword         ``[108:72]``    dword address
    data          ``[63:0]``      store data
    ============  ==============  ==================================================
 
 An acknowledgment carries the invalidation's identifier in ``[7:0]``.
-Every bit not named is 0.
+Every bit not named is 0. In a load or store, bit 129 and bits
+``[71:64]`` are therefore always 0.
 
 The L2 must keep, for each core, a directory of its L1 lines by set and
 way. An installing load of line X into set S and way W replaces the
 record of (S, W) and removes every other record of X for that core. A
 non-allocating load (install 0) changes no record. An invalidation must
-name every (S, W) pair that the directory holds for the block.
+name every (S, W) pair that the directory holds for the block, and the
+L2 removes those records when it sends the invalidation.
 
 The L2 answers the requests of one core in the order they are sent, and
-the crossbar keeps that order on the return port. Returns of different
-cores may be interleaved.
+the crossbar keeps that order on the return port. A thread's store
+acknowledgments therefore return in the order of its stores, each for
+the thread's oldest outstanding entry. Returns of different cores may
+be interleaved.
 
 5 Crossbar return port
 ======================
@@ -270,14 +283,16 @@ bits are cleared, and every outstanding load miss and store entry with
 a matching set and way is marked, by the fourth edge. The DCU then
 sends one acknowledgment with the same identifier. The L2 may have at
 most ``INV_QUEUE_DEPTH`` = 16 invalidations unacknowledged, which
-covers the acknowledgment's round trip at one invalidation a cycle. If
+covers the acknowledgment's round trip at one invalidation a cycle, and
+their identifiers must be distinct. Acknowledgments leave in the order
+of the invalidations. If
 a partition that is neither clamped nor in reset fails to report an
 invalidation done at the fixed latency, no acknowledgment is sent and
 ``STATUS`` bit 16 is set.
 
 The partition sends every request with epoch 0 and drops a fill or
 acknowledgment with epoch 1. Old returns are kept out by the drain of
-section 2.3, not by the epoch.
+section 2.3 and the reset exchange of section 2.1, not by the epoch.
 
 6 Register port
 ===============
@@ -301,7 +316,8 @@ about five ``clk_reg`` cycles.
    ``reg_write``            in     1 for a write
    ``reg_addr[7:0]``        in     byte address of a 32-bit register
    ``reg_wdata[31:0]``      in     write data
-   ``reg_rdata[31:0]``      out    read data, valid while ``reg_ack`` is high
+   ``reg_rdata[31:0]``      out    read data, valid while ``reg_ack`` is high, 0
+                                   after a write
    =======================  =====  ==============================================
 
 .. table:: Registers
@@ -321,6 +337,11 @@ about five ``clk_reg`` cycles.
 
 Other addresses read 0 and ignore writes. Bits not named read 0.
 
+A write takes effect on the ``clk_core`` edge at which the access is
+applied. The clamps of partition N open or close two ``clk_core``
+cycles after a ``CLAMP`` write. ``STATUS`` bits ``[15:0]`` are one
+``clk_core`` cycle old when a read is applied.
+
 7 Ordering and conflict outcomes
 ================================
 
@@ -332,8 +353,9 @@ address or resource.
    ===============================================  =================================================================
    Case                                             Outcome
    ===============================================  =================================================================
-   store then load of one line, one thread          The load is sent to the L2 as a non-allocating load behind the
-                                                    store and returns the stored data.
+   store then load of one line, one thread          The load misses even if the L1 holds the line. It is sent to the
+                                                    L2 as a non-allocating load behind the store and returns the
+                                                    stored data.
    two threads store to one dword                   Both reach the L2 in transfer order. The later one wins in the
                                                     L2, and in the L1 when both hit.
    store to a line with a load miss outstanding     The load miss is marked. Its fill answers the load and is not
@@ -344,23 +366,34 @@ address or resource.
    two load misses to one set                       The second never takes a way held by an outstanding miss. With no
                                                     free way it is sent as a non-allocating load.
    load miss victimizing a way that store entries   The victim's valid bit is cleared and those store entries are
-   hold                                             marked, so their acknowledgments do not write the L1.
+   hold                                             marked, so their acknowledgments do not write the L1. Not
+                                                    visible at the ports.
    invalidation against a fill                      A fill whose entry is marked before the edge that sets its valid
                                                     bit is not installed. A clear in the same cycle as the set wins.
-   invalidation against an acknowledgment           A marked entry does not write the L1.
-   invalidation against an allocation or a          The request is marked and allocates marked.
-   request in the pipeline
+   invalidation of an old line against a miss       The miss is marked, because an invalidation compares set and way
+   that took its set and way for a new line         only. Its fill answers the load and is not installed.
+   invalidation against an acknowledgment           A marked entry does not write the L1. Not visible at the ports.
+   invalidation against an allocation or a          The cleared way drops out of the request's lookup. A store whose
+   request in the pipeline                          way was cleared allocates as a miss, and a load miss whose
+                                                    chosen way was cleared allocates marked.
+   invalidation after a load hit's lookup           The response carries the data read at the lookup. The
+                                                    acknowledgment may reach the crossbar before the response.
    fill replay against core access                  Replay takes SRAM slots. Core ready falls one cycle ahead of a
                                                     taken slot, and the order between them is free.
    SAB of a thread full                             That thread's ready falls until an acknowledgment is replayed.
    LMB entry busy                                   That thread's ready falls until its fill is replayed.
-   fill queue store share full                      ``req_store_ready`` falls. Loads go on.
+   fill queue store share full                      ``req_store_ready`` falls. Loads go on. Not reachable at
+                                                    ``SAB_DEPTH`` = 6.
    top request queue full                           All ready signals of the core fall.
    crossbar request credits used up                 No load or store is granted. Acknowledgments go on.
    responder queue full                             Not allowed by the L2 (at most ``INV_QUEUE_DEPTH`` outstanding).
    returns during a clk_core reset                  Not sent (``xbar_rtn_ready`` low).
    returns after a partition reset                  None can arrive. The partition leaves reset only when drained.
    ===============================================  =================================================================
+
+The marks in the two rows not visible at the ports never change what a
+port shows (Clamper-DCU specification, section 2.7), so a testbench
+cannot observe them.
 
 8 Partition boundary
 ====================
@@ -398,10 +431,13 @@ clamp gate in the top.
 The partition starts with ``REQ_QUEUE_DEPTH`` = 9 request credits,
 one for each entry of its top queue, and takes one when it accepts a
 request into its pipeline. A load that hits gives its credit back as it
-leaves the pipeline. The top queue returns one on ``req_credit`` in
-the cycle in which it reads an entry out.
+leaves the pipeline. The top queue returns one by raising
+``req_credit`` for the cycle after the edge at which it registers a
+granted head, and the partition counts it one cycle later.
 
 The partition captures ``rtn_valid`` and ``rtn_data`` in registers on
-every edge. For an invalidation captured on edge C, the valid bits are
-cleared and the entries marked on edge C + 1, and ``inv_done`` is high
-for the one cycle after edge C + 1. The top samples it on edge C + 2.
+every edge, and never reads the invalidation identifier or
+``rtn_data[131:128]``. For an invalidation captured on edge C, the
+valid bits are cleared and the entries marked on edge C + 1, and
+``inv_done`` is high for the one cycle after edge C + 1. The top
+samples it on edge C + 2.

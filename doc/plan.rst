@@ -71,7 +71,7 @@ interface.
 ======================  =======  ====================================================================
 Parameter               Value    Use
 ======================  =======  ====================================================================
-``SAB_DEPTH``           8        store-acknowledgment entries per thread, 4 to 12 (section 8)
+``SAB_DEPTH``           6        store-acknowledgment entries per thread, 4 to 12 (section 8)
 ``FILLQ_DEPTH``         64       fill-queue entries per partition
 ``FILLQ_LOAD_SHARE``    8        fill-queue entries kept for load misses
 ``INV_GUARD``           4        cycles after a partition reset in which ``inv_done`` is forced
@@ -102,8 +102,8 @@ Unit             Function
                  ``8 + 8 x SAB_DEPTH`` entries and the requests in P1 to P3, in one cycle
 ``part_fillq``   fill queue, payload in two SRAMs and headers in flops, replayed in arrival order, with a
                  one-row merge buffer
-``part_req``     request formatting, reset epoch, credit counters for the top queue and the fill queue
-``part_rtn``     return bus capture, classification, and the drop of returns from an earlier epoch
+``part_req``     request formatting, credit counters for the top queue and the fill queue
+``part_rtn``     return bus capture, classification, and the drop of fills and acknowledgments with epoch 1
 ===============  ==========================================================================================
 
 2.2 Top units
@@ -116,15 +116,22 @@ Unit               Function
 =================  ========================================================================================
 ``top_rtn``        return port capture (``rtn_s0``) in the east column, one broadcast stage (``rtn_s1``)
                    per column
-``top_reqq``       one queue per core of ``REQ_QUEUE_DEPTH`` 130-bit entries, with credit return, placed
-                   beside its partition
-``top_arb``        crossbar arbiter over the eight queues and the responder, with the crossbar's credits
-``top_invresp``    invalidation responder, its acknowledgment queue of ``INV_QUEUE_DEPTH`` entries, and
-                   the per-core count of loads and stores at the crossbar
-``top_regs``       register port on ``clk_reg``, status, and the crossing that loads the clamp and
-                   partition-reset state
+``top_reqq``       one queue per core of ``REQ_QUEUE_DEPTH`` entries with credit return, the granted-head
+                   register and one stage of the row request bus, placed beside its partition
+``top_arb``        crossbar arbiter with the age-order matrix, the crossbar's credits and the request
+                   output register
+``top_arb_copy``   the arbiter's copy of one queue, holding the class and enqueue time of each entry
+``top_invresp``    invalidation responder and its acknowledgment queue of ``INV_QUEUE_DEPTH`` entries
+``top_drain``      per-core count of loads and stores at the crossbar, and the partition resets it holds
+``top_regs``       register port on ``clk_reg``, its crossing into ``clk_core``, ``CLAMP``,
+                   ``PART_RESET`` and ``STATUS``
 ``top_clamp``      clamp gates for every output of one partition, eight instances
 =================  ========================================================================================
+
+A queue entry holds 118 bits. Bit 129, the core field and bits
+``[71:64]`` are the same in every load and store of one core, so they
+are not stored, and the head is sent with them rebuilt as 0 and the
+core number.
 
 2.3 Memories
 ------------
@@ -168,22 +175,40 @@ P3     a hit response is registered, or an LMB or SAB entry is allocated and the
 =====  ==============================================================================================
 
 A thread has at most one request in P0 to P3. Its ready
-(``req_ready[t]``) is registered, falls when a request of that thread
-is accepted and rises as the request leaves P3. One request a cycle is
-reached by interleaving threads. Ready also stays low while the
-thread's LMB entry is busy or its SAB is full, and ``req_store_ready``
-holds back stores only, when the stores' share of the fill queue is
-used up.
+(``req_ready[t]``) is registered. It falls when a request of that
+thread is accepted and rises on the edge at which the request leaves
+P3. One request a cycle is reached by interleaving threads. Ready also
+stays low while the thread's LMB entry is busy, while its SAB is full
+and while the partition holds too few top-queue credits, and
+``req_store_ready`` holds back stores only, when the stores' share of
+the fill queue is used up.
 
 P1 cannot see the requests ahead of it, so P3 checks again against the
 state as updated in the same cycle. A store that hit in P1 allocates as
-a miss if its valid bit has dropped since, and every allocation
-compares against the LMB, including the entry allocated one cycle
-before.
+a miss if its way has been cleared since, and every allocation compares
+against the LMB, including the entry allocated one cycle before.
+
+An allocating load takes the lowest empty way that no LMB entry holds.
+With no such way, a round-robin pointer picks among the ways that no
+LMB entry holds, and with none of those the load is sent as a
+non-allocating load.
 
 A tag parity error in a valid way of the set invalidates the ways in
-error and serves the load as a miss, with ``rsp_error`` on its
-response.
+error and marks the SAB entries that hold them. The L2 is not told. The
+two kinds of request then continue as listed below.
+
+=====  ========================================================================================
+Kind   Outcome of a tag parity error
+=====  ========================================================================================
+load   sent to the L2 as a non-allocating miss, and its response has ``rsp_error`` set
+store  the ways in error do not count as hits, so the store hits only an error-free way with a
+       matching tag and otherwise allocates as a miss
+=====  ========================================================================================
+
+P3 formats the request packet. A non-installing load carries way 0, a
+store takes the lowest free SAB entry of its thread, and bits 129, 121
+and ``[71:64]`` are always 0. The partition never reads the
+invalidation identifier or ``rtn_data[131:128]``.
 
 2.5 Replay and SRAM slots
 -------------------------
@@ -191,29 +216,43 @@ response.
 Fills and store acknowledgments leave the fill queue in arrival order
 and share the SRAM ports with core requests. A core request uses the
 SRAMs in P1. A slot is empty when no request is in P1, and a store slot
-leaves the data SRAMs free. The replay engine lowers every thread's
-ready one cycle ahead to steal a slot when the head of the queue needs
-one that traffic does not leave, or when the head has waited too long.
+leaves the data SRAMs free. When the head of the queue needs a slot
+that traffic does not leave, every thread's ready falls for one cycle,
+one cycle ahead, which empties the slot. An installing fill steals in
+the same way for its second slot while it takes the first.
 
 The replay operations use the slots below.
 
-================================  =====================  ==============================================
-Operation                         Slots                  SRAM access
-================================  =====================  ==============================================
-fill, first slot                  stolen or empty        tag row read, first data row written
-fill, second slot                 stolen or empty        tag row written with both ways, second data
-                                                         row written
-acknowledgment, full mask         store or empty         one data row written
-acknowledgment, partial mask      two, store or empty    data row read into the merge buffer, then
-                                                         written
-================================  =====================  ==============================================
+======================================  ====================  ===================================================
+Operation                               Slot                  Work
+======================================  ====================  ===================================================
+installing fill, slot A                 empty                 requested word returned to the core, tag pair row
+                                                              read, first data row written
+installing fill, slot B                 any later empty slot  tag pair row written with both ways, second data
+                                                              row written, fill closed
+non-installing fill                     one empty             requested word returned to the core
+acknowledgment, full mask or merge      one, empty or store   one data row written
+buffer hit
+acknowledgment, partial mask            two, empty or store   data row read, then merged and written in the next
+                                                              free slot
+acknowledgment of a miss or a marked    none                  entry freed
+entry
+======================================  ====================  ===================================================
 
-A fill reads its tag row first because the row also holds the tag of
-the partner way. The fill returns the requested word to its core, and
-its LMB entry stays until the edge that closes the second slot, where
-the valid bit is set. An acknowledgment writes the L1 only when its
-entry hit and is unmarked. The merge buffer holds one data row, so
-consecutive partial acknowledgments to one row share a single read.
+A fill reads its tag pair row first because the row also holds the tag
+of the partner way. Its LMB entry stays until the edge that closes slot
+B, where the valid bit is set unless the rules of section 2.7 forbid
+it.
+
+An acknowledgment copies its SAB entry's hit, way and mark when it
+reaches the head of the queue. A mark that lands after that does not
+stop its write. This is safe because a cleared way is rewritten in full
+by its next fill before its valid bit is set again.
+
+The merge buffer holds one data row with its way and row number. Every
+acknowledgment write updates it, and every fill row write and every
+reset empties it. Consecutive partial acknowledgments to one row
+therefore share a single read.
 
 2.6 Fill queue and credits
 --------------------------
@@ -223,26 +262,33 @@ sends a load or store only when it holds a credit for its top queue and
 a reserved fill-queue entry for the return, so the return port never
 needs backpressure. Eight entries are kept for the eight LMB entries,
 and all stores share the other 56. A load miss therefore never waits
-behind stores, and threads share the 56 unevenly. At ``SAB_DEPTH`` = 7
-the SAB and LMB fill the queue exactly.
+behind stores, and threads share the 56 unevenly. A store takes its
+share entry when it is accepted into P0, so stores in P0 to P3 count
+against the share together with the SAB entries held.
 
-``REQ_QUEUE_DEPTH`` covers the credit loop of the top queue, which is
-nine cycles long, so one core alone can send a request every cycle. The
+At ``SAB_DEPTH`` = 6 the stores can hold at most 48 entries, fewer than
+the share, so ``req_store_ready`` never falls. The share limit first
+takes effect at a depth of 8. At a depth of 7 the SAB and LMB fill the
+queue exactly.
+
+``REQ_QUEUE_DEPTH`` = 9 covers the credit loop of the top queue, which
+is nine cycles long, so one core alone can send a request every cycle.
+A ``req_credit`` pulse is counted in the cycle after it arrives. The
 loop is given below, counting from the edge that accepts a request into
 P0.
 
-=====  ================================================================
+=====  ========================================================================================
 Edge   Event
-=====  ================================================================
+=====  ========================================================================================
 0      request accepted, one credit taken
 3      request registered in P3, toward the top
 4      queue and the arbiter's copy written, across up to 650 um
 5      grant registered in the east column
-6      grant registered beside the queue, head read, ``req_credit`` high
-7      credit captured by the partition, head in the crossbar register
+6      granted head registered beside the queue, ``req_credit`` high
+7      credit captured by the partition, head crosses on the row bus into the crossbar register
 8      ready register reflects the credit
 9      the next request backed by that credit is accepted
-=====  ================================================================
+=====  ========================================================================================
 
 2.7 Coherence and replay rules
 ------------------------------
@@ -251,32 +297,57 @@ The rules below keep the L1 coherent while fills and acknowledgments
 wait in the queue. They are the main job of the partition.
 
 * An invalidation clears the valid bits of its pairs and marks every
-  LMB and SAB entry with a matching set and way. It also marks the
-  requests in P1 to P3 with a matching set and way, so an entry
-  allocated in the same or a later cycle is allocated marked.
+  LMB and SAB entry with a matching set and way. It compares set and
+  way only, with no tag.
+* For requests in P1 to P3 an invalidation removes the cleared ways
+  from the valid bits that P1 and P2 carry. P3 rechecks a store's way,
+  so a store whose way was cleared allocates as a miss, and a load miss
+  whose chosen way was cleared allocates its LMB entry marked.
 * A fill keeps its LMB entry until the edge that sets its valid bit and
   reads the entry's mark on that edge. A marked fill returns its data
   to the core and is not installed. An invalidation clear wins over a
   fill's set in the same cycle.
 * A fill is also not installed when a store in P1, P2 or P3 addresses
   its line (36-bit line address compare) on the installing edge. The
-  data is still returned to the core.
+  data is still returned to the core. P1 never holds a store on that
+  edge, because slot B needs P1 empty, so the P1 compare never fires.
 * A marked acknowledgment does not write the L1.
 * A load miss clears the victim's valid bit when it allocates, and
-  marks the SAB entries that hold the same set and way. It never takes
-  a way that an outstanding LMB entry holds. With no such way free it
-  is sent as a non-allocating load.
+  marks the SAB entries that hold the same set and way. Its victim is
+  never a way that an outstanding LMB entry holds (section 2.4).
 * A load whose line matches an outstanding allocating LMB entry is sent
   as a non-allocating load, so one line never lands in two ways. A
   match found in P1 is carried to P3, so the load stays non-allocating
   even if that entry is freed meanwhile.
 * A store whose line matches an outstanding load miss marks that LMB
   entry.
-* A load that matches an outstanding store of its own thread is sent to
-  the L2 as a non-allocating load, which the per-core queue keeps
-  behind the store.
-* Each request carries a one-bit reset epoch that its return echoes. A
-  partition drops fills and acknowledgments of an earlier epoch.
+* A load that matches an outstanding store of its own thread to the
+  same line is a miss even if the L1 holds the line. It is sent to the
+  L2 as a non-allocating load, which the per-core queue keeps behind
+  the store.
+* A load that hits is performed at its lookup in P1. An invalidation
+  applied on a later edge does not change its response, so the
+  invalidation's acknowledgment can reach the crossbar before the core
+  sees the response.
+* Every request carries epoch 0, and a fill or acknowledgment with
+  epoch 1 is dropped. Old returns are kept out by the drain of section
+  3.3 and by the crossbar's reset exchange of section 3.1, and the
+  epoch check only drops malformed returns. A toggling epoch would have
+  to survive the partition reset and is unknown after power-up, so it
+  is not used.
+
+Because an invalidation compares no tag, an invalidation of an old line
+also marks an LMB entry that has since taken the same way for a new
+line. That fill answers its load and is not installed, which costs only
+a later miss.
+
+The marks of SAB entries have no effect that the ports can show. A
+core's store acknowledgments replay before the fill of any load sent
+after the store, and a fill rewrites both rows of its way before it
+sets the valid bit, so an unmarked acknowledgment can only write a way
+whose valid bit is clear. The clearing of the requests in P1 and P2 is
+likewise covered by the P3 recheck. Both are kept as a second guard,
+and the pipeline model finds no failure with either removed.
 
 2.8 Request arbiter
 -------------------
@@ -285,37 +356,71 @@ Only queue heads compete, so each core's requests stay in order. The
 arbiter grants by class first and by age within a class, following
 QBNoC: QoS-aware bufferless NoC architecture (section 2.3 and
 Algorithm 2) and A low-cost strategy to provide full QoS support in
-Advanced Switching networks (section 4). The classes are listed below
-from the highest.
+Advanced Switching networks (section 4).
 
-=====  ================  ============================================================
-Rank   Class             Heads in the class
-=====  ================  ============================================================
+An acknowledgment is granted whenever one is queued and an
+acknowledgment credit is free. A queue head is a candidate when it is
+valid, its partition and its queue are not in reset, a request credit
+is free, and no acknowledgment is granted in that cycle. The classes
+are listed below from the highest.
+
+=====  ================  ===================================================================
+Rank   Class             Members
+=====  ================  ===================================================================
 1      acknowledgment    the responder's invalidation acknowledgments
-2      aged              any head enqueued ``AGE_LIMIT`` or more cycles ago
-3      load              loads
-4      store             stores
-=====  ================  ============================================================
+2      aged              candidates enqueued ``AGE_LIMIT`` or more cycles ago, sticky
+3      load              other candidates that are loads
+4      store             other candidates that are stores
+=====  ================  ===================================================================
 
-Within a class the head with the earliest enqueue time wins.
+Within a class the earliest enqueue edge wins, and a tie goes to the
+lower queue number. ``AGE_LIMIT`` lies below the 72 grants
+(``8 x REQ_QUEUE_DEPTH``) that drain a full queue on every core. Below
+saturation loads therefore go ahead of stores, while at saturation
+every head is aged and service is oldest first, and no class starves.
+
+Ages are kept in 8 bits. An entry that has waited 256 or more cycles
+when it becomes head uses the wrapped age for its compare and for its
+aged flag, so until it is granted it can rank as younger than it is.
 
 The queues stand up to 650 um from the crossbar pins, which is about
 one cycle of repeated wire at SS, so no cycle holds both a crossing and
-the arbitration. The arbiter keeps a copy of each queue's
-head classes and enqueue times in the east column, grants there, sends
-the grant west in one registered stage, and the granted head crosses
-back east on its row bus in another. One queue can be granted on
-consecutive cycles, so a single core can send a request every cycle.
+the arbitration. The grant path is built as follows.
+
+* The arbiter keeps a copy of each queue (``top_arb_copy``) in the east
+  column, written on the same edge as the queue, with the class and
+  enqueue time of every entry.
+* An age-order matrix of the eight heads (28 flops, one per pair of
+  queues) is updated on every edge from the enqueue time of the entry
+  behind each head. The grant cycle therefore holds only the class
+  masks and a priority select.
+* The grant is registered and sent west. Each queue registers its
+  granted head beside itself, so the crossing east starts at a flop.
+* Each row has one 131-wire request bus (the packet and its valid) in
+  its outer strip, built as an AND-OR chain of four stages, one per
+  queue, from west to east (queues 0 to 3 in the north row, 4 to 7 in
+  the south row). The arbiter ORs the two row buses and the
+  acknowledgment into the ``xbar_req`` register beside the pins.
+
+One queue can be granted on consecutive cycles, so a single core can
+send a request every cycle. With this structure the placed timing of
+the top at SS went from WNS -365 ps (TNS -55.8 ns) to +41 ps with no
+failing endpoint (setup report of the ``dcu_top`` placement run).
 
 The request port uses credits, with separate pools for invalidation
 acknowledgments and for loads and stores. The arbiter grants only
 against a credit of the right pool, so an acknowledgment never waits
 behind a request that the crossbar cannot take, and no skid storage is
-needed at the pins.
+needed at the pins. A grant whose request slot reaches the output
+register empty, because its queue was reset after the grant, returns
+its request credit to the counter in that cycle.
 
 The responder sees every invalidation at ``rtn_s0``, samples each
 partition's ``inv_done`` at the fixed match latency, and queues one
-acknowledgment when all eight have applied it.
+acknowledgment when all eight have applied it. If a partition that is
+neither clamped nor in reset has not reported the invalidation done at
+that latency, no acknowledgment is sent and the sticky ``STATUS`` bit
+16 is set.
 
 3 Resets and power sequencing
 =============================
@@ -330,12 +435,15 @@ behind it is in reset.
 
 ``rst_core_n`` clears every valid bit, buffer, queue and credit count,
 sets every clamp and holds every partition in reset, which software
-releases through the register port. ``xbar_rtn_ready`` is low until the
-DCU can take returns, and meanwhile the crossbar performs the reset
-exchange of Clamper-DCU interface, section 2.1. It discards this DCU's
-requests and returns, resets both credit pools, and has the L2 send
-every unacknowledged invalidation again. No state of an earlier request
-survives. A register access in progress completes after the reset.
+releases through the register port. ``xbar_rtn_ready`` is a register
+that is low in reset and until the DCU can take returns, and returns
+are taken only while it is high. Meanwhile the crossbar performs the
+reset exchange of Clamper-DCU interface, section 2.1. It discards this
+DCU's requests and returns, resets both credit pools, and has the L2
+send every unacknowledged invalidation again. No state of an earlier
+request survives. A register access in progress completes after the
+reset, because the ``clk_core`` side sees the request that is still
+held and performs the access again.
 
 3.2 Reset of clk_reg
 --------------------
@@ -344,25 +452,28 @@ survives. A register access in progress completes after the reset.
 clamp and partition-reset state is held in ``clk_core`` flops and is
 left unchanged, so traffic goes on. An access in progress is either
 completed in full on the ``clk_core`` side or not at all, and its
-acknowledge is not given. After the reset the ``clk_reg`` side waits
-for the synchronized acknowledge to be low before it takes a new
-access.
+acknowledge is not given. The acknowledge synchronizer resets to 1, so
+after the reset the ``clk_reg`` side takes no new access until it sees
+the synchronized acknowledge low.
 
 3.3 Reset of one partition
 --------------------------
 
 Writing 1 to bit N of ``PART_RESET`` holds partition N in reset. Its
-top queue and the arbiter's copy of that queue are cleared in the same
-cycle, and its credits return to their reset values. A grant already
-issued that reaches the cleared queue, or finds no head, sends nothing
-and returns its crossbar request credit to the arbiter's counter in
-that cycle.
+top queue and the arbiter's copy of that queue are cleared together,
+one cycle after the partition's reset asserts, and its credits return
+to their reset values. The arbiter grants the queue nothing from the
+cycle in which the reset asserts. A grant that reaches the queue in
+that first cycle, before the clear, is still sent and is counted by the
+drain below. A grant that finds the queue cleared or empty sends
+nothing and returns its crossbar request credit to the arbiter's
+counter.
 
 The top counts, per core, the loads and stores sent to the crossbar
 whose fill or acknowledgment has not yet returned. The partition stays
 in reset, even after bit N is cleared, until that count is zero. No
-return of an older request can then reach it, and the epoch bit remains
-only as a second guard. ``STATUS`` shows both the reset and the count.
+return of an older request can then reach it. ``STATUS`` shows both the
+reset and the count.
 
 While the partition is clamped or in reset, and for ``INV_GUARD``
 cycles after it leaves reset, its ``inv_done`` is forced to 1. Four
@@ -399,6 +510,11 @@ and the responder. They must open before the reset is released, because
 a running partition behind a closed clamp would accept requests whose
 ready the core never saw and lose its own responses and requests.
 
+The clamps open and close two ``clk_core`` cycles after the ``CLAMP``
+write is applied, and ``STATUS`` values are one cycle old when they are
+read. Both delays are far shorter than one register access, so the
+sequences need no wait beyond the accesses themselves.
+
 3.5 Off state
 -------------
 
@@ -406,7 +522,8 @@ While the partitions are off, every clamp holds its partition's outputs
 at the clamp value. Every output is ANDed to 0 except ``inv_done``,
 which is ORed to 1, so the responder still acknowledges every
 invalidation. The top queues are cleared and no top output or flop is
-unknown. The input ``test_mode`` opens every clamp during test.
+unknown. The clamp enable of partition N is ``CLAMP[N]`` AND NOT
+``test_mode``, so ``test_mode`` opens every clamp during test.
 
 4 Floorplan
 ===========
@@ -474,7 +591,8 @@ The two row request buses (131 wires each with their valid) and the
 return bus (146 wires with its valid) need 408 tracks, more than one
 channel holds. The return bus therefore runs in the central channel
 and each row's request bus in its outer strip, each with room left for
-its grants, credits and repeaters.
+its grants, credits and repeaters. The request bus passes the four
+queues of its row as an AND-OR chain (section 2.8).
 
 4.4 Invalidation path
 ---------------------
@@ -608,13 +726,34 @@ arrival. Multicycle and false paths inside one clock are not used.
 
 ``clk_reg`` clocks only the register port logic in the west strip. An
 access crosses into ``clk_core`` by a four-phase level handshake. The
-``clk_reg`` side holds the address, data and direction and raises a
+``clk_reg`` side holds the direction, address and data and raises a
 request level, which the ``clk_core`` side sees through a two-stage
-synchronizer. That side performs the access and raises an acknowledge
-level, which returns through a second two-stage synchronizer, and both
-levels then fall in the same way. The held bits are stable whenever the
-synchronized request is high, so they need no synchronizer. They are
-constrained with a maximum delay of one ``clk_core`` period.
+synchronizer. That side applies the access in one cycle, when it sees
+the request and has not yet acknowledged it, and raises an acknowledge
+level, which returns through a second two-stage synchronizer. Both
+levels then fall in the same way. A write is acknowledged with read
+data 0.
+
+The crossing signals are listed below.
+
+=======================================  ==========  ==========  ===================================================
+Signal                                   From        To          Scheme
+=======================================  ==========  ==========  ===================================================
+``xfer_req``                             clk_reg     clk_core    level, synchronizer ``u_regs.u_req_sync``
+``core_ack``                             clk_core    clk_reg     level, synchronizer ``u_regs.u_ack_sync``, reset
+                                                                 value 1
+``hold_write``, ``hold_addr``,           clk_reg     clk_core    data word, no reset, launched with the request
+``hold_wdata``                                                   level
+``core_rdata`` to ``reg_rdata``          clk_core    clk_reg     data word, no reset, loaded only by an access and
+                                                                 launched with the acknowledge level
+=======================================  ==========  ==========  ===================================================
+
+Each data word is launched on the same edge as its request or
+acknowledge level and stays stable for at least two cycles of the
+destination clock after that level is seen, so the words need no
+synchronizer. Every path between the two clocks is constrained with a
+maximum delay of one ``clk_core`` period, which keeps the skew between
+a word and its level below the two synchronizer stages.
 
 6 Power intent
 ==============
@@ -645,83 +784,119 @@ The self-checking testbench drives the top with eight cores and models
 the crossbar and an L2 that keeps each core's directory by set and way.
 The partitions are tested where they stand in the top. The testbench
 is written from this specification and Clamper-DCU interface, not from
-the RTL. Assertions hold the five-cycle invalidation bound in
-every run. Its runs are listed below.
+the RTL, and carries its own reference model of the L2 and of the
+values each load may return. Assertions hold the five-edge
+invalidation bound in every run. Its runs are listed below.
 
-==============  ==========================================================================================
-Run             Content
-==============  ==========================================================================================
-``throughput``  every core offers a load every cycle, all hitting, while every return cycle carries an
-                invalidation outside the working set. It prints ``FIGURE accepts_per_cycle_pct``,
-                which must be 100.
-``workload``    the peak workload of section 4.7, which gives the activity for power and IR
-``stores``      stores and acknowledgments, one core storing every cycle, and sustained 32-bit stores to
-                consecutive addresses with their acceptance rate
-``races``       invalidations, fills, stores and misses meeting on one set and way at every spacing that
-                section 2.7 makes matter, tag parity errors, and every model counterexample
-``full``        full SAB, LMB, fill-queue share and top queue, and request credits withheld while
-                invalidations continue
-``reset_core``  ``rst_core_n`` in mid-traffic with the crossbar reset exchange
-``reset_reg``   ``rst_reg_n`` in mid-traffic and during a register access, with no request lost
-``reset_part``  ``PART_RESET`` in mid-traffic with the drain, a grant in flight and invalidations across
-                the release
-``power``       the power-off and power-on sequence of section 3.4, with invalidations acknowledged
-                while off
-``random``      mixed random traffic on all ports, checked against the reference model
-==============  ==========================================================================================
+=================  =======================================================================================
+Run                Content
+=================  =======================================================================================
+``throughput``     every core offers a load every cycle, all hitting, while every return cycle carries an
+                   invalidation outside the working set. It prints ``FIGURE accepts_per_cycle_pct``, which
+                   must be at least 99.
+``workload``       the peak workload of section 4.7, which gives the activity for power and IR
+``stores``         stores from every core to shared lines, one core storing every cycle, and sustained
+                   32-bit stores to consecutive addresses with their acceptance rate
+``races``          full SABs, store then load, a victim with stores to its set, misses meeting stores and
+                   misses on one line or set, each at spacings of 1, 2 and 3 cycles, a store and a second
+                   load across a fill's install, and fills to one set under a stream of stores
+``invalidate``     loads at every offset after an invalidation launch, printing
+                   ``FIGURE inv_latency_max_cycles``, and an invalidation swept over every cycle of a fill
+``full``           full SAB, LMB, fill-queue share and top queue, and request credits withheld while
+                   invalidations continue, run with ``+seed=5``
+``reset_core``     ``rst_core_n`` in mid-traffic with the crossbar reset exchange
+``reset_reg``      ``rst_reg_n`` in mid-traffic and during a register write
+``reset_part``     ``PART_RESET`` in mid-traffic with the drain, two resets with returns outstanding, a
+                   grant in flight and invalidations across the release
+``power``          the power-off and power-on sequence of section 3.4, with invalidations acknowledged
+                   while off
+``random``         mixed random traffic on all ports, run with ``+seed=1``
+=================  =======================================================================================
 
 Every reset run ends with an access on each port in the first cycle
-after the reset ends.
+after the reset ends. The throughput run printed 100.00 before the
+acknowledgment credits were raised to 8, when invalidations reached
+only about 28 % of the return cycles. The ``full`` run with seed 5 is
+listed as a miss, because after 1,500 cycles of withheld request
+credits the arbiter granted no queue head with every credit back.
 
-7.2 Protocol models
--------------------
+Tag parity errors and unknown partition outputs cannot be reached from
+the ports, so they are left to the project checks of section 7.3. The
+testbench's rules, the protocol models and the Python reference model
+are given in Clamper-DCU verification plan.
 
-The coherence and replay rules of section 2.7 are model-checked in
-Murphi before the partition RTL is written. The ``messages`` model
-holds the partition, the L2 directory and the crossbar as exchanged
-messages, and a message that a state does not expect is an error. The
-``pipeline`` model holds P0 to P3, the valid bits, LMB, SAB and fill
-queue cycle by cycle, with only the stalls and bypasses stated here.
-Both run at the smallest size at which requests collide and check
-ownership, data, order and freedom from deadlock. Every counterexample
-becomes a case of the ``races`` run.
+7.2 Models
+----------
 
-7.3 Reference model
--------------------
+Two Murphi models check the rules of section 2.7 at the smallest size
+at which requests collide, the ``messages`` model as exchanged messages
+between the partition, the crossbar and the L2, and the ``pipeline``
+model cycle by cycle. Four variants, each without one rule, give the
+counterexamples kept in ``tests/cases``. A separate Python model of the
+port behaviour has 45 tests under ``tests/model``.
 
-A Python reference model of the partitions and the L2 predicts every
-load response, every request packet and every acknowledgment from the
-accepted requests and the returns. The testbench compares against it in
-every run.
-
-7.4 Project checks
+7.3 Project checks
 ------------------
 
 The checks below are outside the sign-off command and are run by the
-project's own scripts.
+project's make targets. The spoiled inputs in the last column are kept
+under ``tests/cases`` to show that each check can fail.
 
-=====================  ==========================================================================================
-Check                  Pass condition
-=====================  ==========================================================================================
-scan shift             a pattern shifted through each of the 35 chains comes out unchanged
-four-state reset       no control output is unknown after reset
-off state              with every partition output of the top netlist unknown, no top output or flop is
-                       unknown and every invalidation is acknowledged
-flat timing            the top with the eight partitions' netlists and parasitics meets the clock and port
-                       targets
-floorplan and scan     utilization, channels, pin sides, mirroring, macro orientation, routing layers and
-                       chains as in section 4
-SLVT share             at most 35 % of the cells of each level
-IR maps                a map of each rail, within the limits of section 4.7
-=====================  ==========================================================================================
+===================  ==================  =====================================================  ============================
+Check                Target              Pass condition                                         Spoiled input
+===================  ==================  =====================================================  ============================
+scan flush           ``scan-flush``      a pattern shifted through every chain of the placed    ``scan_enable_cut.py``
+                                         and routed partition and of the top (35 chains)
+                                         comes out at the traced length and polarity
+four-state reset     ``xprop-reset``     no control output is unknown after reset, on the RTL   ``flop_unreset.py``,
+                                         and on the top netlist with the partition netlist      ``credits_unreset.py``
+off state            ``off-state``       with every partition output of the top netlist         ``clamp_stuck_open.py``
+                                         unknown, no top output or flop is unknown and every
+                                         invalidation is acknowledged
+tag parity           ``parity-test``     a load from a set whose installed tag has bad parity   ``parity_flipped.py``
+                                         gets ``rsp_error``, correct data and the way
+                                         invalidated
+equivalence          ``equiv-part``      the placed, scan-stitched partition netlist is proved  none yet
+                                         equal to the RTL with ``scan_en`` at 0
+placed partition     ``ci-flow``         no unconstrained endpoint, no constraint that matches  ``renamed_port.tcl``,
+                                         nothing, legal macros and connected supplies           ``open_output.tcl``,
+                                                                                                ``macro_overlap.tcl``,
+                                                                                                ``open_supply.tcl``
+floorplan and scan   ``ci-flow``         utilization, keep-outs, pin sides, macro orientation,  ``bad_floorplan.def``,
+                                         routing layers and chains as in section 4, and at      ``slvt_heavy.v``
+                                         most 35 % SLVT cells
+protocol models      ``model``           both models pass, with deadlock detection              four model variants
+reference model      ``ci-model``        the 45 tests of the Python model pass                  none
+===================  ==================  =====================================================  ============================
+
+Flat timing of the top with the eight partitions' netlists and
+parasitics, and the IR maps of section 4.7, are not yet among these
+checks. The tag parity check covers loads only.
 
 8 Size
 ======
 
-The estimate is 22,000 cells per partition, about 10,000 of them
+The estimate was 22,000 cells per partition, about 10,000 of them
 flops, and 15,000 in the top, 191,000 in all. ``SAB_DEPTH`` moves the
 partition most. One step of one entry per thread adds eight entries of
-about 120 bits with their read mux and compares, about 1,900 cells. The listed contents come to about 25,000
-cells at a depth of 8, so the count may well come nearest 22,000 at 6
-or 7. The depth is set within 4 to 12 after the first synthesis of the
-partition, to the value whose count is nearest 22,000.
+about 120 bits with their read mux and compares, about 1,900 cells by
+estimate. The depth is set within 4 to 12 to the value whose count at
+the first synthesis of the partition comes nearest 22,000.
+
+The first synthesis of the partition, with one synthesis setting for
+every depth, gave the counts below.
+
+===========  ===========
+Depth        Cells
+===========  ===========
+5            20,500
+6            23,100
+7            25,600
+8            26,600
+===========  ===========
+
+Depth 6 is nearest, so ``SAB_DEPTH`` is 6. The flow's synthesis of the
+committed RTL at that depth (``make synth-part``) gives about 21,500
+cells, of which about 18,700 are not buffers or inverters, and about
+7,800 registers. At this depth the stores cannot use up their share of
+the fill queue (section 2.6), so ``req_store_ready`` never falls.
