@@ -236,11 +236,21 @@ module top_arb
     end
   end
 
+  logic [CORES-1:0] oldest;
+  logic [CORES-1:0] lowest;
+
   always_comb begin
     for (int i = 0; i < CORES; i++) begin
-      pick[i] = winners[i] && ((older[i] | ~winners) == '1);
+      oldest[i] = winners[i] && ((older[i] | ~winners) == '1);
     end
   end
+
+  // The order bits are set at different times from ages that wrap after
+  // 256 cycles, so after a long credit hold they can form a cycle with no
+  // oldest head. The lowest-numbered winner is then granted, so that a
+  // winner is never left without a grant.
+  assign lowest = winners & ~(winners - 1'b1);
+  assign pick   = (oldest != '0) ? oldest : lowest;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
