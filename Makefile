@@ -143,6 +143,77 @@ $(PART)/4_place.odb: $(PART)/place.key
 	cat $(PART)/reports/place_summary.rpt
 
 # ----------------------------------------------------------------------
+# Partition clock tree, routing, GDS and views
+# ----------------------------------------------------------------------
+
+.PHONY: cts-part route-part finish-part views-part
+
+cts-part: $(PART)/5_cts.odb
+route-part: $(PART)/7_route.odb
+finish-part: $(PART)/final.gds
+views-part: $(PART)/views/$(PART_TOP).lef $(foreach corner,SS TT FF,$(PART)/views/$(PART_TOP)_$(corner).lib)
+
+FAST_LIBS        := $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYPICAL_LIBS     := $(subst _SS_,_TT_,$(SLOW_LIBS))
+EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export FAST_LIBS TYPICAL_LIBS EXTRACTION_RULES
+
+BACKEND_COMMON := flow/corners.tcl flow/clock_report.tcl $(PART_SETTINGS) $(PART_SDC)
+
+$(PART)/cts.key: $(PART)/4_place.odb FORCE
+	$(call write_key,$(PART_ENV) threads $(PNR_THREADS),$(filter-out FORCE,$^) $(BACKEND_COMMON) flow/cts.tcl)
+
+$(PART)/5_cts.odb: $(PART)/cts.key
+	$(PART_ENV) $(call PNR_RUN,flow/cts.tcl,$(PART)/cts.log)
+	cat $(PART)/reports/cts_summary.rpt $(PART)/reports/cts_clock.rpt
+
+$(PART)/groute.key: $(PART)/5_cts.odb FORCE
+	$(call write_key,$(PART_ENV) threads $(PNR_THREADS),$(filter-out FORCE,$^) $(BACKEND_COMMON) flow/global_route.tcl)
+
+$(PART)/6_groute.odb: $(PART)/groute.key
+	$(PART_ENV) $(call PNR_RUN,flow/global_route.tcl,$(PART)/groute.log)
+	grep -A9 'Final congestion report' $(PART)/groute.log
+	cat $(PART)/reports/groute_summary.rpt
+
+$(PART)/route.key: $(PART)/6_groute.odb FORCE
+	$(call write_key,$(PART_ENV) threads $(PNR_THREADS),$(filter-out FORCE,$^) $(BACKEND_COMMON) flow/route.tcl)
+
+$(PART)/7_route.odb: $(PART)/route.key
+	$(PART_ENV) $(call PNR_RUN,flow/route.tcl,$(PART)/route.log)
+
+$(PART)/finish.key: $(PART)/7_route.odb FORCE
+	$(call write_key,$(PART_ENV) threads $(PNR_THREADS),$(filter-out FORCE,$^) $(BACKEND_COMMON) flow/finish.tcl flow/stream_gds.py)
+
+# The fakeram views have no layout, and stay empty cells in the GDS.
+$(PART)/final.gds: $(PART)/finish.key
+	$(PART_ENV) $(call PNR_RUN,flow/finish.tcl,$(PART)/finish.log)
+	cat $(PART)/reports/final_summary.rpt $(PART)/reports/final_clock.rpt
+	python3 flow/stream_gds.py $(PART)/8_final.def $@ --top $(PART_TOP) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --cells $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	    --allow-empty 'fake(ram|regfile).*' > $(PART)/stream.log 2>&1 \
+	    || { cat $(PART)/stream.log; exit 1; }
+	tail -n 1 $(PART)/stream.log
+
+$(PART)/views.key: $(PART)/final.gds FORCE
+	$(call write_key,$(PART_ENV) threads $(PNR_THREADS),$(PART)/8_final.odb $(PART)/8_final.spef $(PART_SETTINGS) $(PART_SDC) flow/views.tcl)
+
+# Each corner in a session of its own; the SS session also writes the LEF.
+$(PART)/views/$(PART_TOP)_%.lib: $(PART)/views.key
+	@mkdir -p $(@D)
+	$(PART_ENV) DCU_VIEWS=1 VIEW_CORNER=$* $(call PNR_RUN,flow/views.tcl,$(PART)/views_$*.log)
+
+$(PART)/views/$(PART_TOP).lef: $(PART)/views/$(PART_TOP)_SS.lib
+
+.PHONY: picture-part
+picture-part: $(PART)/layout.png
+
+$(PART)/layout.png: $(PART)/final.gds flow/picture.tcl
+	PICTURE_DEF=$(PART)/8_final.def PICTURE_WIDTH=800 PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -no_init -exit -threads 2 flow/picture.tcl > $(PART)/picture.log 2>&1
+
+# ----------------------------------------------------------------------
 # CI flow
 # ----------------------------------------------------------------------
 
@@ -163,3 +234,74 @@ ci-flow: $(PART)/4_place.odb
 .PHONY: model
 model:
 	$(MAKE) -C model
+
+# ----------------------------------------------------------------------
+# Top layout
+# ----------------------------------------------------------------------
+
+-include flow/dcu_top/rules.mk
+
+# ----------------------------------------------------------------------
+# Equivalence of the placed partition
+# ----------------------------------------------------------------------
+
+# The netlist that placement writes is proved against the RTL, with the
+# scan chains stitched. EQUIV_CASE names a script of tests/cases that
+# spoils the netlist first, so that the proof must fail.
+include tools/equiv.mk
+
+.PHONY: equiv-part
+
+EQUIV_PART = $(realpath $(BUILD))/equiv/$(PART_TOP)
+
+# scan_en is held at 0, so the scan flops pass D as in the RTL. scan_out
+# leaves both designs, because the RTL ties it to 0 and the chains drive it.
+# rst_n passes one register before the units, so it is held two cycles.
+equiv-part: EQUIV_TOP          = $(PART_TOP)
+equiv-part: EQUIV_RTL          = $(PART_RTL)
+equiv-part: EQUIV_LIBS         = $(SLOW_LIBS) $(MACRO_LIBS)
+equiv-part: EQUIV_STAGES       = $(PART)/synth/stages
+equiv-part: EQUIV_CLOCKS       = clk_core
+equiv-part: EQUIV_RESET        = rst_n=0
+equiv-part: EQUIV_RESET_CYCLES = 2
+equiv-part: EQUIV_CONSTANTS    = scan_en=0
+equiv-part: EQUIV_REMOVED      = scan_out
+
+equiv-part: $(PART)/4_place.odb
+	rm -rf $(EQUIV_PART)
+	mkdir -p $(EQUIV_PART)
+	$(if $(EQUIV_CASE),python3 $(EQUIV_CASE),cp) $(PART)/4_place.v $(EQUIV_PART)/placed.v
+	$(call EQUIV_PROVE,$(EQUIV_PART),$(EQUIV_PART)/placed.v)
+
+# ----------------------------------------------------------------------
+# Own simulation checks
+# ----------------------------------------------------------------------
+
+include scripts/checks.mk
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+# The specification's checks of the sources at both levels, the flow of
+# the partition through placement with its own checks, the proof of its
+# placed netlist, the constraints of both levels before routing, and the
+# reference model's tests.
+SIGNOFF    ?= signoff
+SIGNOFF_J  ?= 4
+CI_CHECKS  ?= lock,design,bench
+
+.PHONY: ci ci-bench ci-early ci-model
+
+ci: ci-bench ci-flow equiv-part ci-early ci-model
+
+ci-bench:
+	$(SIGNOFF) run signoff/dcu_part.toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_part
+	$(SIGNOFF) run signoff/dcu_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_top
+
+ci-early: $(PART)/4_place.odb $(TOP)/synth.v
+	$(SIGNOFF) run signoff/dcu_part.toml --early $(PART)/4_place.def -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_part_early
+	$(SIGNOFF) run signoff/dcu_top.toml --early $(TOP)/synth.v -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_top_early
+
+ci-model:
+	python3 -m pytest -q tests/model

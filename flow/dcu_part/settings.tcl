@@ -66,3 +66,27 @@ set scan_port_buffer  BUFx2_ASAP7_75t_R
 # ----------------------------------------------------------------------
 
 set place_density     0.60
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set clock_wire_layer  M5
+set clock_min_layer   M4
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers     {BUFx12f_ASAP7_75t_L}
+set clock_max_skew    20.0
+set clock_max_slew    60.0
+set clock_window      30.0
+set cts_setup_margin  15.0
+
+# Sign-off has read hold up to 3.5 ps below this margin, and 5 ps must
+# stay in the block for flat timing at the top.
+set hold_margin       10.0
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set route_margin      5.0
+set fill_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
