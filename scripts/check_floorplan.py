@@ -128,11 +128,12 @@ def read_def(path):
         head = statement.split("+")[0]
         nets[name] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", head)]
         net_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d+)", statement))
+    signal_layers = set(net_layers)
     for statement in statements(text, "SPECIALNETS"):
         net_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d+)", statement))
         net_layers.update(re.findall(r"LAYER (M\d+)", statement))
     return {"die": die, "rows": rows, "components": components, "pins": pins,
-            "nets": nets, "net_layers": net_layers}
+            "nets": nets, "net_layers": net_layers, "signal_layers": signal_layers}
 
 
 # ----------------------------------------------------------------------
@@ -311,7 +312,13 @@ def check_chains(design, masters, settings, report):
 
     scan_flops = {n for n, c in comps.items() if c["master"].startswith("SDFH")}
     chained = set()
-    for chain in range(int(settings["scan_chains"])):
+    # A level with a second scan clock shifts its last chain on it.
+    first = int(settings.get("scan_first_chain", 0))
+    count = int(settings["scan_chains"])
+    for chain in range(first, first + count):
+        clock = settings["scan_clock"]
+        if "scan_reg_clock" in settings and chain == first + count - 1:
+            clock = settings["scan_reg_clock"]
         start = f"{settings['scan_in_port']}[{chain}]"
         end = f"{settings['scan_out_port']}[{chain}]"
         net = net_of.get(("PIN", start))
@@ -338,7 +345,7 @@ def check_chains(design, masters, settings, report):
             problem = f"open after {last or start}"
         if problem is None and last and "stage1" in last:
             problem = f"ends on the synchronizer stage {last}"
-        if problem is None and clocks != {settings["scan_clock"]}:
+        if problem is None and clocks != {clock}:
             problem = f"flops of clocks {sorted(map(str, clocks))}"
         report.item("chains", problem is None,
                     f"{start} to {end}: {length} flops" + (f", {problem}" if problem else ""))
@@ -367,6 +374,134 @@ def check_chains(design, masters, settings, report):
                 f"{len(chained)} of {len(scan_flops)} scan flops on chains")
 
 
+# ----------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------
+
+# DEF orientations of the partition rows
+ROW_ORIENT = {"north": "N", "south": "FS"}
+
+
+def top_partitions(design, settings):
+    """Partitions by number, with their boxes."""
+    found = {}
+    for name, comp in design["components"].items():
+        if comp["master"] != settings["part_master"]:
+            continue
+        match = re.fullmatch(re.escape(settings["part_prefix"]) + r"(\d+)", name)
+        if match:
+            found[int(match.group(1))] = name
+    return found
+
+
+def check_top_partitions(design, masters, settings, report, core):
+    parts = top_partitions(design, settings)
+    per_row = int(settings["row_parts"])
+    report.item("partitions", sorted(parts) == list(range(2 * per_row)),
+                f"{len(parts)} instances of {settings['part_master']}")
+    if sorted(parts) != list(range(2 * per_row)):
+        return None
+    boxes = {index: box(design, masters, name) for index, name in parts.items()}
+    site, row = settings["site_width"], settings["row_height"]
+    for index, name in parts.items():
+        comp = design["components"][name]
+        lx, ly, _, _ = boxes[index]
+        north = index < per_row
+        expected = ROW_ORIENT["north" if north else "south"]
+        on_grid = (abs((lx - core[0]) / site - round((lx - core[0]) / site)) < 1e-3
+                   and abs((ly - core[1]) / row - round((ly - core[1]) / row)) < 1e-3)
+        report.item("partitions", comp["status"] in ("FIXED", "FIRM", "COVER")
+                    and comp["orient"] == expected and on_grid,
+                    f"{name} {comp['status']} {comp['orient']} at ({lx:.3f}, {ly:.3f})"
+                    f"{'' if on_grid else ', off the row and site grid'}")
+
+    # Rows of four, numbered west to east, north row first
+    order_ok = all(boxes[i][0] < boxes[i + 1][0] for r in (0, per_row) for i in range(r, r + per_row - 1))
+    order_ok &= all(boxes[i][1] > boxes[i + per_row][1] for i in range(per_row))
+    report.item("partitions", order_ok, "numbered west to east, 0 to 3 north and 4 to 7 south")
+    return boxes
+
+
+def check_top_channels(design, settings, report, boxes):
+    die = design["die"]
+    per_row = int(settings["row_parts"])
+    limit = settings["channel"] + 1e-6
+    gaps = []
+    for first in (0, per_row):
+        for i in range(first, first + per_row - 1):
+            gaps.append(boxes[i + 1][0] - boxes[i][2])
+    central = min(boxes[i][1] for i in range(per_row)) - max(boxes[i][3] for i in range(per_row, 2 * per_row))
+    report.item("channels", all(0 < g <= limit for g in gaps) and 0 < central <= limit,
+                f"between partitions {min(gaps):.3f} to {max(gaps):.3f} um, central {central:.3f} um"
+                f" (at most {settings['channel']:.0f})")
+    strips = {"west": min(b[0] for b in boxes.values()) - die[0],
+              "north": die[3] - max(b[3] for b in boxes.values()),
+              "south": min(b[1] for b in boxes.values()) - die[1]}
+    report.item("channels", all(0 < w <= settings["edge_strip"] + 1e-6 for w in strips.values()),
+                ", ".join(f"{side} strip {width:.3f} um" for side, width in strips.items()))
+    east = die[2] - max(b[2] for b in boxes.values())
+    report.item("channels", abs(east - settings["east_column"]) <= 1.0,
+                f"east column {east:.3f} um (plan {settings['east_column']:.0f})")
+
+
+def check_top_pins(design, settings, report, boxes):
+    die = design["die"]
+    per_row = int(settings["row_parts"])
+    wrong = []
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        side = next((s for s in ("north", "south", "east", "west")
+                     if any(fnmatch.fnmatchcase(name, p) for p in settings[f"{s}_pins"])), None)
+        if side is None or pin["x"] is None:
+            wrong.append(name)
+            continue
+        places = {"north": abs(pin["y"] - die[3]), "south": abs(pin["y"] - die[1]),
+                  "east": abs(pin["x"] - die[2]), "west": abs(pin["x"] - die[0])}
+        if places[side] > 0.5:
+            wrong.append(name)
+            continue
+        # A core's pins stand over its own partition and the channels
+        # beside it.
+        core = re.match(r"core(\d+)_", name)
+        if core:
+            lx, _, ux, _ = boxes[int(core.group(1))]
+            if not lx - settings["channel"] <= pin["x"] <= ux + settings["channel"]:
+                wrong.append(name)
+        elif side in ("north", "south"):
+            wrong.append(name)
+    report.item("pin sides", not wrong,
+                f"{len(design['pins']) - len(wrong)} pins on their planned side"
+                + (f", wrong: {' '.join(wrong[:8])}" if wrong else ""))
+
+
+def check_top_utilization(design, masters, settings, report):
+    """Cells over rows, which stand only in the top's own areas."""
+    row_area = sum((r[2] - r[0]) * settings["row_height"] for r in design["rows"])
+    cell_area = 0.0
+    for comp in design["components"].values():
+        master = masters[comp["master"]]
+        if master.get("class") != "BLOCK" and not comp["master"].startswith(FILL):
+            cell_area += master["width"] * master["height"]
+    utilization = cell_area / row_area
+    report.item("utilization", utilization <= settings["place_density"],
+                f"{100 * utilization:.1f} % of the top's {row_area:.0f} um2 of rows"
+                f" (cells {cell_area:.0f} um2, at most {100 * settings['place_density']:.0f} %)")
+
+
+def check_top_layers(design, routing, settings, report):
+    top = routing.index(settings["max_layer"])
+    high = sorted(l for l in design["signal_layers"] if l in routing and routing.index(l) > top)
+    pin_layers = set().union(*(p["layers"] for p in design["pins"].values() if p["use"] not in ("POWER", "GROUND")))
+    high += sorted(l for l in pin_layers if l in routing and routing.index(l) > top)
+    report.item("layers", not high, f"signal routing and pins up to {settings['max_layer']}"
+                + (f", found {' '.join(sorted(set(high)))}" if high else ""))
+    supply = [p for p in design["pins"].values() if p["use"] in ("POWER", "GROUND")]
+    on_layer = [p for p in supply if p["layers"] == {settings["supply_pin_layer"]}]
+    report.item("layers", bool(supply) and len(on_layer) == len(supply),
+                f"{len(on_layer)} of {len(supply)} supply pins on {settings['supply_pin_layer']}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed or routed DEF")
@@ -382,11 +517,20 @@ def main():
             max(r[2] for r in rows), max(r[1] for r in rows) + settings["row_height"])
 
     report = Report()
-    check_utilization(design, masters, settings, report, core)
-    check_macros(design, masters, settings, report, core)
-    check_pins(design, settings, report)
-    check_chains(design, masters, settings, report)
-    check_layers(design, routing, settings, report)
+    if "part_master" in settings:
+        boxes = check_top_partitions(design, masters, settings, report, core)
+        if boxes:
+            check_top_channels(design, settings, report, boxes)
+            check_top_pins(design, settings, report, boxes)
+        check_top_utilization(design, masters, settings, report)
+        check_chains(design, masters, settings, report)
+        check_top_layers(design, routing, settings, report)
+    else:
+        check_utilization(design, masters, settings, report, core)
+        check_macros(design, masters, settings, report, core)
+        check_pins(design, settings, report)
+        check_chains(design, masters, settings, report)
+        check_layers(design, routing, settings, report)
 
     if report.failures:
         print(f"FLOORPLAN CHECK FAILED: {report.failures} items")

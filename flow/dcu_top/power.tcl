@@ -1,0 +1,84 @@
+# ======================================================================
+# power.tcl  Top grid on M7 to M9 for VDD, VDD_CL and VSS
+# ======================================================================
+
+source flow/common.tcl
+
+read_db $level_dir/2_floorplan.odb
+
+# ----------------------------------------------------------------------
+# Supply connections
+# ----------------------------------------------------------------------
+
+# The partitions take VDD_CL at their own pins. Every other cell of the
+# top, taps and clamps included, is on VDD.
+add_global_connection -net $part_power_net -inst_pattern "^${part_prefix}\[0-9\]+$" \
+    -pin_pattern "^${part_power_net}$" -power
+add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power $power_net -ground $ground_net \
+    -secondary_power $part_power_net
+
+# ----------------------------------------------------------------------
+# Top grid
+# ----------------------------------------------------------------------
+
+# On M7 to M9 each quarter period holds one strap, in the order VDD, VSS,
+# VDD_CL, VSS, so VSS has half the straps and each of the other supplies
+# a quarter. The M7 straps run over the partitions and the top's rows.
+define_pdn_grid -name top -voltage_domains {CORE} -pins $supply_pin_layer
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+foreach {layer width period} [list \
+    M7 $strap_m7_width $strap_m7_period \
+    M8 $strap_m8_width $strap_m8_period \
+    M9 $strap_m9_width $strap_m9_period] {
+    set quarter [expr {$period / 4.0}]
+    set spacing [expr {$quarter - $width}]
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $period \
+        -offset [expr {$quarter / 2}] -nets [list $power_net $ground_net]
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $period \
+        -offset [expr {$quarter / 2 + 2 * $quarter}] -nets [list $part_power_net $ground_net]
+}
+
+# The rails reach M7 through a stack of single vias in the strips and
+# channels. The M8 to M9 cuts stand 0.114 um apart, because the default
+# array breaks the spacing of the GDS check.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch [list $cut_pitch_v8 $cut_pitch_v8]
+
+# ----------------------------------------------------------------------
+# Partition supply pins
+# ----------------------------------------------------------------------
+
+# The M6 supply pins of each partition meet the M7 straps above them.
+# pdngen's default V6 arrays stand 34 nm apart, and the deck needs 45.
+define_pdn_grid -name partitions -voltage_domains {CORE} -macro -cells $part_master \
+    -orient {R0 MX}
+add_pdn_connect -grid partitions -layers [list $part_supply_layer M7] \
+    -cut_pitch [list $cut_pitch_v6 $cut_pitch_v6]
+
+pdngen
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+set reports $level_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set out [open $reports/power_connect.rpt w]
+foreach net [list $power_net $part_power_net $ground_net] {
+    set pins 0
+    foreach iterm [[$block findNet $net] getITerms] {
+        incr pins
+    }
+    puts $out [format "%-8s %6d supply pins" $net $pins]
+}
+close $out
+
+save_stage 3_power

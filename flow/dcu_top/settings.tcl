@@ -1,0 +1,141 @@
+# ======================================================================
+# settings.tcl  Top floorplan, grid and placement settings
+# ======================================================================
+
+# One "set name value" a line; the Python scripts read this file too.
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+set part_master       dcu_part
+set part_prefix       u_part
+set row_parts         4
+set south_orient      MX
+set edge_strip        10.0
+set channel           10.0
+set east_column       40.0
+set core_margin       1.08
+set site_width        0.054
+set row_height        0.27
+set site_name         asap7sc7p5t
+
+# Partitions stand on multiples of 0.432 um, where the sites (0.054) and
+# the M3 and M5 tracks (0.036, 0.048) of both levels coincide, so every
+# partition pin lies on a top track.
+set part_x_step       0.432
+
+# ----------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------
+
+# Instance patterns by region. QUEUE stands for the core number.
+set queue_units       {g_queue[QUEUE].*}
+set east_units        {u_arb.* u_invresp.* u_drain.* u_rtn.s0_* u_rtn.xbar_rtn_ready*}
+set west_units        {u_regs.* u_reg_reset.*}
+set first_units       {east}
+set late_units        {west}
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set north_pins        {core0_* core1_* core2_* core3_*}
+set south_pins        {core4_* core5_* core6_* core7_*}
+set east_pins         {xbar_req_data* xbar_req_valid xbar_req_credit* xbar_rtn_*}
+set west_pins         {reg_* clk_core clk_reg rst_core_n rst_reg_n scan_en scan_in* scan_out* test_mode}
+set pin_layer_ns      M5
+set pin_layer_ew      M4
+set pin_corner_keep   2.0
+
+# ----------------------------------------------------------------------
+# Routing and power
+# ----------------------------------------------------------------------
+
+set min_layer         M2
+set max_layer         M7
+set power_net         VDD
+set part_power_net    VDD_CL
+set ground_net        VSS
+set supply_pin_layer  M9
+set part_supply_layer M6
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# Straps repeat VDD, VSS, VDD_CL, VSS, so each supply has every fourth
+# strap of a layer and VSS every second.
+set strap_m7_width    0.544
+set strap_m7_period   10.8
+set strap_m8_width    1.6
+set strap_m8_period   20.0
+set strap_m9_width    1.6
+set strap_m9_period   16.0
+set cut_pitch_v6      0.078
+set cut_pitch_v8      0.114
+
+# ----------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------
+
+set bump_pitch        50.0
+set bump_pad          16.0
+
+# Six single-port SRAMs at 1.0 mW and two 1R1W at 0.8 mW per partition,
+# as the IR limit counts them
+set part_sram_mw      7.6
+
+# The top's cells lie along three strips 600 um long and the east
+# column, so VDD keeps at least six bumps however small its share.
+set bump_least        6
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chains       3
+set scan_first_chain  32
+set scan_clock        clk_core
+set scan_reg_clock    clk_reg
+set scan_enable       scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+set scan_port_buffer  BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density     0.55
+set unit_net_pins     16
+set unit_depth        4
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Trunks keep to M6 and M7, the layers of least resistance below the
+# grid. On M4 and M5 they ran 600 um east with detours through the
+# strips, and the routed estimate clocked the east end 40 ps later than
+# the balanced tree.
+set clock_wire_layer  M5
+set clock_min_layer   M6
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers     {BUFx12f_ASAP7_75t_L}
+set clock_max_skew    20.0
+set clock_max_slew    60.0
+set clock_window      30.0
+set part_clock_pin    clk_core
+
+# The tree builder puts a double-spacing rule on every level of a tree
+# whose blocks cover a quarter of the core, which left the strips short
+# of tracks. Half the levels keep it.
+set clock_ndr         half
+set cts_setup_margin  15.0
+set hold_margin       10.0
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+
+set route_margin      5.0
+set fill_cells        {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
