@@ -66,12 +66,13 @@
       "+test=stores",
       "+test=races",
       "+test=invalidate",
-      "+test=full +seed=5",
+      "+test=full +seed=8",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_part",
       "+test=power",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=sweep"
     ],
     "seconds": 20
   },

@@ -297,6 +297,8 @@ module dcu_tb;
     int     ack_credit_delay = 1;
     int     inv_pct          = 30;
     int     bg_outside_pct;
+    int     bg_block_lo = 16;
+    int     bg_block_hi = 31;
     int     bg_evict_pct;
     int     bg_store_pct;
     int     self_inv_pct;
@@ -973,6 +975,8 @@ module dcu_tb;
     // Request port monitor
     // ====================================================================
 
+    bit expect_hits [CORES];
+
     function void take_load(logic [129:0] p);
       int c;
       int t;
@@ -983,6 +987,13 @@ module dcu_tb;
       d = {p[116:81], p[117]};
       if (p[80:0] != '0) begin
         fail($sformatf("core %0d thread %0d: load packet with bits set outside its fields", c, t));
+      end
+      if (p[121] !== 1'b0) begin
+        fail($sformatf("core %0d thread %0d: load packet with epoch 1", c, t));
+      end
+      if (expect_hits[c]) begin
+        fail($sformatf("core %0d thread %0d: load of %h sent to the crossbar although its line was installed and nothing has removed it",
+                       c, t, {d, 3'b000}));
       end
       if (req_credits <= 0) begin
         fail($sformatf("core %0d thread %0d: load sent without a request credit", c, t));
@@ -1045,6 +1056,9 @@ module dcu_tb;
       d = p[108:72];
       if (p[71:64] != '0) begin
         fail($sformatf("core %0d thread %0d: store packet with bits set outside its fields", c, t));
+      end
+      if (p[121] !== 1'b0) begin
+        fail($sformatf("core %0d thread %0d: store packet with epoch 1", c, t));
       end
       if (req_credits <= 0) begin
         fail($sformatf("core %0d thread %0d: store sent without a request credit", c, t));
@@ -1320,8 +1334,9 @@ module dcu_tb;
       roll = pick(0, 99);
       if (roll < bg_outside_pct) begin
 
-        // sets 64 to 127, which the hit working set never uses
-        block = {29'(rnd()), 5'(pick(16, 31))};
+        // sets 64 to 127 unless a run moves them, which the hit working
+        // set never uses
+        block = {29'(rnd()), 5'(pick(bg_block_lo, bg_block_hi))};
         pairs = '0;
         for (int c = 0; c < CORES; c++) begin
           for (int p = 0; p < 4; p++) begin
@@ -2083,7 +2098,7 @@ module dcu_tb;
       // acknowledgment credits
       wait_credits_home();
       ack_credit_hold = 1'b1;
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < XBAR_ACK_CREDITS + 2; k++) begin
         void'(create_inv({29'(rnd()), 5'(pick(16, 31))}, '0, cycle));
       end
       begin
@@ -2112,6 +2127,258 @@ module dcu_tb;
         end
       end
       wait_idle(6000, "warm-up");
+    endtask
+
+    // ====================================================================
+    // Every set and way of every partition
+    // ====================================================================
+
+    function logic [39:0] sweep_line(int set_index, int tag);
+      return 40'h90_0000_0000 | (40'(tag) << 11) | (40'(set_index) << 4);
+    endfunction
+
+    function bit loads_answered();
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          if (op_queue[c][t].size() > 0 || load_queue[c][t].size() > 0) begin
+            return 1'b0;
+          end
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // Reload on every core each line that the L2 records for it, in the
+    // order of the directory. Callers make no store between the installs
+    // and this reload, and the L2 drops a record when it invalidates or
+    // replaces the pair, so every load must hit.
+    task reload_recorded();
+      int n [CORES];
+      for (int c = 0; c < CORES; c++) begin
+        n[c] = 0;
+        expect_hits[c] = 1'b1;
+        for (int s = 0; s < SETS; s++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            if (dir_valid[c][s][w]) begin
+              push_load(c, n[c] % THREADS, {dir_line[c][s][w], 4'(8 * (n[c] % 2))}, 0);
+              n[c]++;
+            end
+          end
+        end
+      end
+      for (int k = 0; k < 6000 && !loads_answered(); k++) begin
+        tick(1);
+      end
+      if (!loads_answered()) begin
+        fail("reload of installed lines: loads not answered after 6000 cycles");
+      end
+      for (int c = 0; c < CORES; c++) begin
+        expect_hits[c] = 1'b0;
+        if (n[c] < SETS * WAYS / 2) begin
+          fail($sformatf("core %0d: only %0d of %0d lines were installed", c, n[c], SETS * WAYS));
+        end
+      end
+    endtask
+
+    // A thread's stores to resident dwords while the acknowledgments are
+    // held, so every SAB entry of the thread is used, then loads of the
+    // same dwords from the thread (behind its stores) and from another
+    // thread once the acknowledgments are replayed
+    task sweep_sab_entries();
+      for (int c = 0; c < CORES; c++) begin
+        rtn_hold_core[c] = 1'b1;
+        for (int t = 0; t < THREADS; t++) begin
+          for (int i = 0; i < 12; i++) begin
+            logic [39:0] a;
+            a = sweep_line((t * 12 + i + 16 * c) % SETS, (i + c) % WAYS) + 40'(8 * (i % 2));
+            push_store(c, t, a, rnd64(), (i % 3 == 0) ? 8'h0f : 8'hff, 0);
+            if (i == 4 || i == 9) begin
+              push_load(c, t, a, 0);
+            end
+          end
+        end
+      end
+      tick(150);
+      for (int c = 0; c < CORES; c++) begin
+        rtn_hold_core[c] = 1'b0;
+      end
+      wait_idle(6000, "stores into every SAB entry");
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          for (int i = 0; i < 12; i++) begin
+            push_load(c, (t + 1) % THREADS, sweep_line((t * 12 + i + 16 * c) % SETS, (i + c) % WAYS) + 40'(8 * (i % 2)), 0);
+          end
+        end
+      end
+      wait_idle(6000, "loads after every SAB entry");
+    endtask
+
+    // A thread's store to a resident line, then the thread's load of it
+    // 1 to 16 cycles later with the acknowledgment held, so the load finds
+    // the store in the SAB rather than in the pipeline
+    task sweep_own_store_load();
+      longint t0;
+      t0 = cycle + 4;
+      for (int c = 0; c < CORES; c++) begin
+        rtn_hold_core[c] = 1'b1;
+        for (int t = 0; t < THREADS; t++) begin
+          for (int k = 0; k < 2; k++) begin
+            logic [39:0] a;
+            int spacing;
+            spacing = 1 + t + 8 * k;
+            a = sweep_line((40 + 2 * t + k + 8 * c) % SETS, (t + k) % WAYS) + 40'(8 * k);
+            push_store(c, t, a, rnd64(), 8'hff, t0 + 40 * k);
+            push_load(c, t, a, t0 + 40 * k + spacing);
+          end
+        end
+      end
+      tick(150);
+      for (int c = 0; c < CORES; c++) begin
+        rtn_hold_core[c] = 1'b0;
+      end
+      wait_idle(6000, "own store then load");
+    endtask
+
+    // Stores that miss in a set whose four ways hold other lines, then
+    // loads of those lines, which the acknowledgments must leave intact
+    task sweep_store_misses();
+      for (int c = 0; c < CORES; c++) begin
+        for (int i = 0; i < 16; i++) begin
+          int s;
+          s = (64 + 4 * i + c) % SETS;
+          push_store(c, i % THREADS, sweep_line(s, 8 + c) + 40'(8 * (i % 2)), rnd64(),
+                     (i % 2 == 0) ? 8'hff : 8'hf0, 0);
+        end
+      end
+      wait_idle(6000, "store misses");
+      for (int c = 0; c < CORES; c++) begin
+        for (int i = 0; i < 16; i++) begin
+          int s;
+          s = (64 + 4 * i + c) % SETS;
+          for (int w = 0; w < WAYS; w++) begin
+            if (dir_valid[c][s][w]) begin
+              push_load(c, (i + w) % THREADS, {dir_line[c][s][w], 4'h0}, 0);
+              push_load(c, (i + w + 4) % THREADS, {dir_line[c][s][w], 4'h8}, 0);
+            end
+          end
+        end
+      end
+      wait_idle(6000, "loads after store misses");
+    endtask
+
+    // A 32-bit store whose merge row was read before an outside store
+    // and a refill of the line changed it, then another 32-bit store to
+    // the same row
+    task sweep_merge_refill();
+      int g;
+      int vid;
+      bit wk;
+      logic [39:0] x [CORES];
+      for (int c = 0; c < CORES; c++) begin
+        x[c] = sweep_line(100 + 3 * c, 2);
+        push_load(c, 0, x[c], 0);
+      end
+      wait_idle(3000, "merge refill");
+      for (int c = 0; c < CORES; c++) begin
+        push_store(c, 1, x[c], rnd64(), 8'h0f, 0);
+      end
+      wait_idle(3000, "merge refill");
+      for (int c = 0; c < CORES; c++) begin
+        while (inv_open >= INV_QUEUE_DEPTH - 1) begin
+          tick(1);
+        end
+        apply_store(-1, dword_of(x[c]), 8'hff, rnd64(), 1'b0, cycle, g, vid, wk);
+      end
+      wait_idle(3000, "merge refill");
+      for (int c = 0; c < CORES; c++) begin
+        push_load(c, 2, x[c], 0);
+      end
+      wait_idle(3000, "merge refill");
+      for (int c = 0; c < CORES; c++) begin
+        push_store(c, 3, x[c], rnd64(), 8'hf0, 0);
+      end
+      wait_idle(3000, "merge refill");
+      for (int c = 0; c < CORES; c++) begin
+        push_load(c, 4, x[c], 0);
+      end
+      wait_idle(3000, "merge refill");
+    endtask
+
+    task run_sweep();
+      int g;
+      int vid;
+      bit wk;
+      l2_delay_min  = 1;
+      l2_delay_max  = 3;
+      rtn_delay_min = 1;
+      rtn_delay_max = 4;
+      credit_delay  = 1;
+      l2_rate       = 2;
+
+      // four lines in every set of every core
+      for (int c = 0; c < CORES; c++) begin
+        for (int i = 0; i < SETS * WAYS; i++) begin
+          push_load(c, i % THREADS, sweep_line(i % SETS, i / SETS), 0);
+        end
+      end
+      wait_idle(20000, "install of every way");
+      tick(20);
+
+      // empty sets 0 to 3 on every core, then name only those sets in
+      // invalidations while every other line is reloaded
+      for (int tag = 0; tag < WAYS; tag++) begin
+        apply_store(-1, dword_of(sweep_line(0, tag)), 8'hff, rnd64(), 1'b0, cycle, g, vid, wk);
+      end
+      wait_idle(3000, "invalidation of sets 0 to 3");
+      bg_block_lo    = 0;
+      bg_block_hi    = 0;
+      // Acknowledgments outrank requests, so invalidations on every return
+      // cycle would hold back the misses that the check is looking for.
+      bg_outside_pct = 50;
+      inv_pct        = 50;
+      reload_recorded();
+      bg_outside_pct = 0;
+      inv_pct        = 30;
+      bg_block_lo    = 16;
+      bg_block_hi    = 31;
+      wait_idle(3000, "reload of installed lines");
+
+      sweep_store_misses();
+      sweep_sab_entries();
+      sweep_own_store_load();
+      sweep_merge_refill();
+
+      // an outside store to every line, whose invalidations name every
+      // recorded pair, then the lines again on every core
+      for (int i = 0; i < SETS * WAYS; i++) begin
+        while (inv_open >= INV_QUEUE_DEPTH - 1) begin
+          tick(1);
+        end
+        apply_store(-1, dword_of(sweep_line(i % SETS, i / SETS)), 8'hff, rnd64(), 1'b0, cycle, g, vid, wk);
+        if (i % 4 == 3) begin
+          tick(1);
+        end
+      end
+      wait_idle(6000, "invalidation of every way");
+      for (int c = 0; c < CORES; c++) begin
+        for (int i = 0; i < SETS * WAYS; i++) begin
+          push_load(c, (i + c) % THREADS, sweep_line(i % SETS, i / SETS), 0);
+        end
+      end
+      wait_idle(20000, "lines after their invalidation");
+
+      // New lines from one thread of an otherwise idle core, so the two
+      // slots of each fill are back to back, then every recorded line
+      // again, including the partner ways whose tags the fills rewrote
+      for (int c = 0; c < CORES; c++) begin
+        for (int i = 0; i < 16; i++) begin
+          push_load(c, 0, sweep_line((8 * i + c) % SETS, 5), 0);
+        end
+      end
+      wait_idle(6000, "fills on an idle core");
+      reload_recorded();
+      wait_idle(3000, "reload after the idle fills");
+      finish_run();
     endtask
 
     task run_throughput();
@@ -2172,38 +2439,27 @@ module dcu_tb;
       finish_run();
     endtask
 
-    task measure_store_rate(int c, int mode, string figure);
+    // Sustained stores on one core while the others are idle, because the
+    // request port carries one packet a cycle for all eight
+    task measure_store_rate(int c, int mode, int window, output real rate);
       longint start;
-      int window;
-      gen_base[c]  = 40'h50_0000_0000 | (40'(c) << 24);
-      gen_lines[c] = 64;
       gen_count[c] = 0;
-      for (int i = 0; i < gen_lines[c]; i++) begin
-        push_load(c, i % THREADS, gen_base[c] + 40'(16 * i), 0);
-      end
-      wait_idle(4000, figure);
-      gen_mode[c] = mode;
-      run_generators(200);
-      start  = store_accepts[c];
-      window = 1500;
+      gen_mode[c]  = mode;
+      run_generators(100);
+      start = store_accepts[c];
       run_generators(window);
-      $display("FIGURE %s %0.2f", figure, 100.0 * real'(store_accepts[c] - start) / real'(window));
+      rate = 100.0 * real'(store_accepts[c] - start) / real'(window);
       gen_mode[c] = GEN_OFF;
       for (int t = 0; t < THREADS; t++) begin
         op_queue[c][t].delete();
       end
-      wait_idle(4000, figure);
-
-      // read back from another core and another thread
-      for (int i = 0; i < gen_lines[c]; i++) begin
-        push_load((c + 1) % CORES, i % THREADS, gen_base[c] + 40'(16 * i), 0);
-        push_load((c + 1) % CORES, i % THREADS, gen_base[c] + 40'(16 * i + 8), 0);
-        push_load(c, (i + 3) % THREADS, gen_base[c] + 40'(16 * i + 8 * (i % 2)), 0);
-      end
-      wait_idle(4000, figure);
+      wait_idle(4000, "store rate");
     endtask
 
     task run_stores();
+      real full_min;
+      real partial_min;
+      real rate;
 
       // shared lines, stores from every core, outside writers
       for (int i = 0; i < 16; i++) begin
@@ -2221,16 +2477,43 @@ module dcu_tb;
       bg_store_pct = 0;
       wait_idle(6000, "stores");
 
-      // one core storing every cycle, then 32-bit stores
+      // every core in turn storing every cycle, full mask then 32 bits
       l2_delay_min  = 1;
       l2_delay_max  = 1;
       rtn_delay_min = 1;
       rtn_delay_max = 2;
       credit_delay  = 1;
       l2_rate       = 2;
-      measure_store_rate(0, GEN_STORE, "store_accepts_pct");
-      measure_store_rate(0, GEN_PARTIAL, "partial_store_accepts_pct");
-      measure_store_rate(5, GEN_PARTIAL, "partial_store_accepts_pct_core5");
+      full_min      = 100.0;
+      partial_min   = 100.0;
+      for (int c = 0; c < CORES; c++) begin
+        gen_base[c]  = 40'h50_0000_0000 | (40'(c) << 24);
+        gen_lines[c] = 64;
+        for (int i = 0; i < gen_lines[c]; i++) begin
+          push_load(c, i % THREADS, gen_base[c] + 40'(16 * i), 0);
+        end
+        wait_idle(4000, "store rate warm-up");
+        measure_store_rate(c, GEN_STORE, 300, rate);
+        if (rate < STORE_RATE_MIN) begin
+          fail($sformatf("core %0d accepted full-mask stores on %0.1f %% of cycles", c, rate));
+        end
+        full_min = rate < full_min ? rate : full_min;
+        measure_store_rate(c, GEN_PARTIAL, 300, rate);
+        if (rate < STORE_RATE_MIN) begin
+          fail($sformatf("core %0d accepted 32-bit stores to consecutive addresses on %0.1f %% of cycles", c, rate));
+        end
+        partial_min = rate < partial_min ? rate : partial_min;
+
+        // read back from another core and from the writing core
+        for (int i = 0; i < gen_lines[c]; i++) begin
+          push_load((c + 1) % CORES, i % THREADS, gen_base[c] + 40'(16 * i), 0);
+          push_load((c + 1) % CORES, i % THREADS, gen_base[c] + 40'(16 * i + 8), 0);
+          push_load(c, (i + 3) % THREADS, gen_base[c] + 40'(16 * i + 8 * (i % 2)), 0);
+        end
+        wait_idle(4000, "store read-back");
+      end
+      $display("FIGURE store_accepts_pct %0.2f", full_min);
+      $display("FIGURE partial_store_accepts_pct %0.2f", partial_min);
       finish_run();
     endtask
 
@@ -3083,6 +3366,7 @@ module dcu_tb;
         "reset_part": run_reset_part();
         "power":      run_power();
         "random":     run_random();
+        "sweep":      run_sweep();
         default: begin
           fail($sformatf("unknown test %s", test_name));
           end_run();

@@ -13,8 +13,8 @@ package dcu_tb_pkg;
   localparam int WAYS             = 4;
   localparam int SETS             = 128;
   localparam int XBAR_REQ_CREDITS = 8;
-  localparam int XBAR_ACK_CREDITS = 2;
-  localparam int INV_QUEUE_DEPTH  = 8;
+  localparam int XBAR_ACK_CREDITS = 8;
+  localparam int INV_QUEUE_DEPTH  = 16;
   localparam int REQ_QUEUE_DEPTH  = 10;
   localparam int HIT_LATENCY      = 4;
   localparam int INV_BOUND        = 5;
@@ -33,6 +33,9 @@ package dcu_tb_pkg;
   localparam int REG_ACK_LIMIT  = 40;
   localparam int STALL_LIMIT    = 4000;
   localparam int PENDING_SETTLE = 400;
+
+  // One access a cycle per partition, less the fill queue's stolen slots
+  localparam real STORE_RATE_MIN = 95.0;
 
   // ====================================================================
   // Records
