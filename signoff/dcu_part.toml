@@ -7,7 +7,8 @@ design  = "designs/dcu_part.json"
 
 [files]
 synth = "build/dcu_part/synth.v"
-def   = "build/dcu_part/4_place.def"
+def   = "build/dcu_part/8_final.def"
+gds   = "build/dcu_part/final.gds"
 
 # ======================================================================
 # Modes
@@ -81,3 +82,23 @@ input_ns = [0.0, 0.55]
 name      = "scan_*"
 input_ns  = [0.0, 0.55]
 output_ns = [0.0, 0.55]
+
+# ======================================================================
+# Scan and structure
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["core_req_addr[0]", "core_req_addr[1]", "core_req_addr[2]"]
+reason = "a request addresses a dword, and core_req_mask picks the bytes within it"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rtn_data[128]", "rtn_data[129]", "rtn_data[130]", "rtn_data[131]"]
+reason = "bits 131 to 128 of the return packet carry no field"

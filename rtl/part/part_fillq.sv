@@ -374,8 +374,18 @@ module part_fillq
   // Checks
   // ----------------------------------------------------------------------
 
+  // Checks start after the first reset, because a simulation may
+  // begin from any register state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && (count == (PTR_W + 1)'(FILLQ_DEPTH))))
         else $error("fill queue overflow");
       assert (!(fill_active && !lmb_busy[exec_thread]))

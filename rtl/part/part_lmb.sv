@@ -159,8 +159,18 @@ module part_lmb
   end
 
   // Checks
+  // Checks start after the first reset, because a simulation may
+  // begin from any register state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(|(alloc_select & valid)))
         else $error("load miss allocated over a busy LMB entry");
       assert (!(|(release_select & ~valid)))

@@ -488,8 +488,18 @@ module part_pipe
     stage_threads = (p0_select & p1_select) | (p0_select & p2_select) | (p1_select & p2_select);
   end
 
+  // Checks start after the first reset, because a simulation may
+  // begin from any register state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (stage_threads == '0)
         else $error("a thread has two requests in P1 to P3");
       assert (!(p0_valid && (replay_tag_read || replay_tag_write)))

@@ -118,8 +118,18 @@ module part_req
   end
 
   // Checks
+  // Checks start after the first reset, because a simulation may
+  // begin from any register state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(accept && (credits == 4'd0)))
         else $error("request accepted without a top-queue credit");
       assert (credits <= 4'(REQ_QUEUE_DEPTH))

@@ -190,12 +190,22 @@ module part_sab
     $error("SAB_DEPTH must lie within 4 to 12");
   end
 
+  // Checks start after the first reset, because a simulation may
+  // begin from any register state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && alloc) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && alloc) begin
       assert ((alloc_select != 0) && ((alloc_select & (alloc_select - 1)) == 0) && !(|(alloc_select & valid)))
         else $error("store allocated into a busy or missing SAB entry");
     end
-    if (rst_n && release_valid) begin
+    if (rst_n && reset_seen && release_valid) begin
       assert (|(valid & release_select))
         else $error("acknowledgment released a free SAB entry");
     end

@@ -299,8 +299,18 @@ module top_arb
   assign grants  = {grant, grant_ack};
   assign senders = {row_valid, ack_send_valid};
 
+  // Checks start after the first reset, because a simulation may
+  // begin from any register state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n && reset_seen) begin
       assert (req_credits <= REQ_CW'(XBAR_REQ_CREDITS))
         else $error("request credits above their pool");
       assert (ack_credits <= ACK_CW'(XBAR_ACK_CREDITS))

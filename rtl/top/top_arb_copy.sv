@@ -171,8 +171,18 @@ module top_arb_copy
   // Checks
   // ----------------------------------------------------------------------
 
+  // Checks start after the first reset, because a simulation may
+  // begin from any register state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset && reset_seen) begin
       assert (!(pop && !head_valid))
         else $error("arbiter popped an empty queue copy");
       assert (head_valid == (count != '0))

@@ -89,8 +89,18 @@ module top_drain
   // Checks
   // ----------------------------------------------------------------------
 
+  // Checks start after the first reset, because a simulation may
+  // begin from any register state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n && reset_seen) begin
       for (int p = 0; p < CORES; p++) begin
         assert (!(down[p] && !up[p] && !busy[p]))
           else $error("return for core %0d with nothing outstanding", p);

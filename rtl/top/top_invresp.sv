@@ -165,8 +165,18 @@ module top_invresp
   // Checks
   // ----------------------------------------------------------------------
 
+  // Checks start after the first reset, because a simulation may
+  // begin from any register state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !grant_ack && count == COUNT_W'(DEPTH)))
         else $error("more than INV_QUEUE_DEPTH invalidations unacknowledged");
       assert (!(grant_ack && count == '0))

@@ -193,8 +193,18 @@ module top_reqq
   // Checks
   // ----------------------------------------------------------------------
 
+  // Checks start after the first reset, because a simulation may
+  // begin from any register state.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk_core) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!reset && reset_seen) begin
       assert (!(write && !pop && count == COUNT_W'(DEPTH)))
         else $error("request queue written while full");
       assert (!(grant && count == '0))
