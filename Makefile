@@ -199,7 +199,8 @@ $(PART)/final.gds: $(PART)/finish.key
 $(PART)/views.key: $(PART)/final.gds FORCE
 	$(call write_key,$(PART_ENV) threads $(PNR_THREADS),$(PART)/8_final.odb $(PART)/8_final.spef $(PART_SETTINGS) $(PART_SDC) flow/views.tcl)
 
-# Each corner in a session of its own; the SS session also writes the LEF.
+# Each corner is written by a run of its own, and the SS run also writes
+# the LEF.
 $(PART)/views/$(PART_TOP)_%.lib: $(PART)/views.key
 	@mkdir -p $(@D)
 	$(PART_ENV) DCU_VIEWS=1 VIEW_CORNER=$* $(call PNR_RUN,flow/views.tcl,$(PART)/views_$*.log)
@@ -289,7 +290,7 @@ include scripts/checks.mk
 # reference model's tests.
 SIGNOFF    ?= signoff
 SIGNOFF_J  ?= 4
-CI_CHECKS  ?= lock,design,bench
+CI_CHECKS  ?= lock,design,bench,mutants
 
 .PHONY: ci ci-bench ci-early ci-model
 

@@ -2,8 +2,9 @@
 # views.tcl  Abstract and timing view of a routed level
 # ======================================================================
 
-# One corner a session. With several corners loaded, every view would
-# take the slow corner's clock-to-output and hide hold at the top.
+# Each corner is written by a run of its own. With several corners loaded,
+# every view would take the slow corner's clock-to-output and hide hold
+# at the top.
 set level     $::env(LEVEL)
 set level_dir $::env(LEVEL_DIR)
 set corner    $::env(VIEW_CORNER)

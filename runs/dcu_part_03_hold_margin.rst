@@ -45,16 +45,31 @@ Lines from the report::
 3 Cause and fix
 ===============
 
-Hold at FF now meets the 5 ps kept for flat timing. The extra 583
-buffers sit mostly on scan shift paths and on the core and return
-inputs, whose registers are clocked after the reference register of
-the port budgets.
+Hold at FF now meets the 5 ps kept for flat timing, at the price of 583
+more buffers. Of the 3,299 hold buffers in the final netlist, 2,530
+drive the scan input of a flop, 254 a data input, 132 other logic and
+378 another hold buffer, so shift paths between neighbours on
+different clock leaves take most of them. Stitching each chain in the
+order of the clock leaves would remove most of that skew, and was not
+tried.
 
 The routing markers are those of run 01 and need a gap between the
 stacked SRAMs in the floorplan. The gate-level workload fails in the
 top's own assertion from every start, on the synthesized netlist as
 well as on the routed one, while equivalence of both netlists with the
-RTL passes. The power and IR checks could not run on this layout,
+RTL passes. The power and IR checks could not run in the whole sign-off,
 because the workload of the testbench as it stood then failed on the
-final netlist. On run 02's layout the same checks passed an hour
-earlier (32.9 mW, IR drop 0.78 % on VDD_CL against the 0.8 % limit).
+final netlist. In a separate call on this layout 40 minutes later, with
+the testbench as it then stood, they passed with the figures below. The SRAM power is that of their
+Liberty views, so both figures are estimates.
+
+=========================  ========================  ===========
+Item                       Result                    Limit
+=========================  ========================  ===========
+power, workload at TT      32.9 mW (SRAMs 25.3 mW)
+IR drop, VDD_CL            0.781 %                   0.8 %
+IR drop, VSS               0.741 %                   0.8 %
+=========================  ========================  ===========
+
+Both peaks lie at the east fill-queue register file, where the grid
+reaches the SRAM's M4 rails only through the M5 straps above it.

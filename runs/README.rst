@@ -1,0 +1,54 @@
+.. ======================================================================
+.. README.rst  Table of layout runs and their records
+.. ======================================================================
+
+==================
+Clamper-DCU runs
+==================
+
+1 Runs
+======
+
+Each layout run that decided something has a record in this folder,
+named after its level and number. The table below gives the stage each
+run reached and its figures. Slacks are those of the sign-off command
+(setup at SS, hold at FF, on extracted wires) unless the stage is
+placement, where they are the flow's with an ideal clock. Overflow is
+that of the final global route, and DRC counts the markers of the
+router's checker. Area is the standard-cell area without fill and taps.
+The placement row is the one that runs 02 and 03 started from.
+
+=================  ==========================  ===================  ========  ========  =========  ========  =====  ==========
+Run                Commit or state             Stage reached        WNS (ps)  TNS (ps)  Hold WNS   Overflow  DRC    Area (um2)
+                                                                                        (ps)
+=================  ==========================  ===================  ========  ========  =========  ========  =====  ==========
+dcu_part place     b3c9162                     placement            +66.7     0         n/a        n/a       n/a    4,569
+dcu_part 01        b3c9162 and back-end        GDS, quick           +63.3     0         +4.6       0         4      4,884
+                   scripts, uncommitted        sign-off
+dcu_part 02        as 01, input buffers,       GDS, views, whole    +62.8     0         +4.5       0         4      4,932
+                   8 ps hold margin            sign-off
+dcu_part 03        as 02, 10 ps hold margin    GDS, views, whole    +64.3     0         +6.5       0         4      5,004
+                                               sign-off
+=================  ==========================  ===================  ========  ========  =========  ========  =====  ==========
+
+The records are listed below.
+
+===================================  ===========================================================
+Record                               Decision
+===================================  ===========================================================
+``dcu_part_01_first_route.rst``      SRAM clock pins on leaf buffers of their own, input port
+                                     buffers, stacked SRAMs need a gap in the floorplan
+``dcu_part_02_port_buffers.rst``     hold margin of repair raised to 10 ps
+``dcu_part_03_hold_margin.rst``      hold at FF meets the 5 ps kept for flat timing, power and IR
+===================================  ===========================================================
+
+2 Layout
+========
+
+The picture below shows the routed partition of run 03 without its
+supply straps. The data and tag SRAMs stand in the west and east
+columns, and the two fill-queue register files at the middle of the
+south edge.
+
+.. image:: dcu_part_layout.png
+   :width: 480
