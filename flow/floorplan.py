@@ -45,7 +45,9 @@ def outline(query, settings, macros):
 
     # Each side column holds one tag and two data SRAMs, stacked from the
     # outer edge, and needs a band of ordinary rows below it.
-    stack = max(sum(m["height"] for m in column) for column in columns(macros))
+    gap = settings["macro_gap"]
+    stack = max(sum(m["height"] for m in column) + gap * (len(column) - 1)
+                for column in columns(macros))
     least_height = stack + 2 * settings["macro_halo"] + 14.0
 
     height = max(math.sqrt(core_area), least_height)
@@ -57,6 +59,7 @@ def outline(query, settings, macros):
 def place_macros(macros, settings, core):
     core_lx, core_ly, core_ux, core_uy = core
     mirrored = settings["outer_edge"] == "south"
+    gap = settings["macro_gap"]
     placed = []
 
     # Tag and data SRAMs along the west and east edges, the tag nearest
@@ -67,10 +70,10 @@ def place_macros(macros, settings, core):
             x = core_lx if side == "west" else core_ux - macro["width"]
             if mirrored:
                 y = edge_y
-                edge_y += macro["height"]
+                edge_y += macro["height"] + gap
             else:
                 y = edge_y - macro["height"]
-                edge_y = y
+                edge_y = y - gap
             facing = OPPOSITE[side]
             placed.append(dict(macro, x=x, y=y, facing=facing,
                                orient=orientation(macro["pin_side"], facing, mirrored)))
@@ -80,13 +83,17 @@ def place_macros(macros, settings, core):
     # on either side.
     fill = [m for m in macros if m["role"] == "fill"]
     centre = snap((core_lx + core_ux) / 2, settings["site_width"])
+
+    # The gap opens eastwards only, so that the west file keeps its single
+    # VDD strap near its centre. Shifting it off the strap raised the static
+    # IR drop above the limit.
     x = centre - sum(m["width"] for m in fill) / 2
     for index, macro in enumerate(fill):
         facing = "west" if index < len(fill) / 2 else "east"
         y = core_uy - macro["height"] if mirrored else core_ly
         placed.append(dict(macro, x=x, y=y, facing=facing,
                            orient=orientation(macro["pin_side"], facing, mirrored)))
-        x += macro["width"]
+        x += macro["width"] + gap
     return placed
 
 

@@ -28,6 +28,12 @@ set fill_macro        fakeregfile_64x64
 set macro_halo        2.0
 set macro_edge_slack  0.1
 
+# The lowest M4 pins of an SRAM lie 48 nm above its edge, and the M4
+# obstruction of the SRAM below is wide metal that needs 72 nm. Stacked and
+# side-by-side macros are kept a row apart, rounded up to six M4 tracks so
+# that their pins stay on the track grid.
+set macro_gap         0.288
+
 # ----------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------
