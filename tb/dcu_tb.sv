@@ -2180,63 +2180,97 @@ module dcu_tb;
       end
     endtask
 
-    // A thread's stores to resident dwords while the acknowledgments are
-    // held, so every SAB entry of the thread is used, then loads of the
-    // same dwords from the thread (behind its stores) and from another
-    // thread once the acknowledgments are replayed
+    // Lines that only core c stores to in the SAB and own-store steps, so
+    // no other core's store invalidates them in core c first
+    function logic [39:0] own_line(int c, int index);
+      return sweep_line((c / 4) * 64 + index % 64, c % 4);
+    endfunction
+
+    // Every SAB entry of every thread, with the acknowledgments held so the
+    // entries fill up. In each round half the stores hit a resident line
+    // and half miss in the same set, and the second round swaps the two,
+    // so every entry holds a hit and a miss. Another thread then reads
+    // every way of those sets once the acknowledgments are replayed.
     task sweep_sab_entries();
-      for (int c = 0; c < CORES; c++) begin
-        rtn_hold_core[c] = 1'b1;
-        for (int t = 0; t < THREADS; t++) begin
-          for (int i = 0; i < 12; i++) begin
-            logic [39:0] a;
-            a = sweep_line((t * 12 + i + 16 * c) % SETS, (i + c) % WAYS) + 40'(8 * (i % 2));
-            push_store(c, t, a, rnd64(), (i % 3 == 0) ? 8'h0f : 8'hff, 0);
-            if (i == 4 || i == 9) begin
-              push_load(c, t, a, 0);
+      for (int round = 0; round < 2; round++) begin
+        for (int c = 0; c < CORES; c++) begin
+          rtn_hold_core[c] = 1'b1;
+          for (int t = 0; t < THREADS; t++) begin
+            for (int i = 0; i < 12; i++) begin
+              logic [39:0] a;
+              a = own_line(c, t * 6 + i / 2) + 40'(8 * (i % 2));
+              if ((i + t + round) % 2 == 1) begin
+                a = a ^ (40'(8 + c) << 11) ^ (40'(c % 4) << 11);
+              end
+              push_store(c, t, a, rnd64(), (i % 3 == 0) ? 8'h0f : 8'hff, 0);
             end
           end
         end
-      end
-      tick(150);
-      for (int c = 0; c < CORES; c++) begin
-        rtn_hold_core[c] = 1'b0;
-      end
-      wait_idle(6000, "stores into every SAB entry");
-      for (int c = 0; c < CORES; c++) begin
-        for (int t = 0; t < THREADS; t++) begin
-          for (int i = 0; i < 12; i++) begin
-            push_load(c, (t + 1) % THREADS, sweep_line((t * 12 + i + 16 * c) % SETS, (i + c) % WAYS) + 40'(8 * (i % 2)), 0);
+        tick(150);
+        for (int c = 0; c < CORES; c++) begin
+          rtn_hold_core[c] = 1'b0;
+        end
+        wait_idle(6000, "stores into every SAB entry");
+        for (int c = 0; c < CORES; c++) begin
+          for (int i = 0; i < 48; i++) begin
+            int s;
+            s = set_of_line(line_of(own_line(c, i)));
+            for (int w = 0; w < WAYS; w++) begin
+              if (dir_valid[c][s][w]) begin
+                push_load(c, (i + w) % THREADS, {dir_line[c][s][w], 4'h0}, 0);
+                push_load(c, (i + w + 4) % THREADS, {dir_line[c][s][w], 4'h8}, 0);
+              end
+            end
           end
         end
+        wait_idle(6000, "loads after every SAB entry");
       end
-      wait_idle(6000, "loads after every SAB entry");
     endtask
 
-    // A thread's store to a resident line, then the thread's load of it
-    // 1 to 16 cycles later with the acknowledgment held, so the load finds
-    // the store in the SAB rather than in the pipeline
+    // A thread's store to a resident line of its own core, then the
+    // thread's load of it 1 to 16 cycles later with the acknowledgment
+    // held, so the load finds the store in the SAB rather than in the
+    // pipeline. In the second round earlier stores put the store in entry
+    // t % 6 and the load comes well after it, so the compare of every
+    // entry is used.
     task sweep_own_store_load();
       longint t0;
-      t0 = cycle + 4;
       for (int c = 0; c < CORES; c++) begin
-        rtn_hold_core[c] = 1'b1;
         for (int t = 0; t < THREADS; t++) begin
-          for (int k = 0; k < 2; k++) begin
-            logic [39:0] a;
-            int spacing;
-            spacing = 1 + t + 8 * k;
-            a = sweep_line((40 + 2 * t + k + 8 * c) % SETS, (t + k) % WAYS) + 40'(8 * k);
-            push_store(c, t, a, rnd64(), 8'hff, t0 + 40 * k);
-            push_load(c, t, a, t0 + 40 * k + spacing);
-          end
+          push_load(c, t, own_line(c, 48 + 2 * t), 0);
+          push_load(c, t, own_line(c, 49 + 2 * t), 0);
         end
       end
-      tick(150);
-      for (int c = 0; c < CORES; c++) begin
-        rtn_hold_core[c] = 1'b0;
+      wait_idle(3000, "own store warm-up");
+      for (int round = 0; round < 2; round++) begin
+        t0 = cycle + 4;
+        for (int c = 0; c < CORES; c++) begin
+          rtn_hold_core[c] = 1'b1;
+          for (int t = 0; t < THREADS; t++) begin
+            if (round == 1) begin
+              logic [39:0] a;
+              for (int i = 0; i < t % 6; i++) begin
+                push_store(c, t, own_line(c, t * 6 + i), rnd64(), 8'hff, 0);
+              end
+              a = own_line(c, 48 + 2 * t) + 40'(8 * (t % 2));
+              push_store(c, t, a, rnd64(), 8'hff, 0);
+              push_load(c, t, a, t0 + 60);
+            end else begin
+              for (int k = 0; k < 2; k++) begin
+                logic [39:0] a;
+                a = own_line(c, 48 + 2 * t + k) + 40'(8 * k);
+                push_store(c, t, a, rnd64(), 8'hff, t0 + 40 * k);
+                push_load(c, t, a, t0 + 40 * k + 1 + t + 8 * k);
+              end
+            end
+          end
+        end
+        tick(150);
+        for (int c = 0; c < CORES; c++) begin
+          rtn_hold_core[c] = 1'b0;
+        end
+        wait_idle(6000, "own store then load");
       end
-      wait_idle(6000, "own store then load");
     endtask
 
     // Stores that miss in a set whose four ways hold other lines, then
@@ -2494,11 +2528,13 @@ module dcu_tb;
         end
         wait_idle(4000, "store rate warm-up");
         measure_store_rate(c, GEN_STORE, 300, rate);
+        $display("core %0d full-mask store acceptance %0.1f %%", c, rate);
         if (rate < STORE_RATE_MIN) begin
           fail($sformatf("core %0d accepted full-mask stores on %0.1f %% of cycles", c, rate));
         end
         full_min = rate < full_min ? rate : full_min;
         measure_store_rate(c, GEN_PARTIAL, 300, rate);
+        $display("core %0d 32-bit store acceptance %0.1f %%", c, rate);
         if (rate < STORE_RATE_MIN) begin
           fail($sformatf("core %0d accepted 32-bit stores to consecutive addresses on %0.1f %% of cycles", c, rate));
         end

@@ -1,5 +1,5 @@
 // ======================================================================
-// dcu_tb_pkg.sv  Testbench constants, records and packet helpers
+// dcu_tb_pkg.sv  Testbench constants, records and packet functions
 // ======================================================================
 
 package dcu_tb_pkg;
