@@ -29,6 +29,10 @@ dcu_part 02        as 01, input buffers,       GDS, views, whole    +62.8     0 
                    8 ps hold margin            sign-off
 dcu_part 03        as 02, 10 ps hold margin    GDS, views, whole    +64.3     0         +6.5       0         4      5,004
                                                sign-off
+dcu_part 04a       82dca35, macro gaps on      GDS, views, whole    +68.8     0         +5.3       0         0      5,006
+                   every side, uncommitted     sign-off
+dcu_part 04b       26275c8, west register      GDS, views, layout   +44.1     0         +7.3       0         0      5,031
+                   file kept in place          checks
 =================  ==========================  ===================  ========  ========  =========  ========  =====  ==========
 
 The records are listed below.
@@ -40,12 +44,14 @@ Record                               Decision
                                      buffers, stacked SRAMs need a gap in the floorplan
 ``dcu_part_02_port_buffers.rst``     hold margin of repair raised to 10 ps
 ``dcu_part_03_hold_margin.rst``      hold at FF meets the 5 ps kept for flat timing, power and IR
+``dcu_part_04_sram_gap.rst``         a gap of 0.288 um between neighbouring macros, the west
+                                     register file kept over its VDD strap
 ===================================  ===========================================================
 
 2 Layout
 ========
 
-The picture below shows the routed partition of run 03 without its
+The picture below shows the routed partition of layout 04b without its
 supply straps. The data and tag SRAMs stand in the west and east
 columns, and the two fill-queue register files at the middle of the
 south edge.
