@@ -279,6 +279,7 @@ equiv-part: $(PART)/4_place.odb
 # ----------------------------------------------------------------------
 
 include scripts/checks.mk
+include scripts/flat.mk
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -306,3 +307,23 @@ ci-early: $(PART)/4_place.odb $(TOP)/synth.v
 
 ci-model:
 	python3 -m pytest -q tests/model
+
+# ----------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------
+
+# Both levels from the sources to GDS, the sign-off command on each, then
+# the project's own checks. Every step runs even after a failure, and
+# the target fails at the end if any did.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) finish-part views-part || status=1; \
+	$(MAKE) finish-top || status=1; \
+	$(SIGNOFF) run signoff/dcu_part.toml -j $(SIGNOFF_J) || status=1; \
+	$(SIGNOFF) run signoff/dcu_top.toml -j $(SIGNOFF_J) || status=1; \
+	$(MAKE) simchecks || status=1; \
+	$(MAKE) flat-timing FLAT_PART_DIR=$(BUILD)/signoff/dcu_part FLAT_TOP_DIR=$(BUILD)/signoff/dcu_top || status=1; \
+	$(MAKE) upf-check || status=1; \
+	$(MAKE) ci-flow equiv-part || status=1; \
+	exit $$status
