@@ -33,7 +33,19 @@ dcu_part 04a       82dca35, macro gaps on      GDS, views, whole    +68.8     0 
                    every side, uncommitted     sign-off
 dcu_part 04b       26275c8, west register      GDS, views, layout   +44.1     0         +7.3       0         0      5,031
                    file kept in place          checks
+dcu_top 01         c43e3ce, back-end scripts   global route         -16.5 (1) -749 (1)  -46 (1)    2         n/a    n/a
+                   uncommitted
+dcu_top 02         as 01, clock rule on half   global route         -36.6 (1) n/a       -23.7 (1)  1         n/a    n/a
+                   the levels
+dcu_top 04         6a99c94, shared gates of    global route         -17.9 (1) -44 (1)   +10.1 (1)  0         n/a    n/a
+                   the arbiter left free
+dcu_top 05         as 04, routed and streamed  GDS, quick sign-off  -8.2      -20       +0.5       0         0      n/a
+dcu_top 06         as 05, output port buffers  GDS, whole sign-off  -13.1     -111      -11.1      0         0      n/a
+                                               (stopped in drc)
 =================  ==========================  ===================  ========  ========  =========  ========  =====  ==========
+
+(1) The flow's slack on global-route estimates, since these runs did not
+reach the sign-off command.
 
 The records are listed below.
 
@@ -46,6 +58,11 @@ Record                               Decision
 ``dcu_part_03_hold_margin.rst``      hold at FF meets the 5 ps kept for flat timing, power and IR
 ``dcu_part_04_sram_gap.rst``         a gap of 0.288 um between neighbouring macros, the west
                                      register file kept over its VDD strap
+``dcu_top_01_clock_tree.rst``        top trees balanced to the partitions' insertion delay,
+                                     clock rule on half the levels, trunks on M6 and M7
+``dcu_top_02_unit_fences.rst``       gates shared with the arbiter left free of the fences, with a
+                                     free band in the east column
+``dcu_top_03_route_signoff.rst``     output port buffers, open slack, IR and drc of the top
 ===================================  ===========================================================
 
 2 Layout

@@ -2,9 +2,9 @@
 .. dcu_top_01_clock_tree.rst  First clock trees and global routes of the top
 .. ======================================================================
 
-===============================================
-Runs dcu_top 01 and 02: clock trees of the top
-===============================================
+=============================================
+Runs dcu_top 01 to 03: clock trees of the top
+=============================================
 
 1 Runs
 ======
@@ -46,7 +46,7 @@ hold buffers, tree stage    5,063           5,063           (1)
 ==========================  ==============  ==============  ==============
 
 (1) The placement of run 03 failed by 727 ps on the new netlist, see
-run 02 of the fences (dcu_top_02_unit_fences.rst).
+run 04 (dcu_top_02_unit_fences.rst).
 
 Lines from the reports of run 01 after the tree::
 
@@ -73,7 +73,7 @@ came apart by about 80 ps. The trunks then ran 600 um east on M4 and
 M5 with detours through the strips. Held to M6 and M7, the layers of
 least resistance below the grid, the trunks lose less, and the spread
 between the two estimates fell to 17 to 56 ps (standard deviation
-10 ps). A repair of the tree on the routes (repair_clock_tree) changed
+10 ps). An attempt to even out the tree on the routed estimates changed
 nothing and was dropped.
 
 Hold at FF failed by 20 ps on twelve core inputs into the partitions

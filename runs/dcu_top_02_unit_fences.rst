@@ -2,9 +2,9 @@
 .. dcu_top_02_unit_fences.rst  Placement fences after the arbiter's fallback
 .. ======================================================================
 
-==================================================
-Run dcu_top 02: unit fences for shared arbiter logic
-==================================================
+====================================================
+Run dcu_top 04: unit fences for shared arbiter logic
+====================================================
 
 1 Run
 =====
@@ -71,7 +71,7 @@ With the partition views of 19:42 and the RTL that starts the
 assertions after the first reset, the same rule placed the top at
 -51.7 ps. After the clock tree and global routing it read -17.9 ps
 setup at SS (TNS -44 ps) and +10.1 ps hold at FF, with no overflow,
-and detailed routing ended with no violation (run 03).
+and detailed routing ended with no violation (run 05).
 
 The remaining setup misses are the core inputs into the partitions
 (core*_req_thread), as in run 01. The claim rule was not tried on the

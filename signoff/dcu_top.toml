@@ -7,6 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/dcu_top/synth.v"
+def   = "build/dcu_top/8_final.def"
+gds   = "build/dcu_top/final.gds"
 
 # ======================================================================
 # Modes
@@ -28,6 +30,9 @@ vars = { DCU_MODE = "shift" }
 
 [[macro]]
 name = "dcu_part"
+lef  = "build/dcu_part/views/dcu_part.lef"
+gds  = "build/dcu_part/final.gds"
+lib  = { slow = "build/dcu_part/views/dcu_part_SS.lib", typical = "build/dcu_part/views/dcu_part_TT.lib", fast = "build/dcu_part/views/dcu_part_FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"
@@ -72,3 +77,25 @@ output_ns = [0.0, 0.2]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# ======================================================================
+# Power
+# ======================================================================
+
+# Bumps on a 50 um array feed the M9 straps of each supply, as placed by
+# the top's bump plan. The partitions count with their own run's power.
+[power]
+mode = "func"
+sources.VDD = [["M9", 179.080, 23.905], ["M9", 387.080, 23.905], ["M9", 483.080, 23.905], ["M9", 579.080, 123.905], ["M9", 131.080, 273.905], ["M9", 531.080, 273.905]]
+sources.VDD_CL = [["M9", 75.080, 23.905], ["M9", 283.080, 23.905], ["M9", 587.080, 23.905], ["M9", 27.080, 73.905], ["M9", 123.080, 73.905], ["M9", 235.080, 73.905], ["M9", 331.080, 73.905], ["M9", 427.080, 73.905], ["M9", 523.080, 73.905], ["M9", 75.080, 123.905], ["M9", 187.080, 123.905], ["M9", 283.080, 123.905], ["M9", 379.080, 123.905], ["M9", 475.080, 123.905], ["M9", 27.080, 173.905], ["M9", 123.080, 173.905], ["M9", 235.080, 173.905], ["M9", 331.080, 173.905], ["M9", 427.080, 173.905], ["M9", 523.080, 173.905], ["M9", 75.080, 223.905], ["M9", 187.080, 223.905], ["M9", 283.080, 223.905], ["M9", 379.080, 223.905], ["M9", 475.080, 223.905], ["M9", 587.080, 223.905], ["M9", 27.080, 273.905], ["M9", 235.080, 273.905], ["M9", 331.080, 273.905], ["M9", 427.080, 273.905]]
+sources.VSS = [["M9", 31.080, 23.905], ["M9", 23.080, 23.905], ["M9", 127.080, 23.905], ["M9", 135.080, 23.905], ["M9", 223.080, 23.905], ["M9", 231.080, 23.905], ["M9", 335.080, 23.905], ["M9", 327.080, 23.905], ["M9", 431.080, 23.905], ["M9", 423.080, 23.905], ["M9", 527.080, 23.905], ["M9", 535.080, 23.905], ["M9", 79.080, 73.905], ["M9", 87.080, 73.905], ["M9", 175.080, 73.905], ["M9", 183.080, 73.905], ["M9", 287.080, 73.905], ["M9", 279.080, 73.905], ["M9", 383.080, 73.905], ["M9", 375.080, 73.905], ["M9", 479.080, 73.905], ["M9", 487.080, 73.905], ["M9", 575.080, 73.905], ["M9", 583.080, 73.905], ["M9", 31.080, 123.905], ["M9", 23.080, 123.905], ["M9", 127.080, 123.905], ["M9", 135.080, 123.905], ["M9", 223.080, 123.905], ["M9", 231.080, 123.905], ["M9", 335.080, 123.905], ["M9", 327.080, 123.905], ["M9", 431.080, 123.905], ["M9", 423.080, 123.905], ["M9", 527.080, 123.905], ["M9", 535.080, 123.905], ["M9", 79.080, 173.905], ["M9", 87.080, 173.905], ["M9", 175.080, 173.905], ["M9", 183.080, 173.905], ["M9", 287.080, 173.905], ["M9", 279.080, 173.905], ["M9", 383.080, 173.905], ["M9", 375.080, 173.905], ["M9", 479.080, 173.905], ["M9", 487.080, 173.905], ["M9", 575.080, 173.905], ["M9", 583.080, 173.905], ["M9", 31.080, 223.905], ["M9", 23.080, 223.905], ["M9", 127.080, 223.905], ["M9", 135.080, 223.905], ["M9", 223.080, 223.905], ["M9", 231.080, 223.905], ["M9", 335.080, 223.905], ["M9", 327.080, 223.905], ["M9", 431.080, 223.905], ["M9", 423.080, 223.905], ["M9", 527.080, 223.905], ["M9", 535.080, 223.905], ["M9", 79.080, 273.905], ["M9", 87.080, 273.905], ["M9", 175.080, 273.905], ["M9", 183.080, 273.905], ["M9", 287.080, 273.905], ["M9", 279.080, 273.905], ["M9", 383.080, 273.905], ["M9", 375.080, 273.905], ["M9", 479.080, 273.905], ["M9", 487.080, 273.905], ["M9", 575.080, 273.905], ["M9", 583.080, 273.905]]
+
+# ======================================================================
+# Scan
+# ======================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's three chains are stitched after placement"

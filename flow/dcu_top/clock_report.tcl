@@ -41,7 +41,7 @@ proc view_insertion {lib_file pin_name slew} {
 }
 
 # Slew at a pin: the largest at the slow corner, the smallest at the
-# fast one, which the two-corner session gives as its bounds
+# fast one, which a timer with both corners gives as its bounds
 proc pin_slew {pin corner} {
     get_property $pin [expr {$corner eq "fast" ? "slew_min" : "slew_max"}]
 }

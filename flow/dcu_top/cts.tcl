@@ -19,12 +19,13 @@ set reports $level_dir/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------
-# Input port buffers
+# Port buffers
 # ----------------------------------------------------------------------
 
-# buffer_ports passes over test_mode, which the flow mode holds at 0, so
-# it gets its buffer by hand.
-buffer_ports -inputs
+# The clamp gates drive the core outputs, so every output gets a buffer
+# as well. buffer_ports passes over test_mode, which the flow mode holds
+# at 0, so it gets its buffer by hand.
+buffer_ports -inputs -outputs
 set test_loads [get_pins -of_objects [get_nets -of_objects [get_ports test_mode]] -filter "direction == input"]
 insert_buffer -buffer_cell $scan_port_buffer -load_pins $test_loads \
     -buffer_name test_mode_buf -net_name test_mode_buffered

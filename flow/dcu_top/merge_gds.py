@@ -16,7 +16,7 @@ def signature(layout, cell):
         shapes = cell.shapes(index)
         if shapes.is_empty():
             continue
-        layers.append((str(layout.get_info(index)), shapes.size(), str(shapes.bbox())))
+        layers.append((str(layout.get_info(index)), shapes.size(), str(cell.bbox_per_layer(index))))
     children = sorted((layout.cell(inst.cell_index).name, str(inst.trans))
                       for inst in cell.each_inst())
     return sorted(layers), children

@@ -8,11 +8,6 @@ read_db $level_dir/3_power.odb
 read_constraints
 set_routing_layers -signal $min_layer-$max_layer
 
-# Repair keeps the synthesized logic in this and every later stage. A
-# rebuilt cone took in_reset[3] into the arbiter's pick logic and was
-# placed at that net's west end, 560 um from the arbiter (-727 ps).
-set_opt_config -keep_logic 1
-
 # ----------------------------------------------------------------------
 # Queue fences
 # ----------------------------------------------------------------------
@@ -22,12 +17,19 @@ set_opt_config -keep_logic 1
 # logic and clamps is fenced in the strip beside its partition, and the
 # arbiter, responder and register port in their own areas, for global
 # placement. The return-bus copies stay in place unaided and are left
-# free, so the central channel is open to every other cell. The fences go
-# before repair, so that new buffers can stand beside the cells they
-# serve.
+# free. The fences go before repair, so that new buffers can stand beside
+# the cells they serve.
+#
+# The gates that the queues share with the arbiter are left free, and
+# outside the fences only the central channel had rows for them, whose
+# horizontal tracks their wires then overflowed. The east fence leaves a
+# band along its west edge, beside the arbiter and the ends of the
+# strips, where they can stand instead.
 source flow/dcu_top/units.tcl
-set logic [unit_logic [unit_members] $unit_net_pins $unit_depth $first_units $late_units]
-fence_units $logic [lsearch -all -inline -not [dict keys $regions] column_*]
+set logic [unit_logic [unit_members] $unit_net_pins $unit_depth $hub_units $late_units]
+lassign [dict get $regions east] x1 y1 x2 y2
+set boxes [dict create east [list [expr {$x1 + $hub_free_band}] $y1 $x2 $y2]]
+fence_units $logic [lsearch -all -inline -not [dict keys $regions] column_*] $boxes
 
 # ----------------------------------------------------------------------
 # First placement and scan stitch

@@ -50,8 +50,8 @@ PART_VIEW_LEF := $(PART_VIEW_DIR)/dcu_part.lef
 PART_VIEW_LIB := $(PART_VIEW_DIR)/dcu_part_SS.lib
 PART_VIEW_FF  := $(PART_VIEW_DIR)/dcu_part_FF.lib
 
-# Routed views are inputs only. Naming them as prerequisites would let
-# make rebuild the partition from here; the stage keys hold their
+# Routed views are inputs only. Named as prerequisites, they would let
+# make rebuild the partition from here, so the stage keys hold their
 # checksums instead.
 ifeq ($(PART_VIEWS),routed)
 PART_VIEW_DEPS :=
@@ -158,7 +158,6 @@ $(TOP)/groute.key: $(TOP)/5_cts.odb FORCE
 
 $(TOP)/6_groute.odb: $(TOP)/groute.key
 	$(TOP_BACK_ENV) $(call PNR_RUN,flow/dcu_top/global_route.tcl,$(TOP)/groute.log)
-	grep -A9 'Final congestion report' $(TOP)/groute.log
 	cat $(TOP)/reports/groute_summary.rpt
 
 $(TOP)/route.key: $(TOP)/6_groute.odb FORCE
@@ -190,7 +189,9 @@ $(TOP)/final.gds: $(TOP)/gds.key
 	    --allow-empty 'dcu_part' > $(TOP)/stream.log 2>&1 \
 	    || { cat $(TOP)/stream.log; exit 1; }
 	python3 flow/dcu_top/merge_gds.py $(TOP)/top_only.gds $(PART_GDS) $@ \
-	    --top $(TOP_TOP) --block dcu_part --copies 8 | tee -a $(TOP)/stream.log
+	    --top $(TOP_TOP) --block dcu_part --copies 8 > $(TOP)/merge.log 2>&1 \
+	    || { cat $(TOP)/merge.log; exit 1; }
+	cat $(TOP)/merge.log
 
 $(TOP)/layout.png: $(TOP)/final.gds flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/8_final.def MACRO_LEFS="$(PART_VIEW_LEF)" \

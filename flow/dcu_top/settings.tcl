@@ -33,8 +33,9 @@ set part_x_step       0.432
 set queue_units       {g_queue[QUEUE].*}
 set east_units        {u_arb.* u_invresp.* u_drain.* u_rtn.s0_* u_rtn.xbar_rtn_ready*}
 set west_units        {u_regs.* u_reg_reset.*}
-set first_units       {east}
+set hub_units         {east}
 set late_units        {west}
+set hub_free_band     10.0
 
 # ----------------------------------------------------------------------
 # Pins

@@ -81,56 +81,72 @@ proc unit_members {} {
 
 # Synthesis leaves the gates of a unit without its name. Each gate joins
 # the unit whose flops reach it first over nets of few pins, so a queue
-# takes its write and read logic, and the arbiter the merge in front of
+# takes its write and read logic and the arbiter the merge in front of
 # its output flops. The clamps belong to a unit but claim nothing,
 # because their outputs also feed the arbiter's copy of each queue. Wide
 # nets such as resets and enables carry no claim.
 #
-# The units named in first_units win a gate that others reach in the
-# same step, and those in late_units claim only what the others leave.
-# The register port and the queues share reset terms with the arbiter,
-# and gates of the arbiter's logic that they claimed were fenced 560 um
-# from it, in the west strip (-875 ps) and the north strip (-452 ps).
-proc unit_logic {members max_pins max_depth first_units late_units} {
+# A gate that a hub unit (the arbiter's column) reaches no later than
+# the unit that reaches it first stays free, so the placer can put it
+# between them. Fenced at either end, such gates made paths that cross
+# the die twice: into the west strip (-875 ps), into a queue's strip and
+# back (-452 ps), or from a queue to the arbiter and back (-647 ps). A
+# late unit (the register port) claims no gate that another unit
+# reaches as soon.
+proc unit_logic {members max_pins max_depth hub_units late_units} {
     set owner {}
-    set first {}
-    set early {}
-    set late {}
+    set frontier {}
     dict for {name cells} $members {
         foreach inst $cells {
             if {[dict exists $owner $inst]} continue
             dict set owner $inst $name
-            if {![[$inst getMaster] isSequential]} continue
-            if {$name in $first_units} {
-                lappend first $inst
-            } elseif {$name in $late_units} {
-                lappend late $inst
-            } else {
-                lappend early $inst
+            if {[[$inst getMaster] isSequential]} {
+                lappend frontier [list $inst $name]
             }
         }
     }
-    foreach frontier [list [concat $first $early] $late] {
-        for {set depth 0} {$depth < $max_depth && [llength $frontier]} {incr depth} {
-            set next {}
-            foreach inst $frontier {
-                set name [dict get $owner $inst]
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
-                    if {[$net getITermCount] > $max_pins} continue
-                    foreach other [$net getITerms] {
-                        set cell [$other getInst]
-                        if {[dict exists $owner $cell] || [[$cell getMaster] isBlock]} continue
-                        if {[[$cell getMaster] isSequential]} continue
-                        dict set owner $cell $name
-                        lappend next $cell
-                    }
+
+    # Step at which each unit first reaches each gate
+    set reach {}
+    for {set depth 0} {$depth < $max_depth && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach item $frontier {
+            lassign $item inst name
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+                if {[$net getITermCount] > $max_pins} continue
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {[dict exists $owner $cell] || [[$cell getMaster] isBlock]} continue
+                    if {[[$cell getMaster] isSequential]} continue
+                    if {[dict exists $reach $cell $name]} continue
+                    dict set reach $cell $name $depth
+                    lappend next [list $cell $name]
                 }
             }
-            set frontier $next
         }
+        set frontier $next
     }
+
+    set free 0
+    dict for {cell depths} $reach {
+        set ranked [lsort -integer -stride 2 -index 1 $depths]
+        set first [lindex $ranked 1]
+        set near [lmap {name depth} $ranked {expr {$depth <= $first ? $name : [continue]}}]
+        set hubs [lmap name $near {expr {$name in $hub_units ? $name : [continue]}}]
+        if {[llength $near] > 1 && [llength $hubs] > 0} {
+            incr free
+            continue
+        }
+        set early [lmap name $near {expr {$name in $late_units ? [continue] : $name}}]
+        if {[llength $early] > 0} {
+            set near $early
+        }
+        dict set owner $cell [lindex $near 0]
+    }
+    puts "units: $free gates shared with a hub unit left free"
+
     set logic {}
     dict for {inst name} $owner {
         dict lappend logic $name $inst
@@ -139,14 +155,18 @@ proc unit_logic {members max_pins max_depth first_units late_units} {
 }
 
 # Fences for the named areas, which the global placer keeps every other
-# cell out of
-proc fence_units {logic names} {
+# cell out of. A box in boxes replaces the area's planned one.
+proc fence_units {logic names {boxes {}}} {
     global regions
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     foreach name $names {
         set region [odb::dbRegion_create $block $name]
-        lassign [lmap value [dict get $regions $name] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+        set box [dict get $regions $name]
+        if {[dict exists $boxes $name]} {
+            set box [dict get $boxes $name]
+        }
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
         odb::dbBox_create $region $x1 $y1 $x2 $y2
         set group [odb::dbGroup_create $region $name]
         foreach inst [dict get $logic $name] {
