@@ -18,31 +18,31 @@ that of the final global route, and DRC counts the markers of the
 router's checker. Area is the standard-cell area without fill and taps.
 The placement row is the one that runs 02 and 03 started from.
 
-=================  ==========================  ===================  ========  ========  =========  ========  =====  ==========
-Run                Commit or state             Stage reached        WNS (ps)  TNS (ps)  Hold WNS   Overflow  DRC    Area (um2)
-                                                                                        (ps)
-=================  ==========================  ===================  ========  ========  =========  ========  =====  ==========
-dcu_part place     b3c9162                     placement            +66.7     0         n/a        n/a       n/a    4,569
-dcu_part 01        b3c9162 and back-end        GDS, quick           +63.3     0         +4.6       0         4      4,884
+=================  ==========================  ===================  ==========  ==========  ===========  ========  =====  ==========
+Run                Commit or state             Stage reached        WNS (ps)    TNS (ps)    Hold WNS     Overflow  DRC    Area (um2)
+                                                                                            (ps)
+=================  ==========================  ===================  ==========  ==========  ===========  ========  =====  ==========
+dcu_part place     b3c9162                     placement            +66.7       0           n/a          n/a       n/a    4,569
+dcu_part 01        b3c9162 and back-end        GDS, quick           +63.3       0           +4.6         0         4      4,884
                    scripts, uncommitted        sign-off
-dcu_part 02        as 01, input buffers,       GDS, views, whole    +62.8     0         +4.5       0         4      4,932
+dcu_part 02        as 01, input buffers,       GDS, views, whole    +62.8       0           +4.5         0         4      4,932
                    8 ps hold margin            sign-off
-dcu_part 03        as 02, 10 ps hold margin    GDS, views, whole    +64.3     0         +6.5       0         4      5,004
+dcu_part 03        as 02, 10 ps hold margin    GDS, views, whole    +64.3       0           +6.5         0         4      5,004
                                                sign-off
-dcu_part 04a       82dca35, macro gaps on      GDS, views, whole    +68.8     0         +5.3       0         0      5,006
+dcu_part 04a       82dca35, macro gaps on      GDS, views, whole    +68.8       0           +5.3         0         0      5,006
                    every side, uncommitted     sign-off
-dcu_part 04b       26275c8, west register      GDS, views, layout   +44.1     0         +7.3       0         0      5,031
+dcu_part 04b       26275c8, west register      GDS, views, layout   +44.1       0           +7.3         0         0      5,031
                    file kept in place          checks
-dcu_top 01         c43e3ce, back-end scripts   global route         -16.5 (1) -749 (1)  -46 (1)    2         n/a    n/a
+dcu_top 01         c43e3ce, back-end scripts   global route         -16.5 (1)   -749 (1)    -46 (1)      2         n/a    n/a
                    uncommitted
-dcu_top 02         as 01, clock rule on half   global route         -36.6 (1) n/a       -23.7 (1)  1         n/a    n/a
+dcu_top 02         as 01, clock rule on half   global route         -36.6 (1)   n/a         -23.7 (1)    1         n/a    n/a
                    the levels
-dcu_top 04         6a99c94, shared gates of    global route         -17.9 (1) -44 (1)   +10.1 (1)  0         n/a    n/a
+dcu_top 04         6a99c94, shared gates of    global route         -17.9 (1)   -44 (1)     +10.1 (1)    0         n/a    n/a
                    the arbiter left free
-dcu_top 05         as 04, routed and streamed  GDS, quick sign-off  -8.2      -20       +0.5       0         0      n/a
-dcu_top 06         as 05, output port buffers  GDS, whole sign-off  -13.1     -111      -11.1      0         0      n/a
+dcu_top 05         as 04, routed and streamed  GDS, quick sign-off  -8.2        -20         +0.5         0         0      n/a
+dcu_top 06         as 05, output port buffers  GDS, whole sign-off  -13.1       -111        -11.1        0         0      n/a
                                                (stopped in drc)
-=================  ==========================  ===================  ========  ========  =========  ========  =====  ==========
+=================  ==========================  ===================  ==========  ==========  ===========  ========  =====  ==========
 
 (1) The flow's slack on global-route estimates, since these runs did not
 reach the sign-off command.
