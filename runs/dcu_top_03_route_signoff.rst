@@ -113,3 +113,9 @@ the same cut pitch as the partition connection on V6.
 The levels check, run alone, fails because no run of the partition has
 judged the partition GDS of 19:42. Until one passes, the partitions'
 power is taken as 0 at the top.
+
+After the run, the configuration gained an allow entry for the 23
+reserved bits of ``reg_wdata`` and crossing entries for the two reset
+pins and the register port's request/acknowledge handshake with its
+held words. ``signoff run --only structure,crossings`` on the same
+layout then passed both checks (7 of 7 and 5 of 5 items).

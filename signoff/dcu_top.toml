@@ -99,3 +99,28 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's three chains are stitched after placement"
+
+# ======================================================================
+# Structure and crossings
+# ======================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the writable registers use bits 7 to 0 and bit 16 only, and writes ignore the rest"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each passed through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.xfer_req", "u_regs.core_ack"]
+reason = "request and acknowledge levels of the register port's four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_write", "u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.core_rdata"]
+reason = "held words, read only while the synchronized request or acknowledge shows them stable"
