@@ -40,7 +40,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7*
 
 export SLOW_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS RC_SCRIPT TRACKS
 
-# Folder of the sign-off helper that the SDC sources
+# Folder of the sign-off procedures that the SDC sources
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # ----------------------------------------------------------------------
