@@ -26,3 +26,11 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline at 52 % utilization: standard cells (5,054 um2 after the tree
+# and hold repair) and the eight SRAMs (3,999 um2) over the core area,
+# with a 2.16 um ring, is 18,573 um2. The bounds are 53 % and 51 %.
+[[goal]]
+figure = "die_area_um2"
+min    = 18200
+max    = 18950

@@ -63,3 +63,9 @@ load_ff   = 4.0
 [[goal]]
 figure = "bench_accepts_per_cycle_pct"
 min    = 99.0
+
+# Outline: eight partitions at 51 % utilization or more in two rows of
+# four, 10 um channels and strips and the 40 um east column, 192,400 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 193500
