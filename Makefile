@@ -336,11 +336,15 @@ IR_TOP_DIR  ?= $(BUILD)/signoff/dcu_top
 .PHONY: ir-maps
 ir-maps:
 	python3 scripts/ir_map.py $(IR_PART_DIR)/ir/VDD_CL.voltage.csv runs/dcu_part_ir_VDD_CL.png \
-	    --net VDD_CL --supply 0.7 --die 132.192 133.92
+	    --net VDD_CL --supply 0.7 --die-plan $(PART)/floorplan_plan.json
+	python3 scripts/ir_map.py $(IR_PART_DIR)/ir/VSS.voltage.csv runs/dcu_part_ir_VSS.png \
+	    --net VSS --supply 0.7 --ground --die-plan $(PART)/floorplan_plan.json
 	python3 scripts/ir_map.py $(IR_TOP_DIR)/ir/VDD.voltage.csv runs/dcu_top_ir_VDD.png \
-	    --net VDD --supply 0.7 --die 608.526 297.81
+	    --net VDD --supply 0.7 --die-plan $(TOP)/floorplan_plan.json
 	python3 scripts/ir_map.py $(IR_TOP_DIR)/ir/VDD_CL.voltage.csv runs/dcu_top_ir_VDD_CL.png \
-	    --net VDD_CL --supply 0.7 --die 608.526 297.81 --plan $(TOP)/floorplan_plan.json
+	    --net VDD_CL --supply 0.7 --die-plan $(TOP)/floorplan_plan.json --plan $(TOP)/floorplan_plan.json
+	python3 scripts/ir_map.py $(IR_TOP_DIR)/ir/VSS.voltage.csv runs/dcu_top_ir_VSS.png \
+	    --net VSS --supply 0.7 --ground --die-plan $(TOP)/floorplan_plan.json --plan $(TOP)/floorplan_plan.json
 
 # ----------------------------------------------------------------------
 # Hand-off views

@@ -84,16 +84,21 @@ def place_macros(macros, settings, core):
     fill = [m for m in macros if m["role"] == "fill"]
     centre = snap((core_lx + core_ux) / 2, settings["site_width"])
 
-    # The gap opens eastwards only, so that the west file keeps its single
-    # VDD strap near its centre. Shifting it off the strap raised the static
-    # IR drop above the limit.
-    x = centre - sum(m["width"] for m in fill) / 2
+    # Each file draws its current from the M4 rails across its middle, so
+    # its centre stands between a VDD_CL and VSS strap pair of the M5
+    # grid, and the files stand two strap periods apart. A file off its
+    # pair raised the static IR drop above the limit.
+    pitch = settings["strap_m5_pitch"]
+    pair = settings["strap_m5_offset"] + (settings["strap_m5_width"] + settings["strap_m5_spacing"]) / 2
+    step = 2 * pitch
+    first = centre - (len(fill) - 1) * step / 2
+    first = core_lx + pair + round((first - core_lx - pair) / pitch) * pitch
     for index, macro in enumerate(fill):
         facing = "west" if index < len(fill) / 2 else "east"
+        x = snap(first + index * step - macro["width"] / 2, settings["site_width"])
         y = core_uy - macro["height"] if mirrored else core_ly
         placed.append(dict(macro, x=x, y=y, facing=facing,
                            orient=orientation(macro["pin_side"], facing, mirrored)))
-        x += macro["width"] + gap
     return placed
 
 

@@ -156,7 +156,7 @@ def box(design, masters, name):
     return comp["x"], comp["y"], comp["x"] + master["width"], comp["y"] + master["height"]
 
 
-def check_utilization(design, masters, settings, report, core):
+def check_utilization(design, masters, settings, report, core, placed):
     cell_area = macro_area = 0.0
     for comp in design["components"].values():
         master = masters[comp["master"]]
@@ -166,12 +166,19 @@ def check_utilization(design, masters, settings, report, core):
         elif not comp["master"].startswith(FILL):
             cell_area += area
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+
+    # A placed design is judged by the area that the clock tree and hold
+    # repair will give it.
+    stage = "after the tree"
+    if placed:
+        cell_area *= settings["tree_growth"]
+        stage = f"placed x {settings['tree_growth']:.3f}"
     utilization = (cell_area + macro_area) / core_area
     target, band = settings["utilization"], settings["utilization_band"]
     report.item("utilization", abs(utilization - target) <= band + 1e-9,
                 f"{100 * utilization:.1f} % of {core_area:.0f} um2"
-                f" (cells {cell_area:.0f}, macros {macro_area:.0f}; plan"
-                f" {100 * target:.0f} +- {100 * band:.0f})")
+                f" (cells {cell_area:.0f} {stage},"
+                f" macros {macro_area:.0f}; plan {100 * target:.0f} +- {100 * band:.0f})")
 
 
 def check_macros(design, masters, settings, report, core):
@@ -507,6 +514,8 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("settings", help="the level's settings.tcl")
     parser.add_argument("lefs", nargs="+", help="technology, cell and macro LEF")
+    parser.add_argument("--after-tree", action="store_true",
+                        help="the DEF holds the clock tree and hold repair")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -526,7 +535,7 @@ def main():
         check_chains(design, masters, settings, report)
         check_top_layers(design, routing, settings, report)
     else:
-        check_utilization(design, masters, settings, report, core)
+        check_utilization(design, masters, settings, report, core, not args.after_tree)
         check_macros(design, masters, settings, report, core)
         check_pins(design, settings, report)
         check_chains(design, masters, settings, report)

@@ -137,6 +137,7 @@ def main():
     parser.add_argument("--ground", action="store_true", help="drop is the voltage itself")
     parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um; default: the points' extent")
+    parser.add_argument("--die-plan", help="floorplan JSON whose die box gives the size")
     parser.add_argument("--width", type=int, default=800, help="map width in pixels")
     parser.add_argument("--plan", help="top floorplan JSON: each partition's point fills its outline")
     args = parser.parse_args()
@@ -157,6 +158,10 @@ def main():
     # no point take the worst of their neighbours within a few pixels,
     # and stay grey beyond that (partitions, channels without cells).
     width_um, height_um = args.die if args.die else (x.max(), y.max())
+    if args.die_plan:
+        with open(args.die_plan) as handle:
+            die = json.load(handle)["die"]
+        width_um, height_um = die[2] - die[0], die[3] - die[1]
     pixels_per_um = args.width / width_um
     map_width = args.width
     map_height = max(1, int(round(height_um * pixels_per_um)))

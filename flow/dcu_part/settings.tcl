@@ -8,9 +8,14 @@
 # Floorplan
 # ----------------------------------------------------------------------
 
+# Utilization counts standard cells and SRAMs over the core after the
+# clock tree and hold repair. Layout 05 grew from 4,402 um2 synthesized
+# (scan flops included) to 5,054 um2 there, and from 4,644 um2 placed
+# (taps included) to 5,025 um2 at the floorplan check's count.
 set utilization       0.52
-set utilization_band  0.03
-set repair_growth     1.05
+set utilization_band  0.01
+set repair_growth     1.148
+set tree_growth       1.082
 set core_margin       2.16
 set site_width        0.054
 set row_height        0.27
@@ -50,6 +55,10 @@ set pin_corner_keep   4.32
 
 set min_layer         M2
 set max_layer         M6
+set strap_m5_width    0.12
+set strap_m5_spacing  0.072
+set strap_m5_pitch    5.4
+set strap_m5_offset   0.3
 set power_net         VDD_CL
 set ground_net        VSS
 set supply_pin_layer  M6
