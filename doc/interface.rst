@@ -189,6 +189,15 @@ after its invalidation arrives, so an invalidation on every return
 cycle is sustained when the crossbar returns each acknowledgment credit
 within eight cycles.
 
+The crossbar must return the credit of each load or store at most
+``REQ_CREDIT_RETURN`` = 8 cycles after its packet, whether or not the
+L2 has taken the request. For a packet on ``xbar_req`` in cycle P, the
+pulse on ``xbar_req_credit[0]`` falls in a cycle no later than P + 8.
+The DCU counts a returned credit two edges after its pulse, so a credit
+serves one grant in every 13 cycles and the eight credits carry more
+than one load or store in every two cycles. The wait bound of section 5
+rests on this rule.
+
 .. table:: Request packet fields
 
    ============  ==============  ==================================================
@@ -295,12 +304,22 @@ acknowledged every invalidation that the store caused. The DCU relies
 on this order, because a core that sees its store acknowledged can
 signal other cores, whose loads must no longer hit the old copies.
 
-Acknowledgments outrank every request at the request port (Clamper-DCU
-specification, section 2.8). While the L2 sends an invalidation on every
-return cycle and returns each acknowledgment credit at once, no request
-leaves the DCU, and the testbench saw no load sent for 6,000 cycles in
-that case. The DCU does not bound this wait, so the L2 must limit its
-invalidation rate to leave request slots.
+The L2 must send at most ``INV_RATE_COUNT`` = 4 invalidations in any
+``INV_RATE_WINDOW`` = 8 consecutive ``clk_core`` cycles, besides the
+limit of ``INV_QUEUE_DEPTH`` unacknowledged. Acknowledgments outrank
+loads and stores at the request port, except that an acknowledgment
+yields one cycle to them after an acknowledgment grant while a queued
+request has waited ``AGE_LIMIT`` = 64 cycles or more (Clamper-DCU
+specification, section 2.8). Within the rate, acknowledgments leave at
+least half of the request port to loads and stores.
+
+Every load and store is on ``xbar_req`` at most ``REQ_WAIT_MAX`` = 220
+cycles after the edge that ends its transfer cycle on the core port,
+when the crossbar keeps the credit rule of section 4. The bound also
+holds above the invalidation rate. With an invalidation on every return
+cycle, acknowledgments slow to one in two cycles while such a request
+waits, and the L2 is then held back by its window of
+``INV_QUEUE_DEPTH`` unacknowledged invalidations.
 
 The partition sends every request with epoch 0 and drops a fill or
 acknowledgment with epoch 1. Old returns are kept out by the drain of
@@ -398,6 +417,12 @@ address or resource.
                                                     ``SAB_DEPTH`` = 6.
    top request queue full                           All ready signals of the core fall.
    crossbar request credits used up                 No load or store is granted. Acknowledgments go on.
+   request credits returned later than              A load or store can wait longer than ``REQ_WAIT_MAX``, and after
+   ``REQ_CREDIT_RETURN``                            256 cycles it can be served out of age order. A grant is still
+                                                    made in every cycle with a credit and a request.
+   invalidations above the L2's rate                Loads and stores keep the ``REQ_WAIT_MAX`` bound. Acknowledgments
+                                                    slow to one in two cycles while a request of 64 cycles or more
+                                                    waits.
    responder queue full                             Not allowed by the L2 (at most ``INV_QUEUE_DEPTH`` outstanding).
    returns during a clk_core reset                  Not sent (``xbar_rtn_ready`` low).
    returns after a partition reset                  None can arrive. The partition leaves reset only when drained.

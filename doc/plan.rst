@@ -358,16 +358,20 @@ QBNoC: QoS-aware bufferless NoC architecture (section 2.3 and
 Algorithm 2) and A low-cost strategy to provide full QoS support in
 Advanced Switching networks (section 4).
 
-An acknowledgment is granted whenever one is queued and an
-acknowledgment credit is free. A queue head is a candidate when it is
-valid, its partition and its queue are not in reset, a request credit
-is free, and no acknowledgment is granted in that cycle. The classes
-are listed below from the highest.
+A queue head is a candidate when it is valid, its partition and its
+queue are not in reset, and a request credit is free. An
+acknowledgment is granted whenever one is queued and an acknowledgment
+credit is free, except when the previous grant was an acknowledgment
+and an aged head is a candidate. The acknowledgment then yields that
+cycle to the requests. Acknowledgments and aged heads therefore
+alternate, and otherwise acknowledgments keep their rank.
+Heads compete only in a cycle in which no acknowledgment is granted.
+The classes are listed below from the highest.
 
 =====  ================  ===================================================================
 Rank   Class             Members
 =====  ================  ===================================================================
-1      acknowledgment    the responder's invalidation acknowledgments
+1      acknowledgment    the responder's invalidation acknowledgments, except in a yield
 2      aged              candidates enqueued ``AGE_LIMIT`` or more cycles ago, sticky
 3      load              other candidates that are loads
 4      store             other candidates that are stores
@@ -378,13 +382,72 @@ lower queue number. ``AGE_LIMIT`` lies below the 72 grants
 (``8 x REQ_QUEUE_DEPTH``) that drain a full queue on every core. Below
 saturation loads therefore go ahead of stores, while at saturation
 every head is aged and service is oldest first, and no class of request
-starves. Acknowledgments are not limited by the arbiter. The L2 must
-leave request slots between its invalidations (Clamper-DCU interface,
-section 5).
+starves.
 
-Ages are kept in 8 bits. An entry that has waited 256 or more cycles
-when it becomes head uses the wrapped age for its compare and for its
-aged flag, so until it is granted it can rank as younger than it is.
+The yield is decided from registers only: the registered
+acknowledgment grant, the heads' valid and aged flags, the two reset
+terms of each queue and the request credit compare. It enters the
+arbitration only through the candidate enable, in place of the
+acknowledgment term, and adds no gate after the class select.
+
+A load or store is on ``xbar_req`` at most ``REQ_WAIT_MAX`` = 220
+cycles after the edge that accepts it into P0, provided the crossbar
+returns request credits as Clamper-DCU interface, section 4, requires.
+The bound holds at any invalidation rate. It rests on the facts below.
+
+* The request is written into its queue and the arbiter's copy 4 edges
+  after it is accepted (section 2.6). Every entry ahead of it in its
+  queue is older, so from 64 cycles after that write the head of its
+  queue is in the aged class.
+* A partition sends a request only against a credit of its queue, so
+  the top queues hold at most 72 requests at once. At most 71 are ahead
+  of any one, counting those enqueued on the same edge in a
+  lower-numbered queue.
+* While an aged head is a candidate, every request grant goes to the
+  oldest aged head, which is never younger than the waiting request.
+* The alternation grants a request at least in every second cycle in
+  which a request credit is free.
+* A request credit taken in one cycle's arbitration can be taken again
+  13 cycles later: one cycle each for the grant, the granted head, the
+  output register, the pin register and the count, and at most
+  ``REQ_CREDIT_RETURN`` = 8 at the crossbar. Eight credits in 13
+  cycles exceed one grant in two cycles, so once the credits of earlier
+  grants are back they never hold the alternation up. Eight grants made
+  just before the request ages can hold every credit, which delays the
+  first aged grant by at most 4 cycles.
+
+The terms add up as in the table below.
+
+==========================================================  ======
+Term                                                        Cycles
+==========================================================  ======
+acceptance to the queue write                               4
+queue write to the aged class                               64
+71 grants ahead and its own, one in every two cycles        144
+credits held by grants made before the request aged         4
+grant, granted head and output registers                    3
+sum                                                         219
+==========================================================  ======
+
+``REQ_WAIT_MAX`` is the sum rounded up to 220. The same terms bound the
+wait from the queue write to the grant by 64 + 144 + 4 + 1 = 213
+cycles. Ages are kept in 8 bits (``AGE_W``) and wrap at 256, so within
+the rules every age compare and every aged flag is exact.
+
+Above the L2's rate (Clamper-DCU interface, section 5), with an
+invalidation on every return cycle, acknowledgments slow to one in two
+cycles while an aged head waits, and the L2 is held back by its window
+of ``INV_QUEUE_DEPTH`` = 16 unacknowledged invalidations. Within the
+rate, acknowledgments leave at least half of the port's cycles to loads
+and stores over time.
+
+A crossbar that holds request credits back longer than
+``REQ_CREDIT_RETURN`` can make a request wait 256 cycles or more. An
+entry that becomes head after such a wait uses its wrapped age, so it
+can rank as younger than it is and can miss the aged class. This
+changes only the order of service. The order bits can then form a cycle
+with no oldest head, and the lowest-numbered winner is granted, so a
+grant is still made in every cycle that has a candidate.
 
 The queues stand up to 650 um from the crossbar pins, which is about
 one cycle of repeated wire at SS, so no cycle holds both a crossing and
@@ -935,3 +998,39 @@ committed RTL at that depth (``make synth-part``) gives about 21,500
 cells, of which about 18,700 are not buffers or inverters, and about
 7,800 registers. At this depth the stores cannot use up their share of
 the fill queue (section 2.6), so ``req_store_ready`` never falls.
+
+The estimate of 15,000 cells for the top is below what its storage
+needs. Each request queue holds ``REQ_QUEUE_DEPTH`` = 9 entries of 118
+bits (``REQ_W`` less the 12 bits rebuilt on sending, section 2.2) and a
+118-bit granted head, so the eight queues alone hold 9,440 bits in
+flops, and each bit also takes its share of a 9:1 select. The
+arbiter's copies add ``1 + AGE_W`` bits per entry.
+
+The table below derives the top unit by unit. A register bit, clock
+gate, clamp, bus stage or output inverter counts as one cell, a bit of
+a 9:1 select as five and an 8-bit compare or subtraction as 12. The
+synthesized column counts the top of layout 17 (25,663 cells without
+buffers and ties), with each gate assigned to the unit whose registers
+or outputs it feeds.
+
+=========================================  =========  =======  ===========
+Unit                                       Registers  Derived  Synthesized
+=========================================  =========  =======  ===========
+request queues (8)                         9,728      16,000   16,024
+arbiter's queue copies and time counter    992        2,000    2,545
+age-order matrix                           28         760      706
+row buses and output register              131        1,440    2,062
+return capture and broadcast               731        1,400    1,466
+responder                                  218        700      777
+clamps of the core ports                   0          720      720
+registers, drain, credits and resets       253        850      903
+gates shared by several units              0          0        460
+total                                      12,081     23,870   25,663
+=========================================  =========  =======  ===========
+
+The derivation comes within 7 % of the synthesized top. The function is
+kept as it is, so the top stays over the 15,000-cell estimate, because
+of the queue storage, and under the limit of 30,000 cells by about
+4,300. The flow's synthesis of the RTL with the yield of section 2.8
+gives 25,775 cells without buffers and ties, with the same 11,929
+registers.

@@ -11,20 +11,28 @@ from dataclasses import dataclass, field
 # Sizes and register values
 # ----------------------------------------------------------------------
 
-CORES            = 8
-THREADS          = 8
-SETS             = 128
-WAYS             = 4
-LINE_BYTES       = 16
-SAB_DEPTH        = 8
-FILLQ_DEPTH      = 64
-FILLQ_LOAD_SHARE = 8
-STORE_SHARE      = FILLQ_DEPTH - FILLQ_LOAD_SHARE
-REQ_QUEUE_DEPTH  = 10
-XBAR_REQ_CREDITS = 8
-XBAR_ACK_CREDITS = 2
-INV_QUEUE_DEPTH  = 8
-INV_GUARD        = 4
+CORES             = 8
+THREADS           = 8
+SETS              = 128
+WAYS              = 4
+LINE_BYTES        = 16
+SAB_DEPTH         = 6
+FILLQ_DEPTH       = 64
+FILLQ_LOAD_SHARE  = 8
+STORE_SHARE       = FILLQ_DEPTH - FILLQ_LOAD_SHARE
+REQ_QUEUE_DEPTH   = 9
+XBAR_REQ_CREDITS  = 8
+XBAR_ACK_CREDITS  = 8
+INV_QUEUE_DEPTH   = 16
+INV_GUARD         = 4
+
+# Arbiter ages and the request port's rules
+AGE_W             = 8
+AGE_LIMIT         = 64
+INV_RATE_COUNT    = 4
+INV_RATE_WINDOW   = 8
+REQ_CREDIT_RETURN = 8
+REQ_WAIT_MAX      = 220
 
 REG_CLAMP      = 0x00
 REG_PART_RESET = 0x04
@@ -540,6 +548,32 @@ class Grant:
     core: int | None = None
 
 
+@dataclass
+class Head:
+    enqueued: int
+    store: bool
+    aged: bool = False
+
+
+def arbitrate(heads: list[Head | None], ack_ready: bool, request_credit: bool,
+              last_ack: bool, acks_yield: bool = True) -> str | int | None:
+    """One arbitration: "ack", the granted queue, or None. heads holds
+    each queue's head that may take a grant, or None."""
+    candidates = [(core, head) for core, head in enumerate(heads)
+                  if head is not None] if request_credit else []
+    aged_waiting = any(head.aged for _, head in candidates)
+    if ack_ready and not (acks_yield and last_ack and aged_waiting):
+        return "ack"
+
+    classes = ([item for item in candidates if item[1].aged],
+               [item for item in candidates if not item[1].aged and not item[1].store],
+               [item for item in candidates if not item[1].aged and item[1].store])
+    for members in classes:
+        if members:
+            return min(members, key=lambda item: (item[1].enqueued, item[0]))[0]
+    return None
+
+
 class Dcu:
     """The eight partitions and the always-on top."""
 
@@ -665,19 +699,19 @@ class Dcu:
 
     def grant(self) -> Grant | None:
         """Acknowledgments first, then loads, then stores, and the oldest
-        queue head within a class."""
-        if self.responder and self.ack_credits > 0:
+        queue head within a class. This model has no clock, so no head
+        ages and no acknowledgment yields (see RequestPort)."""
+        heads = [Head(queue[0][0], isinstance(queue[0][1], StoreRequest)) if queue else None
+                 for queue in self.queues]
+        choice = arbitrate(heads, bool(self.responder) and self.ack_credits > 0,
+                           self.req_credits > 0, last_ack=False)
+        if choice == "ack":
             self.ack_credits -= 1
             return Grant("ack")
-        if self.req_credits == 0:
+        if choice is None:
             return None
-        for kind in (LoadRequest, StoreRequest):
-            heads = [(queue[0][0], core) for core, queue in enumerate(self.queues)
-                     if queue and isinstance(queue[0][1], kind)]
-            if heads:
-                self.req_credits -= 1
-                return Grant("request", min(heads)[1])
-        return None
+        self.req_credits -= 1
+        return Grant("request", choice)
 
     def complete(self, grant: Grant):
         if grant.source == "ack":
@@ -735,6 +769,135 @@ class Dcu:
                 raise ModelError("responder queue overflow")
             self.responder.append(invalidation.ident)
         return result
+
+
+# ----------------------------------------------------------------------
+# Request port, cycle by cycle
+# ----------------------------------------------------------------------
+
+# Latencies in edges
+ACCEPT_TO_WRITE = 4
+PICK_TO_PACKET  = 3
+CREDIT_COUNTED  = 2
+QUEUE_CREDIT    = 5
+INV_TO_ACK      = 6
+
+
+class RequestPort:
+    """The top queues, the arbiter and both crossbar credit loops, cycle
+    by cycle. Cycle n runs from edge n to edge n + 1, and a request
+    accepted on edge n is a candidate from cycle n + ACCEPT_TO_WRITE.
+    Every core offers a request on every edge at which it holds a queue
+    credit, so the queues run full. The L2 sends an invalidation in every
+    cycle that its rate and its window allow."""
+
+    def __init__(self, credit_return: int = REQ_CREDIT_RETURN, ack_credit_return: int = 1,
+                 inv_rate: tuple[int, int] | None = (INV_RATE_COUNT, INV_RATE_WINDOW),
+                 stores: tuple[int, ...] = (1, 3, 5, 7), acks_yield: bool = True):
+        self.credit_return = credit_return
+        self.ack_credit_return = ack_credit_return
+        self.inv_rate = inv_rate
+        self.stores = stores
+        self.acks_yield = acks_yield
+        self.cycle = 0
+
+        self.queue_credits = [REQ_QUEUE_DEPTH] * CORES
+        self.pipeline: deque[tuple[int, int, int]] = deque()
+        self.queues: list[deque[tuple[int, int]]] = [deque() for _ in range(CORES)]
+        self.req_credits = XBAR_REQ_CREDITS
+        self.ack_credits = XBAR_ACK_CREDITS
+        self.returns: list[tuple[int, str, int]] = []
+
+        self.acks: deque[int] = deque()
+        self.unacked = 0
+        self.inv_cycles: deque[int] = deque()
+        self.last_ack = False
+
+        self.waits: list[int] = []
+        self.queue_waits: list[int] = []
+        self.picks: list[str | int | None] = []
+        self.invalidations = 0
+        self.most_queued = 0
+
+    def _collect(self) -> None:
+        due = [item for item in self.returns if item[0] <= self.cycle]
+        self.returns = [item for item in self.returns if item[0] > self.cycle]
+        for _, kind, core in due:
+            if kind == "request":
+                self.req_credits += 1
+            elif kind == "ack":
+                self.ack_credits += 1
+            elif kind == "queue":
+                self.queue_credits[core] += 1
+            elif kind == "window":
+                self.unacked -= 1
+
+    def _accept_and_write(self) -> None:
+        for core in range(CORES):
+            if self.queue_credits[core] > 0:
+                self.queue_credits[core] -= 1
+                self.pipeline.append((self.cycle + ACCEPT_TO_WRITE, core, self.cycle))
+        while self.pipeline and self.pipeline[0][0] <= self.cycle:
+            write_edge, core, accept_edge = self.pipeline.popleft()
+            self.queues[core].append((write_edge, accept_edge))
+        self.most_queued = max(self.most_queued, sum(len(queue) for queue in self.queues))
+
+    def _invalidate(self) -> None:
+        if self.unacked >= INV_QUEUE_DEPTH:
+            return
+        if self.inv_rate is not None:
+            count, window = self.inv_rate
+            while self.inv_cycles and self.inv_cycles[0] <= self.cycle - window:
+                self.inv_cycles.popleft()
+            if len(self.inv_cycles) >= count:
+                return
+            self.inv_cycles.append(self.cycle)
+        self.unacked += 1
+        self.invalidations += 1
+        self.acks.append(self.cycle + INV_TO_ACK)
+
+    def _arbitrate(self) -> None:
+        heads: list[Head | None] = []
+        for core, queue in enumerate(self.queues):
+            if queue:
+                write_edge = queue[0][0]
+                heads.append(Head(write_edge, core in self.stores,
+                                  self.cycle - write_edge >= AGE_LIMIT))
+            else:
+                heads.append(None)
+        ack_ready = bool(self.acks) and self.acks[0] <= self.cycle and self.ack_credits > 0
+        choice = arbitrate(heads, ack_ready, self.req_credits > 0, self.last_ack, self.acks_yield)
+        self.picks.append(choice)
+        self.last_ack = choice == "ack"
+
+        packet = self.cycle + PICK_TO_PACKET
+        if choice == "ack":
+            self.acks.popleft()
+            self.ack_credits -= 1
+            self.returns.append((packet + self.ack_credit_return + CREDIT_COUNTED, "ack", 0))
+            self.returns.append((packet + 1, "window", 0))
+        elif choice is not None:
+            write_edge, accept_edge = self.queues[choice].popleft()
+            self.req_credits -= 1
+            self.returns.append((packet + self.credit_return + CREDIT_COUNTED, "request", choice))
+            self.returns.append((self.cycle + QUEUE_CREDIT, "queue", choice))
+            self.waits.append(packet - accept_edge)
+            self.queue_waits.append(self.cycle + 1 - write_edge)
+
+    def run(self, cycles: int) -> "RequestPort":
+        for _ in range(cycles):
+            self._collect()
+            self._accept_and_write()
+            self._invalidate()
+            self._arbitrate()
+            self.cycle += 1
+        return self
+
+    def oldest_waiting(self) -> int:
+        """Cycles since acceptance of the oldest request not yet sent."""
+        accepted = [entry[1] for queue in self.queues for entry in queue]
+        accepted += [entry[2] for entry in self.pipeline]
+        return self.cycle - min(accepted) if accepted else 0
 
 
 # ----------------------------------------------------------------------

@@ -210,17 +210,34 @@ module top_arb
   // Arbitration
   // ----------------------------------------------------------------------
 
+  logic [CORES-1:0] head_ready;
+  logic [CORES-1:0] aged_ready;
+  logic             aged_waiting;
+  logic             ack_yield;
+  logic             ack_pick;
   logic [CORES-1:0] candidate;
   logic [CORES-1:0] aged_class;
   logic [CORES-1:0] load_class;
   logic [CORES-1:0] store_class;
   logic [CORES-1:0] winners;
 
-  // An acknowledgment outranks every request. A queue whose partition is
-  // in reset takes no grant, from the cycle before its queue is cleared
-  // to the last cycle of that clear, so no grant can reach it after its
-  // reset ends. A clk_core reset clears the grant register instead.
-  assign candidate = head_valid & ~part_reset & ~copy_reset & {CORES{req_ok && !ack_ok}};
+  // A queue whose partition is in reset takes no grant, from the cycle
+  // before its queue is cleared to the last cycle of that clear, so no
+  // grant can reach it after its reset ends. A clk_core reset clears the
+  // grant register instead.
+  assign head_ready = head_valid & ~part_reset & ~copy_reset;
+  assign aged_ready = head_ready & head_aged;
+
+  // An acknowledgment outranks every request, but yields one cycle after
+  // an acknowledgment grant while an aged head can go, so acknowledgments
+  // and aged heads alternate and the wait of a request stays bounded.
+  // The yield is taken from registers and the credit compare only, and
+  // enters the grant path through the candidate enable alone.
+  assign aged_waiting = (aged_ready != '0) && req_ok;
+  assign ack_yield    = grant_ack && aged_waiting;
+  assign ack_pick     = ack_ok && !ack_yield;
+
+  assign candidate = head_ready & {CORES{req_ok && !ack_pick}};
 
   assign aged_class  = candidate & head_aged;
   assign load_class  = candidate & ~head_aged & ~head_store;
@@ -258,7 +275,7 @@ module top_arb
       grant_ack <= 1'b0;
     end else begin
       grant     <= pick;
-      grant_ack <= ack_ok;
+      grant_ack <= ack_pick;
     end
   end
 
@@ -317,6 +334,19 @@ module top_arb
     end
   end
 
+  // The alternation, restated from the previous cycle's registered view
+  logic             ack_before;
+  logic             aged_before;
+  logic             ack_ready_before;
+  logic [CORES-1:0] aged_heads_before;
+
+  always_ff @(posedge clk_core) begin
+    ack_before        <= grant_ack;
+    aged_before       <= aged_waiting;
+    ack_ready_before  <= ack_ok;
+    aged_heads_before <= aged_ready;
+  end
+
   always_ff @(posedge clk_core) begin
     if (rst_n && reset_seen) begin
       assert (req_credits <= REQ_CW'(XBAR_REQ_CREDITS))
@@ -333,6 +363,12 @@ module top_arb
         else $error("request granted without a credit");
       assert (!(grant_ack && ack_credits == '0))
         else $error("acknowledgment granted without a credit");
+      assert (!(ack_before && grant_ack && aged_before))
+        else $error("acknowledgment granted twice in a row while an aged head waited");
+      assert (!(ack_before && aged_before) || (grant & aged_heads_before) != '0)
+        else $error("yielded cycle not granted to an aged head");
+      assert (!(ack_ready_before && !(ack_before && aged_before)) || grant_ack)
+        else $error("acknowledgment lost its rank outside a yield");
     end
   end
 

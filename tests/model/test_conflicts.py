@@ -296,10 +296,12 @@ def test_busy_load_miss_holds_thread(system):
     assert system.dcu.core_ready(0, 0)
 
 
-def test_store_share_holds_stores_only(system):
+def test_store_share_holds_stores_only():
+    # The share first takes effect at a depth of 8
+    system = System(sab_depth=8)
     count = 0
     for thread in range(m.THREADS):
-        for index in range(m.SAB_DEPTH):
+        for index in range(8):
             if count == m.STORE_SHARE:
                 break
             system.dcu.store(0, thread, addr(0x700 + count, 7), count)
