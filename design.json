@@ -66,13 +66,13 @@
       "+test=stores",
       "+test=races",
       "+test=invalidate",
+      "+test=full +seed=5",
       "+test=full +seed=8",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_part",
+      "+test=resets",
       "+test=power",
       "+test=random +seed=1",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=request_wait"
     ],
     "seconds": 20
   },

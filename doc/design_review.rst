@@ -106,8 +106,9 @@ The findings of the first review are listed below.
        acknowledgments.
      - placed timing of the top at SS, WNS +41 ps after the crossing
        was registered (-365 ps before), ``stores`` (one core storing
-       every cycle), ``full`` with ``+seed=5`` (request credits
-       withheld, listed as a miss),
+       every cycle), ``full`` with ``+seed=5`` and ``+seed=8`` (request
+       credits withheld for 1,500 cycles, then a grant in every cycle
+       with a credit and a request),
        ``test_request_credits_hold_loads_and_stores_not_acks``
    * - R5
      - An invalidation that arrives during ``rst_core_n`` is taken with

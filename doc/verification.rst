@@ -28,6 +28,23 @@ the choices below.
   acknowledged.
 * The assertion of each reset is checked from the fourth edge after it.
 * The L2 takes a store's entry from the request packet.
+* The L2 sends at most ``INV_RATE_COUNT`` = 4 invalidations in any
+  ``INV_RATE_WINDOW`` = 8 cycles, and fills a return cycle with an
+  invalidation only where the rate and its 16 unacknowledged leave
+  room. The second phase of the ``request_wait`` run lifts the rate on
+  purpose, and the rest of every run is checked against it at the
+  return port.
+* The crossbar returns a request credit a few cycles after the L2 takes
+  the request. In the ``request_wait`` run it returns every request and
+  acknowledgment credit in cycle P + 8 of a packet in cycle P, the
+  latest that Clamper-DCU interface, section 4, allows, and in the
+  ``full`` run it withholds them for 1,500 cycles.
+
+The wait of a request is counted from the edge that ends its transfer
+cycle on the core port to the cycle in which its packet is on
+``xbar_req`` (Clamper-DCU testbench, section 3.2). The ``request_wait``
+run fails as soon as one load or store has waited longer than
+``REQ_WAIT_MAX`` = 220 cycles, at the rate and beyond it.
 
 1.2 Load legality
 -----------------

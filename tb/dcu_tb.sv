@@ -304,6 +304,9 @@ module dcu_tb;
     int     bg_store_pct;
     int     self_inv_pct;
     logic [39:0] ext_pool [$];
+    bit     inv_fill;
+    bit     inv_rate_off;
+    int     credit_return = -1;
 
     // ====================================================================
     // Values driven onto the ports
@@ -385,6 +388,9 @@ module dcu_tb;
     probe_t probe_log [$];
     longint clear_edge   [CORES];
     bit     first_access [CORES];
+    longint req_wait_max;
+    longint req_wait_min = NEVER;
+    bit     wait_check_on;
 
     // ====================================================================
     // Memory values and legality
@@ -510,6 +516,11 @@ module dcu_tb;
     int          id_gid         [int];
     int          inv_open;
     logic [7:0]  next_inv_id = 8'd0;
+    int          inv_ack_order  [$];
+    longint      inv_launches   [$];
+    longint      port_invs      [$];
+    longint      rate_check_from;
+    int          port_inv_window_max;
 
     function bit holds_line(int c, logic [35:0] line);
       int s;
@@ -702,6 +713,7 @@ module dcu_tb;
       if (!dcu_reset_active) begin
         dcu_reset_active = 1'b1;
         inv_send_queue.delete();
+        inv_ack_order.delete();
         for (int g = 0; g < inv_block.size(); g++) begin
           if (!inv_acked[g]) begin
             inv_launch[g] = -1;
@@ -979,6 +991,29 @@ module dcu_tb;
     bit expect_hits    [CORES];
     bit expect_install [CORES];
 
+    // Cycles from the edge that ends the transfer cycle to the cycle in
+    // which the packet is on xbar_req, the one that ends at this edge
+    function void note_wait(longint xfer);
+      longint w;
+      w = cycle - 1 - xfer;
+      if (w > req_wait_max) begin
+        req_wait_max = w;
+      end
+      if (w < req_wait_min) begin
+        req_wait_min = w;
+      end
+    endfunction
+
+    // The crossbar returns the credit itself, at a fixed delay after the
+    // packet, whether or not the L2 has taken the request
+    function bit crossbar_credit();
+      if (credit_return < 0) begin
+        return 1'b0;
+      end
+      credit_due.push_back(cycle + credit_return);
+      return 1'b1;
+    endfunction
+
     function void take_load(logic [129:0] p);
       int c;
       int t;
@@ -1020,6 +1055,7 @@ module dcu_tb;
           fail($sformatf("core %0d thread %0d: load sent out of the core's order", c, t));
         end
         last_sent_xfer[c] = load_queue[c][t][found].xfer;
+        note_wait(load_queue[c][t][found].xfer);
         load_queue[c][t][found].sent    = 1'b1;
         load_queue[c][t][found].install = p[120];
       end
@@ -1047,6 +1083,7 @@ module dcu_tb;
         r.ready_at = cycle + pick(l2_delay_min, l2_delay_max);
         r.sid      = -1;
         r.self_inv = 1'b0;
+        r.credited = crossbar_credit();
         l2_in.push_back(r);
       end
     endfunction
@@ -1098,6 +1135,7 @@ module dcu_tb;
           fail($sformatf("core %0d thread %0d: store sent out of the core's order", c, t));
         end
         last_sent_xfer[c] = s.xfer;
+        note_wait(s.xfer);
         store_queue[c][t][found].sent  = 1'b1;
         store_queue[c][t][found].entry = p[120:117];
         r.sid = s.sid;
@@ -1108,6 +1146,7 @@ module dcu_tb;
       r.arrive   = cycle;
       r.ready_at = cycle + pick(l2_delay_min, l2_delay_max);
       r.self_inv = chance(self_inv_pct);
+      r.credited = crossbar_credit();
       l2_in.push_back(r);
     endfunction
 
@@ -1138,6 +1177,18 @@ module dcu_tb;
       end
       if (cycle - inv_launch[g] < 2) begin
         fail($sformatf("acknowledgment of identifier %0d %0d cycles after its invalidation", id, cycle - inv_launch[g]));
+      end
+
+      // acknowledgments in the order of the invalidations
+      if (inv_ack_order.size() > 0 && inv_ack_order[0] != g) begin
+        fail($sformatf("acknowledgment of identifier %0d ahead of identifier %0d, which was sent before it",
+                       id, inv_id[inv_ack_order[0]]));
+      end
+      for (int k = 0; k < inv_ack_order.size(); k++) begin
+        if (inv_ack_order[k] == g) begin
+          inv_ack_order.delete(k);
+          break;
+        end
       end
       if (!inv_held[g] && !ack_credit_hold) begin
         if (cycle - inv_launch[g] > ack_latency_max) begin
@@ -1213,7 +1264,9 @@ module dcu_tb;
         q.writer_kill = wk;
       end
       rtn_queue[c].push_back(q);
-      credit_due.push_back(cycle + credit_delay);
+      if (!r.credited) begin
+        credit_due.push_back(cycle + credit_delay);
+      end
     endfunction
 
     // Each core's requests in order, cores in any order
@@ -1268,11 +1321,23 @@ module dcu_tb;
       return 1'b1;
     endfunction
 
+    function bit inv_rate_free();
+      while (inv_launches.size() > 0 && inv_launches[0] <= cycle - INV_RATE_WINDOW) begin
+        void'(inv_launches.pop_front());
+      end
+      return inv_rate_off || inv_launches.size() < INV_RATE_COUNT;
+    endfunction
+
     function void launch_inv(int g);
       drv_rtn_valid  = 1'b1;
       drv_rtn_data   = inv_packet(inv_block[g][4:0], inv_pairs[g], inv_id[g]);
       inv_launch[g] = cycle;
       inv_held[g]   = ack_credit_hold;
+      inv_ack_order.push_back(g);
+      inv_launches.push_back(cycle);
+      if (inv_ack_order.size() > INV_QUEUE_DEPTH) begin
+        fail($sformatf("bench: %0d invalidations sent and not acknowledged", inv_ack_order.size()));
+      end
       if (inv_kills.exists(g)) begin
         foreach (inv_kills[g][k]) begin
           set_kill(int'(inv_kills[g][k] >> 32), int'(inv_kills[g][k][31:0]), cycle + INV_BOUND);
@@ -1330,41 +1395,50 @@ module dcu_tb;
       end
     endfunction
 
-    function void background_inv();
-      int roll;
+    // Sets 64 to 127 unless a run moves them, which the hit working set
+    // never uses
+    function void outside_inv();
       logic [95:0] pairs;
       logic [33:0] block;
+      block = {29'(rnd()), 5'(pick(bg_block_lo, bg_block_hi))};
+      pairs = '0;
+      for (int c = 0; c < CORES; c++) begin
+        for (int p = 0; p < 4; p++) begin
+          if (chance(50)) begin
+            pairs = with_pair(pairs, c, p, pick(0, 3));
+          end
+        end
+      end
+      void'(create_inv(block, pairs, cycle));
+    endfunction
+
+    // A recorded line of some core, found in up to eight tries
+    function bit evict_inv();
+      for (int k = 0; k < 8; k++) begin
+        int c;
+        int s;
+        int w;
+        c = pick(0, CORES - 1);
+        s = pick(0, SETS - 1);
+        w = pick(0, WAYS - 1);
+        if (dir_valid[c][s][w]) begin
+          void'(create_inv(dir_line[c][s][w][35:2], block_pairs(dir_line[c][s][w][35:2], -1), cycle));
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function void background_inv();
+      int roll;
       if (inv_open >= INV_QUEUE_DEPTH) begin
         return;
       end
       roll = pick(0, 99);
       if (roll < bg_outside_pct) begin
-
-        // sets 64 to 127 unless a run moves them, which the hit working
-        // set never uses
-        block = {29'(rnd()), 5'(pick(bg_block_lo, bg_block_hi))};
-        pairs = '0;
-        for (int c = 0; c < CORES; c++) begin
-          for (int p = 0; p < 4; p++) begin
-            if (chance(50)) begin
-              pairs = with_pair(pairs, c, p, pick(0, 3));
-            end
-          end
-        end
-        void'(create_inv(block, pairs, cycle));
+        outside_inv();
       end else if (roll < bg_outside_pct + bg_evict_pct) begin
-        for (int k = 0; k < 8; k++) begin
-          int c;
-          int s;
-          int w;
-          c = pick(0, CORES - 1);
-          s = pick(0, SETS - 1);
-          w = pick(0, WAYS - 1);
-          if (dir_valid[c][s][w]) begin
-            void'(create_inv(dir_line[c][s][w][35:2], block_pairs(dir_line[c][s][w][35:2], -1), cycle));
-            break;
-          end
-        end
+        void'(evict_inv());
       end else if (roll < bg_outside_pct + bg_evict_pct + bg_store_pct && ext_pool.size() > 0) begin
         int g;
         int vid;
@@ -1373,7 +1447,8 @@ module dcu_tb;
         addr = ext_pool[pick(0, ext_pool.size() - 1)] + 40'(8 * pick(0, 1));
         apply_store(-1, dword_of(addr), chance(50) ? 8'hff : 8'(rnd()) | 8'h01, rnd64(), 1'b0, cycle, g, vid, wk);
       end
-      if (!inv_launch_hold && inv_send_queue.size() > 0 && inv_not_before[inv_send_queue[0]] <= cycle) begin
+      if (!inv_launch_hold && inv_send_queue.size() > 0 && inv_not_before[inv_send_queue[0]] <= cycle
+          && inv_rate_free()) begin
         launch_inv(inv_send_queue.pop_front());
       end
     endfunction
@@ -1387,7 +1462,15 @@ module dcu_tb;
       if (!seen_rtn_ready) begin
         return;
       end
-      inv_due = !inv_launch_hold && inv_send_queue.size() > 0 && inv_not_before[inv_send_queue[0]] <= cycle;
+
+      // an invalidation on every return cycle that the L2's limits leave
+      if (inv_fill && inv_send_queue.size() == 0 && inv_open < INV_QUEUE_DEPTH && inv_rate_free()) begin
+        if (!chance(bg_evict_pct) || !evict_inv()) begin
+          outside_inv();
+        end
+      end
+      inv_due = !inv_launch_hold && inv_send_queue.size() > 0 && inv_not_before[inv_send_queue[0]] <= cycle
+                && inv_rate_free();
       scheduled = -1;
       for (int c = 0; c < CORES; c++) begin
         if (core_return_ready(c)) begin
@@ -1450,6 +1533,55 @@ module dcu_tb;
       return oldest;
     endfunction
 
+    // The L2's rate at the return port, except while a run goes beyond it
+    function void check_inv_rate();
+      if (xbar_rtn_valid === 1'b1 && xbar_rtn_data[144:143] == 2'd2) begin
+        port_invs.push_back(cycle);
+      end
+      while (port_invs.size() > 0 && port_invs[0] <= cycle - INV_RATE_WINDOW) begin
+        void'(port_invs.pop_front());
+      end
+      if (port_invs.size() > port_inv_window_max) begin
+        port_inv_window_max = port_invs.size();
+      end
+      if (inv_rate_off) begin
+        rate_check_from = cycle + INV_RATE_WINDOW;
+      end else if (cycle >= rate_check_from && port_invs.size() > INV_RATE_COUNT) begin
+        fail($sformatf("bench: the L2 sent %0d invalidations in %0d cycles", port_invs.size(), INV_RATE_WINDOW));
+      end
+    endfunction
+
+    // A load or store not yet on xbar_req fails once it has waited longer
+    // than REQ_WAIT_MAX
+    function void check_request_waits();
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          longint xfer;
+          xfer = NEVER;
+          foreach (load_queue[c][t][i]) begin
+            if (!load_queue[c][t][i].sent) begin
+              xfer = load_queue[c][t][i].xfer;
+              break;
+            end
+          end
+          foreach (store_queue[c][t][i]) begin
+            if (!store_queue[c][t][i].sent) begin
+              if (store_queue[c][t][i].xfer < xfer) begin
+                xfer = store_queue[c][t][i].xfer;
+              end
+              break;
+            end
+          end
+          if (xfer != NEVER && cycle - xfer > REQ_WAIT_MAX) begin
+            fail($sformatf("core %0d thread %0d: request transferred at %0d not sent after %0d cycles",
+                           c, t, xfer, REQ_WAIT_MAX));
+            dump_state();
+            end_run();
+          end
+        end
+      end
+    endfunction
+
     function bit work_outstanding();
       if (l2_in.size() > 0 || inv_open > 0) begin
         return 1'b1;
@@ -1494,7 +1626,11 @@ module dcu_tb;
         drive_return();
         drive_credits();
         resolve_writer_kills();
+        if (wait_check_on) begin
+          check_request_waits();
+        end
       end
+      check_inv_rate();
 
       // invalidations left without acknowledgment
       if (ack_credit_hold) begin
@@ -1857,6 +1993,7 @@ module dcu_tb;
     localparam int GEN_STORE   = 4;
     localparam int GEN_RANDOM  = 5;
     localparam int GEN_SETMIX  = 6;
+    localparam int GEN_MISSMIX = 7;
 
     int          gen_mode    [CORES];
     longint      gen_count   [CORES];
@@ -1913,6 +2050,11 @@ module dcu_tb;
             op.addr = set_line(c, 5 + c, 16 + int'(gen_count[c] % 512)) + 40'(8 * pick(0, 1));
             gen_count[c]++;
           end
+        end
+        GEN_MISSMIX: begin
+          op.store = chance(50);
+          op.addr  = fresh_line(c, t) + 40'(8 * pick(0, 1));
+          op.mask  = chance(25) ? 8'hf0 : 8'hff;
         end
         default: begin
           op.addr = '0;
@@ -1984,6 +2126,9 @@ module dcu_tb;
       self_inv_pct     = 0;
       offer_unready_pct = 0;
       random_offsets   = 1'b0;
+      inv_fill         = 1'b0;
+      inv_rate_off     = 1'b0;
+      credit_return    = -1;
       for (int c = 0; c < CORES; c++) begin
         l2_hold_core[c]   = 1'b0;
         rtn_hold_core[c]  = 1'b0;
@@ -2626,15 +2771,20 @@ module dcu_tb;
     task run_workload();
       longint start_returns;
       longint start_cycle;
+      real    busy;
+
+      // L2 and return delays of one or two cycles keep the fills from
+      // bunching, so that the invalidations fit the gaps within their rate
       l2_rate        = 2;
       l2_delay_min   = 1;
-      l2_delay_max   = 3;
+      l2_delay_max   = 2;
       rtn_delay_min  = 1;
-      rtn_delay_max  = 3;
+      rtn_delay_max  = 2;
       credit_delay   = 1;
       bg_evict_pct   = 60;
       bg_outside_pct = 40;
       inv_pct        = 10;
+      inv_fill       = 1'b1;
       for (int c = 0; c < CORES; c++) begin
         gen_mode[c] = GEN_MISS;
       end
@@ -2642,8 +2792,12 @@ module dcu_tb;
       start_returns = fills_sent + invs_sent;
       start_cycle   = cycle;
       run_generators(3000);
-      $display("FIGURE return_busy_pct %0.2f",
-               100.0 * real'(fills_sent + invs_sent - start_returns) / real'(cycle - start_cycle));
+      busy = 100.0 * real'(fills_sent + invs_sent - start_returns) / real'(cycle - start_cycle);
+      $display("FIGURE return_busy_pct %0.2f", busy);
+      if (busy < RETURN_BUSY_MIN) begin
+        fail($sformatf("workload: return port busy in %0.2f %% of cycles, below %0.1f %%", busy, RETURN_BUSY_MIN));
+      end
+      inv_fill = 1'b0;
       finish_run();
     endtask
 
@@ -3202,7 +3356,7 @@ module dcu_tb;
       stop_generators();
     endtask
 
-    task run_reset_core();
+    task core_clock_reset();
       logic [31:0] rdata;
       bit done;
       longint release_edge;
@@ -3266,10 +3420,9 @@ module dcu_tb;
       stop_traffic();
       wait_idle(6000, "reset_core");
       check_credit_pools();
-      finish_run();
     endtask
 
-    task run_reset_reg();
+    task reg_clock_reset();
       logic [31:0] rdata;
       logic [31:0] part_reset;
       bit done;
@@ -3317,10 +3470,9 @@ module dcu_tb;
       tick(600);
       stop_traffic();
       wait_idle(6000, "reset_reg");
-      finish_run();
     endtask
 
-    task run_reset_part();
+    task partition_reset();
       logic [31:0] status;
       int core;
       longint last_return;
@@ -3432,6 +3584,14 @@ module dcu_tb;
       stop_traffic();
       wait_idle(6000, "reset_part");
       check_credit_pools();
+    endtask
+
+    task run_resets();
+      core_clock_reset();
+      l2_defaults();
+      reg_clock_reset();
+      l2_defaults();
+      partition_reset();
       finish_run();
     endtask
 
@@ -3552,6 +3712,82 @@ module dcu_tb;
       finish_run();
     endtask
 
+    // ====================================================================
+    // Request wait at and beyond the L2's invalidation rate
+    // ====================================================================
+
+    task run_request_wait();
+      longint start;
+      longint invs_start;
+      longint sent_start;
+      longint wait_before;
+      longint ack_before;
+
+      // Every credit comes back at the latest the crossbar may return it.
+      // A pulse set on this edge is on the port one cycle later, so a
+      // request credit due 7 edges after its packet lands in cycle P + 8.
+      credit_return    = REQ_CREDIT_RETURN - 1;
+      ack_credit_delay = 7;
+      l2_rate          = 2;
+      l2_delay_min     = 1;
+      l2_delay_max     = 3;
+      rtn_delay_min    = 1;
+      rtn_delay_max    = 3;
+      inv_pct          = 100;
+      inv_fill         = 1'b1;
+      wait_check_on    = 1'b1;
+      for (int c = 0; c < CORES; c++) begin
+        gen_mode[c] = GEN_MISSMIX;
+      end
+      run_generators(300);
+
+      // at the rate bound
+      start      = cycle;
+      invs_start = invs_sent;
+      sent_start = load_packets + store_packets;
+      run_generators(3000);
+      $display("FIGURE bound_inv_return_cycles_pct %0.2f", 100.0 * real'(invs_sent - invs_start) / real'(cycle - start));
+      $display("request_wait: %0d loads and stores sent in %0d cycles at the rate bound, longest wait %0d cycles",
+               load_packets + store_packets - sent_start, cycle - start, req_wait_max);
+      if ((invs_sent - invs_start) * INV_RATE_WINDOW < (cycle - start - INV_RATE_WINDOW) * INV_RATE_COUNT) begin
+        fail($sformatf("request_wait: %0d invalidations in %0d cycles, below the rate bound",
+                       invs_sent - invs_start, cycle - start));
+      end
+
+      // Beyond the bound only the window of unacknowledged invalidations
+      // holds the L2 back, and acknowledgment credits return at once.
+      wait_before         = req_wait_max;
+      ack_before          = ack_latency_max;
+      req_wait_max        = 0;
+      ack_latency_max     = 0;
+      port_inv_window_max = 0;
+      inv_rate_off        = 1'b1;
+      ack_credit_delay    = 0;
+      start      = cycle;
+      invs_start = invs_sent;
+      sent_start = load_packets + store_packets;
+      run_generators(3000);
+      $display("FIGURE beyond_inv_return_cycles_pct %0.2f", 100.0 * real'(invs_sent - invs_start) / real'(cycle - start));
+      $display("FIGURE beyond_request_wait_max_cycles %0d", req_wait_max);
+      $display("FIGURE beyond_inv_ack_latency_max_cycles %0d", ack_latency_max);
+      $display("request_wait: %0d loads and stores sent in %0d cycles beyond the rate bound, up to %0d invalidations in %0d cycles",
+               load_packets + store_packets - sent_start, cycle - start, port_inv_window_max, INV_RATE_WINDOW);
+      if (port_inv_window_max <= INV_RATE_COUNT) begin
+        fail($sformatf("request_wait: no more than %0d invalidations in any %0d cycles beyond the rate bound",
+                       port_inv_window_max, INV_RATE_WINDOW));
+      end
+      inv_rate_off    = 1'b0;
+      req_wait_max    = req_wait_max > wait_before ? req_wait_max : wait_before;
+      ack_latency_max = ack_latency_max > ack_before ? ack_latency_max : ack_before;
+
+      stop_generators();
+      inv_fill = 1'b0;
+      wait_idle(6000, "request_wait");
+      $display("FIGURE request_wait_max_cycles %0d", req_wait_max);
+      $display("request_wait: shortest wait %0d cycles", req_wait_min);
+      finish_run();
+    endtask
+
 
 
     // ==================================================================
@@ -3574,18 +3810,17 @@ module dcu_tb;
       $display("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, period_ns);
       bring_up();
       case (test_name)
-        "throughput": run_throughput();
-        "workload":   run_workload();
-        "stores":     run_stores();
-        "races":      run_races();
-        "invalidate": run_invalidate();
-        "full":       run_full();
-        "reset_core": run_reset_core();
-        "reset_reg":  run_reset_reg();
-        "reset_part": run_reset_part();
-        "power":      run_power();
-        "random":     run_random();
-        "sweep":      run_sweep();
+        "throughput":   run_throughput();
+        "workload":     run_workload();
+        "stores":       run_stores();
+        "races":        run_races();
+        "invalidate":   run_invalidate();
+        "full":         run_full();
+        "resets":       run_resets();
+        "power":        run_power();
+        "random":       run_random();
+        "sweep":        run_sweep();
+        "request_wait": run_request_wait();
         default: begin
           fail($sformatf("unknown test %s", test_name));
           end_run();

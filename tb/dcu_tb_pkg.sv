@@ -20,6 +20,16 @@ package dcu_tb_pkg;
   localparam int INV_BOUND        = 5;
   localparam int SYNC_CYCLES      = 3;
 
+  // Clamper-DCU specification, section 2.8, and interface, section 5
+  localparam int REQ_WAIT_MAX      = 220;
+
+  // Clamper-DCU interface, section 4
+  localparam int REQ_CREDIT_RETURN = 8;
+
+  // Clamper-DCU interface, section 5
+  localparam int INV_RATE_COUNT    = 4;
+  localparam int INV_RATE_WINDOW   = 8;
+
   localparam logic [7:0]  REG_CLAMP      = 8'h00;
   localparam logic [7:0]  REG_PART_RESET = 8'h04;
   localparam logic [7:0]  REG_STATUS     = 8'h08;
@@ -36,6 +46,9 @@ package dcu_tb_pkg;
 
   // One access a cycle per partition, less the fill queue's stolen slots
   localparam real STORE_RATE_MIN = 95.0;
+
+  // Peak workload, a fill or an invalidation on every return cycle
+  localparam real RETURN_BUSY_MIN = 99.5;
 
   // ====================================================================
   // Records
@@ -75,6 +88,7 @@ package dcu_tb_pkg;
     longint       ready_at;
     longint       sid;
     bit           self_inv;
+    bit           credited;
   } l2_request_t;
 
   typedef struct {
