@@ -120,7 +120,7 @@ The findings of the first review are listed below.
        returns are kept out by the crossbar's reset exchange (S5) and
        the drain (S3). The epoch field is fixed at 0, and a return
        with epoch 1 is dropped.
-     - ``reset_core``, ``test_core_reset_mid_traffic_and_first_access_after``,
+     - ``resets`` (clk_core reset), ``test_core_reset_mid_traffic_and_first_access_after``,
        ``test_old_epoch_return_is_dropped``
    * - R6
      - ``rst_reg_n`` alone resets the clamp registers to clamped, and a
@@ -133,7 +133,7 @@ The findings of the first review are listed below.
        by a handshake that ``rst_reg_n`` leaves alone. Each top queue
        resets with its partition. ``inv_done`` forced to 1 while
        clamped or in reset.
-     - ``reset_reg``, ``reset_part``, ``off-state``, ``xprop-reset``,
+     - ``resets`` (clk_reg and partition resets), ``off-state``, ``xprop-reset``,
        ``test_reg_reset_keeps_clamp_state``
    * - R7
      - Seven threads hold eight stores and a miss each and the eighth
@@ -211,7 +211,7 @@ The cases of the second review are listed below.
        the top's count of its loads and stores at the crossbar is
        zero, shown in ``STATUS``. For ``rst_core_n`` the crossbar's
        reset exchange discards returns. The epoch is fixed at 0.
-     - ``reset_part`` (the bit set and cleared twice with returns
+     - ``resets`` (the bit set and cleared twice with returns
        held), ``power``, ``messages`` with ``PART_RESET_DRAINS``,
        ``test_partition_reset_waits_for_drain``
    * - S4
@@ -221,7 +221,7 @@ The cases of the second review are listed below.
      - ``inv_done`` is forced to 1 for ``INV_GUARD`` cycles after the
        partition leaves reset, covering the latency from ``rtn_s0`` to
        the responder's sample.
-     - ``reset_part`` (an invalidation on every return cycle across the
+     - ``resets`` (an invalidation on every return cycle across the
        release), ``test_invalidation_done_forced_in_reset_and_guard``.
        Not in the protocol models.
    * - S5
@@ -232,7 +232,7 @@ The cases of the second review are listed below.
        requests and returns, both credit pools return to their reset
        values, and the L2 then resends every unacknowledged
        invalidation.
-     - ``reset_core`` (returns held and acknowledgment credits withheld
+     - ``resets`` (returns held and acknowledgment credits withheld
        at the reset, then every credit pool checked), ``messages``
        (credit restart and resend, each removed in a copy)
    * - S6
@@ -245,7 +245,7 @@ The cases of the second review are listed below.
        reaches the queue in the first cycle is still sent and counted
        by the drain. A grant that finds the queue cleared sends nothing
        and returns its credit.
-     - ``reset_part`` (reset while credits return to filled queues,
+     - ``resets`` (reset while credits return to filled queues,
        then every credit pool checked),
        ``test_grant_to_reset_queue_returns_credit``. Not in the
        protocol models.

@@ -880,10 +880,12 @@ invalidation bound in every run. Its runs are listed below.
 =================  =======================================================================================
 Run                Content
 =================  =======================================================================================
-``throughput``     every core offers a load every cycle, all hitting, while every return cycle carries an
-                   invalidation outside the working set. It prints ``FIGURE accepts_per_cycle_pct``, which
-                   must be at least 99.
-``workload``       the peak workload of section 4.7, which gives the activity for power and IR
+``throughput``     every core offers a load every cycle, all hitting, while invalidations outside the working
+                   set arrive at the L2's full rate. It prints ``FIGURE accepts_per_cycle_pct``, which must
+                   be at least 99.
+``workload``       the peak workload of section 4.7, which gives the activity for power and IR, with an
+                   invalidation in every return cycle that no fill takes, within the L2's rate and window.
+                   It prints ``FIGURE return_busy_pct`` and fails below 99.5.
 ``stores``         stores from every core to shared lines, one core storing every cycle, and sustained
                    32-bit stores to consecutive addresses with their acceptance rate
 ``races``          full SABs, store then load, a victim with stores to its set, misses meeting stores and
@@ -891,23 +893,30 @@ Run                Content
                    load across a fill's install, and fills to one set under a stream of stores
 ``invalidate``     loads at every offset after an invalidation launch, printing
                    ``FIGURE inv_latency_max_cycles``, and an invalidation swept over every cycle of a fill
-``full``           full SAB, LMB, fill-queue share and top queue, and request credits withheld while
-                   invalidations continue, run with ``+seed=5``
-``reset_core``     ``rst_core_n`` in mid-traffic with the crossbar reset exchange
-``reset_reg``      ``rst_reg_n`` in mid-traffic and during a register write
-``reset_part``     ``PART_RESET`` in mid-traffic with the drain, two resets with returns outstanding, a
-                   grant in flight and invalidations across the release
+``full``           full SAB, LMB, fill-queue share and top queue, and request credits withheld for 1,500
+                   cycles while invalidations continue, run with ``+seed=5`` and ``+seed=8``
+``resets``         ``rst_core_n`` in mid-traffic with the crossbar reset exchange, ``rst_reg_n`` in
+                   mid-traffic and during a register write, and ``PART_RESET`` in mid-traffic with the
+                   drain, two resets with returns outstanding, a grant in flight and invalidations across
+                   the release
 ``power``          the power-off and power-on sequence of section 3.4, with invalidations acknowledged
                    while off
 ``random``         mixed random traffic on all ports, run with ``+seed=1``
+``sweep``          every line of every set on every core, every SAB entry of every thread, and loads
+                   behind their own stores at spacings of 1 to 16 cycles
+``request_wait``   loads and stores that miss on every thread, request credits returned at the latest that
+                   Clamper-DCU interface, section 4, allows, invalidations at the L2's full rate and then
+                   on every return cycle that its window leaves. It prints
+                   ``FIGURE request_wait_max_cycles`` and fails when a load or store waits longer than
+                   ``REQ_WAIT_MAX``.
 =================  =======================================================================================
 
-Every reset run ends with an access on each port in the first cycle
-after the reset ends. The throughput run printed 100.00 before the
-acknowledgment credits were raised to 8, when invalidations reached
-only about 28 % of the return cycles. The ``full`` run with seed 5 is
-listed as a miss, because after 1,500 cycles of withheld request
-credits the arbiter granted no queue head with every credit back.
+Every reset ends with an access on each port in the first cycle after
+the reset ends. The ``full`` run with seed 5 hung before the arbiter
+fell back to the lowest-numbered winner (section 2.8, commit 68580f2).
+After 1,500 cycles of withheld request credits, heads with wrapped ages
+left the order bits in a cycle with no oldest head, and no head was
+granted again. Both seeds now pass.
 
 Tag parity errors and unknown partition outputs cannot be reached from
 the ports, so they are left to the project checks of section 7.3. The
@@ -922,7 +931,8 @@ at which requests collide, the ``messages`` model as exchanged messages
 between the partition, the crossbar and the L2, and the ``pipeline``
 model cycle by cycle. Four variants, each without one rule, give the
 counterexamples kept in ``tests/cases``. A separate Python model of the
-port behaviour has 45 tests under ``tests/model``.
+port behaviour, with the arbiter of section 2.8 and its wait bound,
+has its tests under ``tests/model``.
 
 7.3 Project checks
 ------------------
@@ -955,7 +965,7 @@ floorplan and scan   ``ci-flow``         utilization, keep-outs, pin sides, macr
                                          routing layers and chains as in section 4, and at      ``slvt_heavy.v``
                                          most 35 % SLVT cells
 protocol models      ``model``           both models pass, with deadlock detection              four model variants
-reference model      ``ci-model``        the 45 tests of the Python model pass                  none
+reference model      ``ci-model``        the 51 tests of the Python model pass                  the old arbiter rule
 ===================  ==================  =====================================================  ============================
 
 Flat timing of the top with the eight partitions' netlists and

@@ -206,19 +206,23 @@ states as rules.
 =================
 
 ``model/dcu_model.py`` is a transaction-level model of the behaviour at
-the ports, separate from the testbench's own reference model. Its 45
+the ports, separate from the testbench's own reference model. Its 51
 tests under ``tests/model`` cover the conflict table, the resets, the
-drain and the packet fields, and run with ``make ci-model``.
+drain, the packet fields and the request arbiter with its wait bound,
+and run with ``make ci-model``. A cycle model of the request port holds
+the queues, the arbiter and both credit loops, and the old rule, with
+acknowledgments always first, is kept as a case that its bound test
+must fail.
 
-The model leaves out fill slot stealing, the one-cycle ready drop, the
-arbiter's aged class and the merge buffer, and the order between replay
+The model leaves out fill slot stealing, the one-cycle ready drop and
+the merge buffer, and the order between replay
 and core access is free. It accepts any legal way that the design
 chooses for a miss, and applies tag parity errors to loads only. A
 grant that reaches a queue cleared by a partition reset sends nothing
 and returns its credit, and the ``INV_GUARD`` window starts in the
 cycle the partition leaves reset.
 
-Two of its choices differ from the design. It allocates store entries
-in rotation rather than lowest free first, and its sizes are those of
-an earlier plan (``SAB_DEPTH`` 8, ``REQ_QUEUE_DEPTH`` 10,
-``XBAR_ACK_CREDITS`` 2 and ``INV_QUEUE_DEPTH`` 8).
+One of its choices differs from the design. It allocates store entries
+in rotation rather than lowest free first. Its sizes are the design's,
+and the one test that needs eight store entries builds its own model
+with ``SAB_DEPTH`` 8.
