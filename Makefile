@@ -350,18 +350,7 @@ ir-maps:
 # Hand-off views
 # ----------------------------------------------------------------------
 
-# GDS, abstract, timing views, netlists, parasitics, constraints and power
-# intent of both levels, collected for chip integration.
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: finish-part views-part finish-top
-	mkdir -p $(HANDOFF)
-	cp $(PART)/final.gds $(HANDOFF)/dcu_part.gds
-	cp $(PART)/views/dcu_part.lef $(PART)/views/dcu_part_SS.lib $(PART)/views/dcu_part_TT.lib $(PART)/views/dcu_part_FF.lib $(HANDOFF)/
-	cp $(PART)/8_final.v $(HANDOFF)/dcu_part.v
-	cp $(PART)/8_final.spef $(HANDOFF)/dcu_part.spef
-	cp $(TOP)/final.gds $(HANDOFF)/dcu_top.gds
-	cp $(TOP)/8_final.v $(HANDOFF)/dcu_top.v
-	cp $(TOP)/8_final.spef $(HANDOFF)/dcu_top.spef
-	cp constraints/dcu_part.sdc constraints/dcu_top.sdc upf/dcu_top.upf upf/dcu_part.upf $(HANDOFF)/
+# GDS, abstracts, timing views, netlists, parasitics, constraints, power
+# intent, IR maps and the off-state simulation of both levels, collected
+# for chip integration and read back (make handoff).
+include scripts/handoff.mk
