@@ -15,7 +15,7 @@ package dcu_tb_pkg;
   localparam int XBAR_REQ_CREDITS = 8;
   localparam int XBAR_ACK_CREDITS = 8;
   localparam int INV_QUEUE_DEPTH  = 16;
-  localparam int REQ_QUEUE_DEPTH  = 10;
+  localparam int REQ_QUEUE_DEPTH  = 9;
   localparam int HIT_LATENCY      = 4;
   localparam int INV_BOUND        = 5;
   localparam int SYNC_CYCLES      = 3;
