@@ -327,7 +327,18 @@ signoff:
 	$(MAKE) upf-check || status=1; \
 	$(MAKE) ir-maps || status=1; \
 	$(MAKE) ci-flow equiv-part || status=1; \
+	$(MAKE) targets-final || status=1; \
 	exit $$status
+
+# Floorplan and scan targets and the SLVT share of the finished layouts.
+# The partition's utilization goal counts the cells after the clock tree
+# and hold repair.
+.PHONY: targets-final
+targets-final: $(PART)/final.gds $(TOP)/final.gds
+	python3 scripts/check_floorplan.py $(PART)/5_cts.def $(PART_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --after-tree
+	python3 scripts/vt_share.py --check $(PART)/8_final.def
+	python3 scripts/check_floorplan.py $(TOP)/8_final.def $(TOP_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(PART_VIEW_LEF)
+	python3 scripts/vt_share.py --check $(TOP)/8_final.def
 
 # IR maps of both rails from the sign-off runs, written into runs/
 IR_PART_DIR ?= $(BUILD)/signoff/dcu_part
