@@ -391,6 +391,8 @@ module dcu_tb;
     longint req_wait_max;
     longint req_wait_min = NEVER;
     bit     wait_check_on;
+    longint ack_edge     [CORES][THREADS];
+    longint pending_fall [CORES][THREADS];
 
     // ====================================================================
     // Memory values and legality
@@ -796,6 +798,9 @@ module dcu_tb;
 
       // store_pending against stores not yet acknowledged
       for (int t = 0; t < THREADS; t++) begin
+        if (seen_pending[c][t] === 1'b1 && store_pending[c][t] === 1'b0) begin
+          pending_fall[c][t] = cycle;
+        end
         if (!hold_checks[c] && store_queue[c][t].size() > 0 && !store_pending[c][t]) begin
           fail($sformatf("core %0d thread %0d: store_pending low with %0d stores not acknowledged",
                          c, t, store_queue[c][t].size()));
@@ -990,6 +995,8 @@ module dcu_tb;
 
     bit expect_hits    [CORES];
     bit expect_install [CORES];
+    bit victim_watch   [CORES];
+    int victim_ways    [CORES][$];
 
     // Cycles from the edge that ends the transfer cycle to the cycle in
     // which the packet is on xbar_req, the one that ends at this edge
@@ -1058,6 +1065,10 @@ module dcu_tb;
         note_wait(load_queue[c][t][found].xfer);
         load_queue[c][t][found].sent    = 1'b1;
         load_queue[c][t][found].install = p[120];
+      end
+
+      if (victim_watch[c] && p[120]) begin
+        victim_ways[c].push_back(int'(p[119:118]));
       end
 
       // one line in one way, one way for one miss
@@ -1382,6 +1393,7 @@ module dcu_tb;
             fail($sformatf("core %0d thread %0d: acknowledgment order differs from store order", c, t));
           end
           store_queue[c][t].delete(found);
+          ack_edge[c][t] = cycle;
           if (q.writer_kill) begin
             writer_kill_t w;
             w.core   = c;
@@ -2583,6 +2595,9 @@ module dcu_tb;
       int vid;
       bit wk;
       logic [39:0] x [CORES];
+      longint full_replay [CORES];
+      longint replay;
+      string  kind;
       for (int c = 0; c < CORES; c++) begin
         x[c] = sweep_line(37 + 4 * c, 6);
         for (int tag = 12; tag < 15; tag++) begin
@@ -2606,6 +2621,11 @@ module dcu_tb;
           end
         end
         wait_idle(3000, "merge buffer");
+        if (round < 2) begin
+          for (int c = 0; c < CORES; c++) begin
+            full_replay[c] = pending_fall[c][1] - ack_edge[c][1];
+          end
+        end
         if (round == 2) begin
           for (int c = 0; c < CORES; c++) begin
             push_load(c, 0, x[c], 0);
@@ -2616,6 +2636,21 @@ module dcu_tb;
           push_store(c, 2, x[c], rnd64(), round == 1 ? 8'hf0 : 8'h0f, 0);
         end
         wait_idle(3000, "merge buffer");
+
+        // A buffer hit writes in one slot, as a full mask does, and a miss
+        // reads the row in the slot before. The core is otherwise idle, so
+        // every slot is free.
+        kind = "hitting the merge buffer";
+        if (round == 2) begin
+          kind = "after a refill";
+        end
+        for (int c = 0; c < CORES; c++) begin
+          replay = pending_fall[c][2] - ack_edge[c][2];
+          if (replay != full_replay[c] + (round == 2 ? 1 : 0)) begin
+            fail($sformatf("core %0d: 32-bit acknowledgment %s replayed in %0d cycles, full-mask one in %0d",
+                           c, kind, replay, full_replay[c]));
+          end
+        end
         for (int c = 0; c < CORES; c++) begin
           push_load(c, 3, x[c], 0);
         end
@@ -2650,6 +2685,47 @@ module dcu_tb;
       wait_idle(3000, "quiet install");
       for (int c = 0; c < CORES; c++) begin
         expect_install[c] = 1'b0;
+      end
+    endtask
+
+    // Misses in turn into one set of each core. The first four leave the
+    // set full, so each later miss replaces a way, and the round-robin
+    // pointer must give them the four ways in order. The last four lines
+    // must then all hit.
+    task sweep_victim_order();
+      for (int k = 0; k < 2 * WAYS; k++) begin
+        for (int c = 0; c < CORES; c++) begin
+          expect_install[c] = 1'b1;
+          victim_watch[c]   = k >= WAYS;
+          push_load(c, k, sweep_line(8 + c, 40 + k), 0);
+        end
+        wait_idle(3000, "victim order");
+      end
+      for (int c = 0; c < CORES; c++) begin
+        expect_install[c] = 1'b0;
+        victim_watch[c]   = 1'b0;
+        if (victim_ways[c].size() != WAYS) begin
+          fail($sformatf("core %0d: %0d of %0d misses into a full set were sent as installing",
+                         c, victim_ways[c].size(), WAYS));
+          continue;
+        end
+        for (int k = 1; k < WAYS; k++) begin
+          if (victim_ways[c][k] != (victim_ways[c][k - 1] + 1) % WAYS) begin
+            fail($sformatf("core %0d: misses into a full set replaced ways %0d, %0d, %0d, %0d, not in turn",
+                           c, victim_ways[c][0], victim_ways[c][1], victim_ways[c][2], victim_ways[c][3]));
+            break;
+          end
+        end
+      end
+      for (int c = 0; c < CORES; c++) begin
+        expect_hits[c] = 1'b1;
+        for (int k = WAYS; k < 2 * WAYS; k++) begin
+          push_load(c, k, sweep_line(8 + c, 40 + k) + 8, 0);
+        end
+      end
+      wait_idle(3000, "victim order reload");
+      for (int c = 0; c < CORES; c++) begin
+        expect_hits[c] = 1'b0;
       end
     endtask
 
@@ -2731,6 +2807,7 @@ module dcu_tb;
       sweep_sab_threads();
       sweep_merge_buffer();
       sweep_quiet_install();
+      sweep_victim_order();
       finish_run();
     endtask
 
@@ -2855,6 +2932,16 @@ module dcu_tb;
           push_load(c, i % THREADS, gen_base[c] + 40'(16 * i), 0);
         end
         wait_idle(4000, "store rate warm-up");
+
+        // Writers first keep their copies, so every acknowledgment writes
+        // the L1 while the stores stream.
+        self_inv_pct = 0;
+        measure_store_rate(c, GEN_STORE, 300, rate);
+        $display("core %0d full-mask store acceptance on resident lines %0.1f %%", c, rate);
+        if (rate < STORE_RATE_MIN) begin
+          fail($sformatf("core %0d accepted full-mask stores to resident lines on %0.1f %% of cycles", c, rate));
+        end
+        self_inv_pct = 20;
         measure_store_rate(c, GEN_STORE, 300, rate);
         $display("core %0d full-mask store acceptance %0.1f %%", c, rate);
         if (rate < STORE_RATE_MIN) begin
