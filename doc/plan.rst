@@ -806,9 +806,13 @@ result. Into the partitions the views are optimistic as well: from
 read 15.5 ps less setup slack than the views (run 15). The ECO stage
 reads the constraints in a mode of its own (``eco``, func with the
 views' setup checks scaled by 1.07), so that such a path gets back a
-hold buffer that the fast corner can spare. In the flow mode the same
-scaling changed synthesis, placement and the clock tree, and the clock
-window was lost (run 16).
+hold buffer that the fast corner can spare, also at a port where the
+port's own buffer then remains. In the flow mode the same scaling
+changed synthesis, placement and the clock tree, and the clock window
+was lost (run 16). The flat figures of this paragraph were read before
+flat timing joined the parasitics of both levels at the partition pins
+(section 7.3), which dropped the wire of every boundary net. They erred
+in the same direction as the views, so the derates stand.
 
 5.2 clk_reg and the register crossing
 -------------------------------------
@@ -970,16 +974,18 @@ reference model      ``ci-model``        the 51 tests of the Python model pass  
 
 Flat timing of the top with the eight partitions' netlists and
 parasitics (``make flat-timing``, with the bad inputs
-``spef_dropped_nets.py`` and ``flat_tight_clock.sdc``) and the IR maps
-of section 4.7 (``make ir-maps``) run after sign-off, outside CI. Flat
-timing reads each partition copy's SPEF and the top's SPEF, and the
-sign-off run's own constraints for each mode and corner, so that port
-budgets count from the same reference register as sign-off's. A net
-that crosses a partition pin takes its parasitics from its driver's
-level alone: the wire and the pin loads beyond the pin are left out, so
-a launch from a partition times early (hold pessimistic, setup
-optimistic by a few ps on such paths). The tag parity check covers
-loads only.
+``spef_dropped_nets.py``, ``spef_dropped_ports.py`` and
+``flat_tight_clock.sdc``) and the IR maps of section 4.7
+(``make ir-maps``) run after sign-off, outside CI. Flat timing reads the
+top's SPEF first and then each partition copy's SPEF, so that the
+parasitics of both levels of every net through a partition pin are
+joined at the pin, and a session fails if any such net lacks either
+side. It reads the sign-off run's own constraints for each mode and
+corner, so that port budgets count from the same reference register as
+sign-off's. Read the other way round, the top's SPEF had replaced the
+partition side of every boundary net and the timer had then dropped the
+wire of the whole net, which made flat setup on partition launches up
+to 56 ps optimistic. The tag parity check covers loads only.
 
 8 Size
 ======

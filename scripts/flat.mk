@@ -34,8 +34,10 @@ FLAT_CORNERS ?= SS FF
 # Threads of each session; make -j2 keeps the run within four
 FLAT_THREADS ?= 2
 
-# Drivers with loads but no parasitics that a session tolerates. A
-# placement-only run counts only the nets inside one partition.
+# Drivers with loads but no parasitics that a session tolerates. A net
+# through a partition pin is held apart, and a final run fails on any
+# such net that lacks either level's parasitics. A placement-only run
+# counts only the nets inside one partition.
 FLAT_UNANNOTATED_LIMIT ?= 10
 
 # Worst slack required of every session, in ps

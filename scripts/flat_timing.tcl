@@ -113,14 +113,20 @@ if {[llength $partitions] != 8} {
 # Parasitics
 # ----------------------------------------------------------------------
 
-# Every copy takes the same partition SPEF, since the copies share one
-# layout. The south row is mirrored, which leaves its RC unchanged.
+# The top SPEF must be read first. A partition SPEF read with -path adds
+# each port net to the network of the top net beyond the pin, so both
+# sides of a boundary net are joined at the pin. Read after the
+# partitions, the top SPEF would replace those networks, and every
+# boundary net would then be timed with its pin loads and no wire.
 step "parasitics"
-foreach partition $partitions {
-    read_spef -path $partition $part_spef
-}
 if {$top_stage eq "final"} {
     read_spef $top_spef
+}
+
+# Every copy takes the same partition SPEF, since the copies share one
+# layout. The south row is mirrored, which leaves its RC unchanged.
+foreach partition $partitions {
+    read_spef -path $partition $part_spef
 }
 
 # ----------------------------------------------------------------------
@@ -195,61 +201,116 @@ proc level {name partitions} {
     expr {[lsearch -exact $partitions $head] >= 0 ? $head : "top"}
 }
 
+# Boundary nets, by driver
+set crossings {}
+foreach partition $partitions {
+    foreach pin [get_pins $partition/*] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [llength [sta::net_load_pins $net]] == 0} {
+            continue
+        }
+        foreach driver [sta::net_driver_pins $net] {
+            dict lappend crossings [get_full_name $driver] [get_full_name $pin]
+        }
+    }
+}
+
+# A boundary net must hold the parasitics of both levels, joined at the
+# partition pin. With one side missing, the driver is reported partially
+# annotated and the timer drops the wire of the whole net. Without a top
+# SPEF (placement only) every boundary net lacks its top side, so the
+# nets are listed but not judged.
+set unannotated_drivers {}
+foreach driver $full {
+    dict set unannotated_drivers $driver {}
+}
+set from_partitions 0
+set missing {}
+set report [open $out/boundary_nets.rpt w]
+puts $report [format "%-44s %-12s %-36s %s" driver level "partition pins" parasitics]
+dict for {driver pins} $crossings {
+    if {[level $driver $partitions] ne "top"} {
+        incr from_partitions
+    }
+    if {[dict exists $unannotated_drivers $driver]} {
+        set state none
+    } elseif {[dict exists $partial $driver]} {
+        set state "missing at [join [dict get $partial $driver] { }]"
+    } else {
+        set state complete
+    }
+    if {$state ne "complete"} {
+        lappend missing $driver
+    }
+    puts $report [format "%-44s %-12s %-36s %s" $driver [level $driver $partitions] \
+                      [join $pins { }] $state]
+}
+close $report
+
 # A driver without load (the unused carry output of a full adder, an
 # unused register bit) is left out. In a placement-only run the top's
 # nets have no SPEF, so only the nets inside one partition are counted.
 set unannotated 0
 set dangling 0
 foreach driver $full {
+    if {[dict exists $crossings $driver]} {
+        continue
+    }
     set pin [sta::get_port_pin_error driver $driver]
     set loads 0
-    set crossing 0
     set connected [$pin connected_pin_iterator]
     while {[$connected has_next]} {
         set other [$connected next]
-        if {[$other is_hierarchical]} {
-            set crossing 1
-        } elseif {$other ne $pin && [sta::pin_direction $other] in {input bidirect}} {
+        if {$other ne $pin && ![$other is_hierarchical]
+            && [sta::pin_direction $other] in {input bidirect}} {
             incr loads
         }
     }
     $connected finish
     if {$loads == 0} {
         incr dangling
-    } elseif {$top_stage eq "final" || ([level $driver $partitions] ne "top" && !$crossing)} {
+    } elseif {$top_stage eq "final" || [level $driver $partitions] ne "top"} {
         incr unannotated
         puts "unannotated $driver"
     }
 }
 
-# On a net that crosses a partition pin, sta reports the loads beyond
-# the pin as unannotated, since neither SPEF holds the whole net. What
-# is missed is the wire between the pin and the port buffer on the far
-# side. Such nets are counted apart, and a load missed on the driver's
-# own level is a real gap.
-set boundary_gaps 0
+# Without a top SPEF, a partition driver of a boundary net still needs
+# its loads inside the partition annotated.
 dict for {driver loads} $partial {
     set own [level $driver $partitions]
     if {$top_stage eq "placement" && $own eq "top"} {
         continue
     }
-    set gap 0
-    foreach load $loads {
-        if {[level $load $partitions] eq $own} {
-            set gap 1
+    if {[dict exists $crossings $driver]} {
+        if {$top_stage eq "final"} {
+            continue
+        }
+        set own_loads 0
+        foreach load $loads {
+            if {[level $load $partitions] eq $own} {
+                incr own_loads
+            }
+        }
+        if {$own_loads == 0} {
+            continue
         }
     }
-    if {$gap} {
-        incr unannotated
-        puts "partially unannotated $driver"
-    } else {
-        incr boundary_gaps
-    }
+    incr unannotated
+    puts "partially unannotated $driver"
 }
 puts "[llength $full] unannotated and [dict size $partial] partially annotated drivers reported"
-puts "$unannotated counted, $dangling without load, $boundary_gaps with loads across a partition boundary"
+puts "$unannotated counted, $dangling without load"
+puts "[dict size $crossings] boundary nets, $from_partitions of them driven in a partition,\
+      [llength $missing] not annotated on both sides"
 
 # Timing on incomplete parasitics is not reported.
+if {$top_stage eq "final" && [llength $missing]} {
+    set first [lindex $missing 0]
+    fail "$mode $corner: [llength $missing] of [dict size $crossings] boundary nets lack\
+          parasitics on one side of the pin or both, first $first through [join [dict get $crossings $first] {, }]\
+          (boundary_nets.rpt)"
+}
 if {$unannotated > $limit} {
     fail "$mode $corner: $unannotated unannotated drivers, limit $limit"
 }
@@ -320,7 +381,8 @@ puts $summary "boundary setup  $boundary_setup"
 puts $summary "boundary hold   $boundary_hold"
 puts $summary "unannotated     $unannotated"
 puts $summary "no load         $dangling"
-puts $summary "boundary gaps   $boundary_gaps"
+puts $summary "boundary nets   [dict size $crossings]"
+puts $summary "boundary gaps   [llength $missing]"
 close $summary
 
 step "done"
