@@ -40,6 +40,28 @@ proc touches_port {inst} {
     return 0
 }
 
+# A hold buffer at a port can go when the port then meets another
+# buffer, which keeps the buffer that sign-off asks for at every port.
+proc keeps_port_buffer {inst} {
+    foreach {pin far_pin} {A Y Y A} {
+        set net [[$inst findITerm $pin] getNet]
+        if {[llength [$net getBTerms]] == 0} {
+            continue
+        }
+        set far [[$inst findITerm $far_pin] getNet]
+        if {[llength [$far getBTerms]] || [llength [$far getITerms]] != 2} {
+            return 0
+        }
+        foreach iterm [$far getITerms] {
+            set peer [$iterm getInst]
+            if {$peer ne $inst && ![string match BUF* [[$peer getMaster] getName]]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 proc fast_delay {name} {
     set delay 0.0
     foreach edge [get_timing_edges -of_objects [get_cells $name]] {
@@ -56,8 +78,8 @@ proc fast_delay {name} {
 
 # The slow corner listed the setup misses with the hold buffers on their
 # paths. A buffer goes where the fast corner keeps eco_hold_keep of hold
-# slack without it. Buffers at ports stay, since sign-off asks for a
-# buffer at every port, and so do buffers with more than one load.
+# slack without it. A port keeps a buffer, since sign-off asks for one at
+# every port, and buffers with more than one load stay.
 set chosen {}
 set handle [open $eco_dir/setup.tsv]
 while {[gets $handle line] >= 0} {
@@ -73,7 +95,7 @@ while {[gets $handle line] >= 0} {
             continue
         }
         set inst [$block findInst $name]
-        if {$inst eq "NULL" || [touches_port $inst]
+        if {$inst eq "NULL" || ([touches_port $inst] && ![keeps_port_buffer $inst])
             || [llength [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]]]] > 2} {
             continue
         }
