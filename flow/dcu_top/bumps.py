@@ -103,8 +103,25 @@ def main():
     die = plan["die"]
     columns = int((die[2] - die[0] - pad) // pitch) + 1
     rows = int((die[3] - die[1] - pad) // pitch) + 1
-    x0 = die[0] + (die[2] - die[0] - (columns - 1) * pitch) / 2
     y0 = die[1] + (die[3] - die[1] - (rows - 1) * pitch) / 2
+
+    # Each partition draws its VDD_CL current from the sites over its own
+    # outline, so the array's columns are shifted until every partition
+    # holds as many of them as the one that holds fewest can, and then
+    # until they stand most nearly centred on the partitions. Centred on
+    # the die, two partitions of each row held two columns and two held
+    # three.
+    def column_fit(x0):
+        xs = [x0 + k * pitch for k in range(columns)]
+        held = [[x for x in xs if part["x"] <= x <= part["x"] + part["width"]]
+                for part in plan["partitions"]]
+        fewest = min(len(h) for h in held)
+        offset = max(abs(sum(h) / len(h) - part["x"] - part["width"] / 2) if h else pitch
+                     for h, part in zip(held, plan["partitions"]))
+        return fewest, -offset
+    last = die[2] - pad / 2 - (columns - 1) * pitch
+    starts = [die[0] + pad / 2 + step * 0.1 for step in range(int((last - die[0] - pad / 2) / 0.1) + 1)]
+    x0 = max(starts, key=column_fit)
     sites = [(i, j, x0 + i * pitch, y0 + j * pitch) for j in range(rows) for i in range(columns)]
 
     # Each rail's drop grows with its current and falls with its bumps
@@ -128,8 +145,11 @@ def main():
     # summed distance from the top's cells to their nearest VDD bump, so
     # the bumps follow the strips. The other sites go to VDD_CL and VSS as
     # a checkerboard, the most even spread of two rails on one array.
-    # VDD_CL takes the colour with more free sites: its drop led at every
-    # grid that the IR check judged (runs/dcu_top_05_grid_bumps.rst).
+    # VDD_CL's drop led at every grid that the IR check judged
+    # (runs/dcu_top_05_grid_bumps.rst), and each partition draws its
+    # VDD_CL current from the sites over its own outline. So the colour
+    # is chosen over each partition's free sites, VDD_CL taking the one
+    # with more of them there, and over the remaining sites as a whole.
     points = numpy.array(cells) if cells else numpy.zeros((0, 2))
     nearest = numpy.full(len(points), 2 * (die[2] - die[0] + die[3] - die[1]))
     chosen = {}
@@ -146,9 +166,15 @@ def main():
         distance = numpy.abs(points[:, 0] - best[2]) + numpy.abs(points[:, 1] - best[3])
         nearest = numpy.minimum(nearest, distance)
     free = [s for s in sites if (s[0], s[1]) not in chosen]
-    colour = max((0, 1), key=lambda c: sum(1 for s in free if (s[0] + s[1]) % 2 == c))
-    for i, j, x, y in free:
-        chosen[(i, j)] = part_power if (i + j) % 2 == colour else ground
+    regions = [[s for s in free if part["x"] <= s[2] <= part["x"] + part["width"]
+                and part["y"] <= s[3] <= part["y"] + part["height"]]
+               for part in plan["partitions"]]
+    inside = {(s[0], s[1]) for region in regions for s in region}
+    regions.append([s for s in free if (s[0], s[1]) not in inside])
+    for region in regions:
+        colour = max((0, 1), key=lambda c: sum(1 for s in region if (s[0] + s[1]) % 2 == c))
+        for i, j, x, y in region:
+            chosen[(i, j)] = part_power if (i + j) % 2 == colour else ground
     bumps = [(f"B{j}_{i}", chosen[(i, j)], x, y) for i, j, x, y in sites]
 
     # ------------------------------------------------------------------
