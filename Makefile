@@ -291,6 +291,9 @@ include scripts/flat.mk
 # reference model's tests.
 SIGNOFF    ?= signoff
 SIGNOFF_J  ?= 4
+
+# make signoff SIGNOFF_FLAGS=--record keeps the run's figures in runs/signoff.csv
+SIGNOFF_FLAGS ?=
 CI_CHECKS  ?= lock,design,bench,mutants
 
 .PHONY: ci ci-bench ci-early ci-model
@@ -320,8 +323,8 @@ signoff:
 	@status=0; \
 	$(MAKE) finish-part views-part || status=1; \
 	$(MAKE) finish-top || status=1; \
-	$(SIGNOFF) run signoff/dcu_part.toml -j $(SIGNOFF_J) || status=1; \
-	$(SIGNOFF) run signoff/dcu_top.toml -j $(SIGNOFF_J) || status=1; \
+	$(SIGNOFF) run signoff/dcu_part.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/dcu_top.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) simchecks || status=1; \
 	$(MAKE) flat-timing FLAT_PART_DIR=$(BUILD)/signoff/dcu_part FLAT_TOP_DIR=$(BUILD)/signoff/dcu_top || status=1; \
 	$(MAKE) upf-check || status=1; \
