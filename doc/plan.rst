@@ -743,11 +743,14 @@ returns both supplies, have seven slots in sixteen each, and VDD two.
 An even split, with VDD and VDD_CL each on a quarter of the straps,
 left VDD_CL at 5.17 % of drop at the top.
 
-VDD, VDD_CL and VSS bumps lie on a 50 um array, which on a die of about
-610 x 295 um holds 12 x 6 sites, each with a 25 um pad that meets every
-M9 strap of its net under it. VDD takes the sites nearest the top's
-cells, at least twelve, and VDD_CL and VSS share the others as a
-checkerboard. The pads are given to the IR analysis as sources on the
+VDD, VDD_CL and VSS bumps lie on a 50 um array, which on the die of
+617.166 x 306.45 um holds 12 x 6 sites, each with a 25 um pad that meets
+every M9 strap of its net under it. The array is shifted in x until
+every partition holds three columns of sites, because each partition
+draws its VDD_CL current from the sites over its own outline. VDD takes
+the sites nearest the top's cells, at least twelve, and VDD_CL and VSS
+share the others as a checkerboard whose colour is chosen over each
+partition's free sites, VDD_CL taking the larger one. The pads are given to the IR analysis as sources on the
 M9 straps. The limit is shared between the levels below. Static drop
 is linear in current, and the drops of the two levels add.
 
@@ -761,6 +764,28 @@ is linear in current, and the drops of the two levels add.
 The power P is that of the peak workload, with all 64 threads missing
 and a fill or an invalidation on every return cycle. Each SRAM counts
 1.0 mW and each 1R1W SRAM 0.8 mW.
+
+Sign-off's power takes each SRAM from its typical Liberty view, in
+which it draws far more than these figures, as the table below shows
+for the peak workload at TT (partition run 06).
+
+.. table:: SRAM power in sign-off against the specification
+
+   =====================  ======  ===========  =============  ==============
+   SRAM                   Count   Sign-off     Specification  Ratio
+   =====================  ======  ===========  =============  ==============
+   ``fakeram_256x64``     4       2.56 mW      1.0 mW         2.6
+   ``fakeram7_128x64``    2       2.57 mW      1.0 mW         2.6
+   ``fakeregfile_64x64``  2       4.98 mW      0.8 mW         6.2
+   all eight              8       25.3 mW      7.6 mW         3.3
+   =====================  ======  ===========  =============  ==============
+
+The SRAMs take 25.3 mW of the partition's 32.5 mW in sign-off, against
+7.6 mW at the specification's figures, so the partition's power would
+be about 14.8 mW. Most of each SRAM's figure is internal power that
+lands at the SRAM's supply pins, so the IR figures of both levels err
+high, by roughly the factor of the power where the SRAMs dominate. The
+drops in the runs are therefore upper estimates.
 
 4.8 Scan
 --------
