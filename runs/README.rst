@@ -64,11 +64,21 @@ dcu_top 16         4e5cb7e, views' setup       GDS (stopped)        +10.3 (1)   
                    checks x 1.07 in the flow
 dcu_top 17         5689c6d, run 15 with the    GDS, whole sign-off  +7.5        0           +7.0         0         0      8,059
                    scaling in the ECO alone    PASS, flat PASS
+dcu_part 06a       outline at 52 %, fill       GDS, views, whole    +48.7       0           +4.9         0         0      4,956
+                   files as before             sign-off (IR fails)
+dcu_part 06        737fab7, fill files on      GDS, views, whole    +87.5       0           +6.7         0         0      4,968
+                   their strap pairs           sign-off (2)
+dcu_top 18         4e8d00e, partition 06,      GDS, whole sign-off  -1.9        -2          +4.0         0         0      8,931
+                   acknowledgment yield        (setup, IR fail)
+dcu_top 19         03fa01f, hold buffers at    GDS, slack, clocks,  +1.7        0           +3.5         0         0      n/a
+                   ports taken back            IR probe 20
 =================  ==========================  ===================  ==========  ==========  ===========  ========  =====  ==========
 
 (1) The flow's slack, on global-route estimates or, for runs 08, 12,
 13 and 16, on the flow's own extraction, since these runs did not reach
 the sign-off command's timing.
+
+(2) Every check passed but ``record``, since the run was not recorded.
 
 The records are listed below.
 
@@ -95,6 +105,11 @@ Record                               Decision
                                      delays derated in the layout flow; BUFx16f in the top's
                                      tree for the clock window; the views' setup checks scaled
                                      in the ECO; the whole sign-off of runs 14, 15 and 17
+``dcu_part_06_outline.rst``          the partition sized at 52 % after the tree and hold repair;
+                                     the fill files centred on their M5 strap pairs
+``dcu_top_06_outline.rst``           the top around the larger partitions; hold buffers at ports
+                                     taken back by the ECO; bump columns shifted so that every
+                                     partition holds three, and the checkerboard per partition
 ===================================  ===========================================================
 
 2 Layout
