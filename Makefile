@@ -333,11 +333,13 @@ signoff:
 	$(MAKE) targets-final || status=1; \
 	exit $$status
 
-# Floorplan and scan targets and the SLVT share of the finished layouts.
-# The partition's utilization goal counts the cells after the clock tree
-# and hold repair.
+# Floorplan and scan targets and the SLVT share of the finished layouts,
+# and the IR sources of the top's sign-off configuration against its
+# bump plan. The partition's utilization goal counts the cells after the
+# clock tree and hold repair.
 .PHONY: targets-final
-targets-final: $(PART)/final.gds $(TOP)/final.gds
+targets-final: $(PART)/final.gds $(TOP)/final.gds $(TOP)/bumps.csv
+	python3 scripts/ir_sources.py signoff/dcu_top.toml $(TOP)/bumps.toml --check
 	python3 scripts/check_floorplan.py $(PART)/5_cts.def $(PART_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --after-tree
 	python3 scripts/vt_share.py --check $(PART)/8_final.def
 	python3 scripts/check_floorplan.py $(TOP)/8_final.def $(TOP_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(PART_VIEW_LEF)

@@ -9,7 +9,9 @@ The bump plan (flow/dcu_top/bumps.py, build/dcu_top/bumps.toml) holds one
 the configuration are replaced, which is how the committed sources of
 signoff/dcu_top.toml are generated. With --out a copy is written
 instead, with files.def pointing at another layout, so that the IR check
-can judge a placed grid before routing ('make ir-probe')."""
+can judge a placed grid before routing ('make ir-probe'). With --check
+nothing is written, and the run fails unless the configuration already
+holds the bump plan's sources."""
 
 import argparse
 import re
@@ -23,6 +25,8 @@ def main():
     where = parser.add_mutually_exclusive_group(required=True)
     where.add_argument("--in-place", action="store_true", help="rewrite the configuration")
     where.add_argument("--out", help="write a copy here")
+    where.add_argument("--check", action="store_true",
+                       help="fail unless the configuration holds these sources")
     parser.add_argument("--def", dest="def_file", help="files.def of the copy")
     args = parser.parse_args()
 
@@ -46,6 +50,13 @@ def main():
               file=sys.stderr)
         return 1
     by_net = dict(zip(nets, sources))
+    if args.check:
+        stale = [net for net in nets if by_net[net] not in (lines[k] for k in old)]
+        if stale:
+            print(f"IR SOURCES FAIL: {args.config} differs from {args.bumps} on {', '.join(stale)}")
+            return 1
+        print(f"IR SOURCES PASS: {args.config} holds the sources of {args.bumps}")
+        return 0
     for k in old:
         lines[k] = by_net[lines[k].split("=")[0].strip()]
 
