@@ -72,6 +72,10 @@ dcu_top 18         4e8d00e, partition 06,      GDS, whole sign-off  -1.9        
                    acknowledgment yield        (setup, IR fail)
 dcu_top 19         03fa01f, hold buffers at    GDS, slack, clocks,  +1.7        0           +3.5         0         0      n/a
                    ports taken back            IR probe 20
+clean run          94512c6, make signoff on    GDS, views, whole    +87.5 and   0 and 0     +6.7 and     0 and 0   0, 0   4,968 and
+(part and top)     an empty build folder       sign-off PASS at     +1.7                    +3.5                            8,931
+                                               both levels, own
+                                               checks PASS
 =================  ==========================  ===================  ==========  ==========  ===========  ========  =====  ==========
 
 (1) The flow's slack, on global-route estimates or, for runs 08, 12,
@@ -110,13 +114,15 @@ Record                               Decision
 ``dcu_top_06_outline.rst``           the top around the larger partitions; hold buffers at ports
                                      taken back by the ECO; bump columns shifted so that every
                                      partition holds three, and the checkerboard per partition
+``signoff_01_clean.rst``             one run of make signoff from a clean clone: both levels and
+                                     every project check pass; the release's figures
 ===================================  ===========================================================
 
 2 Layout
 ========
 
-The picture below shows the routed partition of run 05 without its
-supply straps. The data and tag SRAMs stand in the west and east
+The picture below shows the routed partition of the clean run (layout
+06) without its supply straps. The data and tag SRAMs stand in the west and east
 columns, and the two fill-queue register files at the middle of the
 south edge.
 
@@ -126,19 +132,26 @@ south edge.
 3 IR maps
 =========
 
-The maps below show the static drop of the sign-off runs at the
-workload's power, written by ``make ir-maps``. The partition's map is
-that of run 05 on VDD_CL. At the top, VDD feeds the cells in the
-strips and the east column (run 17), and each partition is one load on
-VDD_CL, drawn over its outline at the drop of its supply pins. The
-SRAMs count with their typical Liberty power, so all three maps are
-estimates.
+The maps below show the static drop of the clean run's sign-off at
+the peak workload's power, written by ``make ir-maps``: the partition's
+VDD_CL and VSS, and the top's VDD, VDD_CL and VSS. At the top, VDD
+feeds the cells in the strips and the east column, and each partition
+is one load on VDD_CL, drawn over its outline at the drop of its supply
+pins. The SRAMs count with their typical Liberty power, which is 2.6 to
+6.2 times the specification's figure, so every map is an upper
+estimate.
 
 .. image:: dcu_part_ir_VDD_CL.png
+   :width: 400
+
+.. image:: dcu_part_ir_VSS.png
    :width: 400
 
 .. image:: dcu_top_ir_VDD.png
    :width: 600
 
 .. image:: dcu_top_ir_VDD_CL.png
+   :width: 600
+
+.. image:: dcu_top_ir_VSS.png
    :width: 600
