@@ -9,192 +9,522 @@ Clamper-DCU integration notes
 1 Block
 =======
 
-Clamper-DCU is delivered as the hard block ``dcu_top``, about
-610 x 295 um, which contains the eight hardened partitions
-(``dcu_part``) of one cluster. The die holds four clusters, so the
-chip places the block four times. Its ports, packets and registers are
-given in Clamper-DCU interface, and its function, floorplan and
-sequences in Clamper-DCU specification.
+Clamper-DCU is delivered as the hard block ``dcu_top``, the data-cache
+unit of one eight-core cluster. It contains eight hardened partitions
+(``dcu_part``), one per core, on the switched supply VDD_CL, and the
+top's own logic on VDD, which clamps every partition output. The
+ports, packets and registers are given in Clamper-DCU interface, and
+the function and sequences in Clamper-DCU specification.
 
-The port sides are fixed by the floorplan, as listed below.
+The outline, pins and bumps in sections 2 and 3 are those of the
+released layout, top layout 19 built on partition layout 06. Every
+measured figure comes from the clean sign-off run of both levels
+(``runs/signoff_01_clean.rst``) unless another run is named.
 
-=================  ==========  ==================================================
-Ports              Side        Notes
-=================  ==========  ==================================================
-``core0_`` to      north       one group per partition, above it
-``core3_``
-``core4_`` to      south       one group per partition, below it
-``core7_``
-``xbar_req_``,     east        crossbar request and return ports
-``xbar_rtn_``
-``reg_``           west        register port on ``clk_reg``
-clocks, resets,    west        ``clk_core``, ``clk_reg``, ``rst_core_n``,
-scan                           ``rst_reg_n``, ``scan_*``, ``test_mode``
-=================  ==========  ==================================================
+2 Outline and pins
+==================
 
-2 Views
-=======
+2.1 Outline
+-----------
 
-The views below are handed over for each level. Views of ``dcu_part``
-are needed only to rebuild or analyse the top.
+The block is 617.166 x 306.450 um. The partitions, 134.352 x 138.240 um
+each, stand in two rows of four. Partition N is in the north row for
+N = 0 to 3 and in the south row for N = 4 to 7, counted from the west,
+and the south row is mirrored about the x axis (MX). The regions of the
+outline are listed below.
 
-============================  ======================================================
-View                          Content
-============================  ======================================================
-GDS                           ``dcu_top`` merged with the partitions and SRAMs
-LEF abstracts                 ``dcu_top`` for the chip, ``dcu_part`` for the top
-Liberty                       one timing model per level at each sign-off corner
-netlist                       Verilog of each level after scan insertion
-SPEF                          parasitics of each level at each sign-off corner
-SDC                           constraints of each level for ``func`` and ``shift``
-UPF                           power intent with PD_TOP, PD_CL and the clamps
-IR maps                       static drop of VDD, VDD_CL and VSS at each level
-off-state simulation          four-state simulation of the top netlist with
-                              every partition output unknown, and its result
-============================  ======================================================
+=============================  ============  =====================================================
+Region                         Size (um)     Contents
+=============================  ============  =====================================================
+partitions                     134.352 x     one core's L1, buffers and invalidation matcher
+                               138.240 each
+west strip                     9.936 wide    register, clock, reset and scan pins, register logic
+north and south strips         9.990 high    core pins, each core's request queue and clamps
+central channel                9.990 high    return-bus broadcast
+channels between partitions    9.936 wide    spacing and top wiring
+east column                    40.014 wide   crossbar pins, arbiter and invalidation responder
+=============================  ============  =====================================================
 
-SRAM timing rests on the PDK's fakeram models, so every figure that
-depends on them is an estimate.
+The width is 9.936 + 4 x 134.352 + 3 x 9.936 + 40.014 = 617.166 um,
+and the height 3 x 9.990 + 2 x 138.240 = 306.450 um.
 
-3 Placement
-===========
+2.2 Pins
+--------
 
-The eight partitions stand in two rows of four inside the block, with
-10 um channels. The south row is mirrored about the x axis (MX), so the
-partitions' core pins face the north and south edges and their
-return-bus pins face the central channel. Partition N is in the north
-row for N = 0 to 3 and in the south row for N = 4 to 7, counted from
-the west. The block routes signals up to M7, and M8 and M9 carry its
-power grid. The chip must not route signals over the block on M1 to
-M7.
+The block has 2,055 signal pins, all on its edges. Each pin is
+0.024 um wide and reaches 0.084 um in from the edge. The pin map below
+is taken from the final DEF of top layout 19. Pitch is the distance
+between neighbouring pin centres.
 
-4 Supplies
-==========
+=======  ========================================  =====  =======  ================
+Edge     Ports                                     Layer  Pins     Pitch (um)
+=======  ========================================  =====  =======  ================
+north    ``core0_`` to ``core3_``                  M5     4 x 203  0.336 to 0.384
+south    ``core4_`` to ``core7_``                  M5     4 x 203  0.336 to 0.384
+east     ``xbar_req_``, ``xbar_rtn_``              M4     280      1.056 to 1.104
+west     ``reg_``, clocks, resets, scan,           M4     151      1.968 to 2.016
+         ``test_mode``
+=======  ========================================  =====  =======  ================
 
-The block uses the supplies below, all at the same voltage.
+Each core group stands directly over the core pins of its partition.
+The groups of cores 0 and 4 span x = 14.460 to 89.148 um, and each
+column of partitions to the east repeats them 144.288 um further on.
+Within a group the pins run from west to east in the order
+``req_addr``, ``req_mask``, ``req_ready``, ``req_store``,
+``req_store_ready``, ``req_thread``, ``req_valid``, ``req_wdata``,
+``rsp_error``, ``rsp_rdata``, ``rsp_thread``, ``rsp_valid`` and
+``store_pending``, each bus with bit 0 to the west.
 
-=========  ==================================  ================================
-Supply     Serves                              Switching
-=========  ==================================  ================================
-VDD        the top, its clamps and registers   always on
-VDD_CL     the eight partitions                off-chip, by the cluster's
-                                               regulator phase
-VSS        both                                never
-=========  ==================================  ================================
+The east and west edges hold the groups below, from the south, each
+bus with bit 0 to the south. Positions are pin centres, from the
+block's lower-left corner.
 
-The block's IR analysis takes its sources from bumps on a 50 um array
-over the block, each on a 25 um pad that meets every M9 strap of its
-net under it. Of the 72 sites, VDD takes the fourteen nearest the top's
-cells, and VDD_CL (31) and VSS (27) share the others as a checkerboard.
-``make place-top`` writes the list of sites and rails
-(``build/dcu_top/bumps.csv``). The limit of the drop is 2.4 % of the
-supply at the peak workload's power, 0.8 % in the partitions and 1.6 %
-in the top. The chip must supply the bumps at those sites with pads of
-at least that size, and any drop above the bumps adds to the block's.
+=======  ==============================  ===================
+Edge     Ports                           y (um)
+=======  ==============================  ===================
+east     ``xbar_req_data[64:0]``         2.556 to 71.676
+east     ``xbar_req_credit[1:0]``        72.732 to 73.836
+east     ``xbar_rtn_ready``              74.892
+east     ``xbar_rtn_valid``              75.996
+east     ``xbar_rtn_data[144:0]``        77.052 to 232.620
+east     ``xbar_req_valid``              233.676
+east     ``xbar_req_data[129:65]``       234.780 to 303.900
+west     ``reg_req``                     2.988
+west     ``reg_write``                   5.004
+west     ``reg_addr[7:0]``               7.020 to 21.036
+west     ``reg_wdata[31:0]``             23.052 to 85.116
+west     ``rst_reg_n``                   87.132
+west     ``clk_reg``                     89.148
+west     ``scan_in[34:0]``               91.116 to 159.228
+west     ``scan_en``                     161.244
+west     ``test_mode``                   163.260
+west     ``scan_out[34:0]``              165.228 to 233.340
+west     ``clk_core``                    235.356
+west     ``rst_core_n``                  237.372
+west     ``reg_ack``                     239.340
+west     ``reg_rdata[31:0]``             241.356 to 303.468
+=======  ==============================  ===================
 
-5 Clocks and resets
-===================
+2.3 Routing over the block
+--------------------------
 
-The block needs the clocks and resets below.
+The partitions use M1 to M6. The top routes signals on M2 to M7 and
+its supply grid on M7 to M9, with M8 and M9 for supplies only. The
+top's abstract blocks M1 to M9 over the whole outline, so the chip
+routes nothing over the block and meets its signal pins at the edges.
+
+3 Supplies and bumps
+====================
+
+3.1 Supplies
+------------
+
+The block uses the supplies below, all at the same voltage (0.63 V at
+SS, 0.70 V at TT, 0.77 V at FF). Their pins are M9 straps, 1.76 um
+wide, which run from south to north across the block in slots of
+2.8 um. Of every 16 slots VDD_CL and VSS take seven each and VDD two,
+because VDD_CL feeds the eight partitions and VSS returns both
+supplies.
+
+=========  ====================================  ===================  ==========
+Supply     Serves                                Switching            M9 straps
+=========  ====================================  ===================  ==========
+VDD        the top, its clamps and registers     always on            27
+VDD_CL     the eight partitions                  off-chip, by the     96
+                                                 cluster's regulator
+VSS        both                                  never                97
+=========  ====================================  ===================  ==========
+
+There is no on-chip switch and no isolation or level-shifter cell. The
+clamps are ordinary gates of the top on VDD. The block drew 277.4 mW
+at TT on the peak workload (Clamper-DCU specification, section 4.7),
+259.8 mW of it in the eight partitions at 32.48 mW each.
+
+3.2 Bump plan
+-------------
+
+The supplies enter through bumps on a 50 um array of 12 x 6 sites,
+shifted in x so that every partition holds three columns of sites. VDD
+takes the 13 sites nearest the top's cells, and VDD_CL (34 sites) and
+VSS (25 sites) share the others as a checkerboard whose colour is
+chosen over each partition's own sites. VDD keeps at least twelve sites in any layout, because
+the top's cells lie along three strips 600 um long and the east column.
+Every site carries a 25 x 25 um pad, which meets every M9 strap of its
+net under it. The chip must supply pads of that size at exactly these
+sites, on these nets.
+
+The map below gives the net of each site of the released layout (top
+layout 19). Columns give x and rows give y of the pad centres, in um
+from the block's lower-left corner, with north at the top. ``make
+place-top`` writes the same list for each layout, with the site names
+(``build/dcu_top/bumps.csv``), and ``make targets-final`` checks that
+the sign-off configuration's IR sources are those of this plan.
+
+=======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+y        18.500   68.500   118.500  168.500  218.500  268.500  318.500  368.500  418.500  468.500  518.500  568.500
+=======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+278.225  VDD_CL   VDD      VDD_CL   VDD      VDD_CL   VDD      VDD_CL   VSS      VDD      VSS      VDD_CL   VDD
+228.225  VSS      VDD_CL   VSS      VDD_CL   VSS      VDD_CL   VSS      VDD_CL   VSS      VDD_CL   VSS      VDD_CL
+178.225  VDD_CL   VSS      VDD_CL   VSS      VDD_CL   VSS      VDD_CL   VDD      VDD_CL   VSS      VDD_CL   VDD
+128.225  VSS      VDD_CL   VSS      VDD      VDD_CL   VSS      VDD_CL   VSS      VDD_CL   VDD_CL   VSS      VDD_CL
+78.225   VDD_CL   VSS      VDD_CL   VDD_CL   VSS      VDD_CL   VSS      VDD_CL   VSS      VSS      VDD_CL   VSS
+28.225   VDD      VDD_CL   VDD      VSS      VDD_CL   VDD      VDD_CL   VSS      VDD      VDD_CL   VDD      VDD_CL
+=======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+
+3.3 Static drop
+---------------
+
+The specification allows 3 % of the supply on each rail at 1.25 times
+the peak workload's power, which is 2.4 % at that power. The
+partitions take 0.8 % and the top 1.6 %, and the two drops add. The
+block's analysis takes the pads as ideal sources on the M9 straps, so
+any drop above the bumps adds to the block's and is not covered by
+this budget. The drops of the latest recorded runs are listed below.
+
+=========  ================  ================  ==========  ==========
+Rail       Partition limit   Partition         Top limit   Top
+=========  ================  ================  ==========  ==========
+VDD                                            1.6 %       0.964 %
+VDD_CL     0.8 %             0.743 %           1.6 %       1.463 %
+VSS        0.8 %             0.718 %           1.6 %       1.114 %
+=========  ================  ================  ==========  ==========
+
+SRAM power comes from typical views, in which each SRAM draws 2.6 to
+6.2 times the specification's figure, so all these drops are upper
+estimates.
+
+4 Clocks, resets and modes
+==========================
+
+The block needs the clocks and control inputs below.
 
 ================  =================================================================
 Port              Requirement
 ================  =================================================================
-``clk_core``      1.111 ns (900 MHz), the DDR5-7200 I/O clock divided by four
-``clk_reg``       10 ns, asynchronous to ``clk_core``
+``clk_core``      1.111 ns (900 MHz) in ``func``, met at SS, 0.63 V, 100 C, with
+                  33 ps of setup and 8 ps of hold uncertainty. 10 ns in ``shift``.
+``clk_reg``       10 ns (100 MHz), asynchronous to ``clk_core``
 ``rst_core_n``    active low, asynchronous, held for at least three ``clk_core``
-                  cycles
+                  cycles with ``clk_core`` running
 ``rst_reg_n``     active low, asynchronous, held for at least three ``clk_reg``
-                  cycles
+                  cycles with ``clk_reg`` running
+``scan_en``       0 in ``func``, 1 while the chains shift
+``test_mode``     0 in ``func``, 1 in test
 ================  =================================================================
 
-Each reset may be asserted alone and in any order with the other. Both
-clocks must run while their resets are asserted, because every reset is
-used synchronously after its synchronizer. After ``rst_core_n``, every
-partition is clamped and held in reset. Software then writes ``0x00``
-to ``CLAMP`` and, in a later access, ``0x00`` to ``PART_RESET``. The
-clamps must open first, because a partition that runs behind a closed
-clamp can accept a request that its core never saw accepted. The
-clamps follow a ``CLAMP`` write two ``clk_core`` cycles after it is
-applied, well inside one register access.
+Each reset passes a two-flop synchronizer in its own domain and is
+then used synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Both clocks must therefore run while their resets
+are asserted. Each reset may be asserted alone and in any order with
+the other. ``rst_reg_n`` resets only the register port and leaves the
+clamps, the partition resets and all traffic unchanged.
 
-6 Crossbar obligations
-======================
+The block is timed in the two modes below.
 
-The crossbar and the L2 must keep the rules below, which Clamper-DCU
-interface gives in full.
+=========  ============  ============  =========================
+Mode       ``clk_core``  ``clk_reg``   ``scan_en``, ``test_mode``
+=========  ============  ============  =========================
+func       1.111 ns      10 ns         0, 0
+shift      10 ns         10 ns         1, 1
+=========  ============  ============  =========================
 
-* Return one request credit or one acknowledgment credit per pulse of
-  ``xbar_req_credit``, from pools of ``XBAR_REQ_CREDITS`` = 8 and
-  ``XBAR_ACK_CREDITS`` = 8. An invalidation on every return cycle is
-  sustained only when each acknowledgment credit comes back within
-  eight cycles.
-* Send nothing on the return port while ``xbar_rtn_ready`` is low. At
-  any other time the block takes one return a cycle without
-  backpressure.
-* While ``xbar_rtn_ready`` is low after a ``clk_core`` reset, discard
-  every held request of the block and every return addressed to it,
-  reset both credit pools, and once ready rises send every
-  unacknowledged invalidation again, with those created meanwhile.
-* Keep, per core, a directory of L1 lines by set and way. An installing
-  load replaces the record of its set and way and removes every other
-  record of its line, and a non-allocating load changes none. An
-  invalidation names every set and way that holds the block, and its
-  records are removed when it is sent.
-* Keep at most ``INV_QUEUE_DEPTH`` = 16 invalidations unacknowledged,
-  each with an identifier distinct from the others. The block's
-  acknowledgment queue holds 16 entries and sends the acknowledgments
-  in invalidation order.
-* Return the answers to one core's requests in the order sent, so each
-  thread's store acknowledgments return in the order of its stores.
+5 Port timing
+=============
 
-7 Power off and on
-==================
+The block meets its timing with the external delays below on inputs
+and outputs alike, with a minimum of 0 ps. Each is the part of the
+cycle that the chip may spend outside the block.
 
-VDD_CL is switched off only after the block has clamped and drained its
-partitions. The cores must be idle, with no request offered and no load
+=================================================  ===========  ================
+Ports                                              Clock        External delay
+=================================================  ===========  ================
+``xbar_*``                                         clk_core     720 ps
+``core*``                                          clk_core     450 ps
+``reg_*``                                          clk_reg      4 ns
+``scan_en``, ``test_mode``, chains 0 to 33         clk_core     200 ps
+chain 34 (``scan_in[34]``, ``scan_out[34]``)       clk_reg      200 ps
+=================================================  ===========  ================
+
+Every delay counts from the mean arrival of its clock at the block's
+port registers, not from the clock pin. The top constraints take as
+reference the register whose arrival lies nearest that mean at every
+corner. The block's Liberty views time the ports from the clock pins,
+with the clock's insertion delay in their arcs, so the chip checks
+its side of each budget with those views. The budgets assume a
+``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each output. The
+resets need no timing outside the block.
+
+6 Crossbar and L2
+=================
+
+6.1 Obligations
+---------------
+
+The crossbar and the L2 must keep the rules below (Clamper-DCU
+interface, sections 4 and 5).
+
+==========================  =======================================================================
+Item                        Rule
+==========================  =======================================================================
+request credits             a pool of ``XBAR_REQ_CREDITS`` = 8. The credit of a load or store sent
+                            in cycle P returns as a pulse on ``xbar_req_credit[0]`` no later than
+                            cycle P + 8 (``REQ_CREDIT_RETURN``), whether or not the L2 has taken it.
+acknowledgment credits      a pool of ``XBAR_ACK_CREDITS`` = 8 on ``xbar_req_credit[1]``. An
+                            invalidation on every return cycle is sustained only when each credit
+                            returns within 8 cycles.
+return port                 nothing is sent while ``xbar_rtn_ready`` is low. Each return copies the
+                            epoch bit of its request, which is always 0.
+invalidation rate           at most ``INV_RATE_COUNT`` = 4 invalidations in any
+                            ``INV_RATE_WINDOW`` = 8 consecutive ``clk_core`` cycles
+outstanding invalidations   at most ``INV_QUEUE_DEPTH`` = 16 unacknowledged, each with an 8-bit
+                            identifier distinct from the others
+store acknowledgment        sent only after the DCU has acknowledged every invalidation that the
+                            store caused
+answer order                the requests of one core are answered in the order sent, and the
+                            crossbar keeps that order on the return port
+directory                   per core, the L1 lines by set and way. An installing load replaces the
+                            record of its set and way and removes every other record of its line,
+                            and a non-allocating load changes none. An invalidation names every set
+                            and way that holds its block, and its records are removed when it is
+                            sent.
+==========================  =======================================================================
+
+The store order matters because a core that sees its store
+acknowledged can signal other cores, whose loads must no longer hit the
+old copies.
+
+6.2 Guarantees
+--------------
+
+In return the block guarantees the behaviour below.
+
+==========================  =======================================================================
+Item                        Guarantee
+==========================  =======================================================================
+returns                     one return taken every cycle while ``xbar_rtn_ready`` is high, with no
+                            backpressure
+invalidation                applied in every partition within five ``clk_core`` edges of the edge
+                            that launches it outside the DCU, then one acknowledgment with the same
+                            identifier, in invalidation order
+request wait                every load and store on ``xbar_req`` at most ``REQ_WAIT_MAX`` = 220
+                            cycles after the edge that ends its transfer on the core port, while the
+                            credit rule holds, at any invalidation rate
+request share               within the invalidation rate, acknowledgments leave at least half of the
+                            request port's cycles to loads and stores
+request order               the requests of one core leave in the order the core sent them
+missed invalidation         if a partition that is neither clamped nor in reset does not apply an
+                            invalidation in time, no acknowledgment is sent and ``STATUS`` bit 16
+                            is set
+==========================  =======================================================================
+
+6.3 Reset exchange
+------------------
+
+``rst_core_n`` clears every L1 valid bit, buffer, queue and credit
+count, and ``xbar_rtn_ready`` stays low from the start of the reset
+until the block can take returns. The block keeps no state of earlier
+requests, so while ``xbar_rtn_ready`` is low the crossbar and the L2
+must do the following:
+
+* discard every request of this DCU that they still hold, and every
+  return addressed to it,
+* reset both credit pools to 8 on both sides,
+* once ``xbar_rtn_ready`` rises, send again every invalidation that
+  this DCU has not acknowledged, with those created meanwhile.
+
+7 Register port and power sequencing
+====================================
+
+7.1 Registers
+-------------
+
+The register port uses a four-phase handshake on ``clk_reg``
+(Clamper-DCU interface, section 6). Every access is applied on a
+``clk_core`` edge, so ``clk_core`` must run, and an access takes about
+five ``clk_reg`` cycles. The registers that the sequences use are
+listed below.
+
+========  ==============  ======  ===============  ================================================
+Address   Name            Access  Reset value      Bits
+========  ==============  ======  ===============  ================================================
+``0x00``  ``CLAMP``       RW      ``0xff``         ``[7:0]`` 1 clamps every output of partition N
+``0x04``  ``PART_RESET``  RW      ``0xff``         ``[7:0]`` 1 holds partition N in reset
+``0x08``  ``STATUS``      RO                       ``[7:0]`` partition N in reset, drain included.
+                                                   ``[15:8]`` partition N has loads or stores at
+                                                   the crossbar. ``[16]`` an invalidation missed
+                                                   its result, sticky, cleared by a write of 1.
+``0x0c``  ``ID``          RO      ``0x0dc0_0001``  identifier
+========  ==============  ======  ===============  ================================================
+
+The clamps follow a ``CLAMP`` write two ``clk_core`` cycles after it
+is applied, and ``STATUS`` is one cycle old when read. Both delays are
+far shorter than one access, so the sequences below need no wait
+beyond the accesses themselves.
+
+7.2 After a clk_core reset
+--------------------------
+
+After ``rst_core_n`` every partition is clamped and held in reset.
+Software writes ``0x00`` to ``CLAMP`` and then, in a later access,
+``0x00`` to ``PART_RESET``. The clamps must open first, because a
+partition that runs behind a closed clamp can accept a request whose
+ready its core never saw and lose its own responses and requests.
+
+7.3 Power off
+-------------
+
+VDD_CL serves all eight partitions, so they are turned off together.
+The cores must be idle, with no request offered and no load
 outstanding. Software then turns the rail off in the steps below.
 
 1. Write ``0xff`` to ``CLAMP``.
 2. Write ``0xff`` to ``PART_RESET``.
-3. Read ``STATUS`` until bits ``[15:8]`` are 0.
-4. Switch VDD_CL off.
+3. Read ``STATUS`` until bits ``[15:8]`` are 0, so that no load or
+   store of any partition is still at the crossbar.
+4. Switch VDD_CL off at its regulator.
 
-While VDD_CL is off, invalidations are still acknowledged and the
-block's outputs hold defined values. Software turns it on in the steps
-below, with ``clk_core`` running.
+While VDD_CL is off, every clamp holds its partition's outputs at 0
+except ``inv_done``, which is held at 1, so every invalidation is
+still acknowledged. The top queues are cleared and no top output or
+flop is unknown. The off-state check passed on the final netlist of
+the released top.
 
-1. Switch VDD_CL on and wait until it is stable.
-2. Read ``STATUS`` once, which gives the partition reset time to act.
+7.4 Power on
+------------
+
+Software turns the rail on in the steps below, with ``clk_core``
+running throughout.
+
+1. Switch VDD_CL on and wait until the rail is stable.
+2. Read ``STATUS`` once, with ``PART_RESET`` still at ``0xff``. This
+   gives the synchronous partition reset time to act on the newly
+   powered flops.
 3. Write ``0x00`` to ``CLAMP``.
 4. Write ``0x00`` to ``PART_RESET``.
 
-8 Scan
-======
+The clamps must open only after the reset has acted, because the flops
+come up with unknown values that would otherwise reach the top queues
+and the responder. They must open before the reset is released, for
+the reason given in section 7.2.
 
-The block has 35 scan chains, shifted at 10 ns on both clocks with
-``scan_en`` and ``test_mode`` high. ``test_mode`` opens the clamps, so
-VDD_CL must be on during test. The chains are listed below.
+8 Scan and test
+===============
 
-==============================  ==============  ======================
-Chains                          Clock           Supply
-==============================  ==============  ======================
-``[4N+3:4N]``, partition N      ``clk_core``    VDD_CL
-``[33:32]``, top                ``clk_core``    VDD
-``[34]``, top                   ``clk_reg``     VDD
-==============================  ==============  ======================
+The block has 35 scan chains. Each lies within one supply and one
+clock, and the clock gates take ``scan_en`` at their test input. The
+chains shift at 10 ns on both clocks with ``scan_en`` and
+``test_mode`` high. ``test_mode`` opens every clamp, so that the
+partition chains reach the top pins, and VDD_CL must therefore be on
+whenever ``test_mode`` is high.
 
-9 Port timing
-=============
+The chains are listed below. Their lengths and polarities were traced
+by the scan flush (``make scan-flush``) on the final netlists of
+partition layout 06 and top layout 18, which shifted a pattern through
+all 35 chains and passed. Top layout 19 changed only hold buffers, and
+the clean run's scan flush passed on all 35 chains of its netlist.
 
-The block meets its timing with the external delays below, on both
-inputs and outputs, counted from the mean clock arrival at its port
-registers. The chip must meet the rest of each cycle outside the block.
+====================================  ============  ========  ===============  ===============
+Chains (``scan_in``, ``scan_out``)    Clock         Supply    Flops            Output inverted
+====================================  ============  ========  ===============  ===============
+``[4N+3:4N]``, partition N            clk_core      VDD_CL    1,951 each       yes
+``[32]``, top                         clk_core      VDD       5,936            no
+``[33]``, top                         clk_core      VDD       5,935            yes
+``[34]``, top                         clk_reg       VDD       58               no
+====================================  ============  ========  ===============  ===============
 
-=======================  ===========================
-Ports                    External delay
-=======================  ===========================
-``xbar_*``               720 ps
-``core*``                450 ps
-``reg_*``                4 ns
-=======================  ===========================
+The block holds 74,361 scan flops, 62,432 of them in the partitions.
+
+9 Views
+=======
+
+9.1 Hand-off
+------------
+
+``make handoff`` writes the views below from the finished layouts and
+their sign-off runs, lists them with their sources in a manifest, and
+reads every view back. The views of ``dcu_part`` are needed only to
+rebuild or analyse the top.
+
+============================  ===========================================================
+View                          Content
+============================  ===========================================================
+GDS                           ``dcu_part``, and ``dcu_top`` merged with the eight
+                              partitions, four of them mirrored
+black-box list                the SRAM cells that stand empty in both GDS files
+LEF abstracts                 ``dcu_top`` for the chip, ``dcu_part`` for the top
+Liberty                       each level in ``func`` and ``shift`` at SS, TT and FF
+netlists                      Verilog of each level as signed off, with and without
+                              supply pins
+SPEF                          each level at SS, TT and FF
+SDC                           each level in ``func`` and ``shift``
+UPF                           PD_TOP on VDD, PD_CL on VDD_CL, and the clamps as isolation
+                              with no cell to insert
+IR maps                       static drop of every rail at each level, with a table
+off-state simulation          the testbench, file list and result of the off-state check
+                              on the handed-off top netlist
+============================  ===========================================================
+
+9.2 What the views assume
+-------------------------
+
+The views rest on the assumptions below.
+
+* The partition's abstract blocks M1 to M6 over its outline and has
+  its supply pins (VDD_CL, VSS) on M6. The top's abstract blocks M1 to
+  M9 and has its supply pins (VDD, VDD_CL, VSS) on M9.
+* Each Liberty view is written in a session of its own corner. With
+  several corners loaded, the fast view would take the slow
+  clock-to-output and hide hold misses.
+* The Liberty views are written without ``set_driving_cell``, because
+  the clock port's driver would otherwise be counted into every arc.
+  The drivers of the ports, the clocks' included, are timed by the
+  chip.
+* The top's Liberty views are written with the partition's handed-off
+  views of the same mode and corner, and leave out the exceptions of
+  the ``clk_core`` and ``clk_reg`` crossings, so their checks on those
+  paths may be too tight.
+* The kit gives the SRAMs typical views only, derated by 10 % either
+  way in place of slow and fast views. Every timing and power figure
+  that involves an SRAM is therefore an estimate.
+* The kit has one set of extraction rules, which serves every corner.
+* The handed-off SDC is written by the timer with all three corners
+  loaded, so its reference registers are those of the port budgets at
+  SS, TT and FF. It states its units (ps and fF) and needs neither the
+  project's environment nor the sign-off installation.
+
+10 Known limits
+===============
+
+The SRAMs have no layout in the kit and are black boxes in the GDS.
+Their LEF gives the outline and pins, and the chip must merge their
+layout before tape-out. The block holds the SRAMs below.
+
+=======================  ===============  ==============  ========
+Cell                     Size (um)        Per partition   In block
+=======================  ===============  ==============  ========
+``fakeram_256x64``       16.72 x 42.0     4               32
+``fakeram7_128x64``      16.72 x 21.6     2               16
+``fakeregfile_64x64``    8.36 x 28.0      2               16
+=======================  ===============  ==============  ========
+
+The remaining limits and thin margins are listed below.
+
+============================  ==========================================================  ==================
+Item                          Figure                                                      Run
+============================  ==========================================================  ==================
+DRC coverage                  385 of 1,922 windows checked at the top, 40 of 196 in the   clean run
+                              partition. Markers of the rules that stock blocks also
+                              break are not judged (498,070 at the top in 14 rules,
+                              21,795 in the partition in 10).
+antenna                       not checked, since the kit has no antenna rules             clean run
+setup at func SS              +1.7 ps at the top, from ``xbar_rtn_data[72]`` into the     clean run
+                              return bus's first flop
+hold at FF                    +3.5 ps at the top, from ``core6_req_thread[0]`` into       clean run
+                              ``u_part6``; +6.7 ps inside the partition
+VDD_CL drop at the top        0.14 % of the supply below its limit (section 3.3)          clean run
+clock window                  port registers within 16.4 ps of the mean arrival at SS,    clean run
+                              of the 30 ps allowed
+============================  ==========================================================  ==================
+
+Flat timing joins the parasitics of both levels at every partition pin
+and passed in both modes at SS and FF in the clean run.

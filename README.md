@@ -13,61 +13,76 @@ partition output.
 ![Routed top with its eight partitions](runs/dcu_top_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and
-registers are in [doc/interface.rst](doc/interface.rst), and the runs are
-recorded in [runs/](runs/README.rst).
+registers are in [doc/interface.rst](doc/interface.rst), chip integration
+is described in [doc/integration.rst](doc/integration.rst), and the
+release in [doc/release.rst](doc/release.rst).
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measured figure and the run that made it. Figures on the SRAMs rest on
-the kit's typical-only SRAM views and are estimates.
+Every figure below comes from one run of `make signoff` on a clean
+checkout of commit 94512c6 with an empty build folder
+([runs/signoff_01_clean.rst](runs/signoff_01_clean.rst)): partition
+layout 06 and top layout 19, both levels built from the sources to GDS,
+the sign-off command on each with `--record`, and the project's own
+checks. Figures on the SRAMs rest on the kit's typical-only SRAM views
+and are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| clk_core, partition | 1.111 ns at SS, setup and hold slack >= 0 | +79.5 ps setup (func SS), +5.8 ps hold (FF), both modes | partition run 05, whole sign-off PASS, commit bfebe8b |
-| clk_core, top | 1.111 ns | +7.5 ps setup (func SS), +7.0 ps hold (FF), both modes; flat across the hierarchy +7.5 ps setup (func SS) and +1.2 ps hold (FF) | top run 17, whole sign-off PASS, commit 5689c6d; `make flat-timing` on its parasitics and constraints |
-| Throughput | >= 99 % loads accepted per partition per cycle | 100.00 %, with an invalidation on every return cycle | bench run `throughput` |
-| Invalidation, pins to valid bits | <= 5 cycles | 2: a load transferred 2 or more cycles after the launch no longer sees the old line | bench run `invalidate` (`inv_latency_max_cycles`) |
-| Partition cells | 22,000 (limit 44,000) | 21,593 cells, buffers and ties aside, at SAB_DEPTH 6 | partition run 05 |
-| Top cells | 15,000 (limit 30,000) | 25,663 cells, buffers and ties aside, over the estimate and under the limit | top run 17 |
-| Partition utilization | 52 % | 55 % after the tree and hold repair | partition run 05, flow report |
-| Channels | <= 10 um | 9.936 um between partitions, 9.990 um central | top floorplan |
-| SLVT share | <= 35 % of cells | 2.8 % partition, 14.1 % top (routed) | `scripts/vt_share.py` on runs 05 and 17 |
-| Static IR drop, partition | 0.8 % | VDD_CL 0.777 %, VSS 0.734 % | partition run 05 (SRAM power is an estimate) |
-| Static IR drop, top | 1.6 % | VDD 0.91 %, VDD_CL 1.55 %, VSS 1.30 % | top run 17, partitions at 32.72 mW each (estimate) |
-| Clocks | every port register within 30 ps of the mean | partition 13.5 ps; top 26.3 ps at SS, 18.9 ps at TT, 15.6 ps at FF | sign-off of partition run 05 and top run 17 |
-| Routing | partition to M6, top to M7 | 0 router markers at both levels | partition run 05, top run 17 |
-| DRC and LVS | no class beyond a stock block's | pass at both levels (40 of 196 and 366 of 1,830 windows) | partition run 05, top run 17 |
-| Off state | no top output or flop unknown, invalidations acknowledged | 24 of 24 acknowledged, 11,929 flops known | `make off-state` on the netlist of top run 17 |
-| Coverage | 90 % lines and branches | partition 100 % and 100 %, top 99.8 % and 99.7 % | partition run 05, top run 17 |
-| Mutants | 85 % of 30, 70 % of 20 in control | partition 96.7 % and 75 %; top 86.7 % and 80 % | partition run 05, top run 17 |
+| Target | Specification | Measured |
+|---|---|---|
+| clk_core, partition | 1.111 ns at SS, setup and hold slack >= 0 in both modes | setup +87.5 ps (func SS), hold +6.7 ps (func FF) |
+| clk_core, top | 1.111 ns at SS, setup and hold slack >= 0 in both modes | setup +1.7 ps (func SS), hold +3.5 ps (func FF) |
+| Flat timing across the hierarchy | slack >= 0, func and shift at SS and FF | setup +1.7 ps (func SS), hold +4.7 ps (func FF), both levels' parasitics joined at every partition pin |
+| Throughput | >= 99 % loads accepted per partition per cycle | 100.00 %, invalidations at the L2's full rate |
+| Request wait | <= `REQ_WAIT_MAX` = 220 cycles | 142 cycles at the L2's rate and beyond it |
+| Invalidation, pins to valid bits | <= 5 cycles | 2 (`inv_latency_max_cycles`) |
+| Peak workload | a fill or an invalidation on every return cycle | 99.97 % of return cycles busy |
+| Partition cells | 22,000 (limit 44,000) | 21,593, buffers and ties aside, at `SAB_DEPTH` 6 |
+| Top cells | 15,000 (limit 30,000) | 25,775, buffers and ties aside; over the estimate because of the queue storage (plan, section 8) |
+| Partition outline | 52 % utilization; die 18,200 to 18,950 um2 | 51.2 % after the tree and hold repair; die 18,573 um2 |
+| Top outline | die at most 193,500 um2; channels <= 10 um | 189,131 um2; channels 9.936 and 9.990 um |
+| SLVT share | <= 35 % of cells | 0.7 % partition, 12.1 % top |
+| Static IR drop, partition | 0.8 % at the peak workload | VDD_CL 0.743 %, VSS 0.718 % (estimate) |
+| Static IR drop, top | 1.6 % at the peak workload | VDD 0.964 %, VDD_CL 1.463 %, VSS 1.114 % (estimate) |
+| Clock window | port registers within 30 ps of the mean | partition 15.1 ps, top 16.4 ps (SS) |
+| Routing | partition to M6, top to M7 | 0 router violations at both levels |
+| DRC and LVS | no class beyond a stock block's | pass at both levels |
+| Off state | no top output or flop unknown, invalidations acknowledged | 24 of 24 acknowledged, 11,929 flops known |
+| Coverage | 90 % lines and branches | partition 100 % and 100 %, top 99.8 % and 99.7 % |
+| Mutants | 85 % of 30, 70 % of 20 in control | partition 96.7 % and 85 %, top 90 % and 90 % |
+| Power (TT, peak workload) | for IR at 1.25 x | partition 32.48 mW, top 277.4 mW (estimate) |
 
 ## Status
 
-Both levels are signed off. The partition's whole sign-off run on
-layout 05 and the top's on layout 17, with the eight partitions of
-layout 05 merged, both end with SIGNOFF PASS. Flat timing across the
-hierarchy, with each partition copy's own parasitics and sign-off's own
-constraints, passes in both modes at SS and FF, and the project's own
-checks (scan flush, reset X, off state, parity, UPF, clock window)
-pass. [signoff/pending](signoff/pending) is empty. Margins are thin in
-three places: the top's VDD_CL drop keeps 0.05 % of the supply below
-its limit, flat hold at FF keeps 1.2 ps and flat setup at SS 7.5 ps.
-The runs are recorded in [runs/](runs/README.rst).
+Both levels are signed off: the clean run of `make signoff` gives
+SIGNOFF PASS for `dcu_part` and for `dcu_top`, and every project check
+passes in that run (scan flush of all 35 chains, reset X, off state,
+parity, UPF, flat timing, floorplan and scan targets, SLVT share).
+[signoff/pending](signoff/pending) is empty. The release runs and the
+hand-off views are listed in [doc/release.rst](doc/release.rst).
+
+Open points, none of which fails a check:
+
+- Margins are thin in places: setup at func SS keeps 1.7 ps at the top,
+  on the return bus's first flop, and hold at FF keeps 3.5 ps into
+  `u_part6` (4.7 ps flat). VDD_CL's drop at the top keeps 0.14 % of the
+  supply below its limit.
+- A core that offers a 32-bit store every cycle to lines it holds is
+  accepted on about two thirds of cycles, because two such
+  acknowledgments to one row take three slots (plan, section 2.5). The
+  testbench does not check this rate ([tb/README.rst](tb/README.rst),
+  section 4).
+- Ten surviving mutants cannot change any port; each has its argument in
+  [tb/README.rst](tb/README.rst), section 4.
 
 The RTL is frozen at commit 6a99c94. After the freeze an RTL change
-needs a reason from a report, a review or a failing test. Two have been
-made since, both for reports of the top's sign-off run 07:
+needs a reason from a report, a review or a failing test. Three have
+been made:
 
-| Commit  | Change                                                        | Reason                                                    |
-|---------|---------------------------------------------------------------|-----------------------------------------------------------|
-| 56af1f9 | the partition's credit and store-share sums are formed ahead of the accept, which selects one | setup at func SS missed by 3.5 ps on `core*_req_thread[0]` |
-| bfebe8b | the RTL checks arm after four consecutive reset cycles        | gatesim of the final netlist failed from random start 1   |
-
-The testbench passes all twelve runs at both levels, and the scan
-flush, reset X, off-state and parity checks pass on the final netlists. Tag parity errors
-and the powered-off partitions cannot be reached from the ports, so the
-project's own `parity-test` and `off-state` checks cover them.
+| Commit  | Change | Reason |
+|---------|--------|--------|
+| 56af1f9 | the partition's credit and store-share sums are formed ahead of the accept, which selects one | setup at func SS missed by 3.5 ps on `core*_req_thread[0]` (top run 07) |
+| bfebe8b | the RTL checks arm after four consecutive reset cycles | gatesim of the final netlist failed from random start 1 |
+| aa7f1df | an acknowledgment yields the request port to an aged request head on the cycle after an acknowledgment grant | with an invalidation on every return cycle no load or store left the DCU; the wait is now bounded by `REQ_WAIT_MAX` |
 
 ## Use
 
@@ -80,11 +95,12 @@ which holds everything that is specific to them.
 |---|---|
 | `make ci` | the test command: bench and mutants at both levels, the partition's flow through placement with its checks and equivalence proof, early sign-off of both levels, the reference model's tests |
 | `make model` | the two Murphi models (outside CI) |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and every project check |
 | `make simchecks` | scan flush, reset X, off-state and parity checks |
-| `make flat-timing` | both netlists timed flat, each partition copy with its own parasitics |
-| `make ir-maps` | IR maps of both rails from the sign-off runs, into `runs/` |
-| `make place-top route-part` | layout stages, each rerun only when its inputs' content changes |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and UPF of both levels in `build/handoff` |
+| `make flat-timing` | both netlists timed flat, each partition copy with its own parasitics joined to the top's |
+| `make targets-final` | floorplan, scan and SLVT targets on the finished layouts |
+| `make ir-maps` | IR maps of every rail at both levels, into `runs/` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, IR maps and the off-state simulation of both levels in `build/handoff`, each read back |
 
-CI runs `.ci/run`, which installs what it uses and calls `make ci`.
+CI runs `.ci/run`, which installs what it uses and calls `make ci`. The
+runs and their records are in [runs/](runs/README.rst).
