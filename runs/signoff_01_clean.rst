@@ -117,7 +117,35 @@ to the GDS, so ``make signoff`` had not written it. Run afterwards on
 the clean run's layout, it gave ``IR SOURCES PASS``, and on the sources
 of top run 18 it failed on all three nets.
 
-5 Not checked
+5 Release runs and hand-off
+===========================
+
+``signoff run --release`` ran on both levels at the release commit
+dbcc93a, which adds only records and documents to the design of the
+clean run, on the clean run's databases, with its own output folders.
+With the figures of the clean run recorded, ``record`` passed as well.
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dcu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` on the same databases wrote 45 views and the manifest,
+and read every one back.
+
+.. code-block:: text
+
+   OFF-STATE PASS: 24 of 24 invalidations acknowledged, no unknown output or flop among 11929
+   readback dcu_part_func_SS: PASS, dcu_part links 27059 instances, 496 signal ports
+   readback dcu_top_func_SS: PASS, dcu_top links 59941 instances, 2055 signal ports
+   (the same for func and shift at SS, TT and FF at both levels)
+   check_upf: PASS, 16 isolation rules cover every partition output
+   handoff-readback: PASS on build/handoff
+
+The commit is tagged ``v1.0``, and the tag's message carries the two
+verdicts above.
+
+6 Not checked
 =============
 
 SRAM power and timing rest on the kit's typical-only views, so the
