@@ -90,6 +90,6 @@ stand open without failing a check.
   is accepted on about two thirds of cycles, because two such
   acknowledgments to one row take three slots (Clamper-DCU
   specification, section 2.5). The testbench does not check this rate.
-* Ten surviving mutants cannot change any port. Each is argued in the
+* Nine surviving mutants cannot change any port. Each is argued in the
   testbench plan, section 4.
 * The SRAMs are black boxes with typical-only timing and power.

@@ -71,7 +71,7 @@ Open points, none of which fails a check:
   acknowledgments to one row take three slots (plan, section 2.5). The
   testbench does not check this rate ([tb/README.rst](tb/README.rst),
   section 4).
-- Ten surviving mutants cannot change any port; each has its argument in
+- Nine surviving mutants cannot change any port; each has its argument in
   [tb/README.rst](tb/README.rst), section 4.
 
 The RTL is frozen at commit 6a99c94. After the freeze an RTL change
