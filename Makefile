@@ -116,6 +116,7 @@ PART_ENV := LEVEL=$(PART_TOP) LEVEL_DIR=$(PART) LEVEL_SETTINGS=$(PART_SETTINGS) 
             LEVEL_SDC=$(PART_SDC) DCU_MODE=flow
 FLOW_COMMON := flow/common.tcl $(PART_SETTINGS) $(PART_SDC)
 
+ifeq ($(PART_START_DB),)
 $(PART)/floorplan.key: $(PART)/synth.v FORCE
 	$(call write_key,$(PART_ENV) threads $(PNR_THREADS),$(filter-out FORCE,$^) $(FLOW_COMMON) flow/query.tcl flow/floorplan.py \
 	    flow/pins.py flow/settings.py flow/floorplan.tcl flow/scan_swap.tcl)
@@ -127,6 +128,27 @@ $(PART)/2_floorplan.odb: $(PART)/floorplan.key
 	python3 flow/pins.py $(PART)/query.json $(PART)/floorplan_plan.json $(PART_SETTINGS) \
 	    --tcl $(PART)/pins_plan.tcl
 	$(PART_ENV) $(call PNR_RUN,flow/floorplan.tcl,$(PART)/floorplan.log)
+else
+# An ECO keeps the outline, macros and pins of a routed start database,
+# and the grid and taps that the same settings build on them.
+$(PART)/floorplan.key: $(PART)/synth.v FORCE
+	$(call write_key,$(PART_ENV) start $(PART_START_DB) threads $(PNR_THREADS),$(filter-out FORCE,$^) $(PART_START_DB) \
+	    $(FLOW_COMMON) flow/query.tcl flow/eco_plan.tcl flow/floorplan.tcl flow/scan_swap.tcl)
+
+$(PART)/2_floorplan.odb: $(PART)/floorplan.key
+	$(PART_ENV) $(call PNR_RUN,flow/query.tcl,$(PART)/query.log)
+	$(PART_ENV) START_DB=$(PART_START_DB) $(call PNR_RUN,flow/eco_plan.tcl,$(PART)/eco_plan.log)
+	$(PART_ENV) $(call PNR_RUN,flow/floorplan.tcl,$(PART)/floorplan.log)
+
+# Outline, rows, macros, pins, taps and grid against the start.
+# ECO_COMPARE_CASE names a script of tests/cases that spoils the dump.
+.PHONY: eco-compare-part
+eco-compare-part: $(PART)/final.gds
+	DUMP_DB=$(PART_START_DB) DUMP_OUT=$(PART)/start_frozen.txt $(call PNR_RUN,flow/eco_dump.tcl,$(PART)/start_dump.log)
+	DUMP_DB=$(PART)/8_final.odb DUMP_OUT=$(PART)/eco_frozen.txt $(call PNR_RUN,flow/eco_dump.tcl,$(PART)/eco_dump.log)
+	$(if $(ECO_COMPARE_CASE),python3 $(ECO_COMPARE_CASE) $(PART)/eco_frozen.txt)
+	set -o pipefail; python3 scripts/eco_compare.py $(PART)/start_frozen.txt $(PART)/eco_frozen.txt | tee $(PART)/reports/eco_frozen.txt
+endif
 
 $(PART)/power.key: $(PART)/2_floorplan.odb FORCE
 	$(call write_key,$(PART_ENV) threads $(PNR_THREADS),$(filter-out FORCE,$^) $(FLOW_COMMON) flow/power.tcl)
@@ -315,11 +337,23 @@ ci-model:
 # Sign-off of every level
 # ----------------------------------------------------------------------
 
-# Both levels from the sources to GDS, the sign-off command on each, then
-# the project's own checks. Every step runs even after a failure, and
-# the target fails at the end if any did.
-.PHONY: signoff
+# Release 1.0 of both levels from the sources to GDS, the ECO of release
+# 1.1 on it, the sign-off command on each ECO level, then the project's
+# own checks on the ECO layouts. Every step runs even after a failure,
+# and the target fails at the end if any did.
+.PHONY: signoff signoff-1.0
 signoff:
+	@status=0; \
+	$(MAKE) finish-part views-part || status=1; \
+	$(MAKE) finish-top || status=1; \
+	$(MAKE) eco-part eco-top || status=1; \
+	$(SIGNOFF) run signoff/dcu_part_eco.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/dcu_top_eco.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+
+# Release 1.0 alone, as it was signed off
+signoff-1.0:
 	@status=0; \
 	$(MAKE) finish-part views-part || status=1; \
 	$(MAKE) finish-top || status=1; \
@@ -338,8 +372,10 @@ signoff:
 # bump plan. The partition's utilization goal counts the cells after the
 # clock tree and hold repair.
 .PHONY: targets-final
+TOP_SIGNOFF_CONFIG ?= signoff/dcu_top.toml
+
 targets-final: $(PART)/final.gds $(TOP)/final.gds $(TOP)/bumps.csv
-	python3 scripts/ir_sources.py signoff/dcu_top.toml $(TOP)/bumps.toml --check
+	python3 scripts/ir_sources.py $(TOP_SIGNOFF_CONFIG) $(TOP)/bumps.toml --check
 	python3 scripts/check_floorplan.py $(PART)/5_cts.def $(PART_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --after-tree
 	python3 scripts/vt_share.py --check $(PART)/8_final.def
 	python3 scripts/check_floorplan.py $(TOP)/8_final.def $(TOP_SETTINGS) $(TECH_LEF) $(CELL_LEFS) $(PART_VIEW_LEF)
@@ -348,19 +384,26 @@ targets-final: $(PART)/final.gds $(TOP)/final.gds $(TOP)/bumps.csv
 # IR maps of both rails from the sign-off runs, written into runs/
 IR_PART_DIR ?= $(BUILD)/signoff/dcu_part
 IR_TOP_DIR  ?= $(BUILD)/signoff/dcu_top
+IR_MAP_TAG  ?=
 
 .PHONY: ir-maps
 ir-maps:
-	python3 scripts/ir_map.py $(IR_PART_DIR)/ir/VDD_CL.voltage.csv runs/dcu_part_ir_VDD_CL.png \
+	python3 scripts/ir_map.py $(IR_PART_DIR)/ir/VDD_CL.voltage.csv runs/dcu_part$(IR_MAP_TAG)_ir_VDD_CL.png \
 	    --net VDD_CL --supply 0.7 --die-plan $(PART)/floorplan_plan.json
-	python3 scripts/ir_map.py $(IR_PART_DIR)/ir/VSS.voltage.csv runs/dcu_part_ir_VSS.png \
+	python3 scripts/ir_map.py $(IR_PART_DIR)/ir/VSS.voltage.csv runs/dcu_part$(IR_MAP_TAG)_ir_VSS.png \
 	    --net VSS --supply 0.7 --ground --die-plan $(PART)/floorplan_plan.json
-	python3 scripts/ir_map.py $(IR_TOP_DIR)/ir/VDD.voltage.csv runs/dcu_top_ir_VDD.png \
+	python3 scripts/ir_map.py $(IR_TOP_DIR)/ir/VDD.voltage.csv runs/dcu_top$(IR_MAP_TAG)_ir_VDD.png \
 	    --net VDD --supply 0.7 --die-plan $(TOP)/floorplan_plan.json
-	python3 scripts/ir_map.py $(IR_TOP_DIR)/ir/VDD_CL.voltage.csv runs/dcu_top_ir_VDD_CL.png \
+	python3 scripts/ir_map.py $(IR_TOP_DIR)/ir/VDD_CL.voltage.csv runs/dcu_top$(IR_MAP_TAG)_ir_VDD_CL.png \
 	    --net VDD_CL --supply 0.7 --die-plan $(TOP)/floorplan_plan.json --plan $(TOP)/floorplan_plan.json
-	python3 scripts/ir_map.py $(IR_TOP_DIR)/ir/VSS.voltage.csv runs/dcu_top_ir_VSS.png \
+	python3 scripts/ir_map.py $(IR_TOP_DIR)/ir/VSS.voltage.csv runs/dcu_top$(IR_MAP_TAG)_ir_VSS.png \
 	    --net VSS --supply 0.7 --ground --die-plan $(TOP)/floorplan_plan.json --plan $(TOP)/floorplan_plan.json
+
+# ----------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------
+
+include eco/eco.mk
 
 # ----------------------------------------------------------------------
 # Hand-off views

@@ -121,7 +121,7 @@ $(SIMCHECKS)/xprop/gate/verdict: FORCE
 	    python3 scripts/gate_netlist.py prepare $(@D)/spoiled.v $(@D)/top.v, \
 	    python3 scripts/gate_netlist.py prepare $(TOP_NETLIST) $(@D)/top.v)
 	python3 scripts/gate_netlist.py prepare $(PART_NETLIST) $(@D)/part.v
-	printf '%s\n' rtl/common/dcu_pkg.sv tests/xprop/xprop_tb.sv $(@D)/top.v $(@D)/part.v $(GATE_MODELS) \
+	printf '%s\n' $(firstword $(COMMON_RTL)) tests/xprop/xprop_tb.sv $(@D)/top.v $(@D)/part.v $(GATE_MODELS) \
 	    $(call SIM_INCLUDE,tests/common) > $(@D)/files.f
 	@$(call bench_run,xprop-reset,$(@D),xprop_tb,$(SIM_GATE))
 	@echo "$$(grep -o '[0-9]* loads.*' $(@D)/sim.log) ($(notdir $(TOP_NETLIST)), $(notdir $(PART_NETLIST)))" > $@
@@ -146,7 +146,7 @@ off-state:
 	python3 scripts/gate_netlist.py flops $(OFF_DIR)/top.v --top $(TOP_TOP) \
 	    --models $(GATE_MODELS) tests/offstate/dcu_part_off.sv --svh $(OFF_DIR)/flops.svh \
 	    || { $(call verdict,off-state,FAIL flops not listed); exit 1; }
-	printf '%s\n' rtl/common/dcu_pkg.sv tests/offstate/offstate_tb.sv tests/offstate/dcu_part_off.sv \
+	printf '%s\n' $(firstword $(COMMON_RTL)) tests/offstate/offstate_tb.sv tests/offstate/dcu_part_off.sv \
 	    $(OFF_DIR)/top.v $(GATE_MODELS) $(call SIM_INCLUDE,tests/common) $(call SIM_INCLUDE,$(OFF_DIR)) > $(OFF_DIR)/files.f
 	@$(call bench_run,off-state,$(OFF_DIR),offstate_tb,$(SIM_GATE))
 	@$(call verdict,off-state,PASS $$(grep -o '[0-9]* of [0-9]* invalidations.*' $(OFF_DIR)/sim.log) ($(notdir $(TOP_NETLIST))))

@@ -95,10 +95,15 @@ $(TOP)/3_power.odb: $(TOP)/power.key
 
 # Bumps are divided between the rails by their power, from the placed
 # top and the partition's estimate, and sit on the M9 straps.
+ifeq ($(TOP_START_DB),)
 $(TOP)/bumps.csv: $(TOP)/4_place.odb flow/dcu_top/bumps.py $(TOP_SETTINGS) signoff/dcu_top.toml
 	set -o pipefail; python3 flow/dcu_top/bumps.py $(TOP)/4_place.def $(TOP)/floorplan_plan.json $(TOP_SETTINGS) \
 	    --signoff signoff/dcu_top.toml --top-power $(TOP)/reports/place_power.rpt \
 	    --csv $@ --toml $(TOP)/bumps.toml | tee $(TOP)/reports/bumps.txt
+else
+# An ECO keeps the bump plan of its start.
+$(TOP)/bumps.csv: $(TOP)/7_route.odb
+endif
 
 $(TOP)/place.key: $(TOP)/3_power.odb FORCE
 	$(call write_key,$(TOP_ENV) threads $(PNR_THREADS),$(TOP)/3_power.odb $(TOP_COMMON) \
@@ -161,11 +166,23 @@ $(TOP)/6_groute.odb: $(TOP)/groute.key
 	$(TOP_BACK_ENV) $(call PNR_RUN,flow/dcu_top/global_route.tcl,$(TOP)/groute.log)
 	cat $(TOP)/reports/groute_summary.rpt
 
+ifeq ($(TOP_START_DB),)
 $(TOP)/route.key: $(TOP)/6_groute.odb FORCE
 	$(call write_key,$(TOP_BACK_ENV) threads $(PNR_THREADS),$(TOP)/6_groute.odb $(TOP_BACK_COMMON) flow/route.tcl)
 
 $(TOP)/7_route.odb: $(TOP)/route.key
 	$(TOP_BACK_ENV) $(call PNR_RUN,flow/route.tcl,$(TOP)/route.log)
+else
+# An ECO of the top starts from a routed database, with its floorplan
+# and bump plan.
+$(TOP)/route.key: FORCE
+	$(call write_key,start $(TOP_START_DB),$(TOP_START_DB) $(dir $(TOP_START_DB))floorplan_plan.json $(dir $(TOP_START_DB))bumps.toml)
+
+$(TOP)/7_route.odb: $(TOP)/route.key
+	@mkdir -p $(TOP)/reports
+	cp $(TOP_START_DB) $@
+	cp $(dir $(TOP_START_DB))floorplan_plan.json $(dir $(TOP_START_DB))bumps.toml $(dir $(TOP_START_DB))bumps.csv $(TOP)/
+endif
 
 # The ECO times each corner in a session of its own: the slow corner
 # lists the setup misses, the fast corner edits. Its mode, eco, is func
