@@ -38,7 +38,15 @@ the choices below.
   the request. In the ``request_wait`` run it returns every request and
   acknowledgment credit in cycle P + 8 of a packet in cycle P, the
   latest that Clamper-DCU interface, section 4, allows, and in the
-  ``full`` run it withholds them for 1,500 cycles.
+  ``full`` run it withholds them for 1,500 cycles. In the store streams
+  of the ``stores`` run it returns each request credit in cycle P + 3,
+  and the L2 acknowledges each store in cycle P + 6. At the interface's
+  limits both kinds of credit come back in cycle P + 8, with
+  invalidations at the L2's full rate outside the working set
+  (Clamper-DCU testbench, section 3.3).
+* In one case of the ``races`` run the crossbar returns a fill ahead of
+  the acknowledgment of an earlier store of the same core, beyond the
+  return order that the interface promises.
 
 The wait of a request is counted from the edge that ends its transfer
 cycle on the core port to the cycle in which its packet is on

@@ -394,6 +394,15 @@ module dcu_tb;
     longint ack_edge     [CORES][THREADS];
     longint pending_fall [CORES][THREADS];
 
+    // credit and acknowledgment delays seen at the ports
+    longint credit_packet_at [$];
+    bit     stream_watch;
+    longint credit_seen_min;
+    longint credit_seen_max;
+    longint store_ack_min;
+    longint store_ack_max;
+    longint accept_ack_max;
+
     // ====================================================================
     // Memory values and legality
     // ====================================================================
@@ -741,6 +750,7 @@ module dcu_tb;
       end
       credit_due.delete();
       ack_credit_due.delete();
+      credit_packet_at.delete();
       writer_kills.delete();
       writer_kill_from.delete();
       req_credits       = XBAR_REQ_CREDITS;
@@ -769,6 +779,7 @@ module dcu_tb;
         s.data  = op.data;
         s.sent  = 1'b0;
         s.entry = '0;
+        s.packet_at = 0;
         store_queue[c][t].push_back(s);
         own_store[key] = next_sid;
         next_sid++;
@@ -882,6 +893,7 @@ module dcu_tb;
             pr.core   = c;
             pr.thread = t;
             pr.xfer   = ld.xfer;
+            pr.dword  = ld.dword;
             pr.value  = rsp_rdata[c];
             probe_log.push_back(pr);
           end
@@ -1047,6 +1059,7 @@ module dcu_tb;
         fail($sformatf("core %0d thread %0d: load sent without a request credit", c, t));
       end
       req_credits--;
+      credit_packet_at.push_back(cycle);
       found = -1;
       foreach (load_queue[c][t][i]) begin
         if (found < 0 && !load_queue[c][t][i].sent) begin
@@ -1118,6 +1131,7 @@ module dcu_tb;
         fail($sformatf("core %0d thread %0d: store sent without a request credit", c, t));
       end
       req_credits--;
+      credit_packet_at.push_back(cycle);
       found = -1;
       foreach (store_queue[c][t][i]) begin
         if (found < 0 && !store_queue[c][t][i].sent) begin
@@ -1149,6 +1163,7 @@ module dcu_tb;
         note_wait(s.xfer);
         store_queue[c][t][found].sent  = 1'b1;
         store_queue[c][t][found].entry = p[120:117];
+        store_queue[c][t][found].packet_at = cycle;
         r.sid = s.sid;
       end
       store_packets++;
@@ -1392,6 +1407,15 @@ module dcu_tb;
           if (store_queue[c][t][found].entry != q.packet[135:132]) begin
             fail($sformatf("core %0d thread %0d: acknowledgment order differs from store order", c, t));
           end
+          if (stream_watch) begin
+            longint latency;
+            latency = cycle + 1 - store_queue[c][t][found].packet_at;
+            store_ack_min = latency < store_ack_min ? latency : store_ack_min;
+            store_ack_max = latency > store_ack_max ? latency : store_ack_max;
+            if (cycle + 1 - store_queue[c][t][found].xfer > accept_ack_max) begin
+              accept_ack_max = cycle + 1 - store_queue[c][t][found].xfer;
+            end
+          end
           store_queue[c][t].delete(found);
           ack_edge[c][t] = cycle;
           if (q.writer_kill) begin
@@ -1509,6 +1533,16 @@ module dcu_tb;
       if (!credit_hold && credit_due.size() > 0 && credit_due[0] <= cycle) begin
         void'(credit_due.pop_front());
         pulse[0] = 1'b1;
+
+        // on the port in the next cycle, against the oldest packet
+        if (credit_packet_at.size() > 0) begin
+          longint delay;
+          delay = cycle + 1 - credit_packet_at.pop_front();
+          if (stream_watch) begin
+            credit_seen_min = delay < credit_seen_min ? delay : credit_seen_min;
+            credit_seen_max = delay > credit_seen_max ? delay : credit_seen_max;
+          end
+        end
       end
       if (!ack_credit_hold && ack_credit_due.size() > 0 && ack_credit_due[0] <= cycle) begin
         void'(ack_credit_due.pop_front());
@@ -1998,14 +2032,17 @@ module dcu_tb;
     // Traffic generators
     // ====================================================================
 
-    localparam int GEN_OFF     = 0;
-    localparam int GEN_HIT     = 1;
-    localparam int GEN_MISS    = 2;
-    localparam int GEN_PARTIAL = 3;
-    localparam int GEN_STORE   = 4;
-    localparam int GEN_RANDOM  = 5;
-    localparam int GEN_SETMIX  = 6;
-    localparam int GEN_MISSMIX = 7;
+    localparam int GEN_OFF         = 0;
+    localparam int GEN_HIT         = 1;
+    localparam int GEN_MISS        = 2;
+    localparam int GEN_PARTIAL     = 3;
+    localparam int GEN_STORE       = 4;
+    localparam int GEN_RANDOM      = 5;
+    localparam int GEN_SETMIX      = 6;
+    localparam int GEN_MISSMIX     = 7;
+    localparam int GEN_STREAM      = 8;
+    localparam int GEN_STREAM_FULL = 9;
+    localparam int GEN_SCATTER     = 10;
 
     int          gen_mode    [CORES];
     longint      gen_count   [CORES];
@@ -2013,6 +2050,16 @@ module dcu_tb;
     int          gen_lines   [CORES];
     logic [39:0] shared_pool [$];
     int          random_store_pct = 40;
+    longint      gen_thread_count [CORES][THREADS];
+
+    // Thread t of a streaming core owns lines 8t to 8t + 7, one in each of
+    // sets 8t to 8t + 7. Sets 64 to 127 take the invalidations outside the
+    // working set.
+    localparam int STREAM_LINES = 64;
+
+    function logic [39:0] stream_line(int c, int index);
+      return 40'h70_0000_0000 | (40'(c) << 24) | (40'(index) << 4);
+    endfunction
 
     function op_t gen_op(int c, int t);
       op_t op;
@@ -2068,6 +2115,25 @@ module dcu_tb;
           op.addr  = fresh_line(c, t) + 40'(8 * pick(0, 1));
           op.mask  = chance(25) ? 8'hf0 : 8'hff;
         end
+        GEN_STREAM, GEN_STREAM_FULL: begin
+          int step;
+          step     = gen_mode[c] == GEN_STREAM ? 4 : 8;
+          op.store = 1'b1;
+          op.addr  = stream_line(c, 8 * t) + 40'((step * gen_thread_count[c][t]) % 128);
+          op.mask  = step == 8 ? 8'hff : (op.addr[2] ? 8'hf0 : 8'h0f);
+          gen_thread_count[c][t]++;
+        end
+        GEN_SCATTER: begin
+
+          // another line on every store, another dword and half on every pass
+          longint k;
+          k        = gen_count[c];
+          op.store = 1'b1;
+          op.addr  = stream_line(c, int'(k % STREAM_LINES)) + 40'(8 * ((k / STREAM_LINES) % 2))
+                     + 40'(4 * ((k / (2 * STREAM_LINES)) % 2));
+          op.mask  = op.addr[2] ? 8'hf0 : 8'h0f;
+          gen_count[c]++;
+        end
         default: begin
           op.addr = '0;
         end
@@ -2084,7 +2150,7 @@ module dcu_tb;
           if (gen_mode[c] == GEN_OFF) begin
             continue;
           end
-          if (gen_mode[c] == GEN_PARTIAL || gen_mode[c] == GEN_STORE) begin
+          if (gen_mode[c] == GEN_PARTIAL || gen_mode[c] == GEN_STORE || gen_mode[c] == GEN_SCATTER) begin
 
             // consecutive addresses go to consecutive threads
             int total;
@@ -2895,6 +2961,119 @@ module dcu_tb;
       wait_idle(4000, "store rate");
     endtask
 
+    // ====================================================================
+    // Store streams of one core
+    // ====================================================================
+
+    localparam int STREAM_CORE = 0;
+
+    function string cycle_span(longint low, longint high);
+      if (low == high) begin
+        return $sformatf("%0d", low);
+      end
+      return $sformatf("%0d to %0d", low, high);
+    endfunction
+
+    task measure_stream(int mode, string label, string figure, real floor);
+      int     c;
+      longint start;
+      longint invs_start;
+      real    rate;
+      c = STREAM_CORE;
+      gen_count[c] = 0;
+      for (int t = 0; t < THREADS; t++) begin
+        gen_thread_count[c][t] = 0;
+      end
+      gen_mode[c] = mode;
+      run_generators(100);
+
+      start           = store_accepts[c];
+      invs_start      = invs_sent;
+      credit_seen_min = NEVER;
+      credit_seen_max = 0;
+      store_ack_min   = NEVER;
+      store_ack_max   = 0;
+      accept_ack_max  = 0;
+      stream_watch    = 1'b1;
+      run_generators(STREAM_WINDOW);
+      stream_watch    = 1'b0;
+      rate = 100.0 * real'(store_accepts[c] - start) / real'(STREAM_WINDOW);
+      gen_mode[c] = GEN_OFF;
+      for (int t = 0; t < THREADS; t++) begin
+        op_queue[c][t].delete();
+      end
+
+      $display("%s: credits after %s cycles, L2 acknowledges after %s cycles, acceptance to acknowledgment at most %0d cycles",
+               label, cycle_span(credit_seen_min, credit_seen_max), cycle_span(store_ack_min, store_ack_max),
+               accept_ack_max);
+      $display("FIGURE %s %0.2f", figure, rate);
+      if (rate < floor) begin
+        fail($sformatf("%s: core %0d accepted on %0.2f %% of cycles, below %0.2f %%", label, c, rate, floor));
+      end
+      if (!inv_fill && invs_sent != invs_start) begin
+        fail($sformatf("bench: %0d invalidations arrived during %s", invs_sent - invs_start, label));
+      end
+      if (inv_fill && (invs_sent - invs_start) * INV_RATE_WINDOW
+                      < (STREAM_WINDOW - INV_RATE_WINDOW) * INV_RATE_COUNT) begin
+        fail($sformatf("bench: %0d invalidations in %0d cycles during %s, below the L2's rate",
+                       invs_sent - invs_start, STREAM_WINDOW, label));
+      end
+      inv_fill = 1'b0;
+      wait_idle(4000, label);
+    endtask
+
+    // One core streams stores to lines that only it holds, so no
+    // invalidation arrives unless the L2 makes one up outside them.
+    task stream_stores();
+      int c;
+      c = STREAM_CORE;
+      self_inv_pct  = 0;
+      l2_rate       = 2;
+      l2_delay_min  = 2;
+      l2_delay_max  = 2;
+      rtn_delay_min = 3;
+      rtn_delay_max = 3;
+      inv_pct       = 100;
+      for (int i = 0; i < STREAM_LINES; i++) begin
+        push_load(c, i % THREADS, stream_line(c, i), 0);
+      end
+      wait_idle(3000, "stream warm-up");
+      for (int i = 0; i < STREAM_LINES; i++) begin
+        if (!holds_line(c, line_of(stream_line(c, i)))) begin
+          fail($sformatf("bench: stream line %h not installed in core %0d", stream_line(c, i), c));
+        end
+      end
+
+      // A pulse set on this edge is on the port one cycle later, so the
+      // credit of a packet in cycle P comes back in cycle P + 3.
+      credit_return = 2;
+      measure_stream(GEN_STREAM, "stream stores", "stream_store_accepts_pct", STREAM_RATE_MIN);
+      measure_stream(GEN_STREAM_FULL, "stream full-mask stores", "stream_full_store_accepts_pct", STREAM_RATE_MIN);
+      measure_stream(GEN_SCATTER, "scattered stores", "scattered_store_accepts_pct", SCATTERED_RATE_MIN);
+
+      // credits in cycle P + 8 and invalidations at the L2's full rate
+      credit_return    = REQ_CREDIT_RETURN - 1;
+      ack_credit_delay = 7;
+      inv_fill         = 1'b1;
+      measure_stream(GEN_STREAM, "stream stores at the interface's limits", "limit_store_accepts_pct", LIMIT_RATE_MIN);
+      credit_return    = -1;
+      ack_credit_delay = 1;
+
+      // read back, as hits on the writing core, then from another core
+      expect_hits[c] = 1'b1;
+      for (int i = 0; i < STREAM_LINES; i++) begin
+        push_load(c, i % THREADS, stream_line(c, i), 0);
+        push_load(c, (i + 4) % THREADS, stream_line(c, i) + 8, 0);
+      end
+      wait_idle(3000, "stream read-back");
+      expect_hits[c] = 1'b0;
+      for (int i = 0; i < STREAM_LINES; i++) begin
+        push_load(c + 1, i % THREADS, stream_line(c, i), 0);
+        push_load(c + 1, (i + 4) % THREADS, stream_line(c, i) + 8, 0);
+      end
+      wait_idle(3000, "stream read-back");
+    endtask
+
     task run_stores();
       real full_min;
       real partial_min;
@@ -2965,6 +3144,7 @@ module dcu_tb;
       end
       $display("FIGURE store_accepts_pct %0.2f", full_min);
       $display("FIGURE partial_store_accepts_pct %0.2f", partial_min);
+      stream_stores();
       finish_run();
     endtask
 
@@ -3203,6 +3383,260 @@ module dcu_tb;
       wait_idle(3000, "R3");
     endtask
 
+    // ====================================================================
+    // Acknowledgments against fills and loads
+    // ====================================================================
+
+    task wait_returns(int count, string what);
+      for (int n = 0; n < 400; n++) begin
+        bit queued;
+        queued = 1'b1;
+        for (int c = 0; c < CORES; c++) begin
+          if (rtn_queue[c].size() < count) begin
+            queued = 1'b0;
+          end
+        end
+        if (queued) begin
+          return;
+        end
+        tick(1);
+      end
+      fail($sformatf("%s: returns not queued after 400 cycles", what));
+      dump_state();
+      end_run();
+    endtask
+
+    // Core c's two queued returns go out on the given edge and 1 + gap
+    // edges later. The runs space the cores further apart than that, so
+    // no two cores compete for an edge.
+    function void schedule_pair(int c, longint first, int gap);
+      rtn_queue[c][0].ready_at = first;
+      rtn_queue[c][1].ready_at = first + 1 + longint'(gap);
+      rtn_hold_core[c] = 1'b0;
+    endfunction
+
+    function void expect_probes(int c, logic [36:0] d, logic [63:0] value, int count, string what);
+      int n;
+      n = 0;
+      foreach (probe_log[i]) begin
+        if (probe_log[i].core == c && probe_log[i].dword == d) begin
+          n++;
+          if (probe_log[i].value != value) begin
+            fail($sformatf("%s: core %0d thread %0d load of %h returned %h, expected %h",
+                           what, c, probe_log[i].thread, {d, 3'b000}, probe_log[i].value, value));
+          end
+        end
+      end
+      if (n != count) begin
+        fail($sformatf("%s: %0d of %0d loads of %h on core %0d answered", what, n, count, {d, 3'b000}, c));
+      end
+    endfunction
+
+    // R9: thread 0 stores to a resident line and then loads it, so the load
+    // goes out non-installing while the line stays valid in its way. Rounds
+    // 0 to 3 return the acknowledgment first, and rounds 4 to 7 the fill
+    // first. The second order goes beyond the interface's return order,
+    // but the fill already carries the stored bytes, so every later load
+    // must still see them.
+    task race_own_load_fill(int round);
+      logic [39:0] x [CORES];
+      logic [7:0]  mask;
+      longint      t0;
+      longint      base;
+      int          gap;
+      bit          fill_first;
+      fill_first = round >= 4;
+      gap        = 3 * (round % 2);
+      mask       = (round / 2) % 2 == 0 ? 8'h0f : 8'hff;
+      for (int c = 0; c < CORES; c++) begin
+        x[c] = set_line(c, 112 + round, 120 + round);
+        push_load(c, 1, x[c], 0);
+      end
+      wait_idle(3000, "R9 warm-up");
+      for (int c = 0; c < CORES; c++) begin
+        if (!holds_line(c, line_of(x[c]))) begin
+          fail($sformatf("bench: R9 line %h not installed in core %0d", x[c], c));
+        end
+        rtn_hold_core[c] = 1'b1;
+      end
+      t0 = cycle + 4;
+      for (int c = 0; c < CORES; c++) begin
+        push_store(c, 0, x[c], rnd64(), mask, t0);
+        push_load(c, 0, x[c], t0 + 1);
+      end
+      wait_returns(2, "R9");
+
+      base = cycle + 4;
+      for (int c = 0; c < CORES; c++) begin
+        return_t q;
+        if (load_queue[c][0].size() != 1 || !load_queue[c][0][0].sent || load_queue[c][0][0].install) begin
+          fail($sformatf("R9: core %0d: load behind the thread's own store not sent as non-installing", c));
+        end
+        if (rtn_queue[c][0].packet[144:143] != 2'd1 || rtn_queue[c][1].packet[144:143] != 2'd0) begin
+          fail($sformatf("bench: R9 returns of core %0d not an acknowledgment and a fill", c));
+        end
+        if (fill_first) begin
+          q = rtn_queue[c][0];
+          rtn_queue[c][0] = rtn_queue[c][1];
+          rtn_queue[c][1] = q;
+        end
+        schedule_pair(c, base + 8 * c, gap);
+      end
+      wait_idle(3000, "R9");
+
+      // every thread of the core, then of the next core
+      probe_log.delete();
+      probe_on = 1'b1;
+      for (int c = 0; c < CORES; c++) begin
+        expect_hits[c] = 1'b1;
+        for (int t = 0; t < THREADS; t++) begin
+          push_load(c, t, x[c], 0);
+        end
+      end
+      wait_idle(3000, "R9 reload");
+      for (int c = 0; c < CORES; c++) begin
+        expect_hits[c] = 1'b0;
+        for (int t = 0; t < THREADS; t++) begin
+          push_load((c + 1) % CORES, t, x[c], 0);
+        end
+      end
+      wait_idle(3000, "R9 reload");
+      probe_on = 1'b0;
+      for (int c = 0; c < CORES; c++) begin
+        expect_probes(c, dword_of(x[c]), mem_read(dword_of(x[c])), THREADS, "R9");
+        expect_probes((c + 1) % CORES, dword_of(x[c]), mem_read(dword_of(x[c])), THREADS, "R9");
+      end
+    endtask
+
+    // R10: thread 0's full-mask store and thread 1's 4-byte store to one
+    // dword, with their acknowledgments 0 to 3 cycles apart on the return
+    // port. In rounds 4 to 7 threads 2 to 7 stream loads to the set
+    // meanwhile, two of them to the dword itself.
+    task race_ack_pair(int round);
+      logic [39:0] x [CORES];
+      logic [39:0] y [CORES];
+      logic [63:0] expected [CORES];
+      logic [7:0]  mask;
+      longint      t0;
+      longint      base;
+      int          gap;
+      bit          streaming;
+      gap       = round % 4;
+      streaming = round >= 4;
+      mask      = round % 2 == 0 ? 8'h0f : 8'hf0;
+      for (int c = 0; c < CORES; c++) begin
+        x[c] = set_line(c, 120 + round, 130 + round) + 40'(8 * (c % 2));
+        y[c] = set_line(c, 120 + round, 140 + round);
+        push_load(c, 2, x[c], 0);
+        push_load(c, 3, y[c], 0);
+      end
+      wait_idle(3000, "R10 warm-up");
+      for (int c = 0; c < CORES; c++) begin
+        if (!holds_line(c, line_of(x[c]))) begin
+          fail($sformatf("bench: R10 line %h not installed in core %0d", x[c], c));
+        end
+        rtn_hold_core[c] = 1'b1;
+      end
+      t0 = cycle + 4;
+      for (int c = 0; c < CORES; c++) begin
+        logic [63:0] first;
+        logic [63:0] second;
+        first  = rnd64();
+        second = rnd64();
+        expected[c] = merge_bytes(first, second, mask);
+        push_store(c, 0, x[c], first, 8'hff, t0);
+        push_store(c, 1, x[c], second, mask, t0 + 1);
+      end
+      wait_returns(2, "R10");
+
+      base = cycle + 12;
+      for (int c = 0; c < CORES; c++) begin
+        if (rtn_queue[c][0].packet[144:137] != {2'd1, 3'(c), 3'd0}
+            || rtn_queue[c][1].packet[144:137] != {2'd1, 3'(c), 3'd1}) begin
+          fail($sformatf("bench: R10 returns of core %0d not the acknowledgments of threads 0 and 1", c));
+        end
+        if (streaming) begin
+          for (int t = 2; t < THREADS; t++) begin
+            for (int k = 0; k < 4; k++) begin
+              push_load(c, t, t < 6 ? y[c] + 40'(8 * (k % 2)) : x[c], base + 12 * c - 8);
+            end
+          end
+        end
+        schedule_pair(c, base + 12 * c, gap);
+      end
+      wait_idle(3000, "R10");
+
+      probe_log.delete();
+      probe_on = 1'b1;
+      for (int c = 0; c < CORES; c++) begin
+        if (mem_read(dword_of(x[c])) != expected[c]) begin
+          fail($sformatf("bench: R10 L2 value of %h on core %0d is %h, expected %h",
+                         x[c], c, mem_read(dword_of(x[c])), expected[c]));
+        end
+        expect_hits[c] = 1'b1;
+        for (int t = 0; t < THREADS; t++) begin
+          push_load(c, (t + round) % THREADS, x[c], 0);
+        end
+      end
+      wait_idle(3000, "R10 reload");
+      probe_on = 1'b0;
+      for (int c = 0; c < CORES; c++) begin
+        expect_hits[c] = 1'b0;
+        expect_probes(c, dword_of(x[c]), expected[c], THREADS, "R10");
+      end
+    endtask
+
+    // Thread 0 stores on an idle core, and as soon as its store_pending is
+    // low, thread 1 and thread 0 load the dword. Thread 1 goes first in
+    // even rounds and second in odd ones.
+    task race_visible_after_ack(int round);
+      logic [39:0] x [CORES];
+      logic [63:0] value [CORES];
+      bit          done [CORES];
+      logic [7:0]  mask;
+      int          left;
+      case (round)
+        0:       mask = 8'h0f;
+        1:       mask = 8'hf0;
+        2:       mask = 8'hff;
+        default: mask = 8'h3c;
+      endcase
+      for (int c = 0; c < CORES; c++) begin
+        x[c] = set_line(c, 88 + round, 170 + round) + 40'(8 * ((c + round) % 2));
+        push_load(c, 3, x[c], 0);
+      end
+      wait_idle(3000, "visibility warm-up");
+      for (int c = 0; c < CORES; c++) begin
+        push_store(c, 0, x[c], rnd64(), mask, 0);
+        done[c] = 1'b0;
+      end
+      probe_log.delete();
+      probe_on = 1'b1;
+      left = CORES;
+      for (int n = 0; left > 0; n++) begin
+        tick(1);
+        for (int c = 0; c < CORES; c++) begin
+          if (!done[c] && op_queue[c][0].size() == 0 && store_queue[c][0].size() == 0
+              && seen_pending[c][0] === 1'b0) begin
+            value[c] = mem_read(dword_of(x[c]));
+            push_load(c, 1, x[c], round % 2 == 0 ? 0 : cycle + 2);
+            push_load(c, 0, x[c], 0);
+            done[c] = 1'b1;
+            left--;
+          end
+        end
+        if (n > 400) begin
+          fail("visibility: store_pending still high 400 cycles after the stores");
+          break;
+        end
+      end
+      wait_idle(3000, "visibility");
+      probe_on = 1'b0;
+      for (int c = 0; c < CORES; c++) begin
+        expect_probes(c, dword_of(x[c]), value[c], 2, "visibility");
+      end
+    endtask
+
     task run_races();
       rtn_delay_min = 4;
       rtn_delay_max = 12;
@@ -3231,6 +3665,15 @@ module dcu_tb;
         race_load_fill(7, 96 + r, 3 + r, 0);
       end
       race_fill_set_stores();
+      for (int r = 0; r < 8; r++) begin
+        race_own_load_fill(r);
+      end
+      for (int r = 0; r < 8; r++) begin
+        race_ack_pair(r);
+      end
+      for (int r = 0; r < 4; r++) begin
+        race_visible_after_ack(r);
+      end
       finish_run();
     endtask
 

@@ -51,6 +51,29 @@ package dcu_tb_pkg;
   localparam real RETURN_BUSY_MIN = 99.5;
 
   // ====================================================================
+  // Store streams of one core
+  // ====================================================================
+
+  localparam int  STREAM_WINDOW = 400;
+
+  // Credits back within 3 cycles and no invalidation arriving
+  localparam real STREAM_RATE_MIN = 99.0;
+
+  // Release 1.0's own rate for scattered 32-bit stores is 50 %, less a point for the window
+  localparam real SCATTERED_RATE_MIN = 49.0;
+
+  // At the interface's limits a request credit returned in cycle P + 8 is
+  // counted two edges later, so it serves one grant in 13 cycles and the
+  // 8 credits carry 61.5 % of cycles. Each invalidation takes a return
+  // cycle, and its acknowledgment takes a request cycle ahead of any
+  // store, so stores keep 4 of every 8 cycles on both ports. The
+  // acknowledgments leave in bursts of four, and stores in the other four
+  // cycles of every eight hold at most 8 credits in any 13 cycles, so the
+  // credits cost nothing more. The window can lose one burst.
+  localparam real LIMIT_RATE     = 100.0 * real'(INV_RATE_WINDOW - INV_RATE_COUNT) / real'(INV_RATE_WINDOW);
+  localparam real LIMIT_RATE_MIN = LIMIT_RATE - 100.0 * real'(INV_RATE_COUNT) / real'(STREAM_WINDOW);
+
+  // ====================================================================
   // Records
   // ====================================================================
 
@@ -80,6 +103,7 @@ package dcu_tb_pkg;
     logic [63:0]  data;
     bit           sent;
     logic [3:0]   entry;
+    longint       packet_at;
   } store_t;
 
   typedef struct {
@@ -109,6 +133,7 @@ package dcu_tb_pkg;
     int           core;
     int           thread;
     longint       xfer;
+    logic [36:0]  dword;
     logic [63:0]  value;
   } probe_t;
 
