@@ -13,7 +13,10 @@ The plan was reviewed by reading it against the requirements and
 working concrete cases through it. The findings of that review were
 fixed in the plan before design work began. A second set of cases was
 raised later, and its answers are binding parts of the specification
-and the interface.
+and the interface. The store combining of release 1.1 was reviewed in
+the same way against the released specification, interface and
+partition RTL before its RTL patch was written, and its findings are
+fixed in Clamper-DCU specification, sections 2.7, 8 and 9.
 
 A finding is rated high when its case loses data, a transfer or an
 acknowledgment, deadlocks, or misses a target, and medium when it costs
@@ -29,6 +32,8 @@ Name                                    Meaning
 ``test_...``                            a test of the Python reference model under ``tests/model``
 ``off-state``, ``parity-test`` and      a project check (Clamper-DCU specification, section 7.3)
 the like
+ECO record                              the run record of the release 1.1 partition ECO, with its synthesis count
+                                        and the floorplan check's utilization
 ======================================  ============================================================================
 
 Cases marked *model only* are exercised by the models but cannot be
@@ -249,3 +254,71 @@ The cases of the second review are listed below.
        then every credit pool checked),
        ``test_grant_to_reset_queue_returns_credit``. Not in the
        protocol models.
+
+4 Review of release 1.1
+=======================
+
+The findings of the review of release 1.1 are listed below.
+
+.. list-table:: Review of release 1.1
+   :header-rows: 1
+   :widths: 5 34 7 28 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - Line X is valid in set 5, way 2. Thread 0 stores to X word 0, a
+       hit in way 2, and then loads it. The load matches its own SAB
+       entry and is sent non-installing while its LMB entry names way
+       2. The acknowledgment returns first and merges into the row of
+       way 2 and row {5, 0}. The fill then drops that row, so every
+       later load of X word 0 returns the bytes from before the store.
+     - high
+     - Only an installing fill drops rows, in slot A, for the way that
+       its miss cleared. A non-installing fill, a load after a tag
+       parity error and a second miss to one line drop nothing.
+     - ``races`` (the R9 sequence), ``pipeline`` (a non-installing
+       fill over live rows, with its failing variant)
+   * - R10
+     - Thread 0's full-mask acknowledgment fills row R in cycle k, and
+       R is written and freed in cycle k + 1, the cycle in which
+       thread 1's 4-byte acknowledgment to the same dword merges into
+       R. Thread 1's bytes never reach the SRAM, and loads return
+       thread 0's bytes although the later store must win.
+     - high
+     - A row that takes a merge in its write cycle stays valid with the
+       merged bytes and is written again.
+     - ``races`` (the R10 sequence), ``pipeline`` (a merge in the
+       write cycle, with its failing variant)
+   * - R11
+     - The frozen partition core is 17,414 um2, filled to 51.8 %. The
+       buffer's 660 flops with their compares, muxes and repair growth
+       need more than the 209 um2 that 53 % leaves, and would put the
+       partition near 54.5 %, outside the utilization target.
+     - high
+     - ``SAB_DEPTH`` from 6 to 5, within 4 to 12, which the first
+       synthesis put about 2,600 cells lower. The partition stays near
+       22,000 cells and within 51 to 53 % of the frozen core, and 40
+       SAB entries still carry one store a cycle while acceptance to
+       merge stays under 40 cycles.
+     - the ECO record's synthesis count, and its utilization held to
+       51 to 53 % by the floorplan check
+   * - R12
+     - Each crossbar port carries one packet a cycle for the whole DCU.
+       With request credits returned at the interface's limit of 8
+       cycles, 8 credits serve 8 stores in 13 cycles and acceptance
+       falls to about 62 % whatever the combining. Acknowledgments of
+       invalidations at the L2's rate outrank stores at the request
+       port and lower it further. Short credit and L2 delays in the
+       testbench would hide both.
+     - medium
+     - The store targets hold with the core as the only source, no
+       invalidation arriving, credits returned within 3 cycles and
+       acceptance to merge under 8 x ``SAB_DEPTH`` cycles. The
+       specification also derives the rate at the interface's own
+       limits, 50 %.
+     - ``stores`` (the store-rate phases, which print their credit and
+       L2 delays), ``limit_store_accepts_pct``

@@ -17,6 +17,11 @@ acknowledgments and invalidations arrive on the crossbar return port,
 which is broadcast to all eight partitions. The register port, on its
 own clock, controls the clamps and resets of the partitions.
 
+This interface holds for releases 1.0 and 1.1. Release 1.1 combines
+stores inside the partition and changes no port, pin, packet field or
+register. Where the two releases differ in behaviour at the ports,
+both are given.
+
 Addresses are 40-bit byte addresses. An L1 line is 16 bytes and a
 dword is 8 bytes. The fields of an address are given in the table below.
 
@@ -140,13 +145,14 @@ transferred may be changed or withdrawn in the next cycle.
 Each thread has at most one request inside the partition's pipeline, so
 ``req_ready[t]`` falls in the cycle after thread t's request is
 transferred. It stays low while thread t's load miss is outstanding,
-while all ``SAB_DEPTH`` = 6 of thread t's store entries are in use, and
-while the partition holds too few request credits for the requests in
-its pipeline. It also falls for one cycle when the fill queue takes an
-SRAM slot (section 7). ``req_store_ready`` falls when the stores' share
-of the fill queue (56 entries) is used up. At ``SAB_DEPTH`` = 6 the
-stores hold at most 48 entries, so ``req_store_ready`` never falls
-while the partition runs.
+while all of thread t's ``SAB_DEPTH`` store entries are in use (6 in
+release 1.0, 5 in release 1.1), and while the partition holds too few
+request credits for the requests in its pipeline. It also falls for one
+cycle when the fill queue takes an SRAM slot (section 7).
+``req_store_ready`` falls when the stores' share of the fill queue (56
+entries) is used up. The stores hold at most 48 entries at a depth of 6
+and 40 at a depth of 5, so ``req_store_ready`` never falls while the
+partition runs.
 
 A load that hits is answered four cycles after it is transferred (on
 the fourth rising edge after the transfer cycle). A load that misses is
@@ -154,7 +160,9 @@ answered when its fill is replayed. Responses of different threads can
 come in any order, and each thread gets its responses in request order.
 Stores are not answered. ``store_pending[t]`` is high from the cycle
 after a store of thread t is transferred until its last acknowledgment
-has been replayed.
+has been replayed. In release 1.1 the acknowledgment of a store that
+hit is replayed when it is merged into the partition's combining
+buffer, which takes no SRAM slot.
 
 ``rsp_error`` is high on a response whose lookup found a tag parity
 error in a valid way of its set. The ways in error are invalidated and
@@ -387,8 +395,10 @@ address or resource.
    store then load of one line, one thread          The load misses even if the L1 holds the line. It is sent to the
                                                     L2 as a non-allocating load behind the store and returns the
                                                     stored data.
-   two threads store to one dword                   Both reach the L2 in transfer order. The later one wins in the
-                                                    L2, and in the L1 when both hit.
+   two threads store to one dword                   The L2's order decides, in the L2 and in every L1 that keeps the
+                                                    line (section 8.2).
+   load against a store of another thread           The load returns the bytes from before or after the store, all or
+                                                    none of them (section 8.1).
    store to a line with a load miss outstanding     The load miss is marked. Its fill answers the load and is not
                                                     installed.
    store in the pipeline while a fill of its        The fill is not installed. A store that hit earlier is unaffected.
@@ -404,17 +414,23 @@ address or resource.
    invalidation of an old line against a miss       The miss is marked, because an invalidation compares set and way
    that took its set and way for a new line         only. Its fill answers the load and is not installed.
    invalidation against an acknowledgment           A marked entry does not write the L1. Not visible at the ports.
+   invalidation against combining rows of its set   In release 1.1 the rows stay until the way's next installing fill
+   and way                                          drops them, and no load uses them. Not visible at the ports.
+   fill against combining rows of its set and way   In release 1.1 an installing fill drops them, and a non-installing
+                                                    fill keeps them. Not visible at the ports.
    invalidation against an allocation or a          The cleared way drops out of the request's lookup. A store whose
    request in the pipeline                          way was cleared allocates as a miss, and a load miss whose
                                                     chosen way was cleared allocates marked.
    invalidation after a load hit's lookup           The response carries the data read at the lookup. The
                                                     acknowledgment may reach the crossbar before the response.
    fill replay against core access                  Replay takes SRAM slots. Core ready falls one cycle ahead of a
-                                                    taken slot, and the order between them is free.
+                                                    taken slot, and the order between them is free. In release 1.1
+                                                    the combining buffer's row writes take only slots that traffic
+                                                    leaves, except an eviction that the queue's head waits for.
    SAB of a thread full                             That thread's ready falls until an acknowledgment is replayed.
    LMB entry busy                                   That thread's ready falls until its fill is replayed.
-   fill queue store share full                      ``req_store_ready`` falls. Loads go on. Not reachable at
-                                                    ``SAB_DEPTH`` = 6.
+   fill queue store share full                      ``req_store_ready`` falls. Loads go on. Not reachable at a
+                                                    ``SAB_DEPTH`` of 6 or 5.
    top request queue full                           All ready signals of the core fall.
    crossbar request credits used up                 No load or store is granted. Acknowledgments go on.
    request credits returned later than              A load or store can wait longer than ``REQ_WAIT_MAX``, and after
@@ -428,11 +444,96 @@ address or resource.
    returns after a partition reset                  None can arrive. The partition leaves reset only when drained.
    ===============================================  =================================================================
 
-The marks in the two rows not visible at the ports never change what a
-port shows (Clamper-DCU specification, section 2.7), so a testbench
-cannot observe them.
+The marks and the combining rows in the rows not visible at the ports
+never change what a port shows (Clamper-DCU specification, section
+2.7), so a testbench cannot observe them.
 
-8 Partition boundary
+8 Stores
+========
+
+8.1 Visibility
+--------------
+
+The bytes of a store of thread t reach the loads of each core as
+listed below. A load is looked up in its P1 cycle (Clamper-DCU
+specification, section 2.4). In both releases a load returns either
+all or none of the bytes of one store.
+
+.. table:: Visibility of a store of thread t
+
+   ====================  =========================================  ==================================================
+   Loads of              Release 1.0                                Release 1.1
+   ====================  =========================================  ==================================================
+   thread t              every load transferred after the store     as in release 1.0
+   other threads of      every load looked up after the cycle in    every load looked up after the cycle in which the
+   the same core         which the acknowledgment writes its data   acknowledgment merges, and a load looked up in that
+                         row                                        cycle or the one before when the buffer held bytes
+                                                                    of an earlier store to the dword at that lookup
+   other cores           through the L2, once the invalidation      as in release 1.0
+                         that the store caused is applied
+   ====================  =========================================  ==================================================
+
+At the ports, every load of the core transferred on or after the edge
+at which ``store_pending[t]`` is seen low returns the stored bytes or
+newer ones, in both releases. Until then a load of another thread of
+the core may return the bytes from before the store.
+
+8.2 Order of stores to one dword
+--------------------------------
+
+When two threads store to one dword, each byte ends with the value of
+the last store in the L2's order whose mask covers it, in the L2 and in
+every L1 that keeps the line. Stores of one core reach the L2 in
+transfer order, because the top queue keeps each core's order, and the
+L2 answers them in that order. Their acknowledgments are replayed in
+arrival order. In release 1.1 they merge in arrival order and a later
+merge overwrites the earlier one's bytes under its own mask, also when
+it falls in the cycle in which the row is written. Stores of two cores
+are ordered by the L2, and the later store's invalidations (section 5)
+remove the other core's copy before it is acknowledged. A load between
+the two stores may return the bytes of either, as section 8.1 allows.
+
+8.3 Store rates
+---------------
+
+The rates below are targets of release 1.1 for one core that offers a
+store in every cycle, given as the share of cycles in which a store is
+accepted. The first three hold while the core is the only source of
+loads and stores on both crossbar ports, no invalidation arrives, the
+crossbar returns every request credit within 3 cycles of its packet
+and the L2 acknowledges each store in time for it to be merged less
+than 8 x ``SAB_DEPTH`` = 40 cycles after its transfer.
+
+.. table:: Store rates of release 1.1
+
+   ===============================================  ==========================  ===================================
+   Case                                             Rate                        Figure
+   ===============================================  ==========================  ===================================
+   32-bit stores from eight threads, each to        at least 99 %               ``stream_store_accepts_pct``
+   consecutive addresses of resident lines
+   the same with full masks                         at least 99 %               ``stream_full_store_accepts_pct``
+   32-bit stores to resident lines, each to         at least release 1.0's,     ``scattered_store_accepts_pct``
+   another dword                                    about 50 %
+   the first case with request credits returned     50 %, derived               ``limit_store_accepts_pct``
+   at P + 8 and invalidations at the L2's full
+   rate in bursts of four every eight cycles
+   ===============================================  ==========================  ===================================
+
+In the fourth case the core is still the only source of loads and
+stores, the invalidations name no line that it stores to, and 80 cycles
+are allowed from transfer to merge, which the 40 entries cover at one
+store in two cycles. At these limits the credit rule of section 4 lets the
+eight request credits carry at most 8 stores in 13 cycles (62 %), and
+acknowledgments, which outrank stores, take up to 4 of every 8
+request-port cycles at the rate of section 5. A store that waits for a
+free cycle keeps its credit, so the two limits do not multiply and the
+rate settles at 50 % (Clamper-DCU specification, section 9.5). Other
+timings of the invalidations within the rate can give a few percent
+less. Release 1.0's figure ``partial_store_accepts_pct``, 32-bit
+stores with one in five invalidating the writer's copy, keeps its name
+and meaning.
+
+9 Partition boundary
 ====================
 
 The partition ``dcu_part`` is hardened once and placed eight times. Its

@@ -52,6 +52,11 @@ scan shift                  10 ns on both clocks
 clock uncertainty           33 ps setup, 8 ps hold, at every corner
 modes                       ``func`` and ``shift``
 throughput                  one load or store accepted per partition per cycle
+store stream (1.1)          at least 99 % of 32-bit stores accepted, eight threads each storing to
+                            consecutive addresses of resident lines, a store offered every cycle
+full-mask stream (1.1)      at least 99 % of full-mask stores accepted in the same stream
+scattered stores (1.1)      32-bit stores to resident lines, each to another row, accepted at least
+                            as often as in release 1.0
 invalidation                valid bits cleared and entries marked within five ``clk_core`` edges
 partition utilization       52 %
 routing layers              partition up to M6, top up to M7, M8 and M9 for power only
@@ -61,22 +66,46 @@ bump pitch                  50 um for VDD, VDD_CL and VSS
 scan chains                 every chain within one supply and one clock
 ==========================  ==========================================================================
 
+The store rates are targets of release 1.1 and hold under the
+conditions of section 9.5.
+
 1.3 Parameters
 --------------
 
-The parameters below size the design. The crossbar credits, the
-responder queue and the top request queue are given in Clamper-DCU
-interface.
+The parameters below size the design in each release. The crossbar
+credits, the responder queue and the top request queue are given in
+Clamper-DCU interface.
 
-======================  =======  ====================================================================
-Parameter               Value    Use
-======================  =======  ====================================================================
-``SAB_DEPTH``           6        store-acknowledgment entries per thread, 4 to 12 (section 8)
-``FILLQ_DEPTH``         64       fill-queue entries per partition
-``FILLQ_LOAD_SHARE``    8        fill-queue entries kept for load misses
-``INV_GUARD``           4        cycles after a partition reset in which ``inv_done`` is forced
-``AGE_LIMIT``           64       cycles after enqueue at which a queue head joins the aged class
-======================  =======  ====================================================================
+======================  =====  =====  ================================================================
+Parameter               1.0    1.1    Use
+======================  =====  =====  ================================================================
+``SAB_DEPTH``           6      5      store-acknowledgment entries per thread, 4 to 12 (section 8)
+``COMBINE_ROWS``        none   8      rows of the store-combining buffer (section 9)
+``FILLQ_DEPTH``         64     64     fill-queue entries per partition
+``FILLQ_LOAD_SHARE``    8      8      fill-queue entries kept for load misses
+``INV_GUARD``           4      4      cycles after a partition reset in which ``inv_done`` is forced
+``AGE_LIMIT``           64     64     cycles after enqueue at which a queue head joins the aged class
+======================  =====  =====  ================================================================
+
+1.4 Releases
+------------
+
+Release 1.0 is the signed-off design. Release 1.1 adds store combining
+to the partition (section 9) and lowers ``SAB_DEPTH`` to 5 to pay for
+it. A statement that names no release holds for both.
+
+Release 1.1 is made as an ECO of the signed-off 1.0 partition inside
+its frozen outline. The die, the core area, the pins, the macro places
+and the power grid of ``dcu_part`` are kept, so the top keeps its
+floorplan and takes the new partition views. The 1.0 RTL and scripts
+stay as they are and still build release 1.0. The RTL change is a
+patch applied to a copy, and an ECO stage on the routed 1.0 partition
+database brings in the changed logic, places it, connects its flops to
+the clock tree, repairs timing and reroutes. The top gets an ECO stage
+of its own only where the boundary needs one. Each level's ECO has its
+own sign-off configuration with the same limits, a table of what is
+frozen (outline and pins at the partition, logic, outline and pins at
+the top) and its own store-rate target.
 
 2 Function
 ==========
@@ -91,7 +120,8 @@ partition top.
 Unit             Function
 ===============  ==========================================================================================
 ``part_pipe``    core request capture, SRAM access, tag compare with parity, way select, hit response,
-                 miss and store allocation, per-thread ready
+                 miss and store allocation, per-thread ready, and in 1.1 the load's compare with the
+                 combining buffer and its byte overlay
 ``part_valid``   128 x 4 valid bits in flops, read by set, cleared by up to four pairs a cycle, set by
                  fill replay
 ``part_lmb``     load-miss buffer, one entry per thread, holding the line address, requested word, set,
@@ -99,9 +129,10 @@ Unit             Function
 ``part_sab``     store-acknowledgment buffer, ``SAB_DEPTH`` entries per thread, each holding the dword
                  address, byte mask, data, hit flag, set, way and mark
 ``part_inv``     invalidation matcher, four set-and-way pairs against the valid bits, all
-                 ``8 + 8 x SAB_DEPTH`` entries and the requests in P1 to P3, in one cycle
+                 ``8 + 8 x SAB_DEPTH`` entries (56 in 1.0, 48 in 1.1) and the requests in P1 to P3, in
+                 one cycle
 ``part_fillq``   fill queue, payload in two SRAMs and headers in flops, replayed in arrival order, with a
-                 one-row merge buffer
+                 one-row merge buffer in 1.0 and the combining buffer of section 9 in 1.1
 ``part_req``     request formatting, credit counters for the top queue and the fill queue
 ``part_rtn``     return bus capture, classification, and the drop of fills and acknowledgments with epoch 1
 ===============  ==========================================================================================
@@ -167,9 +198,9 @@ Stage  Work
 P0     the core request is registered at the partition pins
 P1     SRAM addresses are applied from the P0 flops, both tag SRAMs are read, all four data SRAMs are
        read for a load (none for a store), and the valid bits, the thread's own SAB entries and the
-       LMB are compared
+       LMB are compared, in 1.1 also a load's row number with the combining buffer
 P2     the SRAM outputs arrive about 218 ps after the clock, tags and parity are checked and a way
-       is selected
+       is selected, and in 1.1 a matching row's bytes are laid over the data (section 9.4)
 P3     a hit response is registered, or an LMB or SAB entry is allocated and the request is
        registered toward the top queue
 =====  ==============================================================================================
@@ -221,7 +252,7 @@ that traffic does not leave, every thread's ready falls for one cycle,
 one cycle ahead, which empties the slot. An installing fill steals in
 the same way for its second slot while it takes the first.
 
-The replay operations use the slots below.
+In release 1.0 the replay operations use the slots below.
 
 ======================================  ====================  ===================================================
 Operation                               Slot                  Work
@@ -254,6 +285,34 @@ acknowledgment write updates it, and every fill row write and every
 reset empties it. Consecutive partial acknowledgments to one row
 therefore share a single read.
 
+Release 1.1 replaces the merge buffer with the combining buffer of
+section 9, and an acknowledgment no longer writes the data SRAMs
+itself. The fill rows of the table above stand, and slot A also drops
+rows of the buffer (section 2.7). The other operations of release 1.1
+use the slots below.
+
+==========================================  ============================  ===========================================
+Operation                                   Slot                          Work
+==========================================  ============================  ===========================================
+acknowledgment of a hit, unmarked entry     none                          bytes merged into the row of its way and
+                                                                          row number, or into a free row, entry freed
+acknowledgment of a miss or a marked entry  none                          entry freed
+full-row write                              one, empty or store           row written, then freed
+eviction of a full row                      one, empty or store           row written, then freed
+eviction of a partial row                   two, empty or store           row read and filled with the SRAM bytes
+                                                                          outside its mask, then written as a full
+                                                                          row and freed
+drain of a partial row                      one empty, fill queue empty   row read and filled in the same way, then
+                                                                          written as a full row
+==========================================  ============================  ===========================================
+
+Slots go first to the needs of the head of the queue, then to full-row
+writes, oldest row first, and last to drains. The head's needs are the
+slots of a fill and those of an eviction that the head's acknowledgment
+waits for, and the head takes them as in release 1.0, stealing where
+traffic does not leave them. Full-row writes and drains use only the
+slots that traffic and the head leave, and never lower ready.
+
 2.6 Fill queue and credits
 --------------------------
 
@@ -266,10 +325,13 @@ behind stores, and threads share the 56 unevenly. A store takes its
 share entry when it is accepted into P0, so stores in P0 to P3 count
 against the share together with the SAB entries held.
 
-At ``SAB_DEPTH`` = 6 the stores can hold at most 48 entries, fewer than
-the share, so ``req_store_ready`` never falls. The share limit first
-takes effect at a depth of 8. At a depth of 7 the SAB and LMB fill the
-queue exactly.
+In release 1.0, at ``SAB_DEPTH`` = 6, the stores can hold at most 48
+entries, fewer than the share, so ``req_store_ready`` never falls. In
+release 1.1, at a depth of 5, they hold at most 40 against the share of
+56, and it never falls either. An acknowledgment of 1.1 leaves the
+queue and frees its SAB entry at its merge, so the count is the same as
+in 1.0. The share limit first takes effect at a depth of 8. At a depth
+of 7 the SAB and LMB fill the queue exactly.
 
 ``REQ_QUEUE_DEPTH`` = 9 covers the credit loop of the top queue, which
 is nine cycles long, so one core alone can send a request every cycle.
@@ -348,6 +410,37 @@ sets the valid bit, so an unmarked acknowledgment can only write a way
 whose valid bit is clear. The clearing of the requests in P1 and P2 is
 likewise covered by the P3 recheck. Both are kept as a second guard,
 and the pipeline model finds no failure with either removed.
+
+In release 1.1 the combining buffer of section 9 follows the rules
+below.
+
+* Acknowledgments take effect in arrival order, as in release 1.0. A
+  later merge overwrites the bytes of an earlier one under its own
+  mask, so a dword that two threads store ends with the bytes of the
+  L2's order.
+* Only an installing fill drops rows. In slot A, before its first data
+  row is written, it drops every row of its set and way, a row between
+  its read and its write included. That way was cleared
+  when the load miss chose it, so its rows hold only bytes that the L2
+  already has.
+* A non-installing fill drops nothing, because its LMB entry can name a
+  way that is still valid: a load sent past its own thread's store, a
+  load after a tag parity error, or a second miss to one line.
+* An invalidation and a tag parity error leave the buffer alone. The
+  way's valid bit is clear, so no load uses its rows, and the next
+  installing fill of that way drops them. An eviction that writes such
+  a row writes a cleared way, which that fill rewrites in full.
+* A load sees either all or none of the bytes of one acknowledgment,
+  and sees every acknowledgment merged before its P1 cycle
+  (section 9.4).
+* A partition reset empties the buffer, and so does a ``clk_core``
+  reset. With VDD_CL off its contents are lost with the L1. The rows
+  hold only acknowledged bytes, which the L2 holds too.
+
+The argument for the marks of SAB entries stands in release 1.1. An
+unmarked acknowledgment of a way whose valid bit is clear merges into
+a row of that way, and that way's next installing fill drops the row in
+slot A before it writes and before it sets the valid bit.
 
 2.8 Request arbiter
 -------------------
@@ -917,9 +1010,15 @@ Run                Content
                    It prints ``FIGURE return_busy_pct`` and fails below 99.5.
 ``stores``         stores from every core to shared lines, one core storing every cycle, and sustained
                    32-bit stores to consecutive addresses with their acceptance rate
+                   (``FIGURE partial_store_accepts_pct``, one store in five invalidating the writer's
+                   copy). For release 1.1 it adds the store-rate phases of section 9.5, which print their
+                   request-credit and L2 delays with each figure, and ``FIGURE limit_store_accepts_pct``.
 ``races``          full SABs, store then load, a victim with stores to its set, misses meeting stores and
                    misses on one line or set, each at spacings of 1, 2 and 3 cycles, a store and a second
-                   load across a fill's install, and fills to one set under a stream of stores
+                   load across a fill's install, and fills to one set under a stream of stores. For
+                   release 1.1 it adds the R9 sequence (a non-installing fill of a line whose acknowledged
+                   store sits in a row) and the R10 sequence (two threads' acknowledgments to one dword
+                   on consecutive cycles, the first full-mask, then a load)
 ``invalidate``     loads at every offset after an invalidation launch, printing
                    ``FIGURE inv_latency_max_cycles``, and an invalidation swept over every cycle of a fill
 ``full``           full SAB, LMB, fill-queue share and top queue, and request credits withheld for 1,500
@@ -962,6 +1061,13 @@ model cycle by cycle. Four variants, each without one rule, give the
 counterexamples kept in ``tests/cases``. A separate Python model of the
 port behaviour, with the arbiter of section 2.8 and its wait bound,
 has its tests under ``tests/model``.
+
+For release 1.1 the ``pipeline`` model gains the combining buffer with
+data values, a non-installing fill whose way holds live rows and a
+merge in a row's write cycle, and it is run again before the RTL patch
+is written. Two more variants must fail, one in which a non-installing
+fill drops rows and one in which a row that takes a merge in its write
+cycle is freed.
 
 7.3 Project checks
 ------------------
@@ -1034,11 +1140,39 @@ Depth        Cells
 8            26,600
 ===========  ===========
 
-Depth 6 is nearest, so ``SAB_DEPTH`` is 6. The flow's synthesis of the
-committed RTL at that depth (``make synth-part``) gives about 21,500
-cells, of which about 18,700 are not buffers or inverters, and about
-7,800 registers. At this depth the stores cannot use up their share of
-the fill queue (section 2.6), so ``req_store_ready`` never falls.
+Depth 6 is nearest, so release 1.0 sets ``SAB_DEPTH`` to 6. The flow's
+synthesis of the committed RTL at that depth (``make synth-part``) gives
+about 21,500 cells, of which about 18,700 are not buffers or inverters,
+and about 7,800 registers. At this depth the stores cannot use up their
+share of the fill queue (section 2.6), so ``req_store_ready`` never
+falls.
+
+Release 1.1 adds the combining buffer of section 9. Its eight rows of
+83 bits (valid bit, way, row number, data and mask) take 664 flops,
+and with their allocation order, the compares of the loads and the
+merges and the overlay select they come to about 2,000 cells by
+estimate. The partition must still fit its frozen core of
+17,414 um2 at 51 to 53 %, so release 1.1 sets ``SAB_DEPTH`` to 5, which
+the first synthesis put 2,600 cells below depth 6. The partition of
+1.1 is then about 22,000 cells (20,500 at depth 5 in the first
+synthesis, and 2,000 for the buffer), some 600 fewer than at depth 6. Its utilization
+is derived below from the final 1.0 database, at about 0.23 um2 a cell
+(section 4.1).
+
+.. code-block:: text
+
+   release 1.0            51.8 % of 17,414 um2          9,020 um2   (209 um2 below 53 %)
+   buffer at depth 6      + 2,000 x 0.23 = + 460 um2    9,480 um2   ~54.4 %
+   depth 6 to 5           - 2,600 x 0.23 = - 600 um2    8,880 um2   ~51.0 %
+
+Depth 6 with the buffer would miss the target. At depth 5 the partition
+lands near the lower edge of the band, which leaves the ECO's timing
+repair room to grow. Forty SAB entries still carry one store a cycle
+(section 9.5), and the stores cannot use up their share of the fill
+queue.
+
+At release 1.1 synthesis gives *N* cells (figure to be entered from the
+ECO record).
 
 The estimate of 15,000 cells for the top is below what its storage
 needs. Each request queue holds ``REQ_QUEUE_DEPTH`` = 9 entries of 118
@@ -1075,3 +1209,175 @@ of the queue storage, and under the limit of 30,000 cells by about
 4,300. The flow's synthesis of the RTL with the yield of section 2.8
 gives 25,775 cells without buffers and ties, with the same 11,929
 registers.
+
+9 Store combining (release 1.1)
+===============================
+
+9.1 Combining buffer
+--------------------
+
+In release 1.0 every acknowledgment of a hit writes its data row as it
+leaves the fill queue, and a partial mask needs the row read first. A
+core whose threads store 32-bit words to consecutive addresses of lines
+they hold therefore needs up to two SRAM slots per acknowledgment and
+is accepted on one half to two thirds of cycles, depending on how often
+consecutive acknowledgments share a row. Release 1.1 merges
+acknowledgments into a combining buffer of ``COMBINE_ROWS`` = 8 rows in
+the replay engine, one for each thread that streams stores, and writes
+a row to its SRAM only when its mask is full or the row is evicted.
+
+A row holds the fields below.
+
+=========  ====  ==============================================================
+Field      Bits  Content
+=========  ====  ==============================================================
+valid      1     the row holds merged bytes
+way        2     way of the data SRAM
+row        8     data SRAM row, the set and the dword within the line
+                 (``addr[10:3]``)
+data       64    the merged bytes
+mask       8     one bit for each byte merged
+=========  ====  ==============================================================
+
+No two valid rows hold the same way and row number. The rows are also
+kept in allocation order. A row takes the youngest place when it is
+allocated from free and keeps its place while it stays valid. Freeing a
+row clears its valid bit only. The rules that keep the buffer coherent,
+its drops and its resets are given in section 2.7, and the slots that
+it uses in section 2.5.
+
+9.2 Acknowledgments
+-------------------
+
+An acknowledgment at the head of the fill queue reads its SAB entry's
+hit, way and mark as in release 1.0. For a hit and an unmarked entry it
+merges the entry's data under the entry's byte mask into the valid row
+with its way and row number, or takes a free row when none matches.
+The merge takes one cycle and no SRAM slot, and at most one
+acknowledgment merges in a cycle. The SAB entry is freed on the edge
+that ends the merge cycle, so ``store_pending`` can fall then, and the
+acknowledgment leaves the queue. An acknowledgment of a miss or of a
+marked entry frees its entry as in release 1.0.
+
+When no row matches and none is free, the acknowledgment waits at the
+head while the oldest row is evicted, and then takes that row. The
+queue behind it waits as it waits behind a fill.
+
+9.3 Row writes, eviction and drain
+----------------------------------
+
+A row whose mask is full is written in the next empty or store slot and
+is then freed. A row that takes a merge in the cycle of its write stays
+valid with the merged bytes and is written again, because the write
+carries the bytes from before that merge.
+
+An eviction takes the oldest row. A full row is written in one slot. A
+partial row is read in one slot, and its data arrives in the next cycle
+like a load's. It fills only the bytes outside the row's mask as the
+mask stands after any merge of that cycle, so a merge during the read
+is never overwritten. The row, now full, is written in a second slot
+and freed. Both slots are needs of the head.
+
+While the fill queue is empty, partial rows are drained oldest first.
+A drained row is read in an empty slot, filled in the same way and then
+written as a full row. Draining leaves rows free for later
+acknowledgments, which then need no eviction.
+
+A row is freed only on the edge that ends its write or a fill's slot A,
+and neither slot holds a load in P1. A load in P2 therefore never finds
+the row that it matched in P1 reallocated.
+
+9.4 Loads
+---------
+
+A load compares its row number with every valid row in P1. In P2 the
+matching row of the way that hits lays its bytes over that way's SRAM
+data under the row's mask. The bytes and the mask are taken from the
+row's next state, so a merge in the load's P1 or P2 cycle into a row
+that it matched in P1 is seen. A row that a merge allocates in the
+load's P1 cycle was not valid at the compare and is not seen.
+
+A load therefore sees every acknowledgment merged before its P1 cycle,
+and one merged in its P1 or P2 cycle into a row that it matched in P1.
+It sees either all or none of the bytes of one acknowledgment, because
+an acknowledgment changes one row in one cycle. The bytes of a row are
+seen by every thread's loads from the cycle after the merge at the
+latest. A fill's requested word comes from the L2, which already holds
+every acknowledged byte, and is not overlaid.
+
+9.5 Store rates
+---------------
+
+The store targets of section 1.2 hold under the conditions below. The
+``stores`` run prints its request-credit and L2 delays with each
+figure.
+
+* The core under test is the only source of loads and stores on both
+  crossbar ports, and no invalidation arrives.
+* The crossbar returns each request credit within 3 cycles of its
+  packet.
+* The L2 acknowledges each store early enough that it merges less than
+  8 x ``SAB_DEPTH`` = 40 cycles after the core's transfer.
+
+The rates derived below and the figures that the testbench prints are
+listed in the table.
+
+=============================================  ===================================  ==========
+Case                                           Figure                               Derived
+=============================================  ===================================  ==========
+32-bit stream, eight threads each storing to   ``stream_store_accepts_pct``         100 %
+consecutive addresses of resident lines
+full-mask stream                               ``stream_full_store_accepts_pct``    100 %
+32-bit stores to resident lines, each to       ``scattered_store_accepts_pct``      50 %
+another row
+32-bit stream at the interface's own limits    ``limit_store_accepts_pct``          50 %
+=============================================  ===================================  ==========
+
+The figure ``partial_store_accepts_pct`` of release 1.0, 32-bit stores
+with one in five invalidating the writer's copy, keeps its name and
+meaning.
+
+At one store a cycle every cycle is a store slot. In the 32-bit stream
+the second store of a thread to a dword fills its row, which is written
+in the next store slot, so the buffer needs one slot in every two
+cycles. A full row is written in the cycle after it fills, before its
+thread's next acknowledgment, so each thread holds at most one row. The
+eight rows therefore never run out, and no acknowledgment waits for an
+eviction. In the full-mask stream every acknowledgment fills its row, which takes
+one slot for each store against one slot each cycle.
+
+The request side carries one store a cycle under the same conditions.
+The top queue's nine credits cover its nine-cycle loop (section 2.6). A
+crossbar credit returned within 3 cycles is granted again 5 + 3 = 8
+cycles after its last grant (section 2.8), so the eight credits carry a
+store every cycle. Each of the eight threads then stores every eighth
+cycle on average, and its five SAB entries cover 40 cycles from
+acceptance to merge. The
+stores hold at most 40 entries of the fill queue's share of 56.
+
+Scattered stores never complete a row. Once all eight rows are partial,
+every acknowledgment evicts the oldest with a read and a write, two
+slots, while its store left one. The head steals the other, so a store
+is accepted in every second cycle. Release 1.0 spends the same two
+slots on each such acknowledgment, because its merge buffer never hits,
+so the rate is the same as in 1.0.
+
+At the interface's own limits the request port bounds the rate. These
+are request credits returned at P + ``REQ_CREDIT_RETURN`` = P + 8 and
+invalidations, outside the lines stored to, at the L2's full rate of
+``INV_RATE_COUNT`` = 4 in any ``INV_RATE_WINDOW`` = 8 cycles (Clamper-DCU
+interface, sections 4 and 5). A credit can then be granted again 13
+cycles after its last grant (section 2.8), so the eight credits carry at most 8 stores in 13
+cycles, 62 %. The acknowledgments of the invalidations take up to 4 of
+every 8 request-port cycles and outrank stores, which leaves at most
+50 %. A store that waits for a free cycle keeps its credit, so the two
+limits do not multiply. With the invalidations in bursts of four in
+every eight cycles, as the ``stores`` run sends them, the four stores
+granted in one gap between bursts get their credits back 13 cycles
+later, mostly inside a burst, and use them in the next gap. The rate
+settles at 4 stores in 8 cycles, 50 %. The return port then carries 4
+invalidations and 4 acknowledgments in every 8 cycles, so it does not
+lower the figure, and at one store in two cycles the 40 SAB entries
+allow 80 cycles from acceptance to merge. Other timings of the
+invalidations within the rate can return more credits inside bursts
+and give a few percent less, so the figure holds for the bursts only.
