@@ -182,11 +182,15 @@ export FAST_LIBS TYPICAL_LIBS EXTRACTION_RULES
 
 BACKEND_COMMON := flow/corners.tcl flow/clock_report.tcl $(PART_SETTINGS) $(PART_SDC)
 
+# An ECO matches the start's register latency at this stage.
+PART_MATCH_REPORT := $(if $(PART_START_DB),$(dir $(PART_START_DB))reports/cts_clock.rpt)
+
 $(PART)/cts.key: $(PART)/4_place.odb FORCE
-	$(call write_key,$(PART_ENV) threads $(PNR_THREADS),$(filter-out FORCE,$^) $(BACKEND_COMMON) flow/cts.tcl)
+	$(call write_key,$(PART_ENV)$(if $(PART_MATCH_REPORT), CLOCK_MATCH_REPORT=$(PART_MATCH_REPORT)) threads $(PNR_THREADS),$(filter-out FORCE,$^) \
+	    $(BACKEND_COMMON) flow/cts.tcl $(if $(PART_MATCH_REPORT),$(PART_MATCH_REPORT) flow/clock_match.tcl))
 
 $(PART)/5_cts.odb: $(PART)/cts.key
-	$(PART_ENV) $(call PNR_RUN,flow/cts.tcl,$(PART)/cts.log)
+	$(PART_ENV) $(if $(PART_MATCH_REPORT),CLOCK_MATCH_REPORT=$(PART_MATCH_REPORT)) $(call PNR_RUN,flow/cts.tcl,$(PART)/cts.log)
 	cat $(PART)/reports/cts_summary.rpt $(PART)/reports/cts_clock.rpt
 
 $(PART)/groute.key: $(PART)/5_cts.odb FORCE
@@ -318,13 +322,15 @@ SIGNOFF_J  ?= 4
 SIGNOFF_FLAGS ?=
 CI_CHECKS  ?= lock,design,bench,mutants
 
-.PHONY: ci ci-bench ci-early ci-model
+.PHONY: ci ci-bench ci-early ci-eco ci-model
 
-ci: ci-bench ci-flow equiv-part ci-early ci-model
+ci: ci-bench ci-flow equiv-part ci-early ci-eco ci-model
 
-ci-bench:
-	$(SIGNOFF) run signoff/dcu_part.toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_part
-	$(SIGNOFF) run signoff/dcu_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_top
+# The bench and mutants run on the release 1.1 RTL. On release 1.0 the
+# stores run fails by design, below its stream_store_accepts_pct floor.
+ci-bench: eco-rtl
+	$(SIGNOFF) run signoff/dcu_part_eco.toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_part
+	$(SIGNOFF) run signoff/dcu_top_eco.toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_top
 
 ci-early: $(PART)/4_place.odb $(TOP)/synth.v
 	$(SIGNOFF) run signoff/dcu_part.toml --early $(PART)/4_place.def -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_part_early

@@ -50,18 +50,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=throughput",
-      "+test=workload",
-      "+test=stores",
-      "+test=races",
-      "+test=invalidate",
-      "+test=full +seed=5",
-      "+test=full +seed=8",
-      "+test=resets",
-      "+test=power",
-      "+test=random +seed=1",
-      "+test=sweep",
-      "+test=request_wait"
+      "+test=throughput +release=1.1",
+      "+test=workload +release=1.1",
+      "+test=stores +release=1.1",
+      "+test=races +release=1.1",
+      "+test=invalidate +release=1.1",
+      "+test=full +seed=5 +release=1.1",
+      "+test=full +seed=8 +release=1.1",
+      "+test=resets +release=1.1",
+      "+test=power +release=1.1",
+      "+test=random +seed=1 +release=1.1",
+      "+test=sweep +release=1.1",
+      "+test=request_wait +release=1.1"
     ],
     "seconds": 20
   },

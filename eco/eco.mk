@@ -23,7 +23,7 @@ ECO_TOP     := $(patsubst %,$(ECO_SRC)/%,$(sort $(filter rtl/top/%,$(ECO_RTL_IN)
 # Patched RTL
 # ----------------------------------------------------------------------
 
-.PHONY: eco-rtl eco-part eco-top eco-views-part
+.PHONY: eco-rtl eco-part eco-top ci-eco
 
 eco-rtl: $(ECO_SRC)/rtl.stamp
 
@@ -49,11 +49,17 @@ $(ECO_SRC)/rtl.stamp: $(ECO_SRC)/rtl.key
 
 # The sub-make sees the patched copy as the RTL of both levels, and the
 # released databases as the start of each ECO stage.
+ECO_SETTINGS := $(ECO_DIR)/dcu_part_settings.tcl
 ECO_MAKE = $(MAKE) BUILD=$(ECO_DIR) \
            COMMON_RTL="$(ECO_COMMON)" PART_SOURCES="$(ECO_PART)" TOP_SOURCES="$(ECO_TOP)" \
-           PART_START_DB=$(PART)/8_final.odb TOP_START_DB=$(TOP)/7_eco.odb
+           PART_SETTINGS=$(ECO_SETTINGS) PART_START_DB=$(PART)/8_final.odb TOP_START_DB=$(TOP)/7_eco.odb
 
-eco-part: eco-rtl $(PART)/final.gds
+# The partition's settings with the ECO's added after them
+$(ECO_SETTINGS): $(PART_SETTINGS) flow/dcu_part/eco_settings.tcl
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+eco-part: eco-rtl $(ECO_SETTINGS) $(PART)/final.gds
 	$(ECO_MAKE) finish-part views-part eco-compare-part
 
 eco-top: eco-part $(TOP)/final.gds
@@ -79,3 +85,8 @@ eco-checks:
 	$(ECO_MAKE) eco-compare-part || status=1; \
 	$(ECO_MAKE) targets-final TOP_SIGNOFF_CONFIG=signoff/dcu_top_eco.toml || status=1; \
 	exit $$status
+
+# CI: the ECO partition from the released routed partition through
+# placement, with the same checks and proof as release 1.0
+ci-eco: eco-rtl $(ECO_SETTINGS) $(PART)/final.gds
+	$(ECO_MAKE) ci-flow equiv-part

@@ -43,11 +43,16 @@ puts "cts: clock pins of [dict size $sram_clock_pins] SRAMs held off the tree"
 # Clock tree
 # ----------------------------------------------------------------------
 
+set cts_options {}
+if {[info exists clock_cluster_size]} {
+    lappend cts_options -sink_clustering_size $clock_cluster_size
+}
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -max_skew $clock_max_skew \
-    -max_slew $clock_max_slew
+    -max_slew $clock_max_slew \
+    {*}$cts_options
 
 # ----------------------------------------------------------------------
 # SRAM clock pins onto the register tree
@@ -128,6 +133,10 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+if {[info exists ::env(CLOCK_MATCH_REPORT)]} {
+    source flow/clock_match.tcl
+}
 
 # ----------------------------------------------------------------------
 # Timing repair
