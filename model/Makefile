@@ -8,8 +8,10 @@ CC      ?= cc
 CFLAGS  ?= -O2 -mcx16
 THREADS ?= 4
 
-MODELS   := messages pipeline
-VARIANTS := messages_records messages_drain pipeline_stores pipeline_carry
+MODELS   := messages pipeline pipeline_release10
+VARIANTS := messages_records messages_drain pipeline_stores pipeline_carry \
+            pipeline_keep_rows pipeline_row_stays pipeline_drop_rows \
+            pipeline_drop_evicting
 
 .PHONY: all variants clean
 .SECONDARY:
@@ -37,6 +39,10 @@ $(BUILD)/%.log: $(BUILD)/%
 	grep "^elapsed" $@
 	grep -q "No error found" $@
 
+# The released design, with the acknowledgment written in its slot
+$(BUILD)/pipeline_release10.m: pipeline.m | $(BUILD)
+	sed -e 's/^\(  COMBINING *: \)true;/\1false;/' $< > $@
+
 # ----------------------------------------------------------------------
 # Variants without one rule, each expected to fail
 # ----------------------------------------------------------------------
@@ -56,6 +62,19 @@ $(BUILD)/pipeline_stores.m: pipeline.m | $(BUILD)
 
 $(BUILD)/pipeline_carry.m: pipeline.m | $(BUILD)
 	sed -e 's/^\(  LOAD_CARRIES_LMB_MATCH *: \)true;/\1false;/' -e '/^liveness/,$$d' $< > $@
+
+# Release 1.1 rules of the combining buffer
+$(BUILD)/pipeline_keep_rows.m: pipeline.m | $(BUILD)
+	sed -e 's/^\(  NON_INSTALLING_KEEPS_ROWS *: \)true;/\1false;/' -e '/^liveness/,$$d' $< > $@
+
+$(BUILD)/pipeline_row_stays.m: pipeline.m | $(BUILD)
+	sed -e 's/^\(  MERGED_ROW_STAYS *: \)true;/\1false;/' -e '/^liveness/,$$d' $< > $@
+
+$(BUILD)/pipeline_drop_rows.m: pipeline.m | $(BUILD)
+	sed -e 's/^\(  INSTALL_DROPS_ROWS *: \)true;/\1false;/' -e '/^liveness/,$$d' $< > $@
+
+$(BUILD)/pipeline_drop_evicting.m: pipeline.m | $(BUILD)
+	sed -e 's/^\(  INSTALL_DROPS_EVICTING_ROW *: \)true;/\1false;/' -e '/^liveness/,$$d' $< > $@
 
 $(BUILD)/%.c: $(BUILD)/%.m
 	$(RUMUR) --deadlock-detection stuck --threads $(THREADS) --output $@ $<

@@ -17,6 +17,8 @@ SETS              = 128
 WAYS              = 4
 LINE_BYTES        = 16
 SAB_DEPTH         = 6
+SAB_DEPTH_ECO     = 5
+COMBINE_ROWS      = 8
 FILLQ_DEPTH       = 64
 FILLQ_LOAD_SHARE  = 8
 STORE_SHARE       = FILLQ_DEPTH - FILLQ_LOAD_SHARE
@@ -91,6 +93,12 @@ def merge(old: int, data: int, mask: int) -> int:
 
 def dword_from_line(line_data: bytes, word: int) -> int:
     return int.from_bytes(line_data[8 * word:8 * word + 8], "little")
+
+
+def line_with_dword(line_data: bytes, word: int, value: int) -> bytes:
+    row = bytearray(line_data)
+    row[8 * word:8 * word + 8] = value.to_bytes(8, "little")
+    return bytes(row)
 
 
 # ----------------------------------------------------------------------
@@ -239,6 +247,7 @@ class LoadMiss:
     way: int | None
     mark: bool = False
     error: bool = False
+    slot_a: bool = False
 
 
 @dataclass
@@ -291,15 +300,63 @@ class Replay:
     response: Response | None = None
 
 
-class Partition:
-    """One core's L1 and its buffers, as seen at the partition ports."""
+@dataclass
+class Row:
+    set: int
+    way: int
+    word: int
+    data: int = 0
+    mask: int = 0
+    read: bool = False
+    sram: int = 0
 
-    def __init__(self, core: int, sab_depth: int = SAB_DEPTH):
+    @property
+    def key(self) -> tuple[int, int, int]:
+        return self.set, self.way, self.word
+
+    @property
+    def full(self) -> bool:
+        return self.mask == 0xFF
+
+
+@dataclass
+class SlotUse:
+    fill: int = 0
+    ack_write: int = 0
+    ack_read: int = 0
+    row_write: int = 0
+    row_read: int = 0
+    acks: int = 0
+
+    @property
+    def ack_slots(self) -> int:
+        return self.ack_write + self.ack_read + self.row_write + self.row_read
+
+    def per_ack(self) -> float:
+        return self.ack_slots / self.acks if self.acks else 0.0
+
+
+class Partition:
+    """One core's L1 and its buffers, as seen at the partition ports.
+    combine_rows = 0 is release 1.0 with its one-row merge buffer, and
+    any other count is the 1.1 combining buffer. The three rule switches
+    are true in the design and are turned off only to show a failure."""
+
+    def __init__(self, core: int, sab_depth: int = SAB_DEPTH, combine_rows: int = 0,
+                 only_installing_fills_drop: bool = True, merged_row_stays: bool = True,
+                 install_drops_rows: bool = True):
         if not 4 <= sab_depth <= 12:
             raise ValueError("SAB_DEPTH must be within 4 to 12")
+        if combine_rows < 0:
+            raise ValueError("combine_rows must not be negative")
         self.core = core
         self.sab_depth = sab_depth
+        self.combine_rows = combine_rows
+        self.only_installing_fills_drop = only_installing_fills_drop
+        self.merged_row_stays = merged_row_stays
+        self.install_drops_rows = install_drops_rows
         self.epoch = 0
+        self.slots = SlotUse()
         self.clear()
 
     def clear(self) -> None:
@@ -313,6 +370,10 @@ class Partition:
         self.pipeline: list[Lookup] = []
         self.credits = REQ_QUEUE_DEPTH
         self.responses: list[Response] = []
+        self.rows: list[Row] = []
+        self.merge_buffer: tuple[int, int, int] | None = None
+        self.ack_read_done = False
+        self.merged_row: Row | None = None
 
     def reset(self, new_epoch: int | None = None) -> None:
         self.clear()
@@ -390,7 +451,7 @@ class Partition:
             item.hit = True
             item.way = way
             if not store:
-                item.read_data = dword_from_line(self.data[set_index][way], word_of(addr))
+                item.read_data = self.view(set_index, way, word_of(addr))
         item.lmb_match = self.allocating_miss_to(item.line)
         item.own_store = any(entry.line == item.line for entry in self.sab[thread])
         self.pipeline.append(item)
@@ -421,10 +482,12 @@ class Partition:
                 raise ModelError(f"way {way} is held by an outstanding load miss")
             self.valid[set_index][way] = False
             self.mark_stores_on(set_index, way)
+            entry_way = way
         else:
             way = None
+            entry_way = item.way if item.hit else None
 
-        self.lmb[item.thread] = LoadMiss(item.line, word_of(item.addr), install, way,
+        self.lmb[item.thread] = LoadMiss(item.line, word_of(item.addr), install, entry_way,
                                          error=item.error)
         return LoadRequest(self.core, item.thread, self.epoch, install, way,
                            word_of(item.addr), item.line)
@@ -489,53 +552,198 @@ class Partition:
                 if item.hit and item.way == way and set_of(item.addr) == set_index:
                     item.mark = True
 
-    def replay(self, invalidation: Invalidation | None = None) -> Replay | None:
-        """Replays the head of the fill queue. An invalidation passed here
-        arrives on the edge that sets the valid bit."""
-        if not self.fillq:
-            return None
-        packet = self.fillq.popleft()
-        if isinstance(packet, Fill):
-            result = self._replay_fill(packet, invalidation)
-        else:
-            result = self._replay_ack(packet)
-        if invalidation is not None:
-            self.invalidate(invalidation)
-        return result
+    # Combining buffer and merge buffer
 
-    def _replay_fill(self, packet: Fill, invalidation: Invalidation | None) -> Replay:
-        miss = self.lmb[packet.thread]
-        if miss is None:
-            raise ModelError(f"fill for thread {packet.thread} with no load miss")
-        set_index = line_set(miss.line)
-        store_in_pipeline = any(item.store and item.line == miss.line
-                                for item in self.pipeline)
-        installed = miss.install and not miss.mark and not store_in_pipeline
-        if installed:
-            self.data[set_index][miss.way] = bytes(packet.data)
-            self.tags[set_index][miss.way] = line_tag(miss.line)
-            self.valid[set_index][miss.way] = True
-        response = Response(packet.thread, dword_from_line(packet.data, miss.word), miss.error)
-        self.responses.append(response)
-        self.lmb[packet.thread] = None
-        return Replay("fill", installed=installed, response=response)
+    def find_row(self, set_index: int, way: int, word: int) -> Row | None:
+        for row in self.rows:
+            if row.key == (set_index, way, word):
+                return row
+        return None
 
-    def _replay_ack(self, packet: StoreAck) -> Replay:
+    def sram_dword(self, set_index: int, way: int, word: int) -> int:
+        return dword_from_line(self.data[set_index][way], word)
+
+    def view(self, set_index: int, way: int, word: int) -> int:
+        """The way's SRAM dword with its row laid over it, as a load sees it."""
+        value = self.sram_dword(set_index, way, word)
+        row = self.find_row(set_index, way, word)
+        return value if row is None else merge(value, row.data, row.mask)
+
+    def _write_sram(self, set_index: int, way: int, word: int, value: int) -> None:
+        self.data[set_index][way] = line_with_dword(self.data[set_index][way], word, value)
+
+    def drop_rows(self, set_index: int, way: int) -> None:
+        self.rows = [row for row in self.rows if (row.set, row.way) != (set_index, way)]
+
+    def _head_entry(self, packet: StoreAck) -> StoreEntry:
         entries = self.sab[packet.thread]
         if not entries:
             raise ModelError(f"acknowledgment for thread {packet.thread} with no store")
         if entries[0].entry != packet.entry:
             raise ModelError("store acknowledgment out of order")
-        entry = entries.popleft()
-        written = entry.hit and not entry.mark
-        if written:
-            set_index = line_set(entry.line)
-            row = bytearray(self.data[set_index][entry.way])
-            word = entry.dword & 1
-            old = int.from_bytes(row[8 * word:8 * word + 8], "little")
-            row[8 * word:8 * word + 8] = merge(old, entry.data, entry.mask).to_bytes(8, "little")
-            self.data[set_index][entry.way] = bytes(row)
+        return entries[0]
+
+    @staticmethod
+    def _entry_row(entry: StoreEntry) -> tuple[int, int, int]:
+        return line_set(entry.line), entry.way, entry.dword & 1
+
+    def eviction_needed(self) -> bool:
+        if not self.combine_rows or not self.fillq or not isinstance(self.fillq[0], StoreAck):
+            return False
+        entry = self._head_entry(self.fillq[0])
+        if not entry.hit or entry.mark:
+            return False
+        return (self.find_row(*self._entry_row(entry)) is None
+                and len(self.rows) >= self.combine_rows)
+
+    def _pop_ack(self, packet: StoreAck, written: bool) -> Replay:
+        self.fillq.popleft()
+        self.sab[packet.thread].popleft()
+        self.slots.acks += 1
         return Replay("ack", written=written)
+
+    # Replay engine
+
+    def replay(self, invalidation: Invalidation | None = None) -> Replay | None:
+        """Replays the head of the fill queue, taking as many cycles with a
+        free slot as it needs. An invalidation passed here arrives on the
+        edge that completes the head."""
+        if not self.fillq:
+            return None
+        for _ in range(self.combine_rows + 4):
+            result = self.step()
+            if result is not None:
+                break
+        else:
+            raise ModelError("the head of the fill queue made no progress")
+        if invalidation is not None:
+            self.invalidate(invalidation)
+        return result
+
+    def drain_rows(self) -> None:
+        """Empty slots with the queue idle, until every row is written."""
+        while self.rows and not self.fillq:
+            self.step(drain=True)
+
+    def step(self, slot: bool = True, drain: bool = False) -> Replay | None:
+        """One cycle of the replay engine. slot is false when a load holds
+        P1, and drain lets an idle queue read a partial row. Returns the
+        head's outcome in the cycle that completes it."""
+        if not self.combine_rows:
+            return self._step_merge_buffer(slot)
+
+        # row write or read, from the rows before the edge
+        write = None
+        if slot:
+            due = next((row for row in self.rows if row.full or row.read), None)
+            if due is not None:
+                write = (due, due.data, due.mask)
+                self.slots.row_write += 1
+                slot = False
+            elif self.rows and (self.eviction_needed() or (drain and not self.fillq)):
+                oldest = self.rows[0]
+                oldest.read = True
+                oldest.sram = self.sram_dword(*oldest.key)
+                self.slots.row_read += 1
+                slot = False
+
+        # head
+        self.merged_row = None
+        result = None
+        if self.fillq:
+            head = self.fillq[0]
+            if isinstance(head, Fill):
+                if slot:
+                    result = self._fill_slot(head)
+            else:
+                result = self._merge_ack(head)
+
+        # A row that took a merge in its write cycle stays and is written again.
+        if write is not None:
+            row, data, mask = write
+            value = data if mask == 0xFF else merge(row.sram, data, mask)
+            self._write_sram(*row.key, value)
+            if self.merged_row is row and self.merged_row_stays:
+                row.read = False
+            else:
+                self.rows = [other for other in self.rows if other is not row]
+        return result
+
+    def _merge_ack(self, packet: StoreAck) -> Replay | None:
+        entry = self._head_entry(packet)
+        writes = entry.hit and not entry.mark
+        if writes:
+            key = self._entry_row(entry)
+            row = self.find_row(*key)
+            if row is None:
+                if len(self.rows) >= self.combine_rows:
+                    return None
+                row = Row(*key)
+                self.rows.append(row)
+            row.data = merge(row.data, entry.data, entry.mask)
+            row.mask |= entry.mask
+            self.merged_row = row
+        return self._pop_ack(packet, writes)
+
+    def _step_merge_buffer(self, slot: bool) -> Replay | None:
+        if not self.fillq:
+            return None
+        head = self.fillq[0]
+        if isinstance(head, Fill):
+            return self._fill_slot(head) if slot else None
+
+        entry = self._head_entry(head)
+        if not entry.hit or entry.mark:
+            return self._pop_ack(head, False)
+        if not slot:
+            return None
+
+        # A partial mask reads its row first unless the merge buffer holds it.
+        key = self._entry_row(entry)
+        if entry.mask != 0xFF and key != self.merge_buffer and not self.ack_read_done:
+            self.ack_read_done = True
+            self.slots.ack_read += 1
+            return None
+        self.ack_read_done = False
+        self.slots.ack_write += 1
+        self._write_sram(*key, merge(self.sram_dword(*key), entry.data, entry.mask))
+        self.merge_buffer = key
+        return self._pop_ack(head, True)
+
+    def _fill_slot(self, packet: Fill) -> Replay | None:
+        miss = self.lmb[packet.thread]
+        if miss is None:
+            raise ModelError(f"fill for thread {packet.thread} with no load miss")
+        set_index = line_set(miss.line)
+        self.slots.fill += 1
+
+        # slot A of an installing fill
+        if miss.install and not miss.slot_a:
+            miss.slot_a = True
+            if self.combine_rows and self.install_drops_rows:
+                self.drop_rows(set_index, miss.way)
+            self.merge_buffer = None
+            self._write_sram(set_index, miss.way, 0, dword_from_line(packet.data, 0))
+            return None
+
+        # slot B, or the one slot of a non-installing fill
+        if (not miss.install and self.combine_rows and not self.only_installing_fills_drop
+                and miss.way is not None):
+            self.drop_rows(set_index, miss.way)
+        store_in_pipeline = any(item.store and item.line == miss.line
+                                for item in self.pipeline)
+        installed = miss.install and not miss.mark and not store_in_pipeline
+        if miss.install:
+            self.data[set_index][miss.way] = bytes(packet.data)
+            self.merge_buffer = None
+        if installed:
+            self.tags[set_index][miss.way] = line_tag(miss.line)
+            self.valid[set_index][miss.way] = True
+        response = Response(packet.thread, dword_from_line(packet.data, miss.word), miss.error)
+        self.responses.append(response)
+        self.lmb[packet.thread] = None
+        self.fillq.popleft()
+        return Replay("fill", installed=installed, response=response)
 
 
 # ----------------------------------------------------------------------
@@ -577,8 +785,8 @@ def arbitrate(heads: list[Head | None], ack_ready: bool, request_credit: bool,
 class Dcu:
     """The eight partitions and the always-on top."""
 
-    def __init__(self, sab_depth: int = SAB_DEPTH):
-        self.parts = [Partition(core, sab_depth) for core in range(CORES)]
+    def __init__(self, sab_depth: int = SAB_DEPTH, combine_rows: int = 0, **rules):
+        self.parts = [Partition(core, sab_depth, combine_rows, **rules) for core in range(CORES)]
         self.status_missed = False
         self.reg_pending: tuple[int, int] | None = None
         self.reset_core()
@@ -787,18 +995,21 @@ class RequestPort:
     """The top queues, the arbiter and both crossbar credit loops, cycle
     by cycle. Cycle n runs from edge n to edge n + 1, and a request
     accepted on edge n is a candidate from cycle n + ACCEPT_TO_WRITE.
-    Every core offers a request on every edge at which it holds a queue
-    credit, so the queues run full. The L2 sends an invalidation in every
-    cycle that its rate and its window allow."""
+    Every core of cores offers a request on every edge at which it holds
+    a queue credit, so those queues run full. The L2 sends an
+    invalidation in every cycle that its rate and its window allow, and
+    a rate of (0, n) sends none."""
 
     def __init__(self, credit_return: int = REQ_CREDIT_RETURN, ack_credit_return: int = 1,
                  inv_rate: tuple[int, int] | None = (INV_RATE_COUNT, INV_RATE_WINDOW),
-                 stores: tuple[int, ...] = (1, 3, 5, 7), acks_yield: bool = True):
+                 stores: tuple[int, ...] = (1, 3, 5, 7), acks_yield: bool = True,
+                 cores: tuple[int, ...] = tuple(range(CORES))):
         self.credit_return = credit_return
         self.ack_credit_return = ack_credit_return
         self.inv_rate = inv_rate
         self.stores = stores
         self.acks_yield = acks_yield
+        self.cores = cores
         self.cycle = 0
 
         self.queue_credits = [REQ_QUEUE_DEPTH] * CORES
@@ -833,7 +1044,7 @@ class RequestPort:
                 self.unacked -= 1
 
     def _accept_and_write(self) -> None:
-        for core in range(CORES):
+        for core in self.cores:
             if self.queue_credits[core] > 0:
                 self.queue_credits[core] -= 1
                 self.pipeline.append((self.cycle + ACCEPT_TO_WRITE, core, self.cycle))
@@ -892,6 +1103,13 @@ class RequestPort:
             self._arbitrate()
             self.cycle += 1
         return self
+
+    def grant_rate(self, core: int, warmup: int = 0) -> float:
+        """Grants to one core per cycle after warmup cycles. With its queue
+        full this is also the rate at which the core's requests are
+        accepted."""
+        picks = self.picks[warmup:]
+        return picks.count(core) / len(picks)
 
     def oldest_waiting(self) -> int:
         """Cycles since acceptance of the oldest request not yet sent."""
@@ -983,3 +1201,18 @@ class L2:
         dropped by the crossbar, and every unacknowledged invalidation is
         sent again once xbar_rtn_ready rises."""
         return list(self.unacked)
+
+
+# ----------------------------------------------------------------------
+# Store rate at the request port
+# ----------------------------------------------------------------------
+
+def store_acceptance(credit_return: int = REQ_CREDIT_RETURN,
+                     inv_rate: tuple[int, int] | None = (INV_RATE_COUNT, INV_RATE_WINDOW),
+                     ack_credit_return: int = REQ_CREDIT_RETURN, cycles: int = 4000) -> float:
+    """Share of cycles in which one core, offering a store every cycle and
+    alone on the request port, has a store accepted. The partition is not
+    the limit, because 1.1 needs at most half a slot per acknowledgment."""
+    port = RequestPort(credit_return=credit_return, ack_credit_return=ack_credit_return,
+                       inv_rate=inv_rate, stores=(0,), cores=(0,)).run(cycles)
+    return port.grant_rate(0, warmup=cycles // 4)

@@ -19,8 +19,8 @@ def addr(tag: int, set_index: int, word: int = 0) -> int:
 class System:
     """A DCU with its partitions open, connected to an L2."""
 
-    def __init__(self, sab_depth: int = m.SAB_DEPTH):
-        self.dcu = m.Dcu(sab_depth)
+    def __init__(self, sab_depth: int = m.SAB_DEPTH, combine_rows: int = 0, **rules):
+        self.dcu = m.Dcu(sab_depth, combine_rows, **rules)
         self.l2 = m.L2()
         self.sent: list = []
         self.dcu.release_core_reset()
@@ -55,6 +55,10 @@ class System:
         return request.way
 
 
-@pytest.fixture
-def system() -> System:
-    return System()
+RELEASES = {"1.0": (m.SAB_DEPTH, 0), "1.1": (m.SAB_DEPTH_ECO, m.COMBINE_ROWS)}
+
+
+@pytest.fixture(params=list(RELEASES))
+def system(request) -> System:
+    sab_depth, combine_rows = RELEASES[request.param]
+    return System(sab_depth, combine_rows)
