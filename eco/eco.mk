@@ -50,16 +50,51 @@ $(ECO_SRC)/rtl.stamp: $(ECO_SRC)/rtl.key
 # The sub-make sees the patched copy as the RTL of both levels, and the
 # released databases as the start of each ECO stage.
 ECO_SETTINGS := $(ECO_DIR)/dcu_part_settings.tcl
+ECO_PART_SDC := $(ECO_DIR)/dcu_part_flow.sdc
 ECO_MAKE = $(MAKE) BUILD=$(ECO_DIR) \
            COMMON_RTL="$(ECO_COMMON)" PART_SOURCES="$(ECO_PART)" TOP_SOURCES="$(ECO_TOP)" \
-           PART_SETTINGS=$(ECO_SETTINGS) PART_START_DB=$(PART)/8_final.odb TOP_START_DB=$(TOP)/7_eco.odb
+           PART_SETTINGS=$(ECO_SETTINGS) PART_SDC=$(ECO_PART_SDC) \
+           PART_START_DB=$(PART)/8_final.odb TOP_START_DB=$(TOP)/7_eco.odb
 
 # The partition's settings with the ECO's added after them
 $(ECO_SETTINGS): $(PART_SETTINGS) flow/dcu_part/eco_settings.tcl
 	@mkdir -p $(@D)
 	cat $^ > $@
 
-eco-part: eco-rtl $(ECO_SETTINGS) $(PART)/final.gds
+# ----------------------------------------------------------------------
+# Partition budgets from the released top
+# ----------------------------------------------------------------------
+
+# The released partition met its ports' times inside the top, where hold
+# buffers and long channels make some inputs later and some outputs
+# earlier than its budgets. The ECO partition's flow (synthesis to
+# routing) is held to those times plus ECO_MARGIN wherever they are
+# tighter than the budgets, so the frozen top keeps its slack. Sign-off
+# still uses the specification's budgets.
+ECO_MARGIN  ?= 5
+ECO_CONTEXT := $(ECO_DIR)/dcu_part_context.txt
+
+$(ECO_DIR)/context.key: $(TOP)/final.gds $(call flat_libs,SS) FORCE
+	$(call write_key,context $(TOP_SDC) func,$(PART)/8_final.v $(PART)/8_final.spef $(TOP)/8_final.v \
+	    $(TOP)/8_final.spef $(TOP_SDC) scripts/context_budget.tcl)
+
+$(ECO_CONTEXT): $(ECO_DIR)/context.key
+	DCU_MODE=func \
+	CONTEXT_LIBS="$(call flat_libs,SS)" \
+	CONTEXT_PART_NETLIST=$(PART)/8_final.v CONTEXT_PART_SPEF=$(PART)/8_final.spef \
+	CONTEXT_TOP_NETLIST=$(TOP)/8_final.v CONTEXT_TOP_SPEF=$(TOP)/8_final.spef \
+	CONTEXT_SDC=$(TOP_SDC) CONTEXT_OUT=$@.new \
+	    sta -no_splash -exit scripts/context_budget.tcl > $(ECO_DIR)/context.log 2>&1 \
+	    && grep -q '^CONTEXT PASS' $(ECO_DIR)/context.log \
+	    || { grep -E '^(Error|CONTEXT)' $(ECO_DIR)/context.log | tail -n 3; exit 1; }
+	grep '^CONTEXT PASS' $(ECO_DIR)/context.log
+	mv $@.new $@
+
+$(ECO_PART_SDC): $(PART_SDC) $(ECO_CONTEXT) scripts/context_sdc.py signoff/dcu_part_eco.toml
+	python3 scripts/context_sdc.py $(ECO_CONTEXT) signoff/dcu_part_eco.toml --margin $(ECO_MARGIN) --sdc $@.context
+	cat $(PART_SDC) $@.context > $@
+
+eco-part: eco-rtl $(ECO_SETTINGS) $(ECO_PART_SDC) $(PART)/final.gds
 	$(ECO_MAKE) finish-part views-part eco-compare-part
 
 eco-top: eco-part $(TOP)/final.gds
@@ -74,7 +109,7 @@ ECO_TOP_SIGNOFF  := $(BUILD)/signoff/dcu_top_eco
 
 # The project's own checks on the ECO layouts. Every step runs even
 # after a failure, and the target fails at the end if any did.
-.PHONY: eco-checks
+.PHONY: eco-checks handoff
 eco-checks:
 	@status=0; \
 	$(ECO_MAKE) simchecks || status=1; \
@@ -87,6 +122,12 @@ eco-checks:
 	exit $$status
 
 # CI: the ECO partition from the released routed partition through
-# placement, with the same checks and proof as release 1.0
+# placement, with the same checks and proof as release 1.0, but
+# with the specification's budgets, since the released top is not built
+# there, and in a folder of its own.
 ci-eco: eco-rtl $(ECO_SETTINGS) $(PART)/final.gds
-	$(ECO_MAKE) ci-flow equiv-part
+	$(ECO_MAKE) BUILD=$(ECO_DIR)/ci PART_SDC=$(PART_SDC) ci-flow equiv-part
+
+# Hand-off views of release 1.1, in $(ECO_DIR)/handoff
+handoff: eco-rtl $(ECO_SETTINGS) $(ECO_PART_SDC)
+	$(ECO_MAKE) PART_SDC=$(PART_SDC) handoff-build HANDOFF_PART_SIGNOFF=$(ECO_PART_SIGNOFF) HANDOFF_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF)

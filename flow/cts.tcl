@@ -47,6 +47,9 @@ set cts_options {}
 if {[info exists clock_cluster_size]} {
     lappend cts_options -sink_clustering_size $clock_cluster_size
 }
+if {[info exists clock_sink_buffer]} {
+    lappend cts_options -sink_clustering_buffer $clock_sink_buffer
+}
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \

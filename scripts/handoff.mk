@@ -284,10 +284,14 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS)
 	    --note "($(HANDOFF_PART_DIR)/views). The partition Liberty here is written for func and" \
 	    --note "shift from the same layout, and the top Liberty is written from it."
 
-# Every view is written afresh from the inputs, then read back
-.PHONY: handoff handoff-views handoff-readback
+# Every view is written afresh from the inputs, then read back. make
+# handoff runs this on the release 1.1 layouts (eco/eco.mk), make
+# handoff-1.0 on release 1.0's.
+.PHONY: handoff-build handoff-1.0 handoff-views handoff-readback
 
-handoff:
+handoff-1.0: handoff-build
+
+handoff-build:
 	@test -n "$(HANDOFF)" -a "$(HANDOFF)" != "$(HANDOFF_WORK)"
 	@status=0; for file in $(HANDOFF_INPUTS); do \
 	    test -s $$file || { echo "handoff: $$file is missing"; status=1; }; done; exit $$status

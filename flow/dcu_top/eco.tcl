@@ -150,8 +150,11 @@ foreach name $chosen {
 if {[llength $chosen]} {
     remove_buffers {*}$chosen
 }
+# A load that was itself a removed buffer has gone with it.
 foreach name [lsort -unique $load_pins] {
-    set net [[$block findITerm $name] getNet]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
     dict set touched [$net getName] $net
 }
 
