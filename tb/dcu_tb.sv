@@ -230,6 +230,9 @@ module dcu_tb;
 
     string       test_name;
     int          seed;
+    string       release_name;
+    bit          release_1_1;
+    int          sab_depth;
     longint      cycle;
     longint      max_cycles = 60000;
     int          errors;
@@ -363,6 +366,7 @@ module dcu_tb;
     bit     expect_clamped   [CORES];
     bit     drain_checked    [CORES];
     bit     all_ready_low_seen [CORES];
+    int     ready_low_edges    [CORES];
     bit     store_ready_low_seen [CORES];
     logic [7:0] seen_ready   [CORES];
     logic [7:0] seen_pending [CORES];
@@ -918,6 +922,7 @@ module dcu_tb;
 
       if (req_ready[c] == 8'h00) begin
         all_ready_low_seen[c] = 1'b1;
+        ready_low_edges[c]++;
       end
       if (req_store_ready[c] !== 1'b1) begin
         store_ready_low_seen[c] = 1'b1;
@@ -1553,10 +1558,14 @@ module dcu_tb;
       ack_pulse_last    = pulse[1];
     endfunction
 
+    // In release 1.1 the SAB entry is freed on the edge that ends the
+    // merge cycle, so a load transferred in the last cycle that still shows
+    // store_pending high is looked up after the merge and must see it.
     function void resolve_writer_kills();
       for (int i = writer_kills.size() - 1; i >= 0; i--) begin
         if (cycle >= writer_kill_from[i] && seen_pending[writer_kills[i].core][writer_kills[i].thread] == 1'b0) begin
-          set_kill(writer_kills[i].core, writer_kills[i].vid, cycle);
+          set_kill(writer_kills[i].core, writer_kills[i].vid,
+                   release_1_1 && cycle > writer_kill_from[i] ? cycle - 1 : cycle);
           writer_kills.delete(i);
           writer_kill_from.delete(i);
         end
@@ -2043,6 +2052,7 @@ module dcu_tb;
     localparam int GEN_STREAM      = 8;
     localparam int GEN_STREAM_FULL = 9;
     localparam int GEN_SCATTER     = 10;
+    localparam int GEN_POOL        = 11;
 
     int          gen_mode    [CORES];
     longint      gen_count   [CORES];
@@ -2051,6 +2061,9 @@ module dcu_tb;
     logic [39:0] shared_pool [$];
     int          random_store_pct = 40;
     longint      gen_thread_count [CORES][THREADS];
+    logic [39:0] load_pool   [CORES][THREADS][$];
+    int          pool_spacing;
+    int          pool_turn   [CORES];
 
     // Thread t of a streaming core owns lines 8t to 8t + 7, one in each of
     // sets 8t to 8t + 7. Sets 64 to 127 take the invalidations outside the
@@ -2134,6 +2147,9 @@ module dcu_tb;
           op.mask  = op.addr[2] ? 8'hf0 : 8'h0f;
           gen_count[c]++;
         end
+        GEN_POOL: begin
+          op.addr = load_pool[c][t][pick(0, load_pool[c][t].size() - 1)];
+        end
         default: begin
           op.addr = '0;
         end
@@ -2164,8 +2180,26 @@ module dcu_tb;
               op_queue[c][t].push_back(gen_op(c, t));
               total++;
             end
+          end else if (gen_mode[c] == GEN_POOL && pool_spacing > 0) begin
+
+            // one load every pool_spacing cycles, the threads in turn
+            if (cycle % pool_spacing == 0) begin
+              int t;
+              op_t op;
+              t = pool_turn[c];
+              for (int k = 0; k < THREADS && load_pool[c][t].size() == 0; k++) begin
+                t = (t + 1) % THREADS;
+              end
+              pool_turn[c] = (t + 1) % THREADS;
+              op    = gen_op(c, t);
+              op.at = cycle + 2;
+              op_queue[c][t].push_back(op);
+            end
           end else begin
             for (int t = 0; t < THREADS; t++) begin
+              if (gen_mode[c] == GEN_POOL && load_pool[c][t].size() == 0) begin
+                continue;
+              end
               while (op_queue[c][t].size() < 2) begin
                 op_queue[c][t].push_back(gen_op(c, t));
               end
@@ -2460,10 +2494,12 @@ module dcu_tb;
     // thread's load of it 1 to 16 cycles later with the acknowledgment
     // held, so the load finds the store in the SAB rather than in the
     // pipeline. In the second round earlier stores put the store in entry
-    // t % 6 and the load comes well after it, so the compare of every
-    // entry is used.
+    // t % SAB_DEPTH and the load comes well after it, so the compare of
+    // every entry is used.
     task sweep_own_store_load();
       longint t0;
+      int     full_thread;
+      full_thread = sab_depth - 1;
       for (int c = 0; c < CORES; c++) begin
         for (int t = 0; t < THREADS; t++) begin
           push_load(c, t, own_line(c, 48 + 2 * t), 0);
@@ -2473,13 +2509,13 @@ module dcu_tb;
       wait_idle(3000, "own store warm-up");
       for (int round = 0; round < 2; round++) begin
 
-        // Thread 5 fills its six entries, so its load waits for a free
-        // entry. A copy in the next core makes the L2 invalidate it before
-        // acknowledging the store, and that invalidation is held back, so
-        // the store stays in the last entry while the load is taken.
+        // The thread whose stores fill every entry waits for a free entry
+        // before its load. A copy in the next core makes the L2 invalidate
+        // it before acknowledging the store, and that invalidation is held
+        // back, so the store stays in the last entry while the load is taken.
         if (round == 1) begin
           for (int c = 0; c < CORES; c++) begin
-            push_load((c + 1) % CORES, 5, own_line(c, 58), 0);
+            push_load((c + 1) % CORES, full_thread, own_line(c, 48 + 2 * full_thread), 0);
           end
           wait_idle(3000, "own store copies");
         end
@@ -2489,7 +2525,7 @@ module dcu_tb;
           for (int t = 0; t < THREADS; t++) begin
             if (round == 1) begin
               logic [39:0] a;
-              for (int i = 0; i < t % 6; i++) begin
+              for (int i = 0; i < t % sab_depth; i++) begin
                 push_store(c, t, own_line(c, t * 6 + i), rnd64(), 8'hff, 0);
               end
               a = own_line(c, 48 + 2 * t) + 40'(8 * (t % 2));
@@ -2539,7 +2575,7 @@ module dcu_tb;
           // lines of this core alone fill them before the misses.
           if (round == 1) begin
             for (int c = 0; c < CORES; c++) begin
-              for (int e = 0; e < 6; e++) begin
+              for (int e = 0; e < sab_depth; e++) begin
                 for (int k = 0; k < 3; k++) begin
                   push_load(c, (e + k) % THREADS, sweep_line(set_of_line(line_of(own_line(c, t * 6 + e))), 16 + 3 * c + k), 0);
                 end
@@ -2550,7 +2586,7 @@ module dcu_tb;
           t0 = cycle;
           for (int c = 0; c < CORES; c++) begin
             rtn_hold_core[c] = 1'b1;
-            for (int e = 0; e < 6; e++) begin
+            for (int e = 0; e < sab_depth; e++) begin
               logic [39:0] a;
               a = own_line(c, t * 6 + e) + 40'(8 * (e % 2));
               if (round == 1) begin
@@ -2568,7 +2604,7 @@ module dcu_tb;
           end
           wait_idle(3000, "SAB entries of one thread");
           for (int c = 0; c < CORES; c++) begin
-            for (int e = 0; e < 6; e++) begin
+            for (int e = 0; e < sab_depth; e++) begin
               int s;
               s = set_of_line(line_of(own_line(c, t * 6 + e)));
               for (int w = 0; w < WAYS; w++) begin
@@ -2648,14 +2684,15 @@ module dcu_tb;
       wait_idle(3000, "merge refill");
     endtask
 
-    // Two stores to one dword, the second with a partial mask, so its
-    // acknowledgment merges into the row that the first one left in the
-    // merge buffer. The kept half is all zeros in the first round and all
-    // ones in the second. In the third round an outside store and a refill
-    // of the line into the same way come between the two stores, and the
-    // refill must empty the buffer. Each core's line lies in a block of
-    // its own, so no other core's store invalidates it, and three other
-    // lines fill its set, so the refill takes the way that it left.
+    // Two stores to one dword, the second with a partial mask, so in
+    // release 1.0 its acknowledgment merges into the row that the first one
+    // left in the merge buffer. The kept half is all zeros in the first
+    // round and all ones in the second. In the third round an outside store
+    // and a refill of the line into the same way come between the two
+    // stores, and the refill must empty the buffer. Each core's line lies
+    // in a block of its own, so no other core's store invalidates it, and
+    // three other lines fill its set, so the refill takes the way that it
+    // left.
     task sweep_merge_buffer();
       int g;
       int vid;
@@ -2703,16 +2740,17 @@ module dcu_tb;
         end
         wait_idle(3000, "merge buffer");
 
-        // A buffer hit writes in one slot, as a full mask does, and a miss
-        // reads the row in the slot before. The core is otherwise idle, so
-        // every slot is free.
-        kind = "hitting the merge buffer";
+        // In release 1.0 a buffer hit writes in one slot, as a full mask
+        // does, and a miss reads the row in the slot before. The core is
+        // otherwise idle, so every slot is free. In release 1.1 every
+        // acknowledgment of a hit merges in one cycle with no slot.
+        kind = release_1_1 ? "merged" : "hitting the merge buffer";
         if (round == 2) begin
           kind = "after a refill";
         end
         for (int c = 0; c < CORES; c++) begin
           replay = pending_fall[c][2] - ack_edge[c][2];
-          if (replay != full_replay[c] + (round == 2 ? 1 : 0)) begin
+          if (replay != full_replay[c] + (round == 2 && !release_1_1 ? 1 : 0)) begin
             fail($sformatf("core %0d: 32-bit acknowledgment %s replayed in %0d cycles, full-mask one in %0d",
                            c, kind, replay, full_replay[c]));
           end
@@ -2721,6 +2759,104 @@ module dcu_tb;
           push_load(c, 3, x[c], 0);
         end
         wait_idle(3000, "merge buffer");
+      end
+    endtask
+
+    // Release 1.1: thread 0's acknowledgments merge while threads 1 to 7
+    // load the stored dword on every cycle, so no slot is ever empty. A
+    // merge takes no slot, so store_pending must fall as many cycles after
+    // the acknowledgment as on an idle core, and ready must never fall.
+    // The load transferred in the last cycle in which store_pending is
+    // still high is looked up after the merge and must return the bytes.
+    // The masks leave a partial row, fill it and then overwrite it. Each
+    // core's line lies in a block of its own.
+    task sweep_merge_under_loads();
+      logic [39:0] x [CORES];
+      longint      idle_replay [CORES];
+      logic [63:0] value [CORES];
+      logic [7:0]  mask;
+      for (int c = 0; c < CORES; c++) begin
+        x[c] = sweep_line(68 + 4 * c, 20) + 40'(8 * (c % 2));
+        push_load(c, 1, x[c], 0);
+      end
+      wait_idle(3000, "merge under loads warm-up");
+      for (int c = 0; c < CORES; c++) begin
+        push_store(c, 0, x[c], rnd64(), 8'hff, 0);
+      end
+      wait_idle(3000, "merge under loads");
+      for (int c = 0; c < CORES; c++) begin
+        idle_replay[c] = pending_fall[c][0] - ack_edge[c][0];
+      end
+
+      for (int c = 0; c < CORES; c++) begin
+        expect_hits[c] = 1'b1;
+        for (int t = 1; t < THREADS; t++) begin
+          load_pool[c][t].push_back(x[c]);
+        end
+      end
+      start_pool_loads(8'hff);
+      tick(20);
+      for (int round = 0; round < 3; round++) begin
+        case (round)
+          0:       mask = 8'h0f;
+          1:       mask = 8'hf0;
+          default: mask = 8'hff;
+        endcase
+        probe_log.delete();
+        probe_on = 1'b1;
+        for (int c = 0; c < CORES; c++) begin
+          ready_low_edges[c] = 0;
+          push_store(c, 0, x[c], rnd64(), mask, 0);
+        end
+        for (int c = 0; c < CORES; c++) begin
+          wait_stores_done(c, 8'h01, 300, "merge under loads");
+          value[c] = mem_read(dword_of(x[c]));
+        end
+        tick(8);
+        probe_on = 1'b0;
+        for (int c = 0; c < CORES; c++) begin
+          longint fall;
+          bit     seen;
+          fall = pending_fall[c][0];
+          if (fall - ack_edge[c][0] != idle_replay[c]) begin
+            fail($sformatf("core %0d: acknowledgment with mask %h merged under loads in %0d cycles, on an idle core in %0d",
+                           c, mask, fall - ack_edge[c][0], idle_replay[c]));
+          end
+          if (ready_low_edges[c] != 0) begin
+            fail($sformatf("core %0d: every ready low on %0d cycles while a store with mask %h merged under loads",
+                           c, ready_low_edges[c], mask));
+          end
+          seen = 1'b0;
+          foreach (probe_log[i]) begin
+            if (probe_log[i].core == c && probe_log[i].thread != 0 && probe_log[i].xfer == fall - 1) begin
+              seen = 1'b1;
+              if (probe_log[i].value != value[c]) begin
+                fail($sformatf("core %0d thread %0d: load of %h transferred as store_pending fell returned %h, expected %h",
+                               c, probe_log[i].thread, x[c], probe_log[i].value, value[c]));
+              end
+            end
+          end
+          if (!seen) begin
+            fail($sformatf("bench: core %0d: no load transferred in the last cycle of store_pending", c));
+          end
+        end
+      end
+      stop_traffic();
+      clear_pools();
+      wait_idle(3000, "merge under loads");
+
+      probe_log.delete();
+      probe_on = 1'b1;
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          push_load(c, t, x[c], 0);
+        end
+      end
+      wait_idle(3000, "merge under loads reload");
+      probe_on = 1'b0;
+      for (int c = 0; c < CORES; c++) begin
+        expect_hits[c] = 1'b0;
+        expect_probes(c, dword_of(x[c]), mem_read(dword_of(x[c])), THREADS, "merge under loads");
       end
     endtask
 
@@ -2872,6 +3008,9 @@ module dcu_tb;
 
       sweep_sab_threads();
       sweep_merge_buffer();
+      if (release_1_1) begin
+        sweep_merge_under_loads();
+      end
       sweep_quiet_install();
       sweep_victim_order();
       finish_run();
@@ -2995,6 +3134,7 @@ module dcu_tb;
       store_ack_max   = 0;
       accept_ack_max  = 0;
       stream_watch    = 1'b1;
+      store_ready_low_seen[c] = 1'b0;
       run_generators(STREAM_WINDOW);
       stream_watch    = 1'b0;
       rate = 100.0 * real'(store_accepts[c] - start) / real'(STREAM_WINDOW);
@@ -3009,6 +3149,19 @@ module dcu_tb;
       $display("FIGURE %s %0.2f", figure, rate);
       if (rate < floor) begin
         fail($sformatf("%s: core %0d accepted on %0.2f %% of cycles, below %0.2f %%", label, c, rate, floor));
+      end
+
+      // Release 1.1 rates hold with every store merged within 8 x SAB_DEPTH
+      // cycles of its transfer, twice that at the interface's limits, and
+      // the stores never use up their share of the fill queue.
+      if (release_1_1) begin
+        if (accept_ack_max >= (inv_fill ? 16 : 8) * sab_depth) begin
+          fail($sformatf("bench: %s acknowledged up to %0d cycles after acceptance, beyond the %0d that the rate needs",
+                         label, accept_ack_max, (inv_fill ? 16 : 8) * sab_depth));
+        end
+        if (store_ready_low_seen[c]) begin
+          fail($sformatf("%s: req_store_ready of core %0d fell", label, c));
+        end
       end
       if (!inv_fill && invs_sent != invs_start) begin
         fail($sformatf("bench: %0d invalidations arrived during %s", invs_sent - invs_start, label));
@@ -3637,12 +3790,242 @@ module dcu_tb;
       end
     endtask
 
+    // Release 1.1: thread 5 installs a line and then stores 32 bits to it,
+    // so its load-miss entry still names the set and way of the row that
+    // the acknowledgment merges into. The other threads load the dword on
+    // every cycle, so the row stays in the buffer. Only an installing fill
+    // drops rows, so the loads after the merge must return the bytes.
+    task race_installer_store();
+      logic [39:0] x [CORES];
+      for (int c = 0; c < CORES; c++) begin
+        x[c] = set_line(c, 1, 212) + 40'(8 * (c % 2));
+        push_load(c, 5, x[c], 0);
+      end
+      wait_idle(3000, "installer store warm-up");
+      for (int c = 0; c < CORES; c++) begin
+        expect_hits[c] = 1'b1;
+        for (int t = 0; t < THREADS; t++) begin
+          if (t != 5) begin
+            load_pool[c][t].push_back(x[c]);
+          end
+        end
+      end
+      pool_spacing = 0;
+      start_pool_loads(8'hff);
+      tick(10);
+      for (int c = 0; c < CORES; c++) begin
+        push_store(c, 5, x[c], rnd64(), c % 2 == 0 ? 8'h0f : 8'hf0, 0);
+      end
+      for (int c = 0; c < CORES; c++) begin
+        wait_stores_done(c, 8'h20, 300, "installer store");
+      end
+      tick(40);
+      stop_traffic();
+      clear_pools();
+      wait_idle(3000, "installer store");
+      probe_log.delete();
+      probe_on = 1'b1;
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          push_load(c, t, x[c], 0);
+        end
+      end
+      wait_idle(3000, "installer store reload");
+      probe_on = 1'b0;
+      for (int c = 0; c < CORES; c++) begin
+        expect_hits[c] = 1'b0;
+        expect_probes(c, dword_of(x[c]), mem_read(dword_of(x[c])), THREADS, "installer store");
+      end
+    endtask
+
+    // Release 1.1: a line in way 0 of set 0 of every core, which no race
+    // uses, stays resident through the run, so a buffer row written to the
+    // wrong place can show in its value at the end.
+    logic [39:0] sentinel [CORES];
+
+    task load_sentinels();
+      for (int c = 0; c < CORES; c++) begin
+        sentinel[c] = set_line(c, 0, 211);
+        push_load(c, 0, sentinel[c], 0);
+      end
+      wait_idle(3000, "sentinel");
+      for (int c = 0; c < CORES; c++) begin
+        if (!dir_valid[c][0][0] || dir_line[c][0][0] != line_of(sentinel[c])) begin
+          fail($sformatf("bench: sentinel line %h not in way 0 of set 0 of core %0d", sentinel[c], c));
+        end
+      end
+    endtask
+
+    // Release 1.1: every thread stores 32 bits to two rows of its own, 16
+    // partial rows against COMBINE_ROWS, while all threads load the next
+    // thread's rows on every cycle. Each core's acknowledgments are
+    // released in turn and arrive back to back. No slot is left for a
+    // drain, so each acknowledgment after the eighth evicts the oldest row
+    // with a read and a write, and the head steals both slots, while the
+    // next acknowledgment waits behind it. The eight rows left are then
+    // drained while loads come on every second cycle, so each drain read is
+    // followed by a load and the row must be completed from the array
+    // bytes. Eight more partial acknowledgments under loads on every cycle
+    // then find eight free rows and steal nothing. A full-mask store on the
+    // idle core follows, and every thread reads every row back, as well as
+    // the sentinel line.
+    task race_combine_evict();
+      logic [39:0] rows  [CORES][THREADS][3];
+      int          evictions;
+      int          steals [CORES];
+
+      // Both dwords of a line of thread t take the evicting stores, and
+      // the line is put in way t % 4 of an empty set, so consecutive
+      // acknowledgments name other ways. Row 2 takes the stores after the
+      // drain.
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          for (int f = 0; f < t % WAYS; f++) begin
+            push_load(c, t, set_line(c, 92 + t, 220 + f), 0);
+          end
+        end
+      end
+      wait_idle(3000, "eviction warm-up");
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          rows[c][t][0] = set_line(c, 92 + t, 210);
+          rows[c][t][1] = set_line(c, 92 + t, 210) + 40'h8;
+          rows[c][t][2] = set_line(c, 16 + 2 * t, 210) + 40'h8;
+          push_load(c, t, rows[c][t][0], 0);
+          push_load(c, t, rows[c][t][2], 0);
+        end
+      end
+      wait_idle(3000, "eviction warm-up");
+      for (int c = 0; c < CORES; c++) begin
+        rtn_hold_core[c] = 1'b1;
+        for (int t = 0; t < THREADS; t++) begin
+          if (!dir_valid[c][92 + t][t % WAYS] || dir_line[c][92 + t][t % WAYS] != line_of(rows[c][t][0])) begin
+            fail($sformatf("bench: eviction line %h not in way %0d of core %0d", rows[c][t][0], t % WAYS, c));
+          end
+          for (int k = 0; k < 2; k++) begin
+            push_store(c, t, rows[c][t][k], rnd64(), k == 0 ? 8'h0f : 8'hf0, 0);
+          end
+        end
+      end
+      wait_returns(2 * THREADS, "eviction");
+
+      for (int c = 0; c < CORES; c++) begin
+        expect_hits[c] = 1'b1;
+        for (int t = 0; t < THREADS; t++) begin
+          for (int k = 0; k < 3; k++) begin
+            load_pool[c][t].push_back(rows[c][(t + 1) % THREADS][k]);
+          end
+        end
+      end
+      // One core at a time, so its acknowledgments come back to back and
+      // each one that waits for an eviction has the next one queued behind.
+      pool_spacing = 0;
+      start_pool_loads(8'hff);
+      tick(10);
+      for (int c = 0; c < CORES; c++) begin
+        ready_low_edges[c] = 0;
+        rtn_hold_core[c]   = 1'b0;
+        wait_stores_done(c, 8'hff, 600, "eviction");
+      end
+      tick(10);
+      evictions = 2 * THREADS - COMBINE_ROWS;
+      for (int c = 0; c < CORES; c++) begin
+        if (ready_low_edges[c] != 2 * evictions) begin
+          fail($sformatf("core %0d: every ready low on %0d cycles for %0d evictions of partial rows, expected %0d",
+                         c, ready_low_edges[c], evictions, 2 * evictions));
+        end
+      end
+
+      // stores for after the drain, acknowledgments held
+      for (int c = 0; c < CORES; c++) begin
+        rtn_hold_core[c] = 1'b1;
+        for (int t = 0; t < THREADS; t++) begin
+          push_store(c, t, rows[c][t][2], rnd64(), t % 2 == 0 ? 8'h0f : 8'hf0, 0);
+        end
+      end
+      wait_returns(THREADS, "drain");
+
+      // Loads on every second cycle. The queued loads are dropped when the
+      // spacing changes, which can leave a gap of a cycle or two.
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          op_queue[c][t].delete();
+        end
+      end
+      pool_spacing = 2;
+      tick(160);
+      pool_spacing = 0;
+      tick(10);
+      for (int c = 0; c < CORES; c++) begin
+        ready_low_edges[c] = 0;
+        rtn_hold_core[c]   = 1'b0;
+      end
+      for (int c = 0; c < CORES; c++) begin
+        wait_stores_done(c, 8'hff, 600, "drain");
+      end
+      tick(10);
+      for (int c = 0; c < CORES; c++) begin
+        steals[c] = ready_low_edges[c];
+      end
+      stop_traffic();
+      clear_pools();
+      wait_idle(3000, "drain");
+      for (int c = 0; c < CORES; c++) begin
+        if (steals[c] != 0) begin
+          fail($sformatf("core %0d: every ready low on %0d cycles for %0d partial rows after a drain, expected none",
+                         c, steals[c], THREADS));
+        end
+      end
+
+      // A full row on the idle core, then every row from every thread. The
+      // load ahead of it leaves another row on the array outputs.
+      for (int c = 0; c < CORES; c++) begin
+        push_load(c, 1, sentinel[c] + 40'h8, 0);
+        push_store(c, 0, rows[c][0][2] ^ 40'h8, rnd64(), 8'hff, 10);
+      end
+      wait_idle(3000, "full row after the drain");
+      probe_log.delete();
+      probe_on = 1'b1;
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          push_load(c, t, sentinel[c] + 40'(8 * (t % 2)), 0);
+          for (int u = 0; u < THREADS; u++) begin
+            for (int k = 0; k < 3; k++) begin
+              push_load(c, t, rows[c][u][k], 0);
+            end
+          end
+          push_load(c, t, rows[c][0][2] ^ 40'h8, 0);
+        end
+      end
+      wait_idle(4000, "eviction reload");
+      probe_on = 1'b0;
+      for (int c = 0; c < CORES; c++) begin
+        expect_hits[c] = 1'b0;
+        expect_probes(c, dword_of(sentinel[c]), mem_read(dword_of(sentinel[c])), THREADS / 2, "sentinel");
+        expect_probes(c, dword_of(sentinel[c] + 40'h8), mem_read(dword_of(sentinel[c] + 40'h8)), THREADS / 2,
+                      "sentinel");
+        expect_probes(c, dword_of(rows[c][0][2] ^ 40'h8), mem_read(dword_of(rows[c][0][2] ^ 40'h8)), THREADS,
+                      "eviction");
+        for (int u = 0; u < THREADS; u++) begin
+          for (int k = 0; k < 3; k++) begin
+            expect_probes(c, dword_of(rows[c][u][k]), mem_read(dword_of(rows[c][u][k])), THREADS, "eviction");
+          end
+        end
+      end
+    endtask
+
     task run_races();
       rtn_delay_min = 4;
       rtn_delay_max = 12;
+      if (release_1_1) begin
+        load_sentinels();
+      end
       race_sab_full();
       if (sab_max < 4 || sab_max > 12) begin
         fail($sformatf("a thread held %0d stores awaiting acknowledgment, outside 4 to 12", sab_max));
+      end
+      if (release_1_1 && sab_max != sab_depth) begin
+        fail($sformatf("a thread held %0d stores awaiting acknowledgment, not the %0d of release 1.1", sab_max, sab_depth));
       end
       for (int r = 0; r < 3; r++) begin
         race_store_load(r);
@@ -3673,6 +4056,10 @@ module dcu_tb;
       end
       for (int r = 0; r < 4; r++) begin
         race_visible_after_ack(r);
+      end
+      if (release_1_1) begin
+        race_installer_store();
+        race_combine_evict();
       end
       finish_run();
     endtask
@@ -3785,6 +4172,9 @@ module dcu_tb;
       if (depth < 4 || depth > 12) begin
         fail($sformatf("a thread held %0d stores awaiting acknowledgment, outside 4 to 12", depth));
       end
+      if (release_1_1 && depth != sab_depth) begin
+        fail($sformatf("a thread held %0d stores awaiting acknowledgment, not the %0d of release 1.1", depth, sab_depth));
+      end
       if (seen_ready[1][0] !== 1'b0) begin
         fail("core 1 thread 0: ready high with its SAB full");
       end
@@ -3884,6 +4274,58 @@ module dcu_tb;
       traffic_on = 1'b0;
       tick(2);
       stop_generators();
+    endtask
+
+    // Loads from each thread's pool on every chosen core until
+    // stop_traffic, so that those cores leave no SRAM slot empty
+    task start_pool_loads(bit [CORES-1:0] cores);
+      for (int c = 0; c < CORES; c++) begin
+        if (cores[c]) begin
+          gen_mode[c] = GEN_POOL;
+        end
+      end
+      traffic_on = 1'b1;
+      fork
+        begin
+          while (traffic_on) begin
+            run_generators(1);
+          end
+        end
+      join_none
+    endtask
+
+    task clear_pools();
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          load_pool[c][t].delete();
+        end
+      end
+    endtask
+
+    // Wait until the listed threads of core c have no store waiting, sent
+    // or pending
+    task wait_stores_done(int c, bit [THREADS-1:0] threads, int limit, string what);
+      bit busy;
+      for (int n = 0; n <= limit; n++) begin
+        busy = 1'b0;
+        for (int t = 0; t < THREADS; t++) begin
+          if (threads[t] && (store_queue[c][t].size() > 0 || seen_pending[c][t] !== 1'b0)) begin
+            busy = 1'b1;
+          end
+          foreach (op_queue[c][t][i]) begin
+            if (threads[t] && op_queue[c][t][i].store) begin
+              busy = 1'b1;
+            end
+          end
+        end
+        if (!busy) begin
+          return;
+        end
+        tick(1);
+      end
+      fail($sformatf("%s: core %0d stores not replayed after %0d cycles", what, c, limit));
+      dump_state();
+      end_run();
     endtask
 
     task core_clock_reset();
@@ -4116,12 +4558,76 @@ module dcu_tb;
       check_credit_pools();
     endtask
 
+    // Release 1.1: rows merged and not yet written when the partition is
+    // reset. Threads 4 to 7 load on every cycle until the reset, so no slot
+    // is left to write or drain the rows. After the release the L1 must
+    // have lost the lines, and every load returns the L2's value.
+    task partition_reset_rows();
+      int          core;
+      logic [39:0] x [THREADS];
+      core = 4;
+      for (int t = 0; t < THREADS; t++) begin
+        x[t] = set_line(core, 40 + t, 230) + 40'(8 * (t % 2));
+        push_load(core, t, x[t], 0);
+      end
+      wait_idle(3000, "reset of merged rows warm-up");
+      for (int t = 4; t < THREADS; t++) begin
+        load_pool[core][t].push_back(x[t]);
+        load_pool[core][t].push_back(x[t] ^ 40'h8);
+      end
+      start_pool_loads(8'(1 << core));
+      tick(10);
+      for (int t = 0; t < 4; t++) begin
+        push_store(core, t, x[t], rnd64(), t == 3 ? 8'hff : (t % 2 == 0 ? 8'h0f : 8'hf0), 0);
+      end
+      wait_stores_done(core, 8'h0f, 300, "reset of merged rows");
+      tick(4);
+
+      hold_checks[core] = 1'b1;
+      reg_write_check(REG_PART_RESET, 32'(1) << core);
+      tick(12);
+      stop_traffic();
+      clear_pools();
+      drop_core(core);
+      drain_checked[core] = 1'b1;
+      hold_checks[core]   = 1'b0;
+      reg_write_check(REG_PART_RESET, 32'h0000_0000);
+      for (int n = 0; in_reset[core]; n++) begin
+        tick(1);
+        if (n > 200) begin
+          fail("reset of merged rows: partition still in reset 200 cycles after the release");
+          break;
+        end
+      end
+      drain_checked[core] = 1'b0;
+
+      // twice, as misses and then as hits
+      for (int pass = 0; pass < 2; pass++) begin
+        probe_log.delete();
+        probe_on = 1'b1;
+        for (int t = 0; t < THREADS; t++) begin
+          for (int k = 0; k < 4; k++) begin
+            push_load(core, t, x[k], 0);
+          end
+        end
+        wait_idle(3000, "reset of merged rows");
+        probe_on = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          expect_probes(core, dword_of(x[k]), mem_read(dword_of(x[k])), THREADS, "reset of merged rows");
+        end
+      end
+    endtask
+
     task run_resets();
       core_clock_reset();
       l2_defaults();
       reg_clock_reset();
       l2_defaults();
       partition_reset();
+      if (release_1_1) begin
+        l2_defaults();
+        partition_reset_rows();
+      end
       finish_run();
     endtask
 
@@ -4332,12 +4838,24 @@ module dcu_tb;
       if (!$value$plusargs("seed=%d", seed)) begin
         seed = 1;
       end
+      if (!$value$plusargs("release=%s", release_name)) begin
+        release_name = "1.0";
+      end
+      case (release_name)
+        "1.0": release_1_1 = 1'b0;
+        "1.1": release_1_1 = 1'b1;
+        default: begin
+          fail($sformatf("unknown release %s", release_name));
+          end_run();
+        end
+      endcase
+      sab_depth = release_1_1 ? SAB_DEPTH_1_1 : SAB_DEPTH_1_0;
       rng_state = rng_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
       for (int k = 0; k < 8; k++) begin
         void'(rnd());
       end
       l2_defaults();
-      $display("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, period_ns);
+      $display("run %s, seed %0d, clk_core %0.3f ns, release %s", test_name, seed, period_ns, release_name);
       bring_up();
       case (test_name)
         "throughput":   run_throughput();

@@ -23,6 +23,11 @@ package dcu_tb_pkg;
   // Clamper-DCU specification, section 2.8, and interface, section 5
   localparam int REQ_WAIT_MAX      = 220;
 
+  // Clamper-DCU specification, section 1.3, by release
+  localparam int SAB_DEPTH_1_0     = 6;
+  localparam int SAB_DEPTH_1_1     = 5;
+  localparam int COMBINE_ROWS      = 8;
+
   // Clamper-DCU interface, section 4
   localparam int REQ_CREDIT_RETURN = 8;
 
