@@ -131,3 +131,8 @@ ci-eco: eco-rtl $(ECO_SETTINGS) $(PART)/final.gds
 # Hand-off views of release 1.1, in $(ECO_DIR)/handoff
 handoff: eco-rtl $(ECO_SETTINGS) $(ECO_PART_SDC)
 	$(ECO_MAKE) PART_SDC=$(PART_SDC) handoff-build HANDOFF_PART_SIGNOFF=$(ECO_PART_SIGNOFF) HANDOFF_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF)
+
+# Layout pictures of the ECO levels
+.PHONY: eco-pictures
+eco-pictures: eco-rtl $(ECO_SETTINGS) $(ECO_PART_SDC)
+	$(ECO_MAKE) picture-part picture-routed-top
