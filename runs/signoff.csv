@@ -25,6 +25,36 @@ dcu_part,setup_slack_ns,0.08747
 dcu_part,synth_cells,21599
 dcu_part,timed_endpoints,33076
 dcu_part,wire_length_um,256555
+dcu_part_eco,bench_accepts_per_cycle_pct,100
+dcu_part_eco,bench_beyond_inv_ack_latency_max_cycles,32
+dcu_part_eco,bench_beyond_inv_return_cycles_pct,50.33
+dcu_part_eco,bench_beyond_request_wait_max_cycles,142
+dcu_part_eco,bench_bound_inv_return_cycles_pct,50
+dcu_part_eco,bench_cycles,4207
+dcu_part_eco,bench_inv_ack_latency_max_cycles,13
+dcu_part_eco,bench_inv_latency_max_cycles,2
+dcu_part_eco,bench_inv_return_cycles_pct,50
+dcu_part_eco,bench_limit_store_accepts_pct,50
+dcu_part_eco,bench_partial_store_accepts_pct,100
+dcu_part_eco,bench_request_wait_max_cycles,142
+dcu_part_eco,bench_return_busy_pct,99.97
+dcu_part_eco,bench_sab_entries_max,5
+dcu_part_eco,bench_scattered_store_accepts_pct,50
+dcu_part_eco,bench_store_accepts_pct,96.67
+dcu_part_eco,bench_stream_full_store_accepts_pct,100
+dcu_part_eco,bench_stream_store_accepts_pct,100
+dcu_part_eco,cell_area_um2,5115.35
+dcu_part_eco,core_area_um2,17413.9
+dcu_part_eco,die_area_um2,18572.8
+dcu_part_eco,excepted_endpoints,0
+dcu_part_eco,exceptions,2
+dcu_part_eco,hold_slack_ns,0.00631
+dcu_part_eco,period_ns,1.111
+dcu_part_eco,power_mw,32.4184
+dcu_part_eco,setup_slack_ns,0.050933
+dcu_part_eco,synth_cells,22609
+dcu_part_eco,timed_endpoints,32140
+dcu_part_eco,wire_length_um,274743
 dcu_top,bench_accepts_per_cycle_pct,100
 dcu_top,bench_beyond_inv_ack_latency_max_cycles,32
 dcu_top,bench_beyond_inv_return_cycles_pct,50.33
