@@ -82,3 +82,34 @@ dcu_top,setup_slack_ns,0.001656
 dcu_top,synth_cells,25780
 dcu_top,timed_endpoints,53972
 dcu_top,wire_length_um,700322
+dcu_top_eco,bench_accepts_per_cycle_pct,100
+dcu_top_eco,bench_beyond_inv_ack_latency_max_cycles,32
+dcu_top_eco,bench_beyond_inv_return_cycles_pct,50.33
+dcu_top_eco,bench_beyond_request_wait_max_cycles,142
+dcu_top_eco,bench_bound_inv_return_cycles_pct,50
+dcu_top_eco,bench_cycles,4207
+dcu_top_eco,bench_inv_ack_latency_max_cycles,13
+dcu_top_eco,bench_inv_latency_max_cycles,2
+dcu_top_eco,bench_inv_return_cycles_pct,50
+dcu_top_eco,bench_limit_store_accepts_pct,50
+dcu_top_eco,bench_partial_store_accepts_pct,100
+dcu_top_eco,bench_request_wait_max_cycles,142
+dcu_top_eco,bench_return_busy_pct,99.97
+dcu_top_eco,bench_sab_entries_max,5
+dcu_top_eco,bench_scattered_store_accepts_pct,50
+dcu_top_eco,bench_store_accepts_pct,96.67
+dcu_top_eco,bench_stream_full_store_accepts_pct,100
+dcu_top_eco,bench_stream_store_accepts_pct,100
+dcu_top_eco,cell_area_um2,8931.37
+dcu_top_eco,core_area_um2,187140
+dcu_top_eco,die_area_um2,189131
+dcu_top_eco,excepted_endpoints,300
+dcu_top_eco,exceptions,8
+dcu_top_eco,hold_slack_ns,0.001829
+dcu_top_eco,max_delays_ns,1.111
+dcu_top_eco,period_ns,1.111
+dcu_top_eco,power_mw,276.915
+dcu_top_eco,setup_slack_ns,0.00177
+dcu_top_eco,synth_cells,25780
+dcu_top_eco,timed_endpoints,53972
+dcu_top_eco,wire_length_um,700506

@@ -53,6 +53,9 @@ lef  = "build/eco/dcu_part/views/dcu_part.lef"
 gds  = "build/eco/dcu_part/final.gds"
 lib  = { slow = "build/eco/dcu_part/views/dcu_part_SS.lib", typical = "build/eco/dcu_part/views/dcu_part_TT.lib", fast = "build/eco/dcu_part/views/dcu_part_FF.lib" }
 
+# The partition's own run is that of its ECO configuration.
+report = "build/signoff/dcu_part_eco/report.json"
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.sv"]
