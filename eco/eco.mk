@@ -108,12 +108,16 @@ ECO_PART_SIGNOFF := $(BUILD)/signoff/dcu_part_eco
 ECO_TOP_SIGNOFF  := $(BUILD)/signoff/dcu_top_eco
 
 # The project's own checks on the ECO layouts. Every step runs even
-# after a failure, and the target fails at the end if any did.
+# after a failure, and the target fails at the end if any did. The
+# simulations and the flat timing sessions are independent of each
+# other and run side by side.
+ECO_CHECK_JOBS ?= 4
+
 .PHONY: eco-checks handoff
 eco-checks:
 	@status=0; \
-	$(ECO_MAKE) simchecks || status=1; \
-	$(ECO_MAKE) flat-timing FLAT_PART_DIR=$(ECO_PART_SIGNOFF) FLAT_TOP_DIR=$(ECO_TOP_SIGNOFF) || status=1; \
+	$(ECO_MAKE) -j $(ECO_CHECK_JOBS) simchecks || status=1; \
+	$(ECO_MAKE) -j $(ECO_CHECK_JOBS) flat-timing FLAT_PART_DIR=$(ECO_PART_SIGNOFF) FLAT_TOP_DIR=$(ECO_TOP_SIGNOFF) || status=1; \
 	$(ECO_MAKE) upf-check || status=1; \
 	$(ECO_MAKE) ir-maps IR_PART_DIR=$(ECO_PART_SIGNOFF) IR_TOP_DIR=$(ECO_TOP_SIGNOFF) IR_MAP_TAG=_eco || status=1; \
 	$(ECO_MAKE) ci-flow equiv-part || status=1; \
