@@ -280,8 +280,14 @@ The findings of the review of release 1.1 are listed below.
      - Only an installing fill drops rows, in slot A, for the way that
        its miss cleared. A non-installing fill, a load after a tag
        parity error and a second miss to one line drop nothing.
-     - ``races`` (the R9 sequence), ``pipeline`` (a non-installing
-       fill over live rows, with its failing variant)
+     - ``races`` (the R9 sequence, ``race_own_load_fill``, and in
+       release 1.1 the installer case), ``pipeline`` with
+       ``NON_INSTALLING_KEEPS_ROWS`` (a non-installing fill over live
+       rows, counterexample
+       ``model_cex_non_installing_fill_drops_row.txt``),
+       ``test_non_installing_fill_keeps_rows``. Whether a run needs
+       the drop itself is open (Clamper-DCU verification plan,
+       section 5).
    * - R10
      - Thread 0's full-mask acknowledgment fills row R in cycle k, and
        R is written and freed in cycle k + 1, the cycle in which
@@ -291,8 +297,10 @@ The findings of the review of release 1.1 are listed below.
      - high
      - A row that takes a merge in its write cycle stays valid with the
        merged bytes and is written again.
-     - ``races`` (the R10 sequence), ``pipeline`` (a merge in the
-       write cycle, with its failing variant)
+     - ``races`` (the R10 sequence, ``race_ack_pair``), ``pipeline``
+       with ``MERGED_ROW_STAYS`` (a merge in the write cycle,
+       counterexample ``model_cex_merge_in_write_cycle.txt``),
+       ``test_merge_in_write_cycle_keeps_row``
    * - R11
      - The frozen partition core is 17,414 um2, filled to 51.8 %. The
        buffer's 660 flops with their compares, muxes and repair growth
@@ -304,8 +312,9 @@ The findings of the review of release 1.1 are listed below.
        22,000 cells and within 51 to 53 % of the frozen core, and 40
        SAB entries still carry one store a cycle while acceptance to
        merge stays under 40 cycles.
-     - the ECO record's synthesis count, and its utilization held to
-       51 to 53 % by the floorplan check
+     - the ECO record, run dcu_part 07 (a synthesis count of 22,603
+       cells, buffers and ties aside, and 52.4 % utilization after the clock tree, which the
+       floorplan check holds to 51 to 53 %)
    * - R12
      - Each crossbar port carries one packet a cycle for the whole DCU.
        With request credits returned at the interface's limit of 8
@@ -320,5 +329,7 @@ The findings of the review of release 1.1 are listed below.
        acceptance to merge under 8 x ``SAB_DEPTH`` cycles. The
        specification also derives the rate at the interface's own
        limits, 50 %.
-     - ``stores`` (the store-rate phases, which print their credit and
-       L2 delays), ``limit_store_accepts_pct``
+     - ``stores`` (the four store-rate phases of core 0, which print
+       their delays, with credits after 3 cycles and the L2 after 6 at
+       the target conditions, and 8 and 7 at the interface's limits),
+       ``limit_store_accepts_pct`` against the specification's 50 %

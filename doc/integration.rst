@@ -528,3 +528,62 @@ clock window                  port registers within 16.4 ps of the mean arrival 
 
 Flat timing joins the parasitics of both levels at every partition pin
 and passed in both modes at SS and FF in the clean run.
+
+11 Release 1.1
+==============
+
+Release 1.1 changes the inside of ``dcu_part`` only: an eight-row
+store-combining buffer takes the place of the merge buffer, and each
+thread holds five stores awaiting acknowledgment instead of six
+(Clamper-DCU specification, sections 1.4 and 9). It is an ECO of
+release 1.0, laid out inside the released partition outline
+(``runs/dcu_part_07_eco.rst``) and integrated in the released top
+(``runs/dcu_top_07_eco.rst``). The sections above give release 1.0's
+figures where they name its runs. The tables below list what changes
+for chip integration and what does not.
+
+.. table:: Unchanged in release 1.1
+
+   ===============================  ========================================================
+   Item                             State
+   ===============================  ========================================================
+   ports, packets, registers        as in Clamper-DCU interface; no port, field or register
+                                    is added, removed or changed
+   outline and pins of the block    identical: the top's frozen check passed on pins and
+                                    outline against top layout 19
+   partition abstract               the LEF of ``dcu_part`` is byte-identical to release
+                                    1.0's
+   bumps, supplies, UPF, SDC        as in sections 3, 4 and 5
+   sequences                        the resets, clamps and power sequences of section 7
+   partition clock insertion        matched to release 1.0's mean register latency within
+                                    3 ps at both corners, so the top's tree stands
+   ===============================  ========================================================
+
+.. table:: Changed in release 1.1
+
+   ===============================  ========================================================
+   Item                             Change
+   ===============================  ========================================================
+   partition GDS, netlist, SPEF,    new; the partition is placed and routed again inside
+   Liberty                          its outline
+   top netlist, SPEF, Liberty, GDS  ten BUFx2 hold buffers added at partition inputs and
+                                    three removed on the return bus, and the new partition
+                                    merged
+   store behaviour                  an acknowledgment frees its store at its merge, so
+                                    ``core_store_pending`` can fall earlier, and a store's
+                                    bytes are seen by every thread from the merge
+                                    (Clamper-DCU interface, section 8)
+   store rate                       one 32-bit store a cycle from a core's eight threads to
+                                    lines they hold (release 1.0: one in two cycles)
+   partition scan chains            four chains of 1,882 to 1,884 flops each (release 1.0:
+                                    1,951); the block holds 72,201 scan flops, 60,272 of
+                                    them in the partitions
+   partition power                  32.42 mW at TT on the peak workload (release 1.0:
+                                    32.48 mW)
+   top timing margins               setup +1.8 ps at func SS into the return bus's first
+                                    flop, hold +1.8 ps at FF into ``u_part1``
+   ===============================  ========================================================
+
+The chip's test program must take the new chain lengths. Software and
+the cores see no change beyond the faster store acceptance and the
+earlier fall of ``core_store_pending``.

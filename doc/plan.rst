@@ -1011,33 +1011,51 @@ Run                Content
 ``stores``         stores from every core to shared lines, one core storing every cycle, and sustained
                    32-bit stores to consecutive addresses with their acceptance rate
                    (``FIGURE partial_store_accepts_pct``, one store in five invalidating the writer's
-                   copy). For release 1.1 it adds the store-rate phases of section 9.5, which print their
-                   request-credit and L2 delays with each figure, and ``FIGURE limit_store_accepts_pct``.
+                   copy), then the store-rate phases of section 9.5 on core 0, which print their
+                   request-credit and L2 delays with each figure. The 32-bit stream
+                   (``FIGURE stream_store_accepts_pct``) is a target of release 1.1 only, so the run
+                   fails by design on release 1.0.
 ``races``          full SABs, store then load, a victim with stores to its set, misses meeting stores and
                    misses on one line or set, each at spacings of 1, 2 and 3 cycles, a store and a second
-                   load across a fill's install, and fills to one set under a stream of stores. For
-                   release 1.1 it adds the R9 sequence (a non-installing fill of a line whose acknowledged
-                   store sits in a row) and the R10 sequence (two threads' acknowledgments to one dword
-                   on consecutive cycles, the first full-mask, then a load)
+                   load across a fill's install, fills to one set under a stream of stores, the R9
+                   sequence (a thread's load sent non-installing past its own store, with the
+                   acknowledgment either before or after the fill), the R10 sequence (two threads'
+                   acknowledgments to one dword 0 to 3 return cycles apart, the first full-mask, with
+                   loads), and loads of a stored dword as soon as ``store_pending`` falls. For release
+                   1.1 it adds a store to a line installed by the writer's own miss, 16 partial rows a
+                   core with evictions and drains under loads, and a sentinel line that must keep its
+                   value.
 ``invalidate``     loads at every offset after an invalidation launch, printing
                    ``FIGURE inv_latency_max_cycles``, and an invalidation swept over every cycle of a fill
 ``full``           full SAB, LMB, fill-queue share and top queue, and request credits withheld for 1,500
-                   cycles while invalidations continue, run with ``+seed=5`` and ``+seed=8``
+                   cycles while invalidations continue, run with ``+seed=5`` and ``+seed=8``. In release
+                   1.1 a thread must hold exactly ``SAB_DEPTH`` stores.
 ``resets``         ``rst_core_n`` in mid-traffic with the crossbar reset exchange, ``rst_reg_n`` in
                    mid-traffic and during a register write, and ``PART_RESET`` in mid-traffic with the
                    drain, two resets with returns outstanding, a grant in flight and invalidations across
-                   the release
+                   the release. In release 1.1 also a partition reset with merged rows not yet written.
 ``power``          the power-off and power-on sequence of section 3.4, with invalidations acknowledged
                    while off
 ``random``         mixed random traffic on all ports, run with ``+seed=1``
 ``sweep``          every line of every set on every core, every SAB entry of every thread, and loads
-                   behind their own stores at spacings of 1 to 16 cycles
+                   behind their own stores at spacings of 1 to 16 cycles. In release 1.1 also merges
+                   while every other thread of the core loads the stored dword.
 ``request_wait``   loads and stores that miss on every thread, request credits returned at the latest that
                    Clamper-DCU interface, section 4, allows, invalidations at the L2's full rate and then
                    on every return cycle that its window leaves. It prints
                    ``FIGURE request_wait_max_cycles`` and fails when a load or store waits longer than
                    ``REQ_WAIT_MAX``.
 =================  =======================================================================================
+
+The plusarg ``+release=1.0`` or ``+release=1.1`` selects the rules that
+the checks apply, with 1.0 by default, and the sign-off configurations
+of release 1.1 add ``+release=1.1`` to every run. In release 1.1 a load
+transferred in the last cycle in which ``store_pending`` is high is
+looked up after the merge, so the writing core's older value stops
+being legal one edge earlier. Each store of the 1.1 streams must be
+acknowledged within 8 x ``SAB_DEPTH`` = 40 cycles of its acceptance, or
+80 at the interface's limits, with ``req_store_ready`` never low. On
+release 1.1 all 12 runs pass at both levels.
 
 Every reset ends with an access on each port in the first cycle after
 the reset ends. The ``full`` run with seed 5 hung before the arbiter
@@ -1057,17 +1075,24 @@ are given in Clamper-DCU verification plan.
 Two Murphi models check the rules of section 2.7 at the smallest size
 at which requests collide, the ``messages`` model as exchanged messages
 between the partition, the crossbar and the L2, and the ``pipeline``
-model cycle by cycle. Four variants, each without one rule, give the
-counterexamples kept in ``tests/cases``. A separate Python model of the
-port behaviour, with the arbiter of section 2.8 and its wait bound,
-has its tests under ``tests/model``.
+model cycle by cycle. A separate Python model of the port behaviour,
+with the arbiter of section 2.8 and its wait bound, has its tests under
+``tests/model``.
 
-For release 1.1 the ``pipeline`` model gains the combining buffer with
-data values, a non-installing fill whose way holds live rows and a
-merge in a row's write cycle, and it is run again before the RTL patch
-is written. Two more variants must fail, one in which a non-installing
-fill drops rows and one in which a row that takes a merge in its write
-cycle is freed.
+For release 1.1 the ``pipeline`` model holds the combining buffer with
+data values in two halves of a row, with merges, row writes, a merge in
+a row's write cycle, eviction, idle drain, the load overlay and the
+drops at slot A, and a non-installing fill over live rows can be
+reached. With the buffer turned off it is run again as the release 1.0
+model. Both forms run two threads, where the earlier model of release
+1.0 ran three. Eight variants, each without one rule, give the
+counterexamples kept in ``tests/cases``. Four of them remove a rule of
+release 1.1, so that every fill drops rows, a row is freed in its write
+cycle, an installing fill keeps the rows of its way, or it keeps the
+row in mid-eviction. The Python model takes the number of combining
+rows, 0 for release 1.0, and 35 of its 51 tests of release 1.0 also run
+on release 1.1. The sizes, results and open points of the models are
+given in Clamper-DCU verification plan, sections 2 and 5.
 
 7.3 Project checks
 ------------------
@@ -1099,8 +1124,11 @@ placed partition     ``ci-flow``         no unconstrained endpoint, no constrain
 floorplan and scan   ``ci-flow``         utilization, keep-outs, pin sides, macro orientation,  ``bad_floorplan.def``,
                                          routing layers and chains as in section 4, and at      ``slvt_heavy.v``
                                          most 35 % SLVT cells
-protocol models      ``model``           both models pass, with deadlock detection              four model variants
-reference model      ``ci-model``        the 51 tests of the Python model pass                  the old arbiter rule
+protocol models      ``model``           both models and the 1.0 form of the ``pipeline``       eight model variants
+                                         model pass, with deadlock detection
+reference model      ``ci-model``        the 107 tests of the Python model pass                 the old arbiter rule, and
+                                                                                                each 1.1 drop and row-write
+                                                                                                rule turned off
 ===================  ==================  =====================================================  ============================
 
 Flat timing of the top with the eight partitions' netlists and
@@ -1171,8 +1199,19 @@ repair room to grow. Forty SAB entries still carry one store a cycle
 (section 9.5), and the stores cannot use up their share of the fill
 queue.
 
-At release 1.1 synthesis gives *N* cells (figure to be entered from the
-ECO record).
+At release 1.1 synthesis gives 22,603 cells with buffers and ties aside,
+as sign-off's size check counts them (22,609 with them), against 21,593
+for release 1.0 (21,599). Release 1.1 is therefore 603 cells, or 2.7 %,
+over the estimate of 22,000. By estimate from the RTL,
+the buffer takes about 1,800 cells and the load overlay, with a row
+select and byte muxes for each way, about 1,700 more, against the 2,000
+planned for the whole buffer. The step to depth 5 saved about 2,375
+cells rather than 2,600. Counted from release 1.0's 21,593 cells, these
+estimates give about 22,700. The registers number 7,534 against 1.0's
+7,804, because the lower depth removes 912 SAB registers, the one-row
+merge buffer's 75 are gone, and the combining buffer adds 717. After the
+clock tree the partition fills 52.4 % of its frozen core, so the excess
+still lands inside the band of 51 to 53 %.
 
 The estimate of 15,000 cells for the top is below what its storage
 needs. Each request queue holds ``REQ_QUEUE_DEPTH`` = 9 entries of 118

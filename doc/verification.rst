@@ -78,6 +78,10 @@ A load transferred at edge T may return value j when no later value
 has a kill edge at or before T for core c, and j is not older than the
 thread's own last store to the dword before T.
 
+In release 1.1 the writer's kill edge is one edge earlier, because a
+load transferred in the last cycle in which ``store_pending`` is high is
+looked up after the merge.
+
 1.3 Reach
 ---------
 
@@ -89,44 +93,147 @@ victimizing a way that store entries hold" and "invalidation against
 an acknowledgment" of the interface's conflict table describe state
 that the ports cannot show (section 2.4).
 
+1.4 Release 1.1
+---------------
+
+The plusarg ``+release=1.0`` or ``+release=1.1`` selects the release
+whose rules the checks apply, and 1.0 is taken when it is absent. The
+1.1 sign-off configurations of both levels add ``+release=1.1`` to all
+12 runs. A run of release 1.0 makes the same steps and random draws as
+before the plusarg was added. Apart from the kill edge of section 1.2,
+release 1.1 changes the checks below (Clamper-DCU testbench, section
+3.4).
+
+===============================  ===================================================================
+Check                            Rule in release 1.1
+===============================  ===================================================================
+acknowledgment slots             a 32-bit acknowledgment after a refill of its row replays as fast as
+                                 a full-mask one, as it already does after a full-mask store
+SAB depth                        a thread holds exactly ``SAB_DEPTH`` = 5 stores in the ``races``
+                                 and ``full`` runs, where 1.0 accepts 4 to 12
+store streams                    each store is acknowledged less than 8 x ``SAB_DEPTH`` = 40 cycles
+                                 after its acceptance, 80 at the interface's limits, and
+                                 ``req_store_ready`` never falls
+===============================  ===================================================================
+
+Release 1.1 also runs the cases below, whose steps are given in
+Clamper-DCU testbench, section 3.5.
+
+============  ============  =====================================================================
+Case          Run           Check
+============  ============  =====================================================================
+merge         ``sweep``     Thread 0 stores to a resident dword while threads 1 to 7 load it on
+                            every cycle. Every load hits, ``store_pending`` falls as many
+                            cycles after the acknowledgment's return as on an idle core, and a
+                            load in the last cycle in which it is high returns the stored
+                            bytes.
+installer     ``races``     A thread stores to a line that its own miss installed, so its
+                            load-miss entry names the row's set and way. Every load after the
+                            merge returns the stored bytes.
+eviction      ``races``     Each core builds 16 partial rows with the acknowledgments held. The
+                            8 beyond ``COMBINE_ROWS`` each wait for an eviction that steals
+                            exactly two cycles, and the rows left are drained under loads with
+                            no cycle in which every ready is low.
+reset         ``resets``    A partition reset with merged rows not yet written, after which
+                            every load returns the L2's value.
+sentinel      ``races``     A line that no other case uses keeps its value through the run, so
+                            a row written to the wrong place shows.
+============  ============  =====================================================================
+
+Both releases run the R9 sequence (``race_own_load_fill``) and the R10
+sequence (``race_ack_pair``) of the ``races`` run, its loads of a
+stored dword offered as soon as ``store_pending`` falls, and the four
+store-rate phases of the ``stores`` run (Clamper-DCU testbench, section
+3.3).
+
+1.5 Results of release 1.1
+--------------------------
+
+With ``+release=1.1`` all 12 runs pass at both levels, in 27 s and 28 s
+of simulation. On the 1.0 RTL with the 1.0 rules, the ``stores`` run
+fails by design, because its 32-bit stream is accepted on 50.00 % of
+cycles against a floor of 99 %, and the other eleven runs pass. The
+figures of the store streams and of the SAB depth are compared below.
+
+===================================  ===========  ===========
+Figure                               Release 1.1  Release 1.0
+===================================  ===========  ===========
+``stream_store_accepts_pct``         100          50
+``stream_full_store_accepts_pct``    100          100
+``scattered_store_accepts_pct``      50           50
+``limit_store_accepts_pct``          50           50
+``sab_entries_max``                  5            6
+===================================  ===========  ===========
+
+Coverage and mutants of release 1.1 are listed below. The partition's
+figures come from the sign-off run of the ECO partition, and the top's
+from a run of the bench and mutant checks on the top's 1.1
+configuration.
+
+===========  ========  ========  ==============  ======================
+Level        Lines     Branches  Mutants killed  Control mutants killed
+===========  ========  ========  ==============  ======================
+partition    100 %     100 %     100 % of 30     90 % of 20
+top          99.79 %   99.71 %   90 %            100 %
+===========  ========  ========  ==============  ======================
+
+The surviving mutants are argued in Clamper-DCU testbench, section 4.
+
 2 Protocol models
 =================
 
 2.1 Models
 ----------
 
-The two Murphi models are run by ``make model`` with Rumur v2025.02.02,
-deadlock detection on and four checker threads. Both pass with every
-rule in place, including the liveness check. Their sizes and the
+The Murphi models are run by ``make model`` with Rumur v2025.02.02,
+deadlock detection on and four checker threads. The ``pipeline`` model
+is built twice, as release 1.1 and, with ``COMBINING`` false, as
+release 1.0 (``pipeline_release10``). All three pass with every rule in
+place, and each includes the liveness check. Their sizes and the
 figures of the last run are given below.
 
-==============  =========================================================  ==========  ========
-Model           Size                                                       States      Time (s)
-==============  =========================================================  ==========  ========
-``messages``    one partition with 2 threads, one set of 2 ways, 2 lines,  4,855,994   155
-                2 SAB entries per thread, a store share of 2, a top queue
-                of 1, 1 request credit, 2 invalidations outstanding, up
-                to 2 stores per line, and a second core that stores at
-                the L2
-``pipeline``    3 threads, one set of 2 ways, 2 lines, 2 SAB entries per   1,056,638   233
-                thread, a store share of 2, 2 request credits, 1
-                invalidation outstanding, each line stored at most once
-==============  =========================================================  ==========  ========
+========================  ====================================================  ==========  ========
+Model                     Size                                                  States      Time (s)
+========================  ====================================================  ==========  ========
+``messages``              one partition with 2 threads, one set of 2 ways, 2    4,855,994   110
+                          lines, 2 SAB entries per thread, a store share of 2,
+                          a top queue of 1, 1 request credit, 2 invalidations
+                          outstanding, up to 2 stores per line, and a second
+                          core that stores at the L2
+``pipeline``              2 threads, one set of 2 ways, 2 lines of one dword    953,559     320
+                          in two halves, 2 SAB entries per thread, a store
+                          share of 2, 2 request credits, 1 invalidation
+                          outstanding, one combining row, 2 stores in all
+                          from both cores, and a second core that stores
+                          whole dwords at the L2
+``pipeline_release10``    as ``pipeline``, with each acknowledgment written     751,803     226
+                          in its own slot as in release 1.0
+========================  ====================================================  ==========  ========
 
 The ``messages`` model holds the partition, the crossbar and the L2
 directory as exchanged messages, and a message that a state does not
 expect is an error. Each lookup, allocation and replay is one step.
 The ``pipeline`` model holds P0 to P3, the valid bits, the LMB, the SAB
-and the fill queue, and each rule is one ``clk_core`` edge. Both check
-ownership, data, order and freedom from deadlock.
+and the fill queue, and each rule is one ``clk_core`` edge. In release
+1.1 it also holds the combining buffer with data values, and covers
+merges, row writes with a merge in the write cycle, eviction, idle
+drain, the load overlay and the drops at slot A. A non-installing fill
+over live rows can be reached. Both models check ownership, data,
+order and freedom from deadlock.
+
+Three-thread runs of the 1.1 ``pipeline`` model passed 7.0 million
+states without error but were stopped unfinished after 11 minutes. The
+1.0 behaviour was last checked at three threads (1,056,638 states) by
+the ``pipeline`` model as it stood before the combining buffer was
+added.
 
 2.2 What the models leave out
 -----------------------------
 
 The ``messages`` model leaves out the following.
 
-* byte masks, the requested word and the merge buffer, because data is
-  a version number per line
+* byte masks, the requested word, the merge buffer and the combining
+  buffer, because data is a version number per line
 * the L1 of the second core, which only stores at the L2
 * cycle timing, the ``INV_GUARD`` window, the race between a grant and
   a partition reset, and the register crossing
@@ -138,10 +245,12 @@ acknowledgment path are one queue.
 
 The ``pipeline`` model leaves out the following.
 
-* a second store to one line, which keeps the run under five minutes,
-  so two stores to one line are covered by the ``messages`` model only
-* resets, tag parity errors, the merge buffer and byte masks
-* an acknowledgment that writes a way whose valid bit is clear,
+* more than two stores in all, from both cores, which bounds the run
+* more than one combining row and more than one dword a line, and byte
+  masks finer than the two halves of a row
+* resets and tag parity errors
+* in the 1.0 form, the one-row merge buffer, the read of a partial row
+  and an acknowledgment that writes a way whose valid bit is clear,
   because a fill rewrites both rows before it sets the bit
 
 The L2 and the crossbar may answer in no cycles at all, so every round
@@ -153,25 +262,46 @@ the edge that applies it.
 
 Each rule below is shown necessary by a variant that sets one constant
 of the model to false. ``make -C model variants`` builds them with one
-checker thread and no liveness check, and each must fail. The
-counterexamples are kept under ``tests/cases``.
+checker thread and no liveness check, and each must fail. All eight
+failed in the last run. The counterexamples are kept under
+``tests/cases``.
 
-===========================  ====================================  =====================================  ==============================================
-Variant                      Constant set false                    Counterexample                         Failed check
-===========================  ====================================  =====================================  ==============================================
-``messages_records``         ``L2_DROPS_OTHER_RECORDS``            ``model_cex_directory_two_ways.txt``   an invalidation must name two ways of one set
-``messages_drain``           ``PART_RESET_DRAINS``                 ``model_cex_drain_skipped.txt``        an acknowledgment with no store outstanding
-``pipeline_stores``          ``INSTALL_CHECKS_STORES``             ``model_cex_store_p3_at_install.txt``  the L1 holds no data older than the core may
-                                                                                                          read
-``pipeline_carry``           ``LOAD_CARRIES_LMB_MATCH``            ``model_cex_load_match_dropped.txt``   a line is held in one way only
-===========================  ====================================  =====================================  ==============================================
+==========================  ================================  ================================================  ================================
+Variant                     Constant set false                Counterexample                                    Failed check
+==========================  ================================  ================================================  ================================
+``messages_records``        ``L2_DROPS_OTHER_RECORDS``        ``model_cex_directory_two_ways.txt``              an invalidation must name two
+                                                                                                                ways of one set
+``messages_drain``          ``PART_RESET_DRAINS``             ``model_cex_drain_skipped.txt``                   an acknowledgment with no store
+                                                                                                                outstanding
+``pipeline_stores``         ``INSTALL_CHECKS_STORES``         ``model_cex_store_p3_at_install.txt``             the L1 holds no data older than
+                                                                                                                the core may read
+``pipeline_carry``          ``LOAD_CARRIES_LMB_MATCH``        ``model_cex_load_match_dropped.txt``              a line is held in one way only
+``pipeline_keep_rows``      ``NON_INSTALLING_KEEPS_ROWS``     ``model_cex_non_installing_fill_drops_row.txt``   the L1 holds no data older than
+                                                                                                                the core may read
+``pipeline_row_stays``      ``MERGED_ROW_STAYS``              ``model_cex_merge_in_write_cycle.txt``            the L1 holds no data older than
+                                                                                                                the core may read
+``pipeline_drop_rows``      ``INSTALL_DROPS_ROWS``            ``model_cex_install_keeps_rows.txt``              the L1 holds only values that
+                                                                                                                the L2 has held
+``pipeline_drop_evicting``  ``INSTALL_DROPS_EVICTING_ROW``    ``model_cex_evicting_row_kept.txt``               the L1 holds only values that
+                                                                                                                the L2 has held
+==========================  ================================  ================================================  ================================
 
-A fifth counterexample, ``model_cex_store_p2_at_install.txt``, came
+The last four are the rules of release 1.1. In ``pipeline_keep_rows``
+every fill drops rows, in ``pipeline_row_stays`` a row that takes a
+merge in its write cycle is freed, in ``pipeline_drop_rows`` an
+installing fill keeps the rows of its way, and in
+``pipeline_drop_evicting`` it keeps the row in mid-eviction. The
+counterexamples of ``pipeline_stores`` and ``pipeline_carry`` were
+recorded with the earlier three-thread model, and both variants still
+fail with the present one.
+
+Another counterexample, ``model_cex_store_p2_at_install.txt``, came
 from a copy of the ``pipeline`` model with the install check limited to
 P3. It shows that a store in P2 must also stop the install.
 
 The models also fail when any of the rules below is removed. Each was
-checked once by editing a copy and is not kept as a variant.
+checked once by editing a copy of the earlier three-thread model, and
+none is kept as a variant.
 
 * the P3 recheck of a store's way
 * the P3 recheck of the LMB for a load, including the entry allocated
@@ -194,6 +324,7 @@ when SAB entries are left unmarked by invalidations, by victim
 allocations or by marked requests, or when an invalidation does not
 clear the requests in P1 and P2. These marks are kept as a second
 guard, for the reason given in Clamper-DCU specification, section 2.7.
+These runs were made with the earlier three-thread model.
 
 The models settle the L2 choices below, which Clamper-DCU interface
 states as rules.
@@ -214,23 +345,70 @@ states as rules.
 =================
 
 ``model/dcu_model.py`` is a transaction-level model of the behaviour at
-the ports, separate from the testbench's own reference model. Its 51
-tests under ``tests/model`` cover the conflict table, the resets, the
-drain, the packet fields and the request arbiter with its wait bound,
-and run with ``make ci-model``. A cycle model of the request port holds
-the queues, the arbiter and both credit loops, and the old rule, with
-acknowledgments always first, is kept as a case that its bound test
-must fail.
+the ports, separate from the testbench's own reference model. It takes
+the number of combining rows, where 0 gives release 1.0 with its
+one-row merge buffer, and counts the SRAM slots that each kind of
+acknowledgment takes. Its 107 tests under ``tests/model`` run with
+``make ci-model`` and pass. The 51 tests of release 1.0 are kept, 35 of
+them run under both releases, and 21 new tests cover the combining
+buffer and one core's store rate at the request port. The tests cover
+the conflict table, the resets, the drain, the packet fields, the
+request arbiter with its wait bound, and the merges, row writes,
+evictions, drain and drops of the buffer. A cycle model of the request
+port holds the queues, the arbiter and both credit loops, and the old
+rule, with acknowledgments always first, is kept as a case that its
+bound test must fail. Each of the three drop and row-write rules of
+release 1.1 can be turned off, and the tests of R9, R10 and the
+installing fill's drop must then see stale data.
 
-The model leaves out fill slot stealing, the one-cycle ready drop and
-the merge buffer, and the order between replay
-and core access is free. It accepts any legal way that the design
-chooses for a miss, and applies tag parity errors to loads only. A
-grant that reaches a queue cleared by a partition reset sends nothing
-and returns its credit, and the ``INV_GUARD`` window starts in the
-cycle the partition leaves reset.
+The model gives 0.5 slots per acknowledgment for the 32-bit stream in
+release 1.1 against 2.0 in release 1.0, and 50 % store acceptance at the
+interface's limits. It leaves out fill slot stealing and the one-cycle
+ready drop, and the order between replay and core access is free. It
+accepts any legal way that the design chooses for a miss, and applies
+tag parity errors to loads only. A grant that reaches a queue cleared
+by a partition reset sends nothing and returns its credit, and the
+``INV_GUARD`` window starts in the cycle the partition leaves reset.
 
 One of its choices differs from the design. It allocates store entries
 in rotation rather than lowest free first. Its sizes are the design's,
 and the one test that needs eight store entries builds its own model
 with ``SAB_DEPTH`` 8.
+
+4 Continuous integration
+========================
+
+``make ci`` is the test command. Its targets are listed below.
+
+==============  ==========================================================================
+Target          Content
+==============  ==========================================================================
+``ci-bench``    the release 1.1 RTL from ``make eco-rtl``, then the sign-off command's lock,
+                design, bench and mutant checks on the 1.1 configurations of the partition
+                and the top, so every run has ``+release=1.1``
+``ci-flow``     the release 1.0 partition through placement, with its checks
+``equiv-part``  the proof of the placed 1.0 partition netlist against its RTL
+``ci-early``    the early sign-off of both 1.0 levels before routing
+``ci-eco``      the ECO partition from the released routed partition through placement,
+                with the same checks and proof, against the specification's budgets
+``ci-model``    the reference model's tests
+==============  ==========================================================================
+
+The bench and the mutants no longer run on release 1.0 in CI, because
+its ``stores`` run fails by design. The protocol models and their
+variants run outside CI.
+
+5 Open points
+=============
+
+The points below are known and not yet closed.
+
+* The drop of rows by an installing fill matters only when the fill's
+  way holds live rows, and before the cases of Clamper-DCU testbench,
+  section 3.5, were added no run reached such a fill. An RTL copy with
+  the drop removed then passed every run. The added cases kill the mutant that holds ``row_drop`` at 1,
+  but the runs have not been repeated with the drop removed, so it is
+  not known whether any run now needs it. The ``pipeline`` model does
+  (``pipeline_drop_rows``).
+* The 1.1 ``pipeline`` model finishes at two threads only (section
+  2.1).
