@@ -97,7 +97,9 @@ $(ECO_PART_SDC): $(PART_SDC) $(ECO_CONTEXT) scripts/context_sdc.py signoff/dcu_p
 eco-part: eco-rtl $(ECO_SETTINGS) $(ECO_PART_SDC) $(PART)/final.gds
 	$(ECO_MAKE) finish-part views-part eco-compare-part
 
-eco-top: eco-part $(TOP)/final.gds
+# The top's ECO also takes release 1.0's bump plan, which make builds
+# from the placed top.
+eco-top: eco-part $(TOP)/final.gds $(TOP)/bumps.csv
 	$(ECO_MAKE) finish-top
 
 # ----------------------------------------------------------------------
