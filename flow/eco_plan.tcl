@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     puts $tcl "\$macro setLocation $x $y"
     puts $tcl "\$macro setPlacementStatus [$inst getPlacementStatus]"
     lappend macros [format {{"name": "%s", "master": "%s", "x": %s, "y": %s, "orient": "%s"}} \
-        $name [[$inst getMaster] getName] [microns $x] [microns $y] [$inst getOrient]]
+        [string map {\\ {}} $name] [[$inst getMaster] getName] [microns $x] [microns $y] [$inst getOrient]]
 }
 close $tcl
 
