@@ -76,6 +76,10 @@ clean run          94512c6, make signoff on    GDS, views, whole    +87.5 and   
 (part and top)     an empty build folder       sign-off PASS at     +1.7                    +3.5                            8,931
                                                both levels, own
                                                checks PASS
+dcu_part 07        9c3ea74, release 1.1 ECO    GDS, views, whole    +50.9       0           +6.3         0         0      5,115
+                   inside layout 06's outline  sign-off PASS
+dcu_top 20         9c3ea74, layout 19 around   GDS, whole sign-off  +1.8        0           +1.8         0         0      8,931
+                   partition 07                (3)
 =================  ==========================  ===================  ==========  ==========  ===========  ========  =====  ==========
 
 (1) The flow's slack, on global-route estimates or, for runs 08, 12,
@@ -83,6 +87,9 @@ clean run          94512c6, make signoff on    GDS, views, whole    +87.5 and   
 the sign-off command's timing.
 
 (2) Every check passed but ``record``, since the run was not recorded.
+
+(3) Every check passed but ``levels``, which looked for release 1.0's
+partition run; commit 7d77636 points it at the ECO partition's run.
 
 The records are listed below.
 
@@ -116,30 +123,61 @@ Record                               Decision
                                      partition holds three, and the checkerboard per partition
 ``signoff_01_clean.rst``             one run of make signoff from a clean clone: both levels and
                                      every project check pass; the release's figures
+``dcu_part_07_eco.rst``              release 1.1 placed again inside the released floorplan; the
+                                     tree matched to 1.0's latency; port budgets from the top
+``dcu_top_07_eco.rst``               the released top around partition 07, with ten hold
+                                     buffers added and three taken back by its ECO stage
 ===================================  ===========================================================
 
 2 Layout
 ========
 
-The picture below shows the routed partition of the clean run (layout
-06) without its supply straps. The data and tag SRAMs stand in the west and east
-columns, and the two fill-queue register files at the middle of the
-south edge.
+The pictures below show the routed partition of release 1.1 (layout 07)
+and of release 1.0 (layout 06), without their supply straps. The data
+and tag SRAMs stand in the west and east columns, and the two
+fill-queue register files at the middle of the south edge, in the same
+places in both.
+
+.. image:: dcu_part_eco_layout.png
+   :width: 480
 
 .. image:: dcu_part_layout.png
    :width: 480
 
+The routed top of release 1.1 (layout 20) is shown below; release 1.0's
+is ``dcu_top_layout.png``.
+
+.. image:: dcu_top_eco_layout.png
+   :width: 600
+
 3 IR maps
 =========
 
-The maps below show the static drop of the clean run's sign-off at
-the peak workload's power, written by ``make ir-maps``: the partition's
-VDD_CL and VSS, and the top's VDD, VDD_CL and VSS. At the top, VDD
-feeds the cells in the strips and the east column, and each partition
-is one load on VDD_CL, drawn over its outline at the drop of its supply
-pins. The SRAMs count with their typical Liberty power, which is 2.6 to
-6.2 times the specification's figure, so every map is an upper
-estimate.
+The maps below show the static drop of the sign-off runs at the peak
+workload's power, written by ``make ir-maps``: the partition's VDD_CL
+and VSS, and the top's VDD, VDD_CL and VSS. At the top, VDD feeds the
+cells in the strips and the east column, and each partition is one load
+on VDD_CL, drawn over its outline at the drop of its supply pins. The
+SRAMs count with their typical Liberty power, which is 2.6 to 6.2 times
+the specification's figure, so every map is an upper estimate. The
+maps named ``*_eco_*`` are those of release 1.1 (runs dcu_part 07 and
+dcu_top 20, from ``make eco-checks``); the others are release 1.0's
+clean run.
+
+.. image:: dcu_part_eco_ir_VDD_CL.png
+   :width: 400
+
+.. image:: dcu_part_eco_ir_VSS.png
+   :width: 400
+
+.. image:: dcu_top_eco_ir_VDD.png
+   :width: 600
+
+.. image:: dcu_top_eco_ir_VDD_CL.png
+   :width: 600
+
+.. image:: dcu_top_eco_ir_VSS.png
+   :width: 600
 
 .. image:: dcu_part_ir_VDD_CL.png
    :width: 400
