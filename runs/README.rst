@@ -80,6 +80,11 @@ dcu_part 07        9c3ea74, release 1.1 ECO    GDS, views, whole    +50.9       
                    inside layout 06's outline  sign-off PASS
 dcu_top 20         9c3ea74, layout 19 around   GDS, whole sign-off  +1.8        0           +1.8         0         0      8,931
                    partition 07                (3)
+clean run 02       9c3ea74 to ee6e759, both    GDS, views, whole    +50.9 and   0 and 0     +6.3 and     0 and 0   0, 0   5,115 and
+(part and top)     1.1 levels from an empty    sign-off with        +1.8                    +1.8                            8,931
+                   build folder (4)            --release, PASS at
+                                               both levels, own
+                                               checks PASS
 =================  ==========================  ===================  ==========  ==========  ===========  ========  =====  ==========
 
 (1) The flow's slack, on global-route estimates or, for runs 08, 12,
@@ -90,6 +95,9 @@ the sign-off command's timing.
 
 (3) Every check passed but ``levels``, which looked for release 1.0's
 partition run; commit 7d77636 points it at the ECO partition's run.
+
+(4) Not one ``make signoff`` from end to end: the steps and their
+commits are listed in ``signoff_02_clean.rst``.
 
 The records are listed below.
 
@@ -127,6 +135,8 @@ Record                               Decision
                                      tree matched to 1.0's latency; port budgets from the top
 ``dcu_top_07_eco.rst``               the released top around partition 07, with ten hold
                                      buffers added and three taken back by its ECO stage
+``signoff_02_clean.rst``             release 1.1 from a clean clone: both ECO levels pass with
+                                     --release, and every project check passes
 ===================================  ===========================================================
 
 2 Layout
