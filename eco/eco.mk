@@ -2,14 +2,14 @@
 # eco.mk  Release 1.1 as an ECO of the released partition and top
 # ======================================================================
 
-# The released RTL stays in rtl/. Each patch of eco/ is applied in name
-# order to a copy under $(ECO_DIR)/src, and the ECO levels are built by
-# the same rules as release 1.0 with BUILD=$(ECO_DIR). The partition
-# starts from the floorplan of the released routed partition, and the
-# top from the released routed top.
+# The released RTL stays in rtl/. The patch of release 1.1 is applied to
+# a copy under $(ECO_DIR)/src, and the ECO levels are built by the same
+# rules as release 1.0 with BUILD=$(ECO_DIR). The partition starts from
+# the floorplan of the released routed partition, and the top from the
+# released routed top.
 ECO_DIR     := $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?= eco/combine.patch
 ECO_RTL_IN  := $(sort $(wildcard rtl/*/*.sv))
 
 # Files that a patch creates join the copy's lists.
