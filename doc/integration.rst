@@ -271,7 +271,9 @@ request credits             a pool of ``XBAR_REQ_CREDITS`` = 8. The credit of a 
                             cycle P + 8 (``REQ_CREDIT_RETURN``), whether or not the L2 has taken it.
 acknowledgment credits      a pool of ``XBAR_ACK_CREDITS`` = 8 on ``xbar_req_credit[1]``. An
                             invalidation on every return cycle is sustained only when each credit
-                            returns within 8 cycles.
+                            returns within 3 cycles of its acknowledgment. Credits returned after
+                            8 cycles carry 8 acknowledgments in 13 cycles, which covers the L2's
+                            rate (Clamper-DCU interface, section 4).
 return port                 nothing is sent while ``xbar_rtn_ready`` is low. Each return copies the
                             epoch bit of its request, which is always 0.
 invalidation rate           at most ``INV_RATE_COUNT`` = 4 invalidations in any

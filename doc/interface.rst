@@ -192,19 +192,29 @@ invalidation acknowledgment only against an acknowledgment credit.
    =========================  =====  =============================================
 
 The credit pools start at ``XBAR_REQ_CREDITS`` = 8 and
-``XBAR_ACK_CREDITS`` = 8. An acknowledgment leaves about nine cycles
-after its invalidation arrives, so an invalidation on every return
-cycle is sustained when the crossbar returns each acknowledgment credit
-within eight cycles.
+``XBAR_ACK_CREDITS`` = 8, and both are counted alike. The DCU counts a
+returned credit two edges after its pulse and can send a packet
+against it three cycles later. When the credit of a packet in cycle P
+returns in cycle P + d, the credit therefore carries one packet in
+every d + 5 cycles, and the eight credits of a pool carry a packet on
+every cycle only when d is at most 3.
 
 The crossbar must return the credit of each load or store at most
 ``REQ_CREDIT_RETURN`` = 8 cycles after its packet, whether or not the
 L2 has taken the request. For a packet on ``xbar_req`` in cycle P, the
 pulse on ``xbar_req_credit[0]`` falls in a cycle no later than P + 8.
-The DCU counts a returned credit two edges after its pulse, so a credit
-serves one grant in every 13 cycles and the eight credits carry more
-than one load or store in every two cycles. The wait bound of section 5
-rests on this rule.
+A credit then serves one grant in every 13 cycles, and the eight
+credits carry more than one load or store in every two cycles. The wait
+bound of section 5 rests on this rule.
+
+An acknowledgment leaves about nine cycles after its invalidation
+arrives. An invalidation on every return cycle is sustained only when
+the crossbar returns each acknowledgment credit within 3 cycles of its
+acknowledgment, and while no queued load or store has waited
+``AGE_LIMIT`` cycles (section 5). Credits returned in cycle P + 8
+carry 8 acknowledgments in every 13 cycles, which covers the L2's rate
+of 4 invalidations in 8 cycles, and above that rate the L2 is held back
+by its window of ``INV_QUEUE_DEPTH`` unacknowledged invalidations.
 
 .. table:: Request packet fields
 

@@ -1126,7 +1126,7 @@ floorplan and scan   ``ci-flow``         utilization, keep-outs, pin sides, macr
                                          most 35 % SLVT cells
 protocol models      ``model``           both models and the 1.0 form of the ``pipeline``       eight model variants
                                          model pass, with deadlock detection
-reference model      ``ci-model``        the 107 tests of the Python model pass                 the old arbiter rule, and
+reference model      ``ci-model``        the 113 tests of the Python model pass                 the old arbiter rule, and
                                                                                                 each 1.1 drop and row-write
                                                                                                 rule turned off
 ===================  ==================  =====================================================  ============================

@@ -99,10 +99,12 @@ that the ports cannot show (section 2.4).
 The plusarg ``+release=1.0`` or ``+release=1.1`` selects the release
 whose rules the checks apply, and 1.0 is taken when it is absent. The
 1.1 sign-off configurations of both levels add ``+release=1.1`` to all
-12 runs. A run of release 1.0 makes the same steps and random draws as
-before the plusarg was added. Apart from the kill edge of section 1.2,
-release 1.1 changes the checks below (Clamper-DCU testbench, section
-3.4).
+12 runs. Release 1.2 changes no function, and ``+release=1.2`` takes
+the rules of 1.1. The width of the top's scan ports comes from the
+define ``DCU_SCAN_CHAINS``, 35 by default and 41 for release 1.2. A run
+of release 1.0 makes the same steps and random draws as before the
+plusarg was added. Apart from the kill edge of section 1.2, release 1.1
+changes the checks below (Clamper-DCU testbench, section 3.4).
 
 ===============================  ===================================================================
 Check                            Rule in release 1.1
@@ -130,6 +132,10 @@ merge         ``sweep``     Thread 0 stores to a resident dword while threads 1 
 installer     ``races``     A thread stores to a line that its own miss installed, so its
                             load-miss entry names the row's set and way. Every load after the
                             merge returns the stored bytes.
+row drop      ``races``     A partial row stays in the buffer under loads while the L2 evicts
+                            its line, and a miss on another line of the set installs in the
+                            same way. Every thread then reads the new line's value in the
+                            stored dword, so a row kept across slot A shows.
 eviction      ``races``     Each core builds 16 partial rows with the acknowledgments held. The
                             8 beyond ``COMBINE_ROWS`` each wait for an eviction that steals
                             exactly two cycles, and the rows left are drained under loads with
@@ -149,10 +155,10 @@ store-rate phases of the ``stores`` run (Clamper-DCU testbench, section
 1.5 Results of release 1.1
 --------------------------
 
-With ``+release=1.1`` all 12 runs pass at both levels, in 27 s and 28 s
-of simulation. On the 1.0 RTL with the 1.0 rules, the ``stores`` run
-fails by design, because its 32-bit stream is accepted on 50.00 % of
-cycles against a floor of 99 %, and the other eleven runs pass. The
+With ``+release=1.1`` all 12 runs pass at both levels, in 23.7 s and
+23.6 s of simulation. On the 1.0 RTL with the 1.0 rules, the ``stores``
+run fails by design, because its 32-bit stream is accepted on 50.00 %
+of cycles against a floor of 99 %, and the other eleven runs pass. The
 figures of the store streams and of the SAB depth are compared below.
 
 ===================================  ===========  ===========
@@ -195,7 +201,7 @@ figures of the last run are given below.
 ========================  ====================================================  ==========  ========
 Model                     Size                                                  States      Time (s)
 ========================  ====================================================  ==========  ========
-``messages``              one partition with 2 threads, one set of 2 ways, 2    4,855,994   110
+``messages``              one partition with 2 threads, one set of 2 ways, 2    6,377,296   157
                           lines, 2 SAB entries per thread, a store share of 2,
                           a top queue of 1, 1 request credit, 2 invalidations
                           outstanding, up to 2 stores per line, and a second
@@ -212,14 +218,16 @@ Model                     Size                                                  
 
 The ``messages`` model holds the partition, the crossbar and the L2
 directory as exchanged messages, and a message that a state does not
-expect is an error. Each lookup, allocation and replay is one step.
-The ``pipeline`` model holds P0 to P3, the valid bits, the LMB, the SAB
-and the fill queue, and each rule is one ``clk_core`` edge. In release
-1.1 it also holds the combining buffer with data values, and covers
-merges, row writes with a merge in the write cycle, eviction, idle
-drain, the load overlay and the drops at slot A. A non-installing fill
-over live rows can be reached. Both models check ownership, data,
-order and freedom from deadlock.
+expect is an error. Each lookup, allocation and replay is one step. A
+load or store lookup can meet a tag parity error, which drops the way
+in error without telling the L2, and such a load is sent
+non-allocating. The ``pipeline`` model holds P0 to P3, the valid bits,
+the LMB, the SAB and the fill queue, and each rule is one ``clk_core``
+edge. In release 1.1 it also holds the combining buffer with data
+values, and covers merges, row writes with a merge in the write cycle,
+eviction, idle drain, the load overlay and the drops at slot A. A
+non-installing fill over live rows can be reached. Both models check
+ownership, data, order and freedom from deadlock.
 
 Three-thread runs of the 1.1 ``pipeline`` model passed 7.0 million
 states without error but were stopped unfinished after 11 minutes. The
@@ -286,6 +294,12 @@ Variant                     Constant set false                Counterexample    
                                                                                                                 the L2 has held
 ==========================  ================================  ================================================  ================================
 
+The counterexample of ``messages_records`` was recorded while the
+model still sent a load that meets a tag parity error as installing.
+The variant still fails, now through a partition reset that empties
+the fill queue of an installing fill, after which the line is installed
+in the other way and the L2 keeps both records.
+
 The last four are the rules of release 1.1. In ``pipeline_keep_rows``
 every fill drops rows, in ``pipeline_row_stays`` a row that takes a
 merge in its write cycle is freed, in ``pipeline_drop_rows`` an
@@ -348,18 +362,23 @@ states as rules.
 the ports, separate from the testbench's own reference model. It takes
 the number of combining rows, where 0 gives release 1.0 with its
 one-row merge buffer, and counts the SRAM slots that each kind of
-acknowledgment takes. Its 107 tests under ``tests/model`` run with
+acknowledgment takes. Its 113 tests under ``tests/model`` run with
 ``make ci-model`` and pass. The 51 tests of release 1.0 are kept, 35 of
-them run under both releases, and 21 new tests cover the combining
-buffer and one core's store rate at the request port. The tests cover
-the conflict table, the resets, the drain, the packet fields, the
-request arbiter with its wait bound, and the merges, row writes,
-evictions, drain and drops of the buffer. A cycle model of the request
-port holds the queues, the arbiter and both credit loops, and the old
-rule, with acknowledgments always first, is kept as a case that its
-bound test must fail. Each of the three drop and row-write rules of
-release 1.1 can be turned off, and the tests of R9, R10 and the
-installing fill's drop must then see stale data.
+them run under both releases, and 21 tests cover the combining buffer
+and one core's store rate at the request port. Two more, under both
+releases, send a load that meets a tag parity error as a non-installing
+miss, and two measure the acknowledgment credit loop of Clamper-DCU
+interface, section 4. Credits back in cycle P + 3 carry an
+acknowledgment on every cycle, and credits back in cycle P + 8 carry 8
+in every 13 cycles (61.5 %). The tests cover the conflict table, the
+resets, the drain, the packet fields, the request arbiter with its wait
+bound, and the merges, row writes, evictions, drain and drops of the
+buffer. A cycle model of the request port holds the queues, the arbiter
+and both credit loops, and the old rule, with acknowledgments always
+first, is kept as a case that its bound test must fail. Each of the
+three drop and row-write rules of release 1.1 can be turned off, and
+the tests of R9, R10 and the installing fill's drop must then see stale
+data.
 
 The model gives 0.5 slots per acknowledgment for the 32-bit stream in
 release 1.1 against 2.0 in release 1.0, and 50 % store acceptance at the

@@ -464,7 +464,9 @@ class Partition:
         if item.store:
             return self._allocate_store(item)
 
-        if item.hit and not item.own_store:
+        # A tag parity error anywhere in the set turns a load into a
+        # non-installing miss, even with its line in an error-free way.
+        if item.hit and not item.own_store and not item.error:
             self.credits += 1
             response = Response(item.thread, item.read_data, item.error)
             self.responses.append(response)
@@ -472,7 +474,7 @@ class Partition:
 
         set_index = set_of(item.addr)
         legal = self.legal_ways(set_index)
-        install = not (item.own_store or item.lmb_match or
+        install = not (item.own_store or item.lmb_match or item.error or
                        self.allocating_miss_to(item.line) or not legal)
         if install:
             if way is None:

@@ -314,6 +314,70 @@ begin
   return rtn_ready & !part_reset & !lmb[t].busy;
 end;
 
+function StoreReady(t: Thread; x: Line): boolean;
+begin
+  return CoreReady(t) & topq.count < TOPQ_DEPTH &
+         sab[t].count < SAB_DEPTH & StoresHeld() < STORE_SHARE &
+         mem[x] + StoresAhead(x) < MAX_VERSION;  -- model bound
+end;
+
+procedure SendNonAllocatingLoad(t: Thread; x: Line);
+var r: Request;
+begin
+  lmb[t].busy    := true;
+  lmb[t].line    := x;
+  lmb[t].install := false;
+  lmb[t].mark    := false;
+  lmb[t].floor   := minver[x];
+
+  undefine r;
+  r.kind    := LOAD;
+  r.thread  := t;
+  r.line    := x;
+  r.install := false;
+  r.epoch   := epoch;
+  PushTop(r);
+end;
+
+procedure SendStore(t: Thread; x: Line);
+var e: Entry; r: Request;
+begin
+  e := (sab[t].head + sab[t].count) % SAB_DEPTH;
+  undefine sab[t].entry[e];
+  sab[t].entry[e].line := x;
+  sab[t].entry[e].hit  := false;
+  sab[t].entry[e].mark := false;
+  for w: Way do
+    if l1[w].valid & l1[w].line = x then
+      sab[t].entry[e].hit := true;
+      sab[t].entry[e].way := w;
+    endif;
+  endfor;
+  sab[t].count := sab[t].count + 1;
+
+  for u: Thread do
+    if lmb[u].busy & lmb[u].line = x then
+      lmb[u].mark := true;
+    endif;
+  endfor;
+
+  undefine r;
+  r.kind   := STORE;
+  r.thread := t;
+  r.line   := x;
+  r.entry  := e;
+  r.epoch  := epoch;
+  PushTop(r);
+end;
+
+-- A tag parity error is found by a lookup. The way in error is dropped
+-- without telling the L2 and its store entries are marked.
+procedure ParityError(w: Way);
+begin
+  FreeWay(w);
+  MarkStoresOnWay(w);
+end;
+
 ruleset t: Thread; x: Line do
 
   rule "load hit"
@@ -334,56 +398,15 @@ ruleset t: Thread; x: Line do
     (OwnStorePending(t, x) |
      (!HitWay(x) & (AllocatingMissTo(x) | !FreeWayExists())))
   ==>
-  var r: Request;
   begin
-    lmb[t].busy    := true;
-    lmb[t].line    := x;
-    lmb[t].install := false;
-    lmb[t].mark    := false;
-    lmb[t].floor   := minver[x];
-
-    undefine r;
-    r.kind    := LOAD;
-    r.thread  := t;
-    r.line    := x;
-    r.install := false;
-    r.epoch   := epoch;
-    PushTop(r);
+    SendNonAllocatingLoad(t, x);
   end;
 
   rule "store"
-    CoreReady(t) & topq.count < TOPQ_DEPTH &
-    sab[t].count < SAB_DEPTH & StoresHeld() < STORE_SHARE &
-    mem[x] + StoresAhead(x) < MAX_VERSION  -- model bound
+    StoreReady(t, x)
   ==>
-  var e: Entry; r: Request;
   begin
-    e := (sab[t].head + sab[t].count) % SAB_DEPTH;
-    undefine sab[t].entry[e];
-    sab[t].entry[e].line := x;
-    sab[t].entry[e].hit  := false;
-    sab[t].entry[e].mark := false;
-    for w: Way do
-      if l1[w].valid & l1[w].line = x then
-        sab[t].entry[e].hit := true;
-        sab[t].entry[e].way := w;
-      endif;
-    endfor;
-    sab[t].count := sab[t].count + 1;
-
-    for u: Thread do
-      if lmb[u].busy & lmb[u].line = x then
-        lmb[u].mark := true;
-      endif;
-    endfor;
-
-    undefine r;
-    r.kind   := STORE;
-    r.thread := t;
-    r.line   := x;
-    r.entry  := e;
-    r.epoch  := epoch;
-    PushTop(r);
+    SendStore(t, x);
   end;
 
 end;
@@ -417,16 +440,25 @@ ruleset t: Thread; x: Line; w: Way do
     PushTop(r);
   end;
 
-end;
-
--- A tag parity error drops a line without telling the L2.
-ruleset w: Way do
-  rule "tag parity error"
-    !part_reset & l1[w].valid
+  -- A load that meets the error goes to the L2 as a non-allocating miss,
+  -- whether or not another way holds its line.
+  rule "load with a tag parity error"
+    CoreReady(t) & topq.count < TOPQ_DEPTH & l1[w].valid
   ==>
   begin
-    FreeWay(w);
+    ParityError(w);
+    SendNonAllocatingLoad(t, x);
   end;
+
+  -- The ways in error do not count as store hits.
+  rule "store with a tag parity error"
+    StoreReady(t, x) & l1[w].valid
+  ==>
+  begin
+    ParityError(w);
+    SendStore(t, x);
+  end;
+
 end;
 
 -- ----------------------------------------------------------------------

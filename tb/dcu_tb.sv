@@ -18,6 +18,11 @@
 // has a kill edge at or before T for core c, and j is not older than
 // the thread's own last store to the dword before T.
 
+// Scan ports of the top, 35 chains up to release 1.1 and 41 from 1.2
+`ifndef DCU_SCAN_CHAINS
+`define DCU_SCAN_CHAINS 35
+`endif
+
 module dcu_tb;
 
   import dcu_tb_pkg::*;
@@ -73,10 +78,10 @@ module dcu_tb;
   logic [31:0]  reg_wdata = '0;
   logic [31:0]  reg_rdata;
 
-  logic         scan_en   = 1'b0;
-  logic [34:0]  scan_in   = '0;
-  logic [34:0]  scan_out;
-  logic         test_mode = 1'b0;
+  logic                        scan_en   = 1'b0;
+  logic [`DCU_SCAN_CHAINS-1:0] scan_in   = '0;
+  logic [`DCU_SCAN_CHAINS-1:0] scan_out;
+  logic                        test_mode = 1'b0;
 
   dcu_top dut (
     .clk_core              (clk_core),
@@ -3838,6 +3843,113 @@ module dcu_tb;
       end
     endtask
 
+    // Release 1.1: thread 5 merges 32 bits into a row of a line in an empty
+    // set while the other threads load another line on every cycle, so the
+    // row stays partial in the buffer. The L2 then drops the line, and
+    // thread 5 misses on another line of the set, whose fill takes the
+    // same way. Its slot A must drop the row, or the old bytes are laid
+    // over the new line and later written into it.
+    task race_install_over_row();
+      logic [39:0] old_line  [CORES];
+      logic [39:0] new_line  [CORES];
+      logic [39:0] busy_line [CORES];
+      logic [35:0] line;
+      int          way   [CORES];
+      int          evict [CORES];
+      bit          done;
+
+      for (int c = 0; c < CORES; c++) begin
+        old_line[c]  = set_line(c, 3, 213) + 40'(8 * (c % 2));
+        new_line[c]  = set_line(c, 3, 214) + 40'(8 * (c % 2));
+        busy_line[c] = set_line(c, 2, 215);
+        push_load(c, 5, old_line[c], 0);
+        push_load(c, 6, busy_line[c], 0);
+      end
+      wait_idle(3000, "install over a row warm-up");
+      for (int c = 0; c < CORES; c++) begin
+        way[c] = -1;
+        for (int w = 0; w < WAYS; w++) begin
+          if (dir_valid[c][3][w] && dir_line[c][3][w] == line_of(old_line[c])) begin
+            way[c] = w;
+          end
+        end
+        if (way[c] < 0) begin
+          fail($sformatf("bench: line %h not installed on core %0d", old_line[c], c));
+        end
+        expect_hits[c] = 1'b1;
+        for (int t = 0; t < THREADS; t++) begin
+          if (t != 5) begin
+            load_pool[c][t].push_back(busy_line[c]);
+          end
+        end
+      end
+
+      // merge under loads on every cycle
+      pool_spacing = 0;
+      start_pool_loads(8'hff);
+      tick(10);
+      for (int c = 0; c < CORES; c++) begin
+        push_store(c, 5, old_line[c], rnd64(), c % 2 == 0 ? 8'h0f : 8'hf0, 0);
+      end
+      for (int c = 0; c < CORES; c++) begin
+        wait_stores_done(c, 8'h20, 300, "install over a row");
+      end
+
+      // L2 eviction of the stored line, then the miss into its way
+      for (int c = 0; c < CORES; c++) begin
+        line     = line_of(old_line[c]);
+        evict[c] = create_inv(line[35:2], block_pairs(line[35:2], -1), cycle);
+      end
+      done = 1'b0;
+      for (int n = 0; n < 300 && !done; n++) begin
+        tick(1);
+        done = 1'b1;
+        for (int c = 0; c < CORES; c++) begin
+          done &= inv_acked[evict[c]];
+        end
+      end
+      if (!done) begin
+        fail("install over a row: eviction not acknowledged after 300 cycles");
+      end
+      for (int c = 0; c < CORES; c++) begin
+        expect_hits[c] = 1'b0;
+        push_load(c, 5, new_line[c], 0);
+      end
+      done = 1'b0;
+      for (int n = 0; n < 300 && !done; n++) begin
+        tick(1);
+        done = 1'b1;
+        for (int c = 0; c < CORES; c++) begin
+          done &= op_queue[c][5].size() == 0 && load_queue[c][5].size() == 0;
+        end
+      end
+      if (!done) begin
+        fail("install over a row: miss not answered after 300 cycles");
+      end
+      tick(10);
+      stop_traffic();
+      clear_pools();
+      wait_idle(3000, "install over a row");
+
+      for (int c = 0; c < CORES; c++) begin
+        if (way[c] >= 0 && (!dir_valid[c][3][way[c]] || dir_line[c][3][way[c]] != line_of(new_line[c]))) begin
+          fail($sformatf("bench: line %h not installed in way %0d of core %0d over the row", new_line[c], way[c], c));
+        end
+      end
+      probe_log.delete();
+      probe_on = 1'b1;
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          push_load(c, t, new_line[c], 0);
+        end
+      end
+      wait_idle(3000, "install over a row reload");
+      probe_on = 1'b0;
+      for (int c = 0; c < CORES; c++) begin
+        expect_probes(c, dword_of(new_line[c]), mem_read(dword_of(new_line[c])), THREADS, "install over a row");
+      end
+    endtask
+
     // Release 1.1: a line in way 0 of set 0 of every core, which no race
     // uses, stays resident through the run, so a buffer row written to the
     // wrong place can show in its value at the end.
@@ -4059,6 +4171,7 @@ module dcu_tb;
       end
       if (release_1_1) begin
         race_installer_store();
+        race_install_over_row();
         race_combine_evict();
       end
       finish_run();
@@ -4841,9 +4954,10 @@ module dcu_tb;
       if (!$value$plusargs("release=%s", release_name)) begin
         release_name = "1.0";
       end
+      // Release 1.2 changes no function and takes the rules of 1.1
       case (release_name)
-        "1.0": release_1_1 = 1'b0;
-        "1.1": release_1_1 = 1'b1;
+        "1.0":        release_1_1 = 1'b0;
+        "1.1", "1.2": release_1_1 = 1'b1;
         default: begin
           fail($sformatf("unknown release %s", release_name));
           end_run();

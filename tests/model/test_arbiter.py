@@ -67,6 +67,28 @@ def test_acknowledgments_always_first_starve_requests():
     assert requests(port) < m.CORES
 
 
+# ----------------------------------------------------------------------
+# Acknowledgment credit loop
+# ----------------------------------------------------------------------
+
+def acknowledgment_share(credit_return: int) -> float:
+    port = m.RequestPort(ack_credit_return=credit_return, inv_rate=None, cores=()).run(CYCLES)
+    picks = port.picks[CYCLES // 4:]
+    return picks.count("ack") / len(picks)
+
+
+def test_acknowledgment_credits_back_in_three_cycles_carry_one_a_cycle():
+    assert acknowledgment_share(3) == 1.0
+    assert acknowledgment_share(4) < 1.0
+
+
+def test_acknowledgment_credits_back_in_eight_cycles_carry_eight_in_thirteen():
+    share = acknowledgment_share(m.REQ_CREDIT_RETURN)
+    loop = m.REQ_CREDIT_RETURN + m.CREDIT_COUNTED + m.PICK_TO_PACKET
+    assert abs(share - m.XBAR_ACK_CREDITS / loop) < 0.01
+    assert share > m.INV_RATE_COUNT / m.INV_RATE_WINDOW
+
+
 def test_late_request_credits_break_the_bound():
     port = m.RequestPort(credit_return=4 * m.REQ_CREDIT_RETURN, inv_rate=None).run(CYCLES)
     assert max(port.waits) > m.REQ_WAIT_MAX

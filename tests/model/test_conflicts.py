@@ -184,6 +184,40 @@ def test_tag_parity_error_serves_a_miss(system):
     assert fill.response.data == OLD
 
 
+def test_tag_parity_error_sends_load_non_installing(system):
+    setup_line(system, X, OLD)
+    way = system.preload(0, 0, X)
+    records = dict(system.l2.directory[0])
+
+    request = system.dcu.load(0, 1, X, parity_error_ways=(way,))
+    assert isinstance(request, m.LoadRequest)
+    assert not request.install
+    assert request.encode() >> 118 & 7 == 0
+    assert not system.dcu.parts[0].valid[5][way]
+
+    system.send_all()
+    assert system.l2.directory[0] == records
+    fill = system.dcu.replay(0)
+    assert not fill.installed
+    assert not system.dcu.parts[0].valid[5][way]
+
+
+def test_tag_parity_error_in_another_way_sends_a_miss(system):
+    setup_line(system, X, OLD)
+    setup_line(system, Y, NEW)
+    system.preload(0, 0, X)
+    other = system.preload(0, 1, Y)
+
+    request = system.dcu.load(0, 2, X, parity_error_ways=(other,))
+    assert isinstance(request, m.LoadRequest)
+    assert not request.install
+    system.send_all()
+    fill = system.dcu.replay(0)
+    assert not fill.installed
+    assert fill.response.error
+    assert fill.response.data == OLD
+
+
 # ----------------------------------------------------------------------
 # Invalidations
 # ----------------------------------------------------------------------

@@ -148,9 +148,14 @@ def test_clamped_partition_still_acknowledges(system):
 
 def test_install_replaces_record_and_drops_other_ways(system):
     first = system.preload(0, 0, X)
-    system.dcu.load(0, 1, X, way=(first + 1) % m.WAYS, parity_error_ways=(first,))
+
+    # The error drops the way without telling the L2, and the next miss
+    # installs the line elsewhere.
+    system.dcu.load(0, 1, X, parity_error_ways=(first,))
     system.send_all()
     system.drain()
+    assert list(system.l2.directory[0]) == [(5, first)]
+    system.preload(0, 2, X, way=(first + 1) % m.WAYS)
     records = system.l2.directory[0]
     assert list(records.values()) == [m.line_of(X)]
     second = next(way for (set_index, way) in records)
