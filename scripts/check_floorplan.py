@@ -156,15 +156,17 @@ def box(design, masters, name):
     return comp["x"], comp["y"], comp["x"] + master["width"], comp["y"] + master["height"]
 
 
-def check_utilization(design, masters, settings, report, core, placed):
-    cell_area = macro_area = 0.0
-    for comp in design["components"].values():
+def check_utilization(design, masters, settings, report, core, placed, final=False):
+    cell_area = macro_area = spare_area = 0.0
+    for name, comp in design["components"].items():
         master = masters[comp["master"]]
         area = master["width"] * master["height"]
         if master.get("class") == "BLOCK":
             macro_area += area
         elif not comp["master"].startswith(FILL):
             cell_area += area
+            if name.startswith("spare_"):
+                spare_area += area
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
     # A placed design is judged by the area that the clock tree and hold
@@ -173,6 +175,8 @@ def check_utilization(design, masters, settings, report, core, placed):
     if placed:
         cell_area *= settings["tree_growth"]
         stage = f"placed x {settings['tree_growth']:.3f}"
+    elif final:
+        stage = f"final, spares {spare_area:.0f}"
     utilization = (cell_area + macro_area) / core_area
     target, band = settings["utilization"], settings["utilization_band"]
     report.item("utilization", abs(utilization - target) <= band + 1e-9,
@@ -372,7 +376,8 @@ def check_chains(design, masters, settings, report):
                 elif pin == "A" and master.startswith(BUFFERS + INVERTERS):
                     following.append((net_of.get((inst, "Y")), inverted != master.startswith(INVERTERS)))
         frontier = [(net, inverted) for net, inverted in following if net]
-    enable_pins = sum(1 for (inst, pin) in net_of if pin == "SE")
+    # A spare clock gate has its SE tied low until a fix uses it.
+    enable_pins = sum(1 for (inst, pin) in net_of if pin == "SE" and not inst.startswith("spare_"))
     report.item("chains", enabled == enable_pins and enabled > 0,
                 f"{settings['scan_enable']} reaches {enabled} of {enable_pins} SE pins")
 
@@ -516,6 +521,8 @@ def main():
     parser.add_argument("lefs", nargs="+", help="technology, cell and macro LEF")
     parser.add_argument("--after-tree", action="store_true",
                         help="the DEF holds the clock tree and hold repair")
+    parser.add_argument("--final", action="store_true",
+                        help="the DEF is a final layout, spare cells counted")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -535,7 +542,8 @@ def main():
         check_chains(design, masters, settings, report)
         check_top_layers(design, routing, settings, report)
     else:
-        check_utilization(design, masters, settings, report, core, not args.after_tree)
+        check_utilization(design, masters, settings, report, core,
+                          not (args.after_tree or args.final), args.final)
         check_macros(design, masters, settings, report, core)
         check_pins(design, settings, report)
         check_chains(design, masters, settings, report)
