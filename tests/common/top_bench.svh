@@ -8,6 +8,11 @@
 
 import dcu_pkg::*;
 
+// Scan ports of the top, 35 chains up to release 1.1 and 41 from 1.2
+`ifndef DCU_SCAN_CHAINS
+`define DCU_SCAN_CHAINS 35
+`endif
+
 localparam int   PORT_TIMEOUT = 2000;
 localparam realtime CORE_HALF = 0.5555ns;
 localparam realtime REG_HALF  = 5ns;
@@ -80,8 +85,8 @@ logic [7:0]              reg_addr = '0;
 logic [31:0]             reg_wdata = '0;
 logic [31:0]             reg_rdata;
 logic                    scan_en = 1'b0;
-logic [34:0]             scan_in = '0;
-logic [34:0]             scan_out;
+logic [`DCU_SCAN_CHAINS-1:0] scan_in = '0;
+logic [`DCU_SCAN_CHAINS-1:0] scan_out;
 logic                    test_mode = 1'b0;
 logic                    clk_core = 1'b0;
 logic                    clk_reg = 1'b0;
