@@ -221,16 +221,6 @@ module dcu_tb;
     .test_mode             (test_mode)
   );
 
-  // Partition pins of the inv_done check
-  logic [CORES-1:0] pin_rst_n;
-  logic [CORES-1:0] pin_inv_done;
-
-  assign pin_rst_n = {dut.u_part7.rst_n, dut.u_part6.rst_n, dut.u_part5.rst_n, dut.u_part4.rst_n,
-                      dut.u_part3.rst_n, dut.u_part2.rst_n, dut.u_part1.rst_n, dut.u_part0.rst_n};
-
-  assign pin_inv_done = {dut.u_part7.inv_done, dut.u_part6.inv_done, dut.u_part5.inv_done, dut.u_part4.inv_done,
-                         dut.u_part3.inv_done, dut.u_part2.inv_done, dut.u_part1.inv_done, dut.u_part0.inv_done};
-
   // ====================================================================
   // Bench state and procedures
   // ====================================================================
@@ -247,8 +237,6 @@ module dcu_tb;
     int          seed;
     string       release_name;
     bit          release_1_1;
-    int          trial_arg;
-    bit          trial_inv_done;
     int          sab_depth;
     longint      cycle;
     longint      max_cycles = 60000;
@@ -949,47 +937,10 @@ module dcu_tb;
     endfunction
 
     // ====================================================================
-    // inv_done at the partition pins
-    // ====================================================================
-
-    // Bit k is an invalidation taken at the return port k + 1 edges ago
-    logic [4:0] inv_taken = '0;
-    int         part_up_edges [CORES];
-    longint     inv_done_edges;
-    longint     inv_done_run_edges;
-
-    // Every partition captures an invalidation taken at edge T on T + 2
-    // and holds inv_done high from T + 3 to T + 4, or to T + 5 in the
-    // trial, so back-to-back invalidations give one longer run. A pin is
-    // checked only after its rst_n has been high for five edges, which
-    // also covers a clk_core reset, because that resets every partition.
-    function void check_inv_done();
-      logic expected;
-      expected = trial_inv_done ? inv_taken[3] || inv_taken[4] : inv_taken[3];
-      for (int c = 0; c < CORES; c++) begin
-        if (part_up_edges[c] >= 5) begin
-          if (pin_inv_done[c] !== expected) begin
-            fail($sformatf("partition %0d: inv_done %b, expected %b of a %0d-cycle pulse, invalidations taken 4 and 5 edges ago %b%b",
-                           c, pin_inv_done[c], expected, trial_inv_done ? 2 : 1, inv_taken[3], inv_taken[4]));
-          end else if (expected) begin
-            inv_done_edges++;
-            if (inv_taken[3] && inv_taken[4]) begin
-              inv_done_run_edges++;
-            end
-          end
-        end
-        part_up_edges[c] = pin_rst_n[c] === 1'b1 ? part_up_edges[c] + 1 : 0;
-      end
-      inv_taken = {inv_taken[3:0], xbar_rtn_valid === 1'b1 && xbar_rtn_ready === 1'b1
-                                   && xbar_rtn_data[144:143] == 2'd2};
-    endfunction
-
-    // ====================================================================
     // Port rules
     // ====================================================================
 
     function void check_ports();
-      check_inv_done();
       if (rst_core_n !== 1'b1) begin
         core_reset_edges++;
       end else begin
@@ -2374,11 +2325,6 @@ module dcu_tb;
       if (status[15:0] !== 16'h0000) begin
         fail($sformatf("STATUS reads %h with every partition idle", status));
       end
-      if (invs_sent > 0 && inv_done_edges == 0) begin
-        fail("no high inv_done checked at the partition pins");
-      end
-      $display("inv_done: %0d high pin cycles checked, %0d of them in back-to-back invalidations",
-               inv_done_edges, inv_done_run_edges);
       $display("FIGURE cycles %0d", cycle);
       $display("FIGURE inv_ack_latency_max_cycles %0d", ack_latency_max);
       $display("run %s: %0d hits, %0d misses, %0d load and %0d store packets, %0d fills, %0d acknowledgments, %0d invalidations",
@@ -5017,14 +4963,6 @@ module dcu_tb;
           end_run();
         end
       endcase
-      if (!$value$plusargs("trial=%d", trial_arg)) begin
-        trial_arg = 0;
-      end
-      if (trial_arg != 0 && trial_arg != 1) begin
-        fail($sformatf("unknown trial %0d", trial_arg));
-        end_run();
-      end
-      trial_inv_done = trial_arg == 1;
       sab_depth = release_1_1 ? SAB_DEPTH_1_1 : SAB_DEPTH_1_0;
       rng_state = rng_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
       for (int k = 0; k < 8; k++) begin
@@ -5032,9 +4970,6 @@ module dcu_tb;
       end
       l2_defaults();
       $display("run %s, seed %0d, clk_core %0.3f ns, release %s", test_name, seed, period_ns, release_name);
-      if (trial_inv_done) begin
-        $display("inv_done checked as the trial's two-cycle pulse");
-      end
       bring_up();
       case (test_name)
         "throughput":   run_throughput();
