@@ -326,11 +326,12 @@ CI_CHECKS  ?= lock,design,bench,mutants
 
 ci: ci-bench ci-flow equiv-part ci-early ci-eco ci-model
 
-# The bench and mutants run on the release 1.1 RTL. On release 1.0 the
-# stores run fails by design, below its stream_store_accepts_pct floor.
-ci-bench: eco-rtl
-	$(SIGNOFF) run signoff/dcu_part_eco.toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_part
-	$(SIGNOFF) run signoff/dcu_top_eco.toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_top
+# The bench and mutants run on the release 1.2 RTL, which is that of
+# release 1.1 with the top's wider scan ports. On release 1.0 the stores
+# run fails by design, below its stream_store_accepts_pct floor.
+ci-bench: eco-rtl r12-rtl
+	$(SIGNOFF) run signoff/dcu_part_r12.toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_part
+	$(SIGNOFF) run signoff/dcu_top_r12.toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_top
 
 ci-early: $(PART)/4_place.odb $(TOP)/synth.v
 	$(SIGNOFF) run signoff/dcu_part.toml --early $(PART)/4_place.def -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_part_early
@@ -344,11 +345,24 @@ ci-model:
 # ----------------------------------------------------------------------
 
 # Release 1.0 of both levels from the sources to GDS, the ECO of release
-# 1.1 on it, the sign-off command on each ECO level, then the project's
-# own checks on the ECO layouts. Every step runs even after a failure,
-# and the target fails at the end if any did.
-.PHONY: signoff signoff-1.0
+# 1.1 on it and release 1.2 on that, the sign-off command on each 1.2
+# level, then the project's own checks on the 1.2 layouts. Every step
+# runs even after a failure, and the target fails at the end if any did.
+.PHONY: signoff signoff-1.0 signoff-1.1
 signoff:
+	@status=0; \
+	$(MAKE) finish-part views-part || status=1; \
+	$(MAKE) finish-top || status=1; \
+	$(MAKE) eco-part eco-top || status=1; \
+	$(MAKE) r12-part r12-synth-top || status=1; \
+	$(SIGNOFF) run signoff/dcu_part_r12.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) r12-top || status=1; \
+	$(SIGNOFF) run signoff/dcu_top_r12.toml -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) r12-checks || status=1; \
+	exit $$status
+
+# Release 1.1 as it was signed off, on the ECO layouts
+signoff-1.1:
 	@status=0; \
 	$(MAKE) finish-part views-part || status=1; \
 	$(MAKE) finish-top || status=1; \

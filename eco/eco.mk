@@ -115,7 +115,7 @@ ECO_TOP_SIGNOFF  := $(BUILD)/signoff/dcu_top_eco
 # other and run side by side.
 ECO_CHECK_JOBS ?= 4
 
-.PHONY: eco-checks handoff
+.PHONY: eco-checks handoff-1.1
 eco-checks:
 	@status=0; \
 	$(ECO_MAKE) -j $(ECO_CHECK_JOBS) simchecks || status=1; \
@@ -135,7 +135,7 @@ ci-eco: eco-rtl $(ECO_SETTINGS) $(PART)/final.gds
 	$(ECO_MAKE) BUILD=$(ECO_DIR)/ci PART_SDC=$(PART_SDC) ci-flow equiv-part
 
 # Hand-off views of release 1.1, in $(ECO_DIR)/handoff
-handoff: eco-rtl $(ECO_SETTINGS) $(ECO_PART_SDC)
+handoff-1.1: eco-rtl $(ECO_SETTINGS) $(ECO_PART_SDC)
 	$(ECO_MAKE) PART_SDC=$(PART_SDC) handoff-build HANDOFF_PART_SIGNOFF=$(ECO_PART_SIGNOFF) HANDOFF_TOP_SIGNOFF=$(ECO_TOP_SIGNOFF)
 
 # Layout pictures of the ECO levels

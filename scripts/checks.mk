@@ -8,6 +8,10 @@ SIMCHECKS   := $(BUILD)/simchecks
 STATUS_FILE := $(SIMCHECKS)/STATUS.txt
 SIM_TIMEOUT ?= 300
 
+# Defines of the top benches, such as the width of the top's scan ports
+# (DCU_SCAN_CHAINS, 35 up to release 1.1 and 41 from 1.2)
+SIM_DEFINES ?=
+
 # ----------------------------------------------------------------------
 # Models and netlists
 # ----------------------------------------------------------------------
@@ -61,6 +65,9 @@ simchecks: scan-flush xprop-reset off-state parity-test
 # names a script of tests/cases that spoils each flushed netlist first.
 SCAN_RUNS ?= part_placed part_routed top
 
+# Most flops that a chain may hold, or empty for no limit
+SCAN_LONGEST ?=
+
 scan-flush: $(SCAN_RUNS:%=$(SIMCHECKS)/scan/%/verdict)
 	@$(call verdict,scan-flush,PASS $(foreach run,$(SCAN_RUNS),[$(run): $(shell cat $(SIMCHECKS)/scan/$(run)/verdict)]))
 
@@ -81,6 +88,7 @@ $(SIMCHECKS)/scan/%/verdict: FORCE
 	python3 scripts/gate_netlist.py chains $(@D)/netlist.v $(if $(SCAN_BLOCK),--block $(@D)/block.v) \
 	    --top $(SCAN_TOP) --models $(GATE_MODELS) \
 	    --svh $(@D)/chains.svh --harness $(@D)/harness.sv --report $(@D)/chains.rpt \
+	    $(if $(SCAN_LONGEST),--longest $(SCAN_LONGEST)) \
 	    || { $(call verdict,scan-flush,FAIL $* chains not traced); exit 1; }
 	@cat $(@D)/chains.rpt
 	printf '%s\n' tests/scan/scan_tb.sv $(@D)/harness.sv $(@D)/netlist.v \
@@ -108,7 +116,7 @@ xprop-reset: $(XPROP_RUNS:%=$(SIMCHECKS)/xprop/%/verdict)
 
 $(SIMCHECKS)/xprop/rtl/verdict: FORCE
 	@rm -rf $(@D) && mkdir -p $(@D)
-	printf '%s\n' $(TOP_FILES) tests/xprop/xprop_tb.sv $(call SIM_INCLUDE,tests/common) > $(@D)/files.f
+	printf '%s\n' $(SIM_DEFINES) $(TOP_FILES) tests/xprop/xprop_tb.sv $(call SIM_INCLUDE,tests/common) > $(@D)/files.f
 	$(if $(XPROP_CASE),python3 $(XPROP_CASE) $(@D)/files.f)
 	@$(call bench_run,xprop-reset,$(@D),xprop_tb,)
 	@grep -o '[0-9]* loads.*' $(@D)/sim.log > $@
@@ -121,7 +129,7 @@ $(SIMCHECKS)/xprop/gate/verdict: FORCE
 	    python3 scripts/gate_netlist.py prepare $(@D)/spoiled.v $(@D)/top.v, \
 	    python3 scripts/gate_netlist.py prepare $(TOP_NETLIST) $(@D)/top.v)
 	python3 scripts/gate_netlist.py prepare $(PART_NETLIST) $(@D)/part.v
-	printf '%s\n' $(firstword $(COMMON_RTL)) tests/xprop/xprop_tb.sv $(@D)/top.v $(@D)/part.v $(GATE_MODELS) \
+	printf '%s\n' $(SIM_DEFINES) $(firstword $(COMMON_RTL)) tests/xprop/xprop_tb.sv $(@D)/top.v $(@D)/part.v $(GATE_MODELS) \
 	    $(call SIM_INCLUDE,tests/common) > $(@D)/files.f
 	@$(call bench_run,xprop-reset,$(@D),xprop_tb,$(SIM_GATE))
 	@echo "$$(grep -o '[0-9]* loads.*' $(@D)/sim.log) ($(notdir $(TOP_NETLIST)), $(notdir $(PART_NETLIST)))" > $@
@@ -146,7 +154,7 @@ off-state:
 	python3 scripts/gate_netlist.py flops $(OFF_DIR)/top.v --top $(TOP_TOP) \
 	    --models $(GATE_MODELS) tests/offstate/dcu_part_off.sv --svh $(OFF_DIR)/flops.svh \
 	    || { $(call verdict,off-state,FAIL flops not listed); exit 1; }
-	printf '%s\n' $(firstword $(COMMON_RTL)) tests/offstate/offstate_tb.sv tests/offstate/dcu_part_off.sv \
+	printf '%s\n' $(SIM_DEFINES) $(firstword $(COMMON_RTL)) tests/offstate/offstate_tb.sv tests/offstate/dcu_part_off.sv \
 	    $(OFF_DIR)/top.v $(GATE_MODELS) $(call SIM_INCLUDE,tests/common) $(call SIM_INCLUDE,$(OFF_DIR)) > $(OFF_DIR)/files.f
 	@$(call bench_run,off-state,$(OFF_DIR),offstate_tb,$(SIM_GATE))
 	@$(call verdict,off-state,PASS $$(grep -o '[0-9]* of [0-9]* invalidations.*' $(OFF_DIR)/sim.log) ($(notdir $(TOP_NETLIST))))

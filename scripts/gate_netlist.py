@@ -285,6 +285,10 @@ def clock_root(design, module, net):
         net = pins[source][0]
 
 
+def is_spare(name):
+    return name.lstrip("\\").startswith("spare_")
+
+
 def chains_command(arguments):
     design = Design(arguments.netlist + arguments.block, arguments.models)
     top = design.modules.get(arguments.top)
@@ -306,16 +310,27 @@ def chains_command(arguments):
             clock = clock_root(design, top, top.instances[instance][1]["clk_core"][0])
         else:
             clock = clock_root(design, top, top.instances[first][1]["CLK"][0])
-        chains.append((out_bit, in_bit, flops, inversions % 2, clock))
+        blocks = sorted({item.split(" chain ")[0] for item in order if " chain " in item})
+        chains.append((out_bit, in_bit, flops, inversions % 2, clock, ",".join(blocks) or arguments.top))
+        print(f"gate_netlist: scan_out[{out_bit}] from scan_in[{in_bit}], {flops} flops, clock {clock}")
 
-    # Every scan flop of the level must be on a chain.
+    # Every scan flop of the level must be on a chain. Spare flops are
+    # plain flops by design and join no chain.
     scan_flops = {name for name, (cell, _) in top.instances.items() if cell.startswith("SDF")}
-    plain_flops = {name for name, (cell, _) in top.instances.items() if SEQUENTIAL.match(cell) and not cell.startswith("SDF")}
+    plain_flops = {name for name, (cell, _) in top.instances.items()
+                   if SEQUENTIAL.match(cell) and not cell.startswith("SDF") and not is_spare(name)}
     left = sorted(scan_flops - seen)
     if left:
         fail(f"{arguments.top}: {len(left)} scan flops on no chain, first {left[0]}")
     if plain_flops:
         fail(f"{arguments.top}: {len(plain_flops)} flops without scan, first {sorted(plain_flops)[0]}")
+    spare_scan = sorted(name for name in scan_flops if is_spare(name))
+    if spare_scan:
+        fail(f"{arguments.top}: {len(spare_scan)} spare flops of a scan type, first {spare_scan[0]}")
+    longest = max(chain[2] for chain in chains)
+    if arguments.longest and longest > arguments.longest:
+        worst = max(chains, key=lambda chain: chain[2])
+        fail(f"{arguments.top}: scan_out[{worst[0]}] holds {longest} flops, above {arguments.longest}")
 
     clocks = sorted({chain[4] for chain in chains})
     count = len(chains)
@@ -330,10 +345,11 @@ def chains_command(arguments):
 
     harness(top, arguments)
     with open(arguments.report, "w") as report:
-        report.write(f"{'chain':>5}  {'scan_in':>7}  {'flops':>6}  {'inverts':>7}  clock\n")
-        for out_bit, in_bit, flops, invert, clock in chains:
-            report.write(f"{out_bit:>5}  {in_bit:>7}  {flops:>6}  {'yes' if invert else 'no':>7}  {clock}\n")
-    print(f"gate_netlist: {count} chains, {len(seen)} scan flops at {arguments.top} level, clocks {' '.join(clocks)}")
+        report.write(f"{'chain':>5}  {'scan_in':>7}  {'flops':>6}  {'inverts':>7}  {'clock':<8}  through\n")
+        for out_bit, in_bit, flops, invert, clock, through in sorted(chains):
+            report.write(f"{out_bit:>5}  {in_bit:>7}  {flops:>6}  {'yes' if invert else 'no':>7}  {clock:<8}  {through}\n")
+    print(f"gate_netlist: {count} chains, {len(seen)} scan flops at {arguments.top} level, "
+          f"longest {longest} flops, clocks {' '.join(clocks)}")
 
 
 def harness(top, arguments):
@@ -375,6 +391,7 @@ def flops_command(arguments):
             flops.append((name, output))
     if not flops:
         fail(f"{arguments.top}: no flops")
+    spares = sum(1 for name, _ in flops if is_spare(name))
     with open(arguments.svh, "w") as header:
         header.write(f"localparam int FLOPS = {len(flops)};\n\n")
         header.write("wire [FLOPS-1:0] flop_q;\n\n")
@@ -386,7 +403,7 @@ def flops_command(arguments):
             text = name.lstrip("\\").replace("\\", "\\\\").replace('"', '\\"')
             header.write(f"    {index}: return \"{text}\";\n")
         header.write("    default: return \"?\";\n  endcase\nendfunction\n")
-    print(f"gate_netlist: {len(flops)} flops in {arguments.top}")
+    print(f"gate_netlist: {len(flops)} flops in {arguments.top}, {spares} of them spares")
 
 
 # ======================================================================
@@ -418,6 +435,7 @@ def main():
     chains.add_argument("--svh", required=True)
     chains.add_argument("--harness", required=True)
     chains.add_argument("--report", required=True)
+    chains.add_argument("--longest", type=int, default=0, help="most flops a chain may hold")
 
     flops = commands.add_parser("flops", help="list the flops as bench references")
     flops.add_argument("netlist", nargs="+")

@@ -263,6 +263,22 @@ $(HANDOFF_OFFSTATE)/result.txt: $(HANDOFF)/netlist/$(TOP_TOP).v
 	@$(call handoff_row,off-state,$@,make off-state on $<)
 
 # ----------------------------------------------------------------------
+# Spare lists
+# ----------------------------------------------------------------------
+
+# From release 1.2, each level's spare list as the spare check wrote it
+HANDOFF_PART_SPARES ?=
+HANDOFF_TOP_SPARES  ?=
+HANDOFF_SPARE_VIEWS := $(if $(HANDOFF_PART_SPARES),$(HANDOFF)/spares/$(PART_TOP)_spares.csv) \
+                       $(if $(HANDOFF_TOP_SPARES),$(HANDOFF)/spares/$(TOP_TOP)_spares.csv)
+
+$(HANDOFF)/spares/$(PART_TOP)_spares.csv:
+	$(call handoff_copy,spares,$(HANDOFF_PART_SPARES))
+
+$(HANDOFF)/spares/$(TOP_TOP)_spares.csv:
+	$(call handoff_copy,spares,$(HANDOFF_TOP_SPARES))
+
+# ----------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------
 
@@ -274,7 +290,7 @@ HANDOFF_VIEWS := \
     $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CORNERS:%=$(HANDOFF)/spef/$(level)_%.spef)) \
     $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_MODES:%=$(HANDOFF)/sdc/$(level)_%.sdc)) \
     $(HANDOFF_LEVELS:%=$(HANDOFF)/upf/%.upf) \
-    $(HANDOFF)/ir/ir_maps.txt $(HANDOFF_OFFSTATE)/result.txt
+    $(HANDOFF)/ir/ir_maps.txt $(HANDOFF_OFFSTATE)/result.txt $(HANDOFF_SPARE_VIEWS)
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS)
 	python3 scripts/handoff_manifest.py write $(HANDOFF) --rows $(HANDOFF_ROWS) \
@@ -371,5 +387,9 @@ handoff-readback: $(HANDOFF_SEQ_LIBS)
 	    fi;) \
 	python3 scripts/check_upf.py --top-upf $(HANDOFF_READ)/upf/$(TOP_TOP).upf \
 	    --part-upf $(HANDOFF_READ)/upf/$(PART_TOP).upf || status=1; \
+	$(if $(HANDOFF_PART_SPARES),python3 scripts/handoff_spares.py $(HANDOFF_READ)/spares/$(PART_TOP)_spares.csv \
+	    $(HANDOFF_READ)/netlist/$(PART_TOP).v --module $(PART_TOP) || status=1;) \
+	$(if $(HANDOFF_TOP_SPARES),python3 scripts/handoff_spares.py $(HANDOFF_READ)/spares/$(TOP_TOP)_spares.csv \
+	    $(HANDOFF_READ)/netlist/$(TOP_TOP).v --module $(TOP_TOP) || status=1;) \
 	if [ $$status -ne 0 ]; then echo "handoff-readback: FAIL on $(HANDOFF_READ)"; exit 1; fi; \
 	echo "handoff-readback: PASS on $(HANDOFF_READ)"
