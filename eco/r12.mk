@@ -61,6 +61,7 @@ r12-synth-top: r12-rtl
 -include eco/r12_part.mk
 -include eco/r12_top.mk
 -include eco/trial.mk
+-include eco/r12_pictures.mk
 
 # ----------------------------------------------------------------------
 # Sign-off of release 1.2
