@@ -15,7 +15,7 @@ fix. It changes the partition's function in one small way, written as
 in the routed 1.2 partition (``build/r12/dcu_part``) by connecting
 spare cells and routing the changed nets, with every cell and fill cell
 left in place. ``make trial-part`` ran ``flow/trial.tcl`` with eight
-layout threads, and ``signoff run signoff/dcu_part_trial.toml -j 4``
+layout threads, and ``signoff run signoff/dcu_part_trial.toml --record``
 judged the result against the trial RTL. The trial is not released,
 and release 1.2 does not contain it.
 
