@@ -323,12 +323,19 @@ def check_chains(design, masters, settings, report):
 
     scan_flops = {n for n, c in comps.items() if c["master"].startswith("SDFH")}
     chained = set()
-    # A level with a second scan clock shifts its last chain on it.
+    # A level with a second scan clock shifts its last chain on it, or
+    # the chain that scan_reg_chain names where scan_chain_bits lists
+    # the chains.
     first = int(settings.get("scan_first_chain", 0))
     count = int(settings["scan_chains"])
-    for chain in range(first, first + count):
+    chains = list(range(first, first + count))
+    reg_chain = chains[-1]
+    if "scan_chain_bits" in settings:
+        chains = [int(bit) for bit in settings["scan_chain_bits"]]
+        reg_chain = int(settings["scan_reg_chain"])
+    for chain in chains:
         clock = settings["scan_clock"]
-        if "scan_reg_clock" in settings and chain == first + count - 1:
+        if "scan_reg_clock" in settings and chain == reg_chain:
             clock = settings["scan_reg_clock"]
         start = f"{settings['scan_in_port']}[{chain}]"
         end = f"{settings['scan_out_port']}[{chain}]"

@@ -248,6 +248,8 @@ def main():
     parser.add_argument("--region", action="append", default=[], metavar="X0,Y0,X1,Y1",
                         help="standard-cell area in um (repeatable; all rows if none)")
     parser.add_argument("--start", help="DEF before the spares; every new cell must be a spare")
+    parser.add_argument("--other", default=None, metavar="REGEX",
+                        help="names of new cells that the same stage adds besides the spares")
     parser.add_argument("--csv", help="spare list to write")
     args = parser.parse_args()
 
@@ -275,8 +277,10 @@ def main():
         if args.start:
             start = read_def(args.start)["components"]
             new = [n for n, c in comps.items() if n not in start and not c["master"].startswith(FILL)]
-            stray = [n for n in new if not n.startswith(PREFIX)]
-            report.item("names", not stray, f"{len(new)} cells added, {len(stray)} not named {PREFIX}*"
+            other = [n for n in new if not n.startswith(PREFIX) and args.other and re.fullmatch(args.other, n)]
+            stray = [n for n in new if not n.startswith(PREFIX) and n not in other]
+            report.item("names", not stray, f"{len(new)} cells added, {len(other)} of them the stage's own, "
+                        f"{len(stray)} other not named {PREFIX}*"
                         + (f": {' '.join(stray[:5])}" if stray else ""))
 
         clusters = check_spacing(design, masters, spares, regions, args.radius, report)
