@@ -135,7 +135,9 @@ installer     ``races``     A thread stores to a line that its own miss installe
 row drop      ``races``     A partial row stays in the buffer under loads while the L2 evicts
                             its line, and a miss on another line of the set installs in the
                             same way. Every thread then reads the new line's value in the
-                            stored dword, so a row kept across slot A shows.
+                            stored dword, so a row kept across slot A shows
+                            (``race_install_over_row``, which fails with the drop removed by
+                            ``combine_install_keeps_row.py``).
 eviction      ``races``     Each core builds 16 partial rows with the acknowledgments held. The
                             8 beyond ``COMBINE_ROWS`` each wait for an eviction that steals
                             exactly two cycles, and the rows left are drained under loads with
@@ -422,12 +424,5 @@ variants run outside CI.
 
 The points below are known and not yet closed.
 
-* The drop of rows by an installing fill matters only when the fill's
-  way holds live rows, and before the cases of Clamper-DCU testbench,
-  section 3.5, were added no run reached such a fill. An RTL copy with
-  the drop removed then passed every run. The added cases kill the mutant that holds ``row_drop`` at 1,
-  but the runs have not been repeated with the drop removed, so it is
-  not known whether any run now needs it. The ``pipeline`` model does
-  (``pipeline_drop_rows``).
 * The 1.1 ``pipeline`` model finishes at two threads only (section
   2.1).
