@@ -55,6 +55,66 @@ dcu_part_eco,setup_slack_ns,0.050933
 dcu_part_eco,synth_cells,22609
 dcu_part_eco,timed_endpoints,32140
 dcu_part_eco,wire_length_um,274743
+dcu_part_r12,bench_accepts_per_cycle_pct,100
+dcu_part_r12,bench_beyond_inv_ack_latency_max_cycles,32
+dcu_part_r12,bench_beyond_inv_return_cycles_pct,50.33
+dcu_part_r12,bench_beyond_request_wait_max_cycles,142
+dcu_part_r12,bench_bound_inv_return_cycles_pct,50
+dcu_part_r12,bench_cycles,4207
+dcu_part_r12,bench_inv_ack_latency_max_cycles,13
+dcu_part_r12,bench_inv_latency_max_cycles,2
+dcu_part_r12,bench_inv_return_cycles_pct,50
+dcu_part_r12,bench_limit_store_accepts_pct,50
+dcu_part_r12,bench_partial_store_accepts_pct,100
+dcu_part_r12,bench_request_wait_max_cycles,142
+dcu_part_r12,bench_return_busy_pct,99.97
+dcu_part_r12,bench_sab_entries_max,5
+dcu_part_r12,bench_scattered_store_accepts_pct,50
+dcu_part_r12,bench_store_accepts_pct,96.67
+dcu_part_r12,bench_stream_full_store_accepts_pct,100
+dcu_part_r12,bench_stream_store_accepts_pct,100
+dcu_part_r12,cell_area_um2,5165.29
+dcu_part_r12,core_area_um2,17413.9
+dcu_part_r12,die_area_um2,18572.8
+dcu_part_r12,excepted_endpoints,0
+dcu_part_r12,exceptions,2
+dcu_part_r12,hold_slack_ns,0.005952
+dcu_part_r12,period_ns,1.111
+dcu_part_r12,power_mw,32.5032
+dcu_part_r12,setup_slack_ns,0.047425
+dcu_part_r12,synth_cells,22609
+dcu_part_r12,timed_endpoints,32140
+dcu_part_r12,wire_length_um,275425
+dcu_part_trial,bench_accepts_per_cycle_pct,100
+dcu_part_trial,bench_beyond_inv_ack_latency_max_cycles,32
+dcu_part_trial,bench_beyond_inv_return_cycles_pct,50.33
+dcu_part_trial,bench_beyond_request_wait_max_cycles,142
+dcu_part_trial,bench_bound_inv_return_cycles_pct,50
+dcu_part_trial,bench_cycles,4207
+dcu_part_trial,bench_inv_ack_latency_max_cycles,13
+dcu_part_trial,bench_inv_latency_max_cycles,2
+dcu_part_trial,bench_inv_return_cycles_pct,50
+dcu_part_trial,bench_limit_store_accepts_pct,50
+dcu_part_trial,bench_partial_store_accepts_pct,100
+dcu_part_trial,bench_request_wait_max_cycles,142
+dcu_part_trial,bench_return_busy_pct,99.97
+dcu_part_trial,bench_sab_entries_max,5
+dcu_part_trial,bench_scattered_store_accepts_pct,50
+dcu_part_trial,bench_store_accepts_pct,96.67
+dcu_part_trial,bench_stream_full_store_accepts_pct,100
+dcu_part_trial,bench_stream_store_accepts_pct,100
+dcu_part_trial,cell_area_um2,5165.29
+dcu_part_trial,core_area_um2,17413.9
+dcu_part_trial,die_area_um2,18572.8
+dcu_part_trial,excepted_endpoints,0
+dcu_part_trial,exceptions,2
+dcu_part_trial,hold_slack_ns,0.006444
+dcu_part_trial,period_ns,1.111
+dcu_part_trial,power_mw,32.5039
+dcu_part_trial,setup_slack_ns,0.047425
+dcu_part_trial,synth_cells,22579
+dcu_part_trial,timed_endpoints,32142
+dcu_part_trial,wire_length_um,275459
 dcu_top,bench_accepts_per_cycle_pct,100
 dcu_top,bench_beyond_inv_ack_latency_max_cycles,32
 dcu_top,bench_beyond_inv_return_cycles_pct,50.33
