@@ -78,20 +78,24 @@ $(R12_TOP)/7_scan.odb: $(R12_TOP)/scan.key
 # Sign-off's parasitics of the changed top
 # ----------------------------------------------------------------------
 
-# The ECO times the layout on the parasitics that sign-off extracts, one
+# The ECO times the layout on the parasitics that sign-off extracts and
+# the constraints that sign-off writes for each mode and corner, one
 # corner a session, so that the hold it aims at is the hold that
-# sign-off reads.
+# sign-off reads. The slack check of that run may fail, since the ECO
+# is there to mend it, so the step is judged by the files it must leave.
 R12_PARASITICS := $(R12_TOP)/signoff_7_scan
+R12_ECO_SDCS   := $(foreach mode,func shift,$(foreach corner,SS FF,$(R12_PARASITICS)/timing/$(mode)/$(corner)/effective.sdc))
 
 r12-top-parasitics: $(R12_PARASITICS)/parasitics/FF.spef
 
 $(R12_PARASITICS)/parasitics/FF.spef: $(R12_TOP)/7_scan.odb $(R12_TOP_SIGNOFF)
 	rm -rf $(R12_PARASITICS)
-	$(SIGNOFF) run $(R12_TOP_SIGNOFF) --only parasitics -D stage=7_scan -D part=$(R12_PART_BUILD) \
-	    -j $(SIGNOFF_J) --out $(R12_PARASITICS) \
-	    > $(R12_TOP)/signoff_7_scan.log 2>&1 || { tail -n 20 $(R12_TOP)/signoff_7_scan.log; exit 1; }
-	tail -n 3 $(R12_TOP)/signoff_7_scan.log
-	test -f $(R12_PARASITICS)/parasitics/SS.spef -a -f $@
+	-$(SIGNOFF) run $(R12_TOP_SIGNOFF) --only parasitics,slack -D stage=7_scan -D part=$(R12_PART_BUILD) \
+	    -j $(SIGNOFF_J) --out $(R12_PARASITICS) > $(R12_TOP)/signoff_7_scan.log 2>&1
+	grep -E '^(PASS|FAIL|SIGNOFF)|^ +fail' $(R12_TOP)/signoff_7_scan.log
+	@for file in $(R12_PARASITICS)/parasitics/SS.spef $(R12_ECO_SDCS) $@; do \
+	    test -s $$file || { echo "$$file is missing"; tail -n 20 $(R12_TOP)/signoff_7_scan.log; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------
 # Hold and setup ECO
@@ -111,12 +115,12 @@ $(R12_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
 	@grep -q 'when : "(ENA) + (!ENA \* SE)";' $< || { echo "$<: no ICG condition found"; exit 1; }
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
-R12_ECO_ENV := $(R12_TOP_ENV) ECO_SPEF_DIR=$(R12_PARASITICS)/parasitics
+R12_ECO_ENV := $(R12_TOP_ENV) ECO_SPEF_DIR=$(R12_PARASITICS)/parasitics ECO_SDC_DIR=$(R12_PARASITICS)/timing
 R12_ECO_LIBS = $(filter $(R12_LIBERTY)/%,$(call r12_libs,SS) $(call r12_libs,FF))
 
 $(R12_TOP)/eco.key: $(R12_PARASITICS)/parasitics/FF.spef FORCE
 	$(call write_key,$(R12_ECO_ENV) threads $(PNR_THREADS),$(R12_TOP)/7_scan.odb $(R12_PARASITICS)/parasitics/SS.spef \
-	    $(R12_PARASITICS)/parasitics/FF.spef $(R12_TOP_COMMON) flow/dcu_top/r12_eco_query.tcl flow/dcu_top/r12_eco.tcl)
+	    $(R12_PARASITICS)/parasitics/FF.spef $(R12_ECO_SDCS) $(R12_TOP_COMMON) flow/dcu_top/r12_eco_query.tcl flow/dcu_top/r12_eco.tcl)
 
 # Each mode and corner is timed in a session of its own, the edits are
 # made in the fast corner's func session.

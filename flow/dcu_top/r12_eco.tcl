@@ -20,8 +20,12 @@ foreach lib $::env(ECO_LIBS) {
 read_db $level_dir/7_scan.odb
 read_spef $::env(ECO_SPEF_DIR)/FF.spef
 
+# Sign-off's own constraints of the mode and corner, which it writes in
+# ns while the session counts in ps
 set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
+set_cmd_units -time ns -capacitance fF
+source $::env(ECO_SDC_DIR)/func/FF/effective.sdc
+set_cmd_units -time ps -capacitance fF
 set_propagated_clock [all_clocks]
 source $::env(RC_SCRIPT)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -69,7 +73,34 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 
+# A buffer that drives the pin alone is first given the next slower
+# flavour, which adds a few ps at FF, needs no new site and keeps its
+# wires. In the full strips a new buffer can land 25 um from its pin,
+# and its detour then costs far more setup than r12_setup_cost.
+proc slower_master {master} {
+    set name [$master getName]
+    foreach {from to} {_SL _L _L _R} {
+        if {[string match "*_ASAP7_75t$from" $name]} {
+            return [[ord::get_db] findMaster [regsub "_ASAP7_75t$from\$" $name "_ASAP7_75t$to"]]
+        }
+    }
+    return NULL
+}
+
+proc single_buffer_driver {pin} {
+    set net [[[ord::get_db_block] findITerm $pin] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+        return NULL
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+        return NULL
+    }
+    return $driver
+}
+
 set count 0
+set swaps 0
 set missed {}
 foreach {pin slack} [lsort -real -stride 2 -index 1 $hold] {
     if {[$block findBTerm $pin] ne "NULL"} {
@@ -78,6 +109,24 @@ foreach {pin slack} [lsort -real -stride 2 -index 1 $hold] {
     }
     set room [expr {[dict exists $setup $pin] ? [dict get $setup $pin] : 1e9}]
     set reached $slack
+    set driver [single_buffer_driver $pin]
+    while {$reached < $r12_hold_target && $driver ne "NULL" && $room - $r12_swap_cost >= $r12_setup_floor} {
+        set slower [slower_master [$driver getMaster]]
+        if {$slower eq "NULL"} {
+            break
+        }
+        set from [[$driver getMaster] getName]
+        $driver swapMaster $slower
+        set room [expr {$room - $r12_swap_cost}]
+        set timed [get_property [get_pins $pin] slack_min]
+        set reached [expr {$timed eq "" || $timed > 1e6 ? $reached + $r12_hold_step / 4.0 : $timed}]
+        incr swaps
+        puts $log [format "swap   %-44s hold %7.2f ps, %s %s to %s, now %7.2f ps" $pin $slack \
+                       [$driver getName] $from [$slower getName] $reached]
+    }
+    if {$reached >= $r12_hold_target} {
+        continue
+    }
     set added 0
     while {$reached < $r12_hold_target && $added < $r12_hold_buffers} {
         if {$room - ($added + 1) * $r12_setup_cost < $r12_setup_floor} {
@@ -136,8 +185,8 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts $log "inserted [llength $added] buffers at [expr {[dict size $hold]}] endpoints, rerouted [dict size $touched] nets,\
- [llength $missed] endpoints short of $r12_hold_target ps"
+puts $log "inserted [llength $added] buffers and slowed $swaps drivers at [dict size $hold] endpoints,\
+ rerouted [dict size $touched] nets, [llength $missed] endpoints short of $r12_hold_target ps"
 close $log
 
 global_route -end_incremental -congestion_report_file $reports/r12_eco_congestion.rpt

@@ -23,8 +23,12 @@ foreach lib $::env(ECO_LIBS) {
 read_db $level_dir/7_scan.odb
 read_spef $::env(ECO_SPEF_DIR)/$corner.spef
 
+# Sign-off's own constraints of the mode and corner, which it writes in
+# ns while the session counts in ps
 set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
+set_cmd_units -time ns -capacitance fF
+source $::env(ECO_SDC_DIR)/$mode/$corner/effective.sdc
+set_cmd_units -time ps -capacitance fF
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------

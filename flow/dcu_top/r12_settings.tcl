@@ -68,21 +68,27 @@ set spare_clock       clk_core
 
 # As in the partition, a leaf serves two clusters at most, and leaves
 # whose registers hold by less than spare_leaf_hold ps are left alone.
+# A leaf takes up to six spare flops after the move to the nearest
+# leaf. With four, the north strip's cluster c32 went to a leaf whose
+# driver stood 82 um away, and its flops' clock slew was 176 ps at TT.
 set spare_leaf_share  2
-set spare_leaf_flops  4
+set spare_leaf_flops  6
 set spare_leaf_hold   12.0
 
 # ----------------------------------------------------------------------
 # Hold and setup ECO
 # ----------------------------------------------------------------------
 
-# The ECO reads sign-off's own parasitics, so its targets are sign-off's
-# figures with no allowance for another extraction. The slow corner
-# lists every endpoint within r12_setup_window of r12_setup_floor, and
-# a hold buffer goes only where setup keeps the floor after
-# r12_setup_cost ps for each buffer (a BUFx2 at SS and its wire). A
-# path that func mode does not time counts r12_hold_step ps for each
-# buffer, and no endpoint takes more than r12_hold_buffers.
+# The ECO reads sign-off's own parasitics and constraints, so its
+# targets are sign-off's figures with no allowance for another
+# extraction. The slow corner lists every endpoint within
+# r12_setup_window of r12_setup_floor. A buffer that alone drives a
+# missing pin is first moved to the next slower flavour, counted as
+# r12_swap_cost ps of setup, and a hold buffer goes only where setup
+# keeps the floor after r12_setup_cost ps for each buffer (a BUFx2 at
+# SS and its wire). A path that func mode does not time counts
+# r12_hold_step ps for each buffer, and no endpoint takes more than
+# r12_hold_buffers.
 set r12_hold_target   4.0
 set r12_hold_buffer   BUFx2_ASAP7_75t_R
 set r12_hold_step     8.0
@@ -90,3 +96,4 @@ set r12_hold_buffers  3
 set r12_setup_floor   5.0
 set r12_setup_window  60.0
 set r12_setup_cost    20.0
+set r12_swap_cost     10.0
