@@ -16,12 +16,18 @@ raised later, and its answers are binding parts of the specification
 and the interface. The store combining of release 1.1 was reviewed in
 the same way against the released specification, interface and
 partition RTL before its RTL patch was written, and its findings are
-fixed in Clamper-DCU specification, sections 2.7, 8 and 9.
+fixed in Clamper-DCU specification, sections 2.7, 8 and 9. The base
+layers of release 1.2 were reviewed against the routed 1.1 layouts and
+the project's checks, and its findings are fixed in Clamper-DCU
+specification, section 10.
 
 A finding is rated high when its case loses data, a transfer or an
 acknowledgment, deadlocks, or misses a target, and medium when it costs
-throughput only. The last column names where each case is exercised,
-and does not record a result. The names used there are listed below.
+throughput only. Release 1.2 changes no function, so there a finding is
+high when its case misses a target of the release or leaves a spare
+unusable, and medium when sign-off or a project check would reject the
+layout. The last column names where each case is exercised, and does
+not record a result. The names used there are listed below.
 
 ======================================  ============================================================================
 Name                                    Meaning
@@ -34,6 +40,13 @@ Name                                    Meaning
 the like
 ECO record                              the run record of the release 1.1 partition ECO, with its synthesis count
                                         and the floorplan check's utilization
+``dcu_part_r12``, ``dcu_top_r12``       the sign-off configurations of release 1.2 (Clamper-DCU releases,
+                                        section 1.3)
+spare check                             the project's check of the spare clusters of a 1.2 layout, which writes
+                                        that level's spare list
+1.2 top record                          the run record of the release 1.2 top, with its list of new scan nets
+trial                                   the metal-only trial on the 1.2 partition, run dcu_part trial 01, which
+                                        is not part of any release
 ======================================  ============================================================================
 
 Cases marked *model only* are exercised by the models but cannot be
@@ -333,3 +346,80 @@ The findings of the review of release 1.1 are listed below.
        their delays, with credits after 3 cycles and the L2 after 6 at
        the target conditions, and 8 and 7 at the interface's limits),
        ``limit_store_accepts_pct`` against the specification's 50 %
+
+5 Review of release 1.2
+=======================
+
+The findings of the review of release 1.2 are listed below.
+
+.. list-table:: Review of release 1.2
+   :header-rows: 1
+   :widths: 5 34 7 28 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The top's ``clk_core`` chains hold 5,935 and 5,936 flops. With
+       five cuts in their present order, one chain is cut into three
+       pieces only, which average 1,979 flops, above the 1,884 of the
+       longest partition chain.
+     - high
+     - Each chain is cut into four, giving eight chains of about 1,484
+       flops on six new ``scan_in`` and ``scan_out`` bits, 41 chains in
+       all.
+     - ``scan-flush`` on the 1.2 top, which traces the 41 chains,
+       prints each length and fails on a chain longer than 1,884
+       flops. The chain table of Clamper-DCU integration notes, section
+       12.2, is generated from that run.
+   * - R14
+     - The cuts fall 250 to 430 um east of the west strip. An
+       unrepeated net of 390 um has a transition of about 580 ps
+       against the 320 ps limit, and at 570 um a BUFx2 exceeds its
+       maximum load.
+     - medium
+     - Every new net between a cut and its pin follows the middle
+       channel with repeaters at most 100 um apart.
+     - slew, capacitance and ``shift`` timing in the ``dcu_top_r12``
+       sign-off, and the 1.2 top record, which lists each new net with
+       its length and repeaters
+   * - R15
+     - About 6,000 of the partition's 7,534 registers sit behind 192
+       clock gates, and about 27 leaf nets are ungated. A spare flop on
+       a gated leaf loads only while its gate is enabled.
+     - high
+     - Spare flops are clocked only from ungated leaves, which the
+       spare list records, and each cluster holds a spare clock gate
+       for a register that needs an enable.
+     - the spare check, which lists the clock path of each spare flop
+       and fails on a gate (``spare_flop_gated.py``), the trial, whose
+       fix uses a spare flop and is proved equivalent to its RTL, and
+       ``off-state`` on the 1.2 top, which counts its spare flops
+       among the flops that must be known
+   * - R16
+     - The top's constraints name scan bits 0 to 34 only, so bits 35
+       to 40 would have no input or output delay in either mode.
+     - medium
+     - The ports are widened by a second RTL patch, applied after the
+       store-combining one, and bits 35 to 40 take the budget of the
+       other ``clk_core`` scan bits from a constraint file read after
+       the top's own.
+     - the constraint and port-budget checks of the ``dcu_top_r12``
+       sign-off in ``func`` and ``shift``, and its proof of the 1.2
+       top netlist against the patched RTL
+   * - R17
+     - The top's frozen check keeps the pins of release 1.1, so the
+       twelve new scan pins fail it. The chain checks take every flop
+       without scan and every SE pin that ``scan_en`` does not reach as
+       a fault, so the spare flops and the spare clock gate's tied SE
+       pin fail them as well.
+     - medium
+     - The frozen table of the 1.2 top excepts only the twelve new scan
+       pins. Spare flops are plain flops, the scan flush passes a plain
+       flop named ``spare_`` and fails a spare of a scan type, and the
+       floorplan check leaves the SE pins of spares out of its count.
+     - the frozen checks of ``dcu_part_r12`` and ``dcu_top_r12``,
+       ``scan-flush`` on both 1.2 netlists, and the floorplan check on
+       both 1.2 layouts

@@ -412,17 +412,19 @@ the reason given in section 7.2.
 8 Scan and test
 ===============
 
-The block has 35 scan chains. Each lies within one supply and one
-clock, and the clock gates take ``scan_en`` at their test input. The
-chains shift at 10 ns on both clocks with ``scan_en`` and
-``test_mode`` high. ``test_mode`` opens every clamp, so that the
-partition chains reach the top pins, and VDD_CL must therefore be on
-whenever ``test_mode`` is high.
+The block has 35 scan chains in releases 1.0 and 1.1, and 41 in
+release 1.2, which cuts the top's two ``clk_core`` chains into eight
+(section 12.2). Each chain lies within one supply and one clock, and
+the clock gates take ``scan_en`` at their test input. The chains shift
+at 10 ns on both clocks with ``scan_en`` and ``test_mode`` high.
+``test_mode`` opens every clamp, so that the partition chains reach
+the top pins, and VDD_CL must therefore be on whenever ``test_mode``
+is high.
 
-The chains are listed below. Their lengths and polarities were traced
-by the scan flush (``make scan-flush``) on the final netlists of
-partition layout 06 and top layout 18, which shifted a pattern through
-all 35 chains and passed. Top layout 19 changed only hold buffers, and
+The chains of release 1.0 are listed below. Their lengths and
+polarities were traced by the scan flush (``make scan-flush``) on the
+final netlists of partition layout 06 and top layout 18, which shifted
+a pattern through all 35 chains and passed. Top layout 19 changed only hold buffers, and
 the clean run's scan flush passed on all 35 chains of its netlist.
 
 ====================================  ============  ========  ===============  ===============
@@ -434,7 +436,8 @@ Chains (``scan_in``, ``scan_out``)    Clock         Supply    Flops            O
 ``[34]``, top                         clk_reg       VDD       58               no
 ====================================  ============  ========  ===============  ===============
 
-The block holds 74,361 scan flops, 62,432 of them in the partitions.
+In release 1.0 the block holds 74,361 scan flops, 62,432 of them in
+the partitions.
 
 9 Views
 =======
@@ -445,7 +448,9 @@ The block holds 74,361 scan flops, 62,432 of them in the partitions.
 ``make handoff`` writes the views below from the finished layouts and
 their sign-off runs, lists them with their sources in a manifest, and
 reads every view back. The views of ``dcu_part`` are needed only to
-rebuild or analyse the top.
+rebuild or analyse the top. From release 1.2 the views include each
+level's spare list, which the read-back matches against the level's
+netlist.
 
 ============================  ===========================================================
 View                          Content
@@ -464,6 +469,8 @@ UPF                           PD_TOP on VDD, PD_CL on VDD_CL, and the clamps as 
 IR maps                       static drop of every rail at each level, with a table
 off-state simulation          the testbench, file list and result of the off-state check
                               on the handed-off top netlist
+spare lists (1.2)             the spare cells of each level with their places and clock
+                              leaves (section 12.3)
 ============================  ===========================================================
 
 9.2 What the views assume
@@ -589,3 +596,139 @@ for chip integration and what does not.
 The chip's test program must take the new chain lengths. Software and
 the cores see no change beyond the faster store acceptance and the
 earlier fall of ``core_store_pending``.
+
+12 Release 1.2
+==============
+
+Release 1.2 prepares the base layers for tapeout and changes no
+function (Clamper-DCU specification, section 10). Both levels hold
+clusters of spare cells for later metal-only fixes, and the top's two
+``clk_core`` scan chains are cut into eight, which widens ``scan_in``
+and ``scan_out`` to 41 bits. Both levels are built on the routed
+layouts of release 1.1, and every placed cell keeps its place. The
+changes of release 1.1 in section 11 stand. The tables below list what
+changes for chip integration and what does not.
+
+.. table:: Unchanged in release 1.2
+
+   ===============================  ========================================================
+   Item                             State
+   ===============================  ========================================================
+   function                         ports other than the scan ports, packets, registers and
+                                    behaviour as in Clamper-DCU interface and section 11
+   outline                          as in section 2.1
+   pins of release 1.1              every pin keeps its layer and place. The frozen check of
+                                    the 1.2 top compares the outline, the pins and every
+                                    cell's place with release 1.1's and excepts only the
+                                    twelve new pins.
+   partition abstract               compared byte for byte with release 1.1's by the checks
+                                    of release 1.2
+   bumps, supplies, UPF             as in section 3 and section 9.1
+   clocks, resets, modes            as in section 4
+   port timing                      the budgets of section 5. Bits 35 to 40 take the 200 ps
+                                    of the other ``clk_core`` scan bits.
+   sequences                        the resets, clamps and power sequences of section 7
+   ===============================  ========================================================
+
+.. table:: Changed in release 1.2
+
+   ===============================  ========================================================
+   Item                             Change
+   ===============================  ========================================================
+   scan ports                       ``scan_in[40:0]`` and ``scan_out[40:0]``, 41 chains
+                                    (releases 1.0 and 1.1: ``[34:0]``, 35 chains)
+   signal pins                      2,067, 163 of them on the west edge (section 12.1)
+   top scan chains                  eight ``clk_core`` chains of about 1,484 flops in place
+                                    of two of 5,935 and 5,936 (section 12.2)
+   spare cells                      clusters in both levels, so that every standard-cell
+                                    site lies within 25 um (partition) or 50 um (top) of one
+   GDS, netlists, SPEF, Liberty     both levels hold their spares, and the top also the
+                                    repeaters of its new scan nets and the changes of its
+                                    hold ECO
+   views                            the spare list of each level is added (section 12.3)
+   ===============================  ========================================================
+
+12.1 Scan pins
+--------------
+
+The six new ``scan_in`` and six new ``scan_out`` pins stand on the west
+edge on M4, each midway between two pins of its own group and on a
+track. ``scan_in[35+k]`` is placed between ``scan_in[28+k]`` and
+``scan_in[29+k]``, and ``scan_out[35+k]`` between ``scan_out[k]`` and
+``scan_out[k+1]``, for k = 0 to 5, so the pitch falls to about 1 um
+there. The groups keep the extents of section 2.2, and every other pin
+keeps its place. The new pins of the final DEF of the 1.2 top (run
+dcu_top 21) are listed below, with the y of each pin's centre at
+x = 0.042 um.
+
+===============  =====  =======  ================  =====  =======
+Port             Layer  y (um)   Port              Layer  y (um)
+===============  =====  =======  ================  =====  =======
+``scan_in[35]``  M4     148.236  ``scan_out[35]``  M4     166.236
+``scan_in[36]``  M4     150.204  ``scan_out[36]``  M4     168.252
+``scan_in[37]``  M4     152.220  ``scan_out[37]``  M4     170.268
+``scan_in[38]``  M4     154.236  ``scan_out[38]``  M4     172.236
+``scan_in[39]``  M4     156.252  ``scan_out[39]``  M4     174.252
+``scan_in[40]``  M4     158.220  ``scan_out[40]``  M4     176.268
+===============  =====  =======  ================  =====  =======
+
+12.2 Scan chains
+----------------
+
+Each of the top's two ``clk_core`` chains is cut into four pieces in
+its release 1.1 order. The first piece of chain 32 keeps bit 32, and
+the next three take bits 35, 36 and 37 in shift order. Chain 33 keeps
+bit 33 and continues on bits 38, 39 and 40. The partition chains 0 to
+31 and the ``clk_reg`` chain 34 are unchanged. Every chain lies within
+one supply and one clock, and the shift conditions of section 8 stand.
+
+The table below is generated from the scan flush of the 1.2 top
+(``make chain-table-r12``), and ``make r12-checks`` fails when it no
+longer matches that run.
+
+.. include:: chain_table_r12.rst
+
+The chip's test program must take the 41 chains with the lengths and
+polarities of the table. The shift cycles of each pattern are set by
+the longest chain, now a partition chain of 1,884 flops, in place of
+the 5,936 of chain 32 in release 1.1, so a pattern shifts in about a
+third of the time.
+
+12.3 Spare lists
+----------------
+
+The spare list of each level is handed off as a CSV file
+(``spares/dcu_part_spares.csv``, ``spares/dcu_top_spares.csv``) with
+one row per spare cell and the columns below.
+
+==============  ==================================================================
+Column          Content
+==============  ==================================================================
+``instance``    instance name, ``spare_`` followed by the cluster and the cell
+``cell``        library cell
+``x_um``        x of the cell's placement origin, in um, as in the level's DEF
+``y_um``        y of the same point
+``cluster``     cluster name (``cNN``)
+``clock_leaf``  for a spare flop, the ungated ``clk_core`` leaf net at its clock
+                pin, and empty for every other cell
+==============  ==================================================================
+
+The places in the partition's list are in the partition's own
+coordinates, so for partition N they follow its placement and, in the
+south row, its mirroring (section 2.1). Every spare is ``dont_touch``,
+its inputs are tied low and its outputs are left open, and the spare
+flops join no chain. A chip flow that reads the block's netlists must
+keep the spares.
+
+12.4 Metal-only fixes
+---------------------
+
+A fault found after the base masks are made is fixed with the spares
+and the metal layers only, by the procedure of Clamper-DCU
+specification, section 10.3. No instance is created, moved, resized or
+removed, and the outline and pins stay, so the abstracts and the bump
+plan stand. The fix is signed off with the base layers held frozen
+against the released layout. It is handed over with new GDS, netlists,
+parasitics and Liberty views, and with spare lists from which the
+spares it used are removed. The procedure has been tried once, on the
+partition, in a trial that is not part of any release.

@@ -17,10 +17,11 @@ acknowledgments and invalidations arrive on the crossbar return port,
 which is broadcast to all eight partitions. The register port, on its
 own clock, controls the clamps and resets of the partitions.
 
-This interface holds for releases 1.0 and 1.1. Release 1.1 combines
-stores inside the partition and changes no port, pin, packet field or
-register. Where the two releases differ in behaviour at the ports,
-both are given.
+This interface holds for releases 1.0, 1.1 and 1.2. Release 1.1
+combines stores inside the partition and changes no port, pin, packet
+field or register. Release 1.2 changes no function and widens the
+top's scan ports from 35 to 41 bits (section 10). Where the releases
+differ at the ports, each is given.
 
 Addresses are 40-bit byte addresses. An L1 line is 16 bytes and a
 dword is 8 bytes. The fields of an address are given in the table below.
@@ -589,3 +590,43 @@ every edge, and never reads the invalidation identifier or
 valid bits are cleared and the entries marked on edge C + 1, and
 ``inv_done`` is high for the one cycle after edge C + 1. The top
 samples it on edge C + 2.
+
+10 Scan and test ports
+======================
+
+The top's scan and test ports are listed below. They are used in test
+only, and ``scan_en`` and ``test_mode`` are held at 0 in functional
+operation.
+
+.. table:: Scan and test ports
+
+   ====================  =====  ========================================================
+   Port                  Dir    Description
+   ====================  =====  ========================================================
+   ``scan_en``           in     scan shift enable, 1 while the chains shift
+   ``test_mode``         in     1 in test, which opens every clamp
+   ``scan_in[40:0]``     in     scan chain inputs, ``scan_in[34:0]`` in releases 1.0
+                                and 1.1
+   ``scan_out[40:0]``    out    scan chain outputs, ``scan_out[34:0]`` in releases 1.0
+                                and 1.1
+   ====================  =====  ========================================================
+
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. The chains are
+assigned to the bits as below. In release 1.2 each of the top's
+``clk_core`` chains 32 and 33 of release 1.1 is cut into four pieces
+in its order, and its first piece keeps the chain's own bit.
+
+.. table:: Scan bits
+
+   ===============  ==========  ========  =======================================================
+   Bits             Clock       Release   Chain
+   ===============  ==========  ========  =======================================================
+   ``[4N+3:4N]``    clk_core    all       the four chains of partition N
+   ``[32]``         clk_core    all       top, in release 1.2 the first piece of chain 32
+   ``[33]``         clk_core    all       top, in release 1.2 the first piece of chain 33
+   ``[34]``         clk_reg     all       top, the ``clk_reg`` flops
+   ``[37:35]``      clk_core    1.2       top, the second to fourth pieces of chain 32, in shift
+                                          order from bit 35
+   ``[40:38]``      clk_core    1.2       top, the second to fourth pieces of chain 33, in shift
+                                          order from bit 38
+   ===============  ==========  ========  =======================================================

@@ -64,10 +64,16 @@ SLVT cells                  at most 35 % of the cells of each level
 static IR drop              3 % of the supply on each rail at 1.25 times the peak workload's power
 bump pitch                  50 um for VDD, VDD_CL and VSS
 scan chains                 every chain within one supply and one clock
+top chain length (1.2)      no top chain longer than the longest partition chain (1,884 flops in 1.1)
+spare cells (1.2)           every standard-cell site within 25 um (partition) or 50 um (top) of a
+                            spare cluster
+partition utilization       51 to 53 % of the frozen core, spare cells counted
+(1.2)
 ==========================  ==========================================================================
 
 The store rates are targets of release 1.1 and hold under the
-conditions of section 9.5.
+conditions of section 9.5. Release 1.2 keeps every target of release
+1.1 and adds the last three rows (section 10).
 
 1.3 Parameters
 --------------
@@ -106,6 +112,15 @@ of its own only where the boundary needs one. Each level's ECO has its
 own sign-off configuration with the same limits, a table of what is
 frozen (outline and pins at the partition, logic, outline and pins at
 the top) and its own store-rate target.
+
+Release 1.2 prepares the base layers for tapeout and changes no
+function (section 10). Both levels get spare-cell clusters, and the
+top's two ``clk_core`` chains are cut into eight, which adds six
+``scan_in`` and six ``scan_out`` bits. Its only RTL change widens the
+top's scan ports, as a second patch applied after the store-combining
+one. Both levels start from their routed 1.1 databases: placed cells
+keep their places, and only new cells and the nets they touch are
+placed and routed.
 
 2 Function
 ==========
@@ -893,7 +908,9 @@ partition chains reach the top pins.
 Level            Chains     Clock       Ports (partition N)
 ===============  =========  ==========  ========================================================
 ``dcu_part``     4 each     clk_core    ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``
-``dcu_top``      2          clk_core    ``scan_in[33:32]``, ``scan_out[33:32]``
+``dcu_top``      2          clk_core    ``scan_in[33:32]``, ``scan_out[33:32]`` (1.0 and 1.1)
+``dcu_top``      8          clk_core    ``scan_in[33:32]``, ``scan_in[40:35]``, and the same
+                                        ``scan_out`` bits (1.2, section 10.2)
 ``dcu_top``      1          clk_reg     ``scan_in[34]``, ``scan_out[34]``
 ===============  =========  ==========  ========================================================
 
@@ -1420,3 +1437,102 @@ lower the figure, and at one store in two cycles the 40 SAB entries
 allow 80 cycles from acceptance to merge. Other timings of the
 invalidations within the rate can return more credits inside bursts
 and give a few percent less, so the figure holds for the bursts only.
+
+10 Base layers for tapeout (release 1.2)
+========================================
+
+Release 1.1 holds no spare cells, so a fault found after the base masks
+are made could only be fixed by a full-mask respin. Its top also
+shifts its 11,871 ``clk_core`` flops through two chains of 5,935 and
+5,936, three times the length of a partition chain, and every scan
+pattern takes that many shift cycles. Release 1.2 fixes both in the
+base layers and changes no function.
+
+10.1 Spare cells
+----------------
+
+Both levels hold spare-cell clusters spread over their standard-cell
+rows, so that every site lies within 25 um of a cluster centre in the
+partition and within 50 um in the top. The top's rows are the west
+strip, the channels, the north and south strips and the east column.
+A cluster holds the cells below.
+
+==========================  =======  ===============================================================
+Cell                        Count    Use
+==========================  =======  ===============================================================
+``NAND2x1``, ``NOR2x1``     2 each   the netlists' most used two-input gates
+``INVx1``                   2        inversion, and the select of a multiplexer
+``AOI21x1``, ``OAI21x1``    1 each   compound gates
+``AO22x1``                  1        a two-input multiplexer with one inverter, since the kit has no
+                                     multiplexer cell
+``AO32x1``                  1        among the netlists' most used logic cells
+``AND2x2``                  1        top only, among its most used cells
+``BUFx2``                   2        buffering of a changed net
+``DFFHQNx1``                2        a plain register
+``ICGx1``                   1        a gated register
+``TIELOx1``                 2 or 3   ties every spare input, 16 inputs each at most, 2 in the
+                                     partition and 3 in the top, where a spare more than 10 um
+                                     from its tie gets one of its own
+==========================  =======  ===============================================================
+
+Every input of a spare is tied low and its outputs are left open. The
+spare flops are not scan flops, join no chain and take no reset. Their
+clock pins are connected to a leaf net of ``clk_core`` that reaches the
+clock port through buffers and inverters only, never through a clock
+gate, so their state is known from the first edge and a fix that uses
+one gets a register of the ungated clock. A leaf serves at most a few
+clusters, and leaves whose registers have little hold slack are passed
+by. The spare clock gate has every input tied, including its clock, and
+a fix that needs a gated register connects it to a leaf. Every spare
+is ``dont_touch`` and named ``spare_`` followed by its cluster and
+cell. Spares count in utilization, which stays within 51 to 53 % of the
+frozen partition core. Each level's spare list (instance, cell,
+location, and for a flop its clock leaf) is a hand-off view.
+
+The spares are placed into free sites of the routed 1.1 database of
+each level. No placed cell moves, and only the tie nets and the spare
+flops' clock leaves are routed again, so the partition keeps its pins,
+outline, macros and grid.
+
+10.2 Top scan chains
+--------------------
+
+Each of the top's two ``clk_core`` chains is cut into four pieces in
+its present order, so that eight chains of about 1,484 flops replace
+them, none longer than the longest partition chain. The first piece of
+chain 32 keeps bits 32, and the next three take bits 35 to 37 in shift
+order. Chain 33 keeps bit 33 and continues on bits 38 to 40. The
+``clk_reg`` chain 34 and the partition chains 0 to 31 are unchanged,
+so the top has 41 chains.
+
+The cuts fall in the top queues of cores 1 to 3 and 5 to 7, up to
+700 um of routing from the west edge. Each new net between a cut and
+its pin follows the middle channel and has repeaters at most 100 um
+apart, so that it meets the slew and load limits. The six new
+``scan_in`` and six new ``scan_out`` pins stand on the west edge,
+between the pins of the existing scan groups. Their constraints are
+those of the other ``clk_core`` scan bits, given in a second
+constraint file that is read after the top's own. Each chain stays
+within one supply and one clock.
+
+10.3 Metal-only fixes
+---------------------
+
+A fault found after the base masks are made is fixed with the spares
+and the metal layers only:
+
+1. The fix is written as an RTL patch on the released RTL, and the
+   patched RTL is synthesised for the equivalence proof.
+2. Each new register takes a spare flop from the spare list of a
+   nearby cluster. A register that must load only under an enable takes
+   the cluster's clock gate, whose clock pin is connected to the spare
+   flop's leaf. A register that needs a reset takes a gate on its data
+   input.
+3. The new logic is mapped onto spare gates, nearest cluster first.
+   Nets are moved from their tie onto the logic nets, and no instance is
+   created, moved, resized or removed.
+4. A scripted stage makes the connections on the routed database,
+   removes the wiring of every changed net and routes those nets again.
+5. The fix has a sign-off configuration that holds the base layers
+   frozen against the released layout and proves the new netlist
+   equivalent to the patched RTL. The spares used leave the spare list.
