@@ -256,6 +256,19 @@ foreach inst [$block getInsts] {
 # Spares
 # ----------------------------------------------------------------------
 
+# Worst clock slew of each net's flops on the start's parasitics,
+# before any spare joins it
+set start_slew [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set slew [get_property [get_pins [$inst getName]/CLK] slew_max]
+    if {![dict exists $start_slew [$net getName]] || $slew > [dict get $start_slew [$net getName]]} {
+        dict set start_slew [$net getName] $slew
+    }
+}
+
 # The spares' own legalizer holds every other cell, the repeaters too.
 set spare_report $reports/spares.rpt
 source flow/spares.tcl
@@ -322,7 +335,8 @@ puts "r12 scan: [llength $near_ties] ties added beside scattered spares"
 # The same scatter puts spare flops up to 80 um from the leaf that the
 # plan chose for their cluster, which clocked them up to 60 ps after the
 # top's mean. Each spare flop takes the ungated leaf with the nearest
-# sink instead, with at most spare_leaf_flops spare flops a leaf. A
+# sink instead, with at most spare_leaf_flops spare flops a leaf, and
+# never a leaf whose flops already see spare_leaf_slew at the start. A
 # leaf's nearest buffer served worse, since few ungated leaves reach the
 # strips.
 set leaf_load [dict create]
@@ -338,6 +352,7 @@ foreach inst $spare_insts {
     }
     foreach pick [lsort -real -index 1 $ranked] {
         set name [lindex $pick 0]
+        if {[dict exists $start_slew $name] && [dict get $start_slew $name] >= $spare_leaf_slew} continue
         if {![dict exists $leaf_load $name] || [dict get $leaf_load $name] < $spare_leaf_flops} break
     }
     dict incr leaf_load $name

@@ -73,6 +73,14 @@ set spare_clock       clk_core
 # driver stood 82 um away, and its flops' clock slew was 176 ps at TT.
 set spare_leaf_share  2
 set spare_leaf_flops  6
+
+# A leaf that is routed again for its spare flops takes a new shape.
+# Leaf 100, whose farthest register saw 45 ps of clock slew at SS
+# before, gave it 72 ps at TT against the limit of 60 once two spare
+# flops had joined, so leaves at spare_leaf_slew ps or more (SS, start
+# parasitics) take no spare flop. That passes by two of the 58
+# ungated leaves.
+set spare_leaf_slew   44.0
 set spare_leaf_hold   12.0
 
 # ----------------------------------------------------------------------
