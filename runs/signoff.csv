@@ -173,3 +173,34 @@ dcu_top_eco,setup_slack_ns,0.00177
 dcu_top_eco,synth_cells,25780
 dcu_top_eco,timed_endpoints,53972
 dcu_top_eco,wire_length_um,700506
+dcu_top_r12,bench_accepts_per_cycle_pct,100
+dcu_top_r12,bench_beyond_inv_ack_latency_max_cycles,32
+dcu_top_r12,bench_beyond_inv_return_cycles_pct,50.33
+dcu_top_r12,bench_beyond_request_wait_max_cycles,142
+dcu_top_r12,bench_bound_inv_return_cycles_pct,50
+dcu_top_r12,bench_cycles,4207
+dcu_top_r12,bench_inv_ack_latency_max_cycles,13
+dcu_top_r12,bench_inv_latency_max_cycles,2
+dcu_top_r12,bench_inv_return_cycles_pct,50
+dcu_top_r12,bench_limit_store_accepts_pct,50
+dcu_top_r12,bench_partial_store_accepts_pct,100
+dcu_top_r12,bench_request_wait_max_cycles,142
+dcu_top_r12,bench_return_busy_pct,99.97
+dcu_top_r12,bench_sab_entries_max,5
+dcu_top_r12,bench_scattered_store_accepts_pct,50
+dcu_top_r12,bench_store_accepts_pct,96.67
+dcu_top_r12,bench_stream_full_store_accepts_pct,100
+dcu_top_r12,bench_stream_store_accepts_pct,100
+dcu_top_r12,cell_area_um2,9041.12
+dcu_top_r12,core_area_um2,187140
+dcu_top_r12,die_area_um2,189131
+dcu_top_r12,excepted_endpoints,300
+dcu_top_r12,exceptions,8
+dcu_top_r12,hold_slack_ns,0.004051
+dcu_top_r12,max_delays_ns,1.111
+dcu_top_r12,period_ns,1.111
+dcu_top_r12,power_mw,277.747
+dcu_top_r12,setup_slack_ns,0.002919
+dcu_top_r12,synth_cells,25746
+dcu_top_r12,timed_endpoints,53984
+dcu_top_r12,wire_length_um,709395
