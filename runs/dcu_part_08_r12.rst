@@ -98,8 +98,11 @@ counts every chain (four of 1,882 to 1,884 flops) and 7,726 SE pins
 reached by ``scan_en``, the 25 spare clock gates' tied SE pins left
 out.
 
-Setup and hold moved by 3.5 ps and 0.3 ps. The abstract is unchanged, so the top needs no new floorplan, and its
-timing views moved by the spare flops' clock load only.
+Setup and hold moved by 3.5 ps and 0.3 ps. The worst clock slew of the
+partition is now at a spare flop, ``spare_c02_DFFHQNx1_1`` with
+56.2 ps at TT against the limit of 60 ps, on a leaf whose nearest
+register stands 33 um from the cluster. The abstract is unchanged, so
+the top needs no new floorplan.
 
 4 Not checked
 =============
