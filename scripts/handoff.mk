@@ -361,7 +361,8 @@ handoff-readback: $(HANDOFF_SEQ_LIBS)
 	$(if $(HANDOFF_CASE),rm -rf $(HANDOFF_READ) && mkdir -p $(HANDOFF_READ) && \
 	    cp -as $(abspath $(HANDOFF))/. $(HANDOFF_READ)/ && python3 $(HANDOFF_CASE) $(HANDOFF) $(HANDOFF_READ))
 	@status=0; \
-	python3 scripts/handoff_manifest.py check $(HANDOFF_READ) || status=1; \
+	python3 scripts/handoff_manifest.py check $(HANDOFF_READ) $(if $(HANDOFF_PART_SPARES)$(HANDOFF_TOP_SPARES),--need spares) \
+	    || status=1; \
 	python3 scripts/handoff_gds.py --gds $(HANDOFF_READ)/gds/$(PART_TOP).gds $(PART_TOP) \
 	    --gds $(HANDOFF_READ)/gds/$(TOP_TOP).gds $(TOP_TOP) --block $(PART_TOP) 8 || status=1; \
 	python3 scripts/handoff_lef.py $(HANDOFF_READ)/lef/$(PART_TOP).lef --macro $(PART_TOP) --tech $(TECH_LEF) \

@@ -9,7 +9,10 @@ import json
 import os
 import sys
 
-ORDER = ["GDS", "black-boxes", "LEF", "Liberty", "netlist", "SPEF", "SDC", "UPF", "IR-map", "off-state"]
+ORDER = ["GDS", "black-boxes", "LEF", "Liberty", "netlist", "SPEF", "SDC", "UPF", "IR-map", "off-state", "spares"]
+
+# Views that only some releases hand off; the check asks for them by name
+OPTIONAL = {"spares"}
 
 
 def digest(path):
@@ -90,7 +93,8 @@ def check(args):
         sys.exit(f"handoff_manifest: FAIL cannot read {path}: {error.strerror}")
     rows = [line.split() for line in lines if line.split() and line.split()[0] in ORDER]
     kinds = {row[0] for row in rows}
-    problems = [f"no {kind} view" for kind in ORDER if kind not in kinds]
+    wanted = [kind for kind in ORDER if kind not in OPTIONAL or kind in args.need]
+    problems = [f"no {kind} view" for kind in wanted if kind not in kinds]
     for row in rows:
         view, name, size, sha = row[:4]
         full = os.path.join(args.dir, name)
@@ -118,6 +122,8 @@ def main():
     writer.add_argument("--note", action="append", default=[])
     checker = commands.add_parser("check")
     checker.add_argument("dir")
+    checker.add_argument("--need", action="append", default=[], choices=sorted(OPTIONAL),
+                         help="an optional view that this hand-off must hold")
     args = parser.parse_args()
     if args.command == "write":
         write(args)
