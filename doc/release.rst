@@ -6,10 +6,147 @@
 Clamper-DCU releases
 ==========================
 
-1 Release 1.1
+1 Release 1.2
 =============
 
 1.1 Change
+----------
+
+Release 1.2 prepares the base layers for tapeout and changes no
+function (Clamper-DCU specification, section 10). Both levels get
+clusters of spare cells, so that a fault found after the base masks
+are made can be fixed in the metal layers alone. The clusters are
+placed so that every standard-cell site lies within 25 um of one in
+the partition and within 50 um in the top. The top's two ``clk_core`` chains of 5,935 and 5,936 flops
+are each cut into four in their present order, on six new ``scan_in``
+and six new ``scan_out`` bits (35 to 40). No chain is then longer than
+the longest partition chain, and a scan pattern takes about a third of
+the shift cycles of release 1.1.
+
+The only RTL change is ``eco/scan_ports.patch``, which widens the
+top's scan ports to 41 bits and is applied after ``eco/combine.patch``
+(``make r12-rtl``). Both levels start from the routed databases of
+release 1.1, and every placed cell keeps its place. The partition gains
+its spares with their tie and clock wiring, inside the outline, pins,
+macros and grid of release 1.1. The top gains the twelve new pins on
+its west edge, the repeated nets to the cuts, its spares and a hold ECO
+on sign-off's own parasitics. Bits 35 to 40 are constrained in
+``constraints/dcu_top_r12.sdc``, which is read after the top's own
+constraints. ``make signoff`` now builds release 1.2 on top of
+releases 1.0 and 1.1, and ``make signoff-1.1`` and ``make signoff-1.0``
+run the earlier sign-offs.
+
+The metal-only trial on the 1.2 partition (run dcu_part trial 01) is
+not part of release 1.2. It shows the procedure of Clamper-DCU
+specification, section 10.3, and nothing that the release hands off
+depends on it.
+
+1.2 Views
+---------
+
+``make handoff`` writes release 1.2's views into
+``build/r12/handoff``, in the set and form of release 1.0 (section 3.2)
+with the spare list of each level added, and reads every one back.
+The read-back also matches each spare list against its level's netlist.
+After the clean run it wrote 47 views of 11 kinds and read all of them
+back. Its first try there stopped at the manifest, which knew no spare
+view, and ran again after commit d7feee2 (``runs/signoff_03_clean.rst``).
+``make handoff-1.1`` and ``make handoff-1.0`` write the views of the
+earlier releases. What changed for chip integration is listed in
+Clamper-DCU integration notes, section 12.
+
+1.3 Sign-off
+------------
+
+The release 1.2 configurations are ``signoff/dcu_part_r12.toml`` and
+``signoff/dcu_top_r12.toml``. Each includes the locked limits, keeps
+the goal of at least 99 on ``bench_stream_store_accepts_pct``, and has
+a ``[frozen]`` table against release 1.1's final layout, which keeps
+the outline, the pins and the place of every cell. At the top only the
+twelve new scan pins are excepted. The partition's RTL is that of
+release 1.1, so its synthesized netlist stands, and the top is
+synthesized again from the patched RTL. The top reads both constraint
+files in ``func`` and ``shift``.
+
+``make r12-checks`` runs the project's checks on the 1.2 layouts: the
+scan flush on all 41 chains with a limit of 1,884 flops a chain, a
+comparison of the integration notes' chain table with the one that the
+flush gives, flat timing, the UPF check, the IR maps, the spare check
+of each level, the floorplan check with the spares counted, and a byte
+comparison of the partition abstract with release 1.1's.
+
+The clean run of release 1.2 (``runs/signoff_03_clean.rst``) gave the
+verdicts below.
+
+.. table:: Verdicts of the release 1.2 sign-off run
+
+   ====================  =======================================================
+   Level                 Verdict
+   ====================  =======================================================
+   ``dcu_part_r12``      SIGNOFF PASS, 30 checks passed, 4 not applicable
+   ``dcu_top_r12``       SIGNOFF PASS, 31 checks passed, 3 not applicable
+   ====================  =======================================================
+
+``make r12-checks`` passed in the same run. The scan flush traced all
+41 chains (the top's eight ``clk_core`` chains at 1,483 and 1,484
+flops), the chain table matched it, flat timing passed in both modes at
+SS and FF (setup +2.9 ps at func SS, hold +4.3 ps at func FF), the
+off-state run found none of the 12,021 top flops unknown, the spare,
+floorplan, SLVT and IR-source checks passed at both levels, and the
+partition abstract equals release 1.1's byte for byte. The whole run,
+from an empty build folder through releases 1.0 and 1.1, took 70
+minutes, and every figure equals that of runs dcu_part 08 and dcu_top
+21.
+
+Power and static drop rest on typical-only SRAM views and are upper
+estimates, as in the earlier releases.
+
+1.4 Open items
+--------------
+
+Two open items of release 1.1 are closed by commit ac14f17. The
+``races`` run has a directed case, ``race_install_over_row``, that
+fails when the installing fill's drop of live rows is removed
+(``combine_install_keeps_row.py``), so a testbench run now needs the
+drop. The reference model and ``model/messages.m`` send a load that
+meets a tag parity error non-installing, as the specification and the
+RTL do, and model tests fail on the old behaviour. The interface's
+section 4 now derives the acknowledgment credit loop: one invalidation
+a return cycle needs each credit back within 3 cycles, and credits back
+after 8 cycles carry 8 acknowledgments in 13 cycles.
+
+The points below stand open.
+
+* Margins at the top are thin. Release 1.1 keeps 1.8 ps of setup at
+  func SS into the return bus's first flop and 1.8 ps of hold at FF on
+  the views (2.4 ps flat) into ``u_part1``. Release 1.2 keeps
+  2.9 ps of setup at func SS into ``u_rtn.s0_data[50]`` and 4.1 ps of
+  hold at FF on the views (4.3 ps flat) into ``u_part6``, which meet
+  the release's targets of +1.8 ps and +3.5 ps.
+* The partition synthesizes to 22,603 cells, 603 over the
+  specification's estimate of 22,000, because the load overlay costs
+  about as much as the buffer itself (Clamper-DCU specification,
+  section 8). Release 1.2 keeps that synthesis. With the spares counted
+  the partition fills 52.96 % of its frozen core, 0.04 points under
+  the top of the 51 to 53 % that the floorplan check holds.
+* The 1.1 pipeline model finishes with two threads. Runs with three
+  threads passed 7.0 million states without an error and were stopped
+  unfinished.
+* Five mutants survived in release 1.1 and are argued in the testbench
+  plan, section 4: two in the partition (tag parity), three at the top.
+  The 1.2 configurations drew the same five, which survived again.
+* Row writes take only the slots that the queue's head leaves, so an
+  unbroken run of installing fills could hold full rows back. Their
+  bytes stay visible to loads meanwhile, and a core has at most eight
+  load misses outstanding.
+* The metal-only procedure has been tried on the partition only, in
+  the trial, and no fix has been tried at the top.
+* The SRAMs are black boxes with typical-only timing and power.
+
+2 Release 1.1
+=============
+
+2.1 Change
 ----------
 
 Release 1.1 removes release 1.0's one listed miss against the
@@ -32,16 +169,16 @@ only hold buffers (``runs/dcu_top_07_eco.rst``). ``make`` still builds
 release 1.0 from ``rtl/``, and ``make signoff-1.0`` runs its sign-off;
 there its ``stores`` run now fails on purpose, at the stream figure.
 
-1.2 Views
+2.2 Views
 ---------
 
-``make handoff`` writes release 1.1's views into
-``build/eco/handoff``, in the set and form of release 1.0 (section 2.2),
+``make handoff-1.1`` writes release 1.1's views into
+``build/eco/handoff``, in the set and form of release 1.0 (section 3.2),
 and reads every one back. ``make handoff-1.0`` writes release 1.0's.
 What changed for chip integration is listed in Clamper-DCU integration
 notes, section 11.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The release 1.1 configurations are ``signoff/dcu_part_eco.toml`` and
@@ -72,7 +209,7 @@ The main figures are given in the README's table of targets. Power and
 static drop rest on typical-only SRAM views and are upper estimates, as
 in release 1.0.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 No check fails, and ``signoff/pending`` is empty. The points below
@@ -107,10 +244,10 @@ stand open without failing a check.
   eight cycles keeps the design well inside either reading.
 * The SRAMs are black boxes with typical-only timing and power.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 hands over ``dcu_top``, with the eight copies of the
@@ -123,11 +260,11 @@ adds the recorded figures, the records and the documents, and is tagged
 ``signoff run --release`` on both levels at the release commit, run on
 the databases of the clean run.
 
-2.2 Views
+3.2 Views
 ---------
 
-``make handoff`` writes the views below into ``build/handoff`` from the
-finished layouts and their sign-off runs, and reads every one back. A
+``make handoff-1.0`` writes the views below into ``build/handoff`` from
+the finished layouts and their sign-off runs, and reads every one back. A
 manifest lists each file with its size, checksum and source.
 
 .. table:: Hand-off views
@@ -161,7 +298,7 @@ Every Liberty view rests on the kit's typical-only SRAM views, so its
 figures on paths through the SRAMs are estimates. The SRAMs have no
 layout in the kit and are empty cells in both GDS files.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The clean run gave the verdicts below. Every project check passed in
@@ -182,7 +319,7 @@ SRAM views, in which each SRAM draws 2.6 to 6.2 times the
 specification's figure, so they are upper estimates (Clamper-DCU
 specification, section 4.7).
 
-2.4 Open items
+3.4 Open items
 --------------
 
 No check fails, and ``signoff/pending`` is empty. The points below

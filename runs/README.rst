@@ -85,6 +85,22 @@ clean run 02       9c3ea74 to ee6e759, both    GDS, views, whole    +50.9 and   
                    build folder (4)            --release, PASS at
                                                both levels, own
                                                checks PASS
+dcu_part 08        63328b3, spares in layout   GDS, views, whole    +47.4       0           +6.0         0         0      5,165
+                   07                          sign-off PASS
+dcu_part trial 01  fb2f2da, metal-only fix     GDS, whole sign-off  +47.4       0           +6.4         0         0      5,165
+                   with three spares of 08     PASS (5)
+dcu_top 21a        ab1edc8, chains cut,        GDS, whole sign-off  -1.5        -1.5        n/a (6)      0         0      n/a
+                   spares, ECO on the flow's   (setup and clocks
+                   SDC                         fail)
+dcu_top 21b        6c713ea, ECO on sign-off's  GDS, whole sign-off  n/a (6)     n/a         n/a (6)      0         0      n/a
+                   SDC, six flops a leaf       (clocks fail)
+dcu_top 21         880c56f, leaves at 44 ps    GDS, whole sign-off  +2.9        0           +4.1         0         0      9,041
+                   slew passed by              PASS, flat PASS
+clean run 03       73fd9a8, releases 1.0, 1.1  GDS, views, whole    +47.4 and   0 and 0     +6.0 and     0 and 0   0, 0   5,165 and
+(part and top)     and 1.2 from an empty       sign-off with        +2.9                    +4.1                            9,041
+                   build folder in one make    --release, PASS at
+                   signoff                     both levels, own
+                                               checks PASS
 =================  ==========================  ===================  ==========  ==========  ===========  ========  =====  ==========
 
 (1) The flow's slack, on global-route estimates or, for runs 08, 12,
@@ -98,6 +114,11 @@ partition run; commit 7d77636 points it at the ECO partition's run.
 
 (4) Not one ``make signoff`` from end to end: the steps and their
 commits are listed in ``signoff_02_clean.rst``.
+
+(5) Not released. Its partition-level bench is ``make trial-bench``.
+
+(6) Not kept: the run was stopped in its rule deck once its setup or
+clock checks had failed, and its report was not written.
 
 The records are listed below.
 
@@ -137,6 +158,15 @@ Record                               Decision
                                      buffers added and three taken back by its ECO stage
 ``signoff_02_clean.rst``             release 1.1 from a clean clone: both ECO levels pass with
                                      --release, and every project check passes
+``dcu_part_08_r12.rst``              release 1.2: 25 spare clusters in the routed partition of
+                                     release 1.1, no cell moved, utilization 52.96 %
+``dcu_part_trial_01.rst``            a metal-only fix made with one spare flop and two spare
+                                     gates, base layers frozen, equivalence with the trial RTL
+``dcu_top_08_r12.rst``               release 1.2: the top's chains cut into eight with repeated
+                                     nets to the cuts, 46 spare clusters, the hold ECO on
+                                     sign-off's parasitics and constraints
+``signoff_03_clean.rst``             releases 1.0, 1.1 and 1.2 from a clean clone in one make
+                                     signoff: both 1.2 levels pass with --release
 ===================================  ===========================================================
 
 2 Layout
@@ -154,6 +184,17 @@ places in both.
 .. image:: dcu_part_layout.png
    :width: 480
 
+The partition and top of release 1.2 (layouts 08 and 21) are shown
+below with their spare clusters marked (``make r12-pictures``): each
+level's own spares in yellow and, in the top, the partitions' spares in
+magenta, over the dimmed metal of the layout, with the SRAMs in blue.
+
+.. image:: dcu_part_r12_layout.png
+   :width: 480
+
+.. image:: dcu_top_r12_layout.png
+   :width: 600
+
 The routed top of release 1.1 (layout 20) is shown below; release 1.0's
 is ``dcu_top_layout.png``.
 
@@ -170,9 +211,25 @@ cells in the strips and the east column, and each partition is one load
 on VDD_CL, drawn over its outline at the drop of its supply pins. The
 SRAMs count with their typical Liberty power, which is 2.6 to 6.2 times
 the specification's figure, so every map is an upper estimate. The
-maps named ``*_eco_*`` are those of release 1.1 (runs dcu_part 07 and
-dcu_top 20, from ``make eco-checks``); the others are release 1.0's
-clean run.
+maps named ``*_r12_*`` are those of release 1.2 (runs dcu_part 08 and
+dcu_top 21, from ``make r12-checks``), those named ``*_eco_*`` of
+release 1.1 (runs dcu_part 07 and dcu_top 20, from ``make
+eco-checks``), and the others are release 1.0's clean run.
+
+.. image:: dcu_part_r12_ir_VDD_CL.png
+   :width: 400
+
+.. image:: dcu_part_r12_ir_VSS.png
+   :width: 400
+
+.. image:: dcu_top_r12_ir_VDD.png
+   :width: 600
+
+.. image:: dcu_top_r12_ir_VDD_CL.png
+   :width: 600
+
+.. image:: dcu_top_r12_ir_VSS.png
+   :width: 600
 
 .. image:: dcu_part_eco_ir_VDD_CL.png
    :width: 400

@@ -11,7 +11,7 @@ the crossbar arbiter, the return-port broadcast, the always-on
 invalidation responder, the register port and the clamps on every
 partition output.
 
-![Routed top with its eight partitions, release 1.1](runs/dcu_top_eco_layout.png)
+![Routed top of release 1.2 with its eight partitions, spare clusters marked](runs/dcu_top_r12_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and
 registers are in [doc/interface.rst](doc/interface.rst), chip integration
@@ -20,7 +20,20 @@ releases in [doc/release.rst](doc/release.rst).
 
 ## Releases
 
-Release 1.1 adds a store-combining buffer to the partition, so that a
+Release 1.2 prepares the base layers for tapeout and changes no
+function. Both levels hold clusters of spare cells for later
+metal-only fixes (every standard-cell site within 25 um of a cluster in
+the partition and 50 um in the top), and the top's two `clk_core` scan
+chains of 5,935 and 5,936 flops are cut into eight of 1,483 and 1,484,
+on six new `scan_in` and `scan_out` bits. The only RTL change is
+[eco/scan_ports.patch](eco/scan_ports.patch), applied after release
+1.1's patch. Both levels start from their routed 1.1 databases and
+move no placed cell ([runs/dcu_part_08_r12.rst](runs/dcu_part_08_r12.rst),
+[runs/dcu_top_08_r12.rst](runs/dcu_top_08_r12.rst)). A metal-only trial
+on the 1.2 partition, which is not part of the release, shows that the
+spares serve ([runs/dcu_part_trial_01.rst](runs/dcu_part_trial_01.rst)).
+
+Release 1.1 added a store-combining buffer to the partition, so that a
 core streaming 32-bit stores to lines it holds is accepted every cycle,
 as the requirements ask. Release 1.0 accepted such a stream on half of
 the cycles. 1.1 is an ECO of the signed-off 1.0: the RTL change is the
@@ -31,80 +44,85 @@ released outline, pins, macros and grid
 its logic, floorplan and bumps, with ten hold buffers added and three
 taken back at the partition boundary
 ([runs/dcu_top_07_eco.rst](runs/dcu_top_07_eco.rst)). `make` still builds
-release 1.0.
+release 1.0, and make builds 1.1 and 1.2 on it.
 
 ## Targets and results
 
-The 1.1 figures come from the clean run of release 1.1
+The 1.2 figures come from the clean run of release 1.2
+([runs/signoff_03_clean.rst](runs/signoff_03_clean.rst): partition layout
+08, top layout 21), in which both 1.2 levels were signed off with
+`--release` and every project check ran on the 1.2 layouts. The 1.1
+figures come from the clean run of release 1.1
 ([runs/signoff_02_clean.rst](runs/signoff_02_clean.rst): partition layout
-07, top layout 20), in which both ECO levels were signed off with
-`--release` and every project check ran on the ECO layouts; each equals
-the figure of runs dcu_part 07 and dcu_top 20. The 1.0 figures come from
-the clean run of release 1.0
-([runs/signoff_01_clean.rst](runs/signoff_01_clean.rst): partition layout
-06, top layout 19). Figures on the SRAMs rest on the kit's typical-only
-SRAM views and are estimates.
+07, top layout 20), and the 1.0 figures from the clean run of release
+1.0 ([runs/signoff_01_clean.rst](runs/signoff_01_clean.rst): partition
+layout 06, top layout 19). Figures on the SRAMs rest on the kit's
+typical-only SRAM views and are estimates.
 
-| Target | Specification | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| clk_core, partition | 1.111 ns at SS, setup and hold slack >= 0 in both modes | setup +50.9 ps (func SS), hold +6.3 ps (func FF) | setup +87.5 ps, hold +6.7 ps |
-| clk_core, top | 1.111 ns at SS, setup and hold slack >= 0 in both modes | setup +1.8 ps (func SS), hold +1.8 ps (func FF) | setup +1.7 ps, hold +3.5 ps |
-| Flat timing across the hierarchy | slack >= 0, func and shift at SS and FF | setup +1.8 ps (func SS), hold +2.4 ps (func FF); worst path across a partition pin +48.7 ps setup at SS | setup +1.7 ps, hold +4.7 ps |
-| Store stream, one core | one load or store a cycle: >= 99 % of 32-bit stores to resident lines | 100.00 % (`stream_store_accepts_pct`; credits after 3 cycles, L2 after 6) | 50.00 %, fails |
-| Full-mask store stream | >= 99 % | 100.00 % | 100.00 % |
-| Scattered 32-bit stores | no lower than 1.0 | 50.00 % | 50.00 % |
-| Stores at the interface's limits | 50 % (specification) | 50.00 % (credits after 8 cycles, invalidations at the L2's rate) | 50.00 % |
-| Throughput | >= 99 % loads accepted per partition per cycle | 100.00 %, invalidations at the L2's full rate | 100.00 % |
-| Request wait | <= `REQ_WAIT_MAX` = 220 cycles | 142 cycles at the L2's rate and beyond it | 142 cycles |
-| Invalidation, pins to valid bits | <= 5 cycles | 2 (`inv_latency_max_cycles`) | 2 |
-| Peak workload | a fill or an invalidation on every return cycle | 99.97 % of return cycles busy | 99.97 % |
-| Partition cells | 22,000 (limit 44,000) | 22,603, buffers and ties aside, at `SAB_DEPTH` 5 and 8 combining rows; 603 over the estimate (plan, section 8) | 21,593 at `SAB_DEPTH` 6 |
-| Top cells | 15,000 (limit 30,000) | 25,775, buffers and ties aside; over the estimate because of the queue storage (plan, section 8) | 25,775 |
-| Partition outline | 52 % utilization; die 18,200 to 18,950 um2 | 52.4 % after the tree and hold repair; die 18,573 um2, released outline | 51.2 %; 18,573 um2 |
-| Top outline | die at most 193,500 um2; channels <= 10 um | 189,131 um2; channels 9.936 and 9.990 um, released outline | the same |
-| SLVT share | <= 35 % of cells | 1.5 % partition, 12.1 % top | 0.7 %, 12.1 % |
-| Static IR drop, partition | 0.8 % at the peak workload | VDD_CL 0.743 %, VSS 0.718 % (estimate) | 0.743 %, 0.718 % |
-| Static IR drop, top | 1.6 % at the peak workload | VDD 0.963 %, VDD_CL 1.460 %, VSS 1.112 % (estimate) | 0.964 %, 1.463 %, 1.114 % |
-| Clock window | port registers within 30 ps of the mean | partition 15.4 ps, top 16.4 ps (SS); partition registers within 27.0 ps of the top's mean | 15.1 ps, 16.4 ps |
-| Routing | partition to M6, top to M7 | 0 router violations at both levels | the same |
-| DRC and LVS | no class beyond a stock block's | pass at both levels | pass |
-| Off state | no top output or flop unknown, invalidations acknowledged | 24 of 24 acknowledged, 11,929 flops known | 24 of 24, 11,929 flops |
-| Coverage | 90 % lines and branches | partition 100 % and 100 %, top 99.8 % and 99.7 % | 100/100 %, 99.8/99.7 % |
-| Mutants | 85 % of 30, 70 % of 20 in control | partition 100 % and 90 %, top 90 % and 100 % | 96.7/85 %, 90/90 % |
-| Power (TT, peak workload) | for IR at 1.25 x | partition 32.42 mW, top 276.9 mW (estimate) | 32.48 mW, 277.4 mW |
+| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|
+| clk_core, partition | 1.111 ns at SS, setup and hold slack >= 0 in both modes | setup +47.4 ps (func SS), hold +6.0 ps (func FF) | setup +50.9 ps (func SS), hold +6.3 ps (func FF) | setup +87.5 ps, hold +6.7 ps |
+| clk_core, top | 1.111 ns at SS, setup and hold slack >= 0 in both modes | setup +2.9 ps (func SS), hold +4.1 ps (func FF) | setup +1.8 ps (func SS), hold +1.8 ps (func FF) | setup +1.7 ps, hold +3.5 ps |
+| Flat timing across the hierarchy | slack >= 0, func and shift at SS and FF | setup +2.9 ps (func SS), hold +4.3 ps (func FF); worst path across a partition pin +49.3 ps setup at SS | setup +1.8 ps (func SS), hold +2.4 ps (func FF); worst path across a partition pin +48.7 ps setup at SS | setup +1.7 ps, hold +4.7 ps |
+| Store stream, one core | one load or store a cycle: >= 99 % of 32-bit stores to resident lines | 100.00 % | 100.00 % (`stream_store_accepts_pct`; credits after 3 cycles, L2 after 6) | 50.00 %, fails |
+| Full-mask store stream | >= 99 % | 100.00 % | 100.00 % | 100.00 % |
+| Scattered 32-bit stores | no lower than 1.0 | 50.00 % | 50.00 % | 50.00 % |
+| Stores at the interface's limits | 50 % (specification) | 50.00 % | 50.00 % (credits after 8 cycles, invalidations at the L2's rate) | 50.00 % |
+| Throughput | >= 99 % loads accepted per partition per cycle | 100.00 % | 100.00 %, invalidations at the L2's full rate | 100.00 % |
+| Request wait | <= `REQ_WAIT_MAX` = 220 cycles | 142 cycles | 142 cycles at the L2's rate and beyond it | 142 cycles |
+| Invalidation, pins to valid bits | <= 5 cycles | 2 | 2 (`inv_latency_max_cycles`) | 2 |
+| Peak workload | a fill or an invalidation on every return cycle | 99.97 % | 99.97 % of return cycles busy | 99.97 % |
+| Partition cells | 22,000 (limit 44,000) | 22,603 and 425 spares | 22,603, buffers and ties aside, at `SAB_DEPTH` 5 and 8 combining rows; 603 over the estimate (plan, section 8) | 21,593 at `SAB_DEPTH` 6 |
+| Top cells | 15,000 (limit 30,000) | 25,735, buffers and ties aside, from the 1.2 RTL, and 960 spares; the layout keeps 1.1's cells | 25,775, buffers and ties aside; over the estimate because of the queue storage (plan, section 8) | 25,775 |
+| Partition outline | 52 % utilization; die 18,200 to 18,950 um2 | 53.0 % of the frozen core with the tree, hold repair and spares (`--final`); 18,573 um2, released outline | 52.4 % after the tree and hold repair; die 18,573 um2, released outline | 51.2 %; 18,573 um2 |
+| Top outline | die at most 193,500 um2; channels <= 10 um | released outline | 189,131 um2; channels 9.936 and 9.990 um, released outline | the same |
+| SLVT share | <= 35 % of cells | 1.4 % partition, 11.9 % top | 1.5 % partition, 12.1 % top | 0.7 %, 12.1 % |
+| Static IR drop, partition | 0.8 % at the peak workload | VDD_CL 0.743 %, VSS 0.718 % (estimate) | VDD_CL 0.743 %, VSS 0.718 % (estimate) | 0.743 %, 0.718 % |
+| Static IR drop, top | 1.6 % at the peak workload | VDD 0.998 %, VDD_CL 1.464 %, VSS 1.115 % (estimate) | VDD 0.963 %, VDD_CL 1.460 %, VSS 1.112 % (estimate) | 0.964 %, 1.463 %, 1.114 % |
+| Clock window | port registers within 30 ps of the mean | partition 15.7 ps, top 16.2 ps (SS); clock slew at most 49.7 ps (TT) | partition 15.4 ps, top 16.4 ps (SS); partition registers within 27.0 ps of the top's mean | 15.1 ps, 16.4 ps |
+| Routing | partition to M6, top to M7 | 0 router violations at both levels | 0 router violations at both levels | the same |
+| DRC and LVS | no class beyond a stock block's | pass at both levels | pass at both levels | pass |
+| Off state | no top output or flop unknown, invalidations acknowledged | 24 of 24 acknowledged, 12,021 flops known, the 92 spare flops included | 24 of 24 acknowledged, 11,929 flops known | 24 of 24, 11,929 flops |
+| Coverage | 90 % lines and branches | partition 100 % and 100 %, top 99.8 % and 99.7 % | partition 100 % and 100 %, top 99.8 % and 99.7 % | 100/100 %, 99.8/99.7 % |
+| Mutants | 85 % of 30, 70 % of 20 in control | partition 100 % and 90 %, top 90 % and 100 % | partition 100 % and 90 %, top 90 % and 100 % | 96.7/85 %, 90/90 % |
+| Top scan chains (1.2) | none longer than the longest partition chain, 1,884 flops | 41 chains; the top's eight `clk_core` chains of 1,483 and 1,484 flops, scan flush of all 41 | two of 5,935 and 5,936 | the same |
+| Spare cells (1.2) | every standard-cell site within 25 um (partition) or 50 um (top) of a cluster | partition 25 clusters, farthest site 19.3 um; top 46 clusters, 38.3 um; spare check | none | none |
+| Top hold at FF (1.2) | at least release 1.0's +3.5 ps; setup no lower than 1.1's +1.8 ps | hold +4.1 ps, setup +2.9 ps (func FF and SS) | hold +1.8 ps, setup +1.8 ps | hold +3.5 ps |
+| Power (TT, peak workload) | for IR at 1.25 x | partition 32.50 mW, top 277.7 mW (estimate) | partition 32.42 mW, top 276.9 mW (estimate) | 32.48 mW, 277.4 mW |
 
 ## Status
 
-Release 1.1 is the current release, tagged `v1.1`. In its clean run
-both ECO configurations give SIGNOFF PASS with `--release`
-(`signoff/dcu_part_eco.toml`, `signoff/dcu_top_eco.toml`), and every
-project check passes on the ECO layouts. That run needed a fix of the
-build on the way (the top's ECO missed release 1.0's bump plan in an
-empty build folder), so it was not one `make signoff` from end to end;
-[runs/signoff_02_clean.rst](runs/signoff_02_clean.rst) lists its steps.
+Release 1.2 is the current release, tagged `v1.2`. In its clean run one
+`make signoff` built releases 1.0, 1.1 and 1.2 from an empty build
+folder and ran through: both 1.2 configurations give SIGNOFF PASS with
+`--release` (`signoff/dcu_part_r12.toml`, `signoff/dcu_top_r12.toml`),
+and every project check passes on the 1.2 layouts
+([runs/signoff_03_clean.rst](runs/signoff_03_clean.rst)).
 [signoff/pending](signoff/pending) is empty. The release runs and the
 hand-off views are listed in [doc/release.rst](doc/release.rst).
 
-On release 1.0 (`make signoff-1.0`) the `stores` run now fails on
-purpose, at its `stream_store_accepts_pct` of 50.00: that figure is the
-reason for release 1.1.
+Release 1.1 (`make signoff-1.1`, tag `v1.1`) and release 1.0 (`make
+signoff-1.0`, tag `v1.0`) still build. On release 1.0 the `stores` run
+fails on purpose, at its `stream_store_accepts_pct` of 50.00: that
+figure is the reason for release 1.1.
 
 Open points, none of which fails a check (each is in
 [doc/release.rst](doc/release.rst), section 1.4):
 
-- Margins at the top are thin: setup at func SS keeps 1.8 ps into the
-  return bus's first flop, and hold at FF keeps 1.8 ps into `u_part1`
-  (2.4 ps flat).
+- Margins at the top are thin: setup at func SS keeps 2.9 ps into the
+  return bus's first flop, and hold at FF keeps 4.1 ps into `u_part6`
+  (4.3 ps flat).
 - The partition is 603 cells over the specification's estimate of
-  22,000 (plan, section 8).
-- No testbench run needs an installing fill to drop live rows; the
-  pipeline model holds that rule.
-- Five surviving mutants cannot change any port; each has its argument in
+  22,000 (plan, section 8), and with its spares it fills 52.96 % of its
+  frozen core, 0.04 points under the band's top.
+- Surviving mutants cannot change any port; each has its argument in
   [tb/README.rst](tb/README.rst), section 4.
+- The metal-only procedure has been tried on the partition only, with
+  a spare flop, an inverter and an AO22.
 
 The RTL of release 1.0 is frozen at commit 6a99c94. After the freeze an
 RTL change needs a reason from a report, a review or a failing test.
-Four have been made:
+Five have been made:
 
 | Commit  | Change | Reason |
 |---------|--------|--------|
@@ -112,6 +130,7 @@ Four have been made:
 | bfebe8b | the RTL checks arm after four consecutive reset cycles | gatesim of the final netlist failed from random start 1 |
 | aa7f1df | an acknowledgment yields the request port to an aged request head on the cycle after an acknowledgment grant | with an invalidation on every return cycle no load or store left the DCU; the wait is now bounded by `REQ_WAIT_MAX` |
 | 184ea52 | release 1.1: the eight-row combining buffer and `SAB_DEPTH` 5, as the patch `eco/combine.patch` | the `stores` run's `stream_store_accepts_pct` of 50.00 on release 1.0 (commit be87948) |
+| ab1edc8 | release 1.2: `scan_in` and `scan_out` of the top widened to 41 bits, as the patch `eco/scan_ports.patch` after `eco/combine.patch` | the top's `clk_core` chains held 5,935 and 5,936 flops against 1,882 to 1,884 in each partition chain, so every pattern took three times the partitions' shift cycles |
 
 ## Use
 
@@ -122,14 +141,16 @@ which holds everything that is specific to them.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: bench and mutants of release 1.1 at both levels, the partition's flow through placement with its checks and equivalence proof for both releases, early sign-off of release 1.0, the reference model's tests |
+| `make ci` | the test command: bench and mutants of release 1.2 at both levels, the partition's flow through placement with its checks and equivalence proof for releases 1.0 and 1.1, early sign-off of release 1.0, the reference model's tests |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | release 1.0 of every level from a clean checkout to GDS, the ECO of release 1.1 on it, the sign-off command on each 1.1 level, and every project check on the 1.1 layouts |
-| `make signoff-1.0` | release 1.0 alone, as it was signed off |
-| `make eco-part`, `make eco-top` | the 1.1 ECO of each level, in `build/eco` |
-| `make eco-checks` | on the 1.1 layouts: scan flush, reset X, off state, parity, flat timing, UPF, IR maps, the placed partition's proof, the frozen floorplan and the floorplan, scan and SLVT targets |
-| `make simchecks`, `make flat-timing`, `make targets-final`, `make ir-maps` | the same checks on the release 1.0 layouts |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, IR maps and the off-state simulation of release 1.1 in `build/eco/handoff`, each read back; `make handoff-1.0` for release 1.0 |
+| `make signoff` | release 1.0 of every level from a clean checkout to GDS, the ECO of release 1.1 on it and release 1.2 on that, the sign-off command on each 1.2 level, and every project check on the 1.2 layouts |
+| `make signoff-1.1`, `make signoff-1.0` | release 1.1 or 1.0 alone, as it was signed off |
+| `make r12-part`, `make r12-top` | the 1.2 stage of each level, in `build/r12` |
+| `make r12-checks` | on the 1.2 layouts: scan flush of all 41 chains, the chain table, reset X, off state, parity, flat timing, UPF, IR maps, the spare checks and spare lists, the floorplan, scan and SLVT targets |
+| `make r12-pictures` | the layout pictures of both 1.2 levels with their spares |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, IR maps, the off-state simulation and the spare lists of release 1.2 in `build/r12/handoff`, each read back; `make handoff-1.1` and `make handoff-1.0` for the earlier releases |
+| `make trial-part`, `make signoff-trial`, `make trial-bench` | the metal-only trial on the 1.2 partition (not released), its sign-off and its partition-level bench |
+| `make eco-part`, `make eco-top`, `make eco-checks` | the 1.1 ECO of each level in `build/eco`, and the project checks on it |
 
 CI runs `.ci/run`, which installs what it uses and calls `make ci`. The
 runs and their records are in [runs/](runs/README.rst).
