@@ -114,6 +114,13 @@ dcu_part 08 and dcu_top 21 in the working build, whose ``--record``
 runs gave the rows of ``runs/signoff.csv`` that this run's ``record``
 checks compared against.
 
+CI (``.ci/run``, which calls ``make ci SIGNOFF_J=12``) passed on a
+fresh clone of commit d7feee2 with an empty home folder in 13 minutes
+32 seconds: the bench and mutants of both 1.2 configurations, the
+partition's flow through placement with its checks and proof for
+releases 1.0 and 1.1, the early sign-off of release 1.0 and the 113
+model tests.
+
 4 Not checked
 =============
 
