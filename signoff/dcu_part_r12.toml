@@ -13,7 +13,7 @@ def   = "build/r12/dcu_part/8_final.def"
 gds   = "build/r12/dcu_part/final.gds"
 
 # ======================================================================
-# Spare cells in release 1.1
+# Spare cells of release 1.2
 # ======================================================================
 
 # Only spare clusters and their wires are added. The comparison covers
