@@ -19,7 +19,9 @@ partition RTL before its RTL patch was written, and its findings are
 fixed in Clamper-DCU specification, sections 2.7, 8 and 9. The base
 layers of release 1.2 were reviewed against the routed 1.1 layouts and
 the project's checks, and its findings are fixed in Clamper-DCU
-specification, section 10.
+specification, section 10. The stuck-at test of release 1.3 was
+reviewed against the whole plan and the built 1.2 layouts, and its
+findings are fixed in Clamper-DCU specification, section 11.
 
 A finding is rated high when its case loses data, a transfer or an
 acknowledgment, deadlocks, or misses a target, and medium when it costs
@@ -47,6 +49,8 @@ spare check                             the project's check of the spare cluster
 1.2 top record                          the run record of the release 1.2 top, with its list of new scan nets
 trial                                   the metal-only trial on the 1.2 partition, run dcu_part trial 01, which
                                         is not part of any release
+``atpg-...``, ``patterns-...``,         a make target of release 1.3's pattern generation or of its checks
+``proofs-...``                          (Clamper-DCU specification, section 11.6)
 ======================================  ============================================================================
 
 Cases marked *model only* are exercised by the models but cannot be
@@ -423,3 +427,82 @@ The findings of the review of release 1.2 are listed below.
      - the frozen checks of ``dcu_part_r12`` and ``dcu_top_r12``,
        ``scan-flush`` on both 1.2 netlists, and the floorplan check on
        both 1.2 layouts
+
+6 Review of release 1.3
+=======================
+
+The findings of the review of release 1.3 are listed below.
+
+.. list-table:: Review of release 1.3
+   :header-rows: 1
+   :widths: 5 34 7 28 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - A cone count on an earlier partition netlist puts about 1,230
+       cells behind SRAM read data and 844 that feed only SRAM inputs,
+       about 7.8 % of the partition's faults. As AU they stay in the
+       denominator, so test coverage tops out near 93 % at both
+       levels. One capture pulse cannot write, read and capture, and
+       the arrays hold unknown data after a load.
+     - high
+     - Captures of up to three ``clk_core`` pulses. The ATPG models
+       each macro as the synchronous RAM of its simulation model, and
+       the report gives each macro's shadow with the black-box model
+       and with the RAM model.
+     - the SRAM shadow table of the ``atpg-part`` and ``atpg-top``
+       reports, ``patterns-sim-part`` and ``patterns-sim-top`` on the
+       ``ramseq`` patterns, and the bad-input run with one SRAM read
+       bit flipped
+   * - R19
+     - ``scan_en`` stuck at 1 on a flop or a clock gate still shifts,
+       so the chain test does not detect it, yet it would be credited
+       as DI (about 3 % of all faults). Simulating the pattern set on a
+       fault that it misses does not show the fault untestable, and a
+       proof from reset misses states that only a scan load reaches.
+     - high
+     - DI only for faults that fault simulation of the chain test
+       pattern detects. ``scan_en`` and clock-gate enable faults are
+       targeted by capture. UT and AU claims are proved on the capture
+       model with every flop output free, by a tool other than the
+       ATPG, and DI claims are sampled too.
+     - ``atpg-unit`` (a ``scan_en`` stuck at 1 comes out DT), the
+       ``patterns-faults-...`` samples of DT and DI faults, and the
+       ``proofs-...`` samples of UT and AU faults with their planted
+       wrong claim
+   * - R20
+     - ``isolate = clamp_near && !test_mode`` is 0 in every pattern
+       that holds ``test_mode`` at 1, so about 1,770 clamp enable
+       faults are AU. A die with a clamp stuck open passes test.
+     - medium
+     - A capture group with ``test_mode`` at 0, after a dead cycle, in
+       which the clamps follow ``clamp_near`` from the ``clk_reg``
+       chain. Flat timing gets that capture case.
+     - the clamp rows of the ``atpg-top`` report, ``patterns-sim-top``
+       on a netlist with one ``isolate`` held at 0, and the flat timing
+       sessions ``capture0`` at SS and FF
+   * - R21
+     - Three ATPG runs over about 2.3 M faults, gate-level simulation
+       of every pattern on 240,000 cells and a whole-set simulation for
+       each sampled untestable fault would add hours to a
+       ``make signoff`` of about 70 minutes.
+     - medium
+     - Pattern generation and its checks are make targets keyed on the
+       content of their netlists, untestable samples are proved rather
+       than simulated, and the budget is about an hour over release
+       1.2's run.
+     - the times of the clean run's record
+   * - R22
+     - Without wrappers the cores and the crossbar shift and capture
+       with the DCU, so about 1,130 functional inputs carry whatever
+       their own loads left. Patterns that hold them at constants fail
+       on good silicon.
+     - medium
+     - The unwrapped set takes every functional input as unknown,
+       masks captures fed from input pins and strobes no output.
+     - ``patterns-sim-top_unwrapped``, with random functional inputs
+       that change in every pattern

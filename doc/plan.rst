@@ -122,6 +122,11 @@ one. Both levels start from their routed 1.1 databases: placed cells
 keep their places, and only new cells and the nets they touch are
 placed and routed.
 
+Release 1.3 adds the stuck-at test of the 1.2 layouts at both levels
+(section 11): pattern sets for the flat top and the partition, made by
+the project's own ATPG and checked against the routed netlists. It
+changes no RTL and no layout.
+
 2 Function
 ==========
 
@@ -1536,3 +1541,171 @@ and the metal layers only:
 5. The fix has a sign-off configuration that holds the base layers
    frozen against the released layout and proves the new netlist
    equivalent to the patched RTL. The spares used leave the spare list.
+
+11 Manufacturing test (release 1.3)
+===================================
+
+Release 1.3 adds the stuck-at test of the 1.2 layouts at both levels
+and changes no layout. The patterns are made by the project's own
+ATPG (``atpg/``) from the routed netlists and the kit's cell functions,
+and are checked against the same netlists by gate-level simulation and
+by proofs that do not use the ATPG (section 11.6).
+
+11.1 Fault model
+----------------
+
+The fault list holds a stuck-at-0 and a stuck-at-1 on every pin of
+every standard-cell instance of the routed netlist, the clock tree,
+hold buffers, scan repeaters, spares and tie cells included, and on
+every pin of the SRAM macros. The insides of the SRAMs belong to
+memory test and are not in the list. Faults are collapsed by
+equivalence only: the output of a net's driver with the single pin it
+drives, and a cell input with the cell output where the input's stuck
+value makes the cell's function constant. Targets count the collapsed
+list, and the full list is reported beside it.
+
+Each fault is given one of the classes below.
+
+=====  ===========================================  ===================================================
+Class  Meaning                                      Granted when
+=====  ===========================================  ===================================================
+DT     detected                                     a capture pattern shows the fault at an observed
+                                                    output or scan cell
+DI     detected by implication                      fault simulation of the chain test pattern shows it
+                                                    at a ``scan_out`` pin
+UT     untestable by structure, with its cause:     ``tied``: the stuck value is the tie's value;
+       ``tied``, ``unused``, ``blocked`` or         ``unused``: no path to an observed point;
+       ``redundant``                                otherwise a proof on the capture model without the
+                                                    test constraints
+AU     untestable under the test constraints, with  a proof on the capture model with the constraints
+       the constraint as its cause                  as constants that fails without them
+ND     not detected, aborted faults included        otherwise
+=====  ===========================================  ===================================================
+
+Test coverage is (DT + DI) / (all - UT), and fault coverage is
+(DT + DI) / all. The capture model used for a proof has every flop
+output free, every flop input and every observed output compared, and
+the test constraints as constants. A proof never starts from reset and
+never runs the pattern set, and a fault whose proof is aborted or
+undecided is ND. Faults on ``scan_en`` pins stuck at 1 and on clock
+gate enables do not disturb the chain test, so they are targeted by
+capture patterns.
+
+11.2 Protocol at the pins
+-------------------------
+
+A pattern is a load of all 41 chains, a capture and an unload, and the
+unload of one pattern overlaps the load of the next. The signals are
+driven as the table below gives.
+
+==========================  ===========================  ===============================================
+Step                        Signals                      Timing
+==========================  ===========================  ===============================================
+load and unload             ``scan_en`` 1,               1,884 cycles of both clocks at 10 ns (the
+                            ``test_mode`` 1              longest chain), ``scan_in`` driven and
+                                                         ``scan_out`` strobed in every cycle
+dead cycle                  clocks stopped low           ``scan_en`` and ``test_mode`` change only here,
+                                                         so their transitions need no timing
+capture, ``capture`` and    ``scan_en`` 0,               inputs applied, outputs strobed, then one pulse
+``ramseq`` groups           ``test_mode`` 1              of ``clk_core`` or of ``clk_reg``, or for
+                                                         ``ramseq`` up to three ``clk_core`` pulses at
+                                                         10 ns
+capture, group ``tm0``      ``scan_en`` 0,               as above with one pulse, so that the clamps
+                            ``test_mode`` 0              follow ``clamp_near``, which is loaded on the
+                                                         ``clk_reg`` chain
+dead cycle                  clocks stopped low           ``scan_en`` and ``test_mode`` return to 1
+==========================  ===========================  ===============================================
+
+``clk_core`` and ``clk_reg`` never capture in the same pattern, since
+they are asynchronous. The reset pins are ordinary synchronous inputs
+in capture. A clock gate passes a capture pulse when its enable, which
+its latch holds while the clock is high, is 1, and a register behind a
+closed gate keeps its value. The SRAMs' contents and read data are
+unknown after a load, since their inputs toggle while the chains
+shift. A ``ramseq`` pattern writes a known word and reads it back
+within its three pulses, so that the logic around an SRAM can be
+tested through it. The non-scan spare flops are unknown after a load.
+
+The first pattern of each set is the chain test: it shifts
+``0011`` repeated through every chain and unloads it, with no capture.
+
+11.3 Port assumptions
+---------------------
+
+Three pattern sets are made, one for each way the block can meet a
+tester.
+
+=================  ================================================  ============================================
+Set                Functional inputs and outputs                     Use
+=================  ================================================  ============================================
+``top``            every input driven and every output strobed,      the main figure, for a chip whose boundary
+                   as the chip's boundary wrappers would allow       wrappers control and observe the DCU's ports
+``top_unwrapped``  every input unknown in every pattern, captures    a chip without wrappers, whose cores and
+                   fed from an input masked, no output strobed       crossbar shift and capture with the DCU
+``part``           the partition's own ports driven and strobed      a partition tested on its own
+=================  ================================================  ============================================
+
+In every set the chip drives ``scan_en``, ``test_mode``, both clocks
+and every ``scan_in`` bit, and strobes every ``scan_out`` bit. In the
+unwrapped set ``rst_core_n`` and ``rst_reg_n`` are held high (no
+reset) through the test, which the chip must supply.
+
+11.4 Targets
+------------
+
+The targets of release 1.3 are listed below. Every other figure is
+that of release 1.2.
+
+============================================================  ==========================================
+Item                                                          Target
+============================================================  ==========================================
+stuck-at test coverage, ``top`` (collapsed list)              at least 98 %
+stuck-at test coverage, ``part`` (collapsed list)             at least 98 %
+clamp enables                                                 detected in the ``tm0`` group
+fault coverage, ``top_unwrapped`` coverage, SRAM shadow       reported, with UT and AU by cause
+with black-box and RAM models, pattern count, test time
+patterns                                                      every pattern passes gate-level simulation
+                                                              of its routed netlist, and a serial sample
+                                                              passes at the top's pins
+fault samples                                                 every sampled DT or DI fault is detected by
+                                                              its pattern, and every sampled UT or AU
+                                                              fault is proved
+capture timing                                                flat timing with ``scan_en`` 0 and
+                                                              ``test_mode`` 1 and 0 at 10 ns passes at SS
+                                                              and FF
+``make signoff``                                              about an hour more than release 1.2's
+============================================================  ==========================================
+
+11.5 SRAMs
+----------
+
+About 8 % of the partition's faults lie in the shadow of its SRAMs:
+logic between an SRAM's read data and the next flop (tag compares, way
+selects, the fill queue's read data) and logic that feeds only SRAM
+inputs. With the SRAMs as black boxes these faults are AU, which caps
+test coverage near 93 %. The ATPG therefore models each macro as the
+synchronous RAM of its simulation model (one-cycle read, a write
+replaces the row, the fill queue's register file with its separate
+read and write ports and write mask), with unknown contents at the
+start of each capture. The report gives each macro's shadow with the
+black-box model first and then with the RAM model.
+
+11.6 Checks of the patterns
+---------------------------
+
+Every pattern is applied to the routed netlist of its level in
+gate-level simulation with the kit's cell models and the SRAM models.
+The scan cells are loaded directly with the clock low and the clock
+gates' latches open, the SRAMs' contents and read data are set to
+random values before each capture, and every captured bit and output
+that the pattern expects is compared. The unwrapped set runs with
+random functional inputs that change in every pattern. A sample of the
+top's patterns is also shifted through all 41 chains at the top's
+pins, from the STIL view. A random sample of the faults claimed DT or
+DI is injected one at a time, and each must be detected by the pattern
+that claims it. A sample of the faults claimed UT or AU is proved on
+the capture model by a tool other than the ATPG. Each of these checks
+is seen to fail on a bad input: a pattern with one expected bit
+flipped, an SRAM model with one read bit flipped, a netlist with one
+partition's ``isolate`` held at 0, an undetected fault in the DT
+sample, and a detectable fault claimed untestable.
