@@ -25,10 +25,15 @@ FLAT_TOP_SPEF     ?= $(FLAT_TOP_DIR)/parasitics/CORNER.spef
 # partition, since every partition register then counts towards the
 # mean. A placed top reads the top SDC.
 FLAT_SDC          ?= $(if $(filter placement,$(FLAT_TOP_STAGE)),$(TOP_SDC),$(FLAT_TOP_DIR)/timing/MODE/CORNER/effective.sdc)
+# The capture modes have no sign-off run of their own. They take the
+# constraints of shift, whose clocks already run at 10 ns, and read
+# this file over them.
+FLAT_CAPTURE_SDC  ?= constraints/dcu_top_capture.sdc
 
 # Session folders; a bad-input run goes to a folder of its own
 FLAT_RUN_DIR ?= $(FLAT)
 
+# capture1 and capture0 are the stuck-at capture cases, test_mode 1 and 0
 FLAT_MODES   ?= func shift
 FLAT_CORNERS ?= SS FF
 # Threads of each session; make -j2 keeps the run within four
@@ -67,8 +72,9 @@ $(FLAT_LIBERTY)/%.lib: $(LIB_DIR)/%.lib
 # One sta session per mode and corner, named MODE_CORNER
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
-flat_mode   = $(word 1,$(subst _, ,$(1)))
-flat_corner = $(word 2,$(subst _, ,$(1)))
+flat_mode     = $(word 1,$(subst _, ,$(1)))
+flat_corner   = $(word 2,$(subst _, ,$(1)))
+flat_sdc_mode = $(if $(filter capture%,$(call flat_mode,$(1))),shift,$(call flat_mode,$(1)))
 
 # FLAT_SPEF_CASE names a script of tests/cases that spoils the partition
 # SPEF first.
@@ -111,7 +117,8 @@ $(FLAT_RUN_DIR)/%/verdict: $(foreach corner,$(FLAT_CORNERS),$(filter $(FLAT_LIBE
 	FLAT_PART_SPEF=$(call flat_part_spef,$*) \
 	FLAT_TOP_SPEF=$(subst CORNER,$(call flat_corner,$*),$(FLAT_TOP_SPEF)) \
 	FLAT_TOP_STAGE=$(FLAT_TOP_STAGE) \
-	FLAT_SDC=$(subst MODE,$(call flat_mode,$*),$(subst CORNER,$(call flat_corner,$*),$(FLAT_SDC))) \
+	FLAT_SDC=$(subst MODE,$(call flat_sdc_mode,$*),$(subst CORNER,$(call flat_corner,$*),$(FLAT_SDC))) \
+	FLAT_CAPTURE_SDC=$(FLAT_CAPTURE_SDC) \
 	FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
 	FLAT_MIN_SLACK=$(FLAT_MIN_SLACK) \
 	FLAT_THREADS=$(FLAT_THREADS) \

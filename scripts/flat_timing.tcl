@@ -68,6 +68,12 @@ set limit        [setting FLAT_UNANNOTATED_LIMIT]
 set min_slack    [setting FLAT_MIN_SLACK]
 set threads      [setting FLAT_THREADS]
 
+# A capture mode reads its own constraints over those of shift
+set capture [string match capture* $mode]
+if {$capture} {
+    set capture_sdc [need_file [setting FLAT_CAPTURE_SDC]]
+}
+
 if {$top_stage ni {final placement}} {
     fail "FLAT_TOP_STAGE must be final or placement, not $top_stage"
 }
@@ -149,6 +155,18 @@ if {[file tail $sdc] eq "effective.sdc"} {
     set_cmd_units -time ps -capacitance fF
 } else {
     source $sdc
+}
+if {$capture} {
+    source $capture_sdc
+
+    # The clocks come from the constraints beneath. The top SDC of a
+    # placement-only run would give clk_core its functional period.
+    foreach clock {clk_core clk_reg} {
+        set period [get_property [get_clocks $clock] period]
+        if {abs($period - 10000.0) > 0.5} {
+            fail "$mode $corner: $clock period $period ps, capture runs at 10000 ps"
+        }
+    }
 }
 if {$top_stage eq "final"} {
     set_propagated_clock [all_clocks]
