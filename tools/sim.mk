@@ -17,3 +17,8 @@ SIM_GATE = -nospecify
 
 # $(call SIM_INCLUDE,dir)
 SIM_INCLUDE = +incdir+$(1)
+
+# A bench compiled once into dir, so that several runs of it in
+# parallel do not each compile it again.
+# $(call SIM_CACHE,dir)
+SIM_CACHE = --cache $(1)
