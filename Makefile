@@ -313,8 +313,9 @@ include scripts/flat.mk
 
 # The specification's checks of the sources at both levels, the flow of
 # the partition through placement with its own checks, the proof of its
-# placed netlist, the constraints of both levels before routing, and the
-# reference model's tests.
+# placed netlist, the constraints of both levels before routing, the
+# reference model's tests, and the pattern generation's unit tests with
+# the small cases of the untestable-fault proofs.
 SIGNOFF    ?= signoff
 SIGNOFF_J  ?= 4
 
@@ -322,9 +323,11 @@ SIGNOFF_J  ?= 4
 SIGNOFF_FLAGS ?=
 CI_CHECKS  ?= lock,design,bench,mutants
 
-.PHONY: ci ci-bench ci-early ci-eco ci-model
+.PHONY: ci ci-bench ci-early ci-eco ci-model ci-atpg
 
-ci: ci-bench ci-flow equiv-part ci-early ci-eco ci-model
+ci: ci-bench ci-flow equiv-part ci-early ci-eco ci-model ci-atpg
+
+ci-atpg: atpg-unit proofs-cases
 
 # The bench and mutants run on the release 1.2 RTL, which is that of
 # release 1.1 with the top's wider scan ports. On release 1.0 the stores
@@ -346,10 +349,20 @@ ci-model:
 
 # Release 1.0 of both levels from the sources to GDS, the ECO of release
 # 1.1 on it and release 1.2 on that, the sign-off command on each 1.2
-# level, then the project's own checks on the 1.2 layouts. Every step
-# runs even after a failure, and the target fails at the end if any did.
-.PHONY: signoff signoff-1.0 signoff-1.1
+# level, the project's own checks on the 1.2 layouts, then the stuck-at
+# patterns of release 1.3 and their checks. Pattern generation and the
+# capture timing run side by side. Every step runs even after a
+# failure, and the target fails at the end if any did.
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
 signoff:
+	@status=0; \
+	$(MAKE) signoff-1.2 || status=1; \
+	$(MAKE) -j 2 r13-patterns r13-capture-timing || status=1; \
+	$(MAKE) r13-checks || status=1; \
+	exit $$status
+
+# Release 1.2 as it was signed off
+signoff-1.2:
 	@status=0; \
 	$(MAKE) finish-part views-part || status=1; \
 	$(MAKE) finish-top || status=1; \
@@ -430,6 +443,12 @@ include eco/eco.mk
 # ----------------------------------------------------------------------
 
 include eco/r12.mk
+
+# ----------------------------------------------------------------------
+# Release 1.3
+# ----------------------------------------------------------------------
+
+include scripts/r13.mk
 
 # ----------------------------------------------------------------------
 # Hand-off views

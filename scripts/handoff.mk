@@ -279,6 +279,30 @@ $(HANDOFF)/spares/$(TOP_TOP)_spares.csv:
 	$(call handoff_copy,spares,$(HANDOFF_TOP_SPARES))
 
 # ----------------------------------------------------------------------
+# Stuck-at test
+# ----------------------------------------------------------------------
+
+# From release 1.3, each pattern set in STIL as the pattern checks wrote
+# it, its coverage report and the test program notes. HANDOFF_PATTERNS
+# is the pattern generation's folder, HANDOFF_STIL that of the STIL
+# files and HANDOFF_REPORTS that of the reports.
+HANDOFF_PATTERNS  ?=
+HANDOFF_STIL      ?=
+HANDOFF_REPORTS   ?=
+HANDOFF_TEST_SETS := top top_unwrapped part
+HANDOFF_TEST_VIEWS := $(if $(HANDOFF_PATTERNS),$(HANDOFF_TEST_SETS:%=$(HANDOFF)/test/%.stil) \
+                          $(HANDOFF_TEST_SETS:%=$(HANDOFF)/test/coverage_%.rst) $(HANDOFF)/test/test_program.rst)
+
+$(HANDOFF)/test/%.stil:
+	$(call handoff_copy,test,$(HANDOFF_STIL)/$*/patterns.stil)
+
+$(HANDOFF)/test/coverage_%.rst:
+	$(call handoff_copy,test,$(HANDOFF_REPORTS)/coverage_$*.rst)
+
+$(HANDOFF)/test/test_program.rst:
+	$(call handoff_copy,test,$(HANDOFF_REPORTS)/test_program.rst)
+
+# ----------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------
 
@@ -290,7 +314,7 @@ HANDOFF_VIEWS := \
     $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CORNERS:%=$(HANDOFF)/spef/$(level)_%.spef)) \
     $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_MODES:%=$(HANDOFF)/sdc/$(level)_%.sdc)) \
     $(HANDOFF_LEVELS:%=$(HANDOFF)/upf/%.upf) \
-    $(HANDOFF)/ir/ir_maps.txt $(HANDOFF_OFFSTATE)/result.txt $(HANDOFF_SPARE_VIEWS)
+    $(HANDOFF)/ir/ir_maps.txt $(HANDOFF_OFFSTATE)/result.txt $(HANDOFF_SPARE_VIEWS) $(HANDOFF_TEST_VIEWS)
 
 $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS)
 	python3 scripts/handoff_manifest.py write $(HANDOFF) --rows $(HANDOFF_ROWS) \
@@ -362,7 +386,7 @@ handoff-readback: $(HANDOFF_SEQ_LIBS)
 	    cp -as $(abspath $(HANDOFF))/. $(HANDOFF_READ)/ && python3 $(HANDOFF_CASE) $(HANDOFF) $(HANDOFF_READ))
 	@status=0; \
 	python3 scripts/handoff_manifest.py check $(HANDOFF_READ) $(if $(HANDOFF_PART_SPARES)$(HANDOFF_TOP_SPARES),--need spares) \
-	    || status=1; \
+	    $(if $(HANDOFF_PATTERNS),--need test) || status=1; \
 	python3 scripts/handoff_gds.py --gds $(HANDOFF_READ)/gds/$(PART_TOP).gds $(PART_TOP) \
 	    --gds $(HANDOFF_READ)/gds/$(TOP_TOP).gds $(TOP_TOP) --block $(PART_TOP) 8 || status=1; \
 	python3 scripts/handoff_lef.py $(HANDOFF_READ)/lef/$(PART_TOP).lef --macro $(PART_TOP) --tech $(TECH_LEF) \
@@ -392,5 +416,14 @@ handoff-readback: $(HANDOFF_SEQ_LIBS)
 	    $(HANDOFF_READ)/netlist/$(PART_TOP).v --module $(PART_TOP) || status=1;) \
 	$(if $(HANDOFF_TOP_SPARES),python3 scripts/handoff_spares.py $(HANDOFF_READ)/spares/$(TOP_TOP)_spares.csv \
 	    $(HANDOFF_READ)/netlist/$(TOP_TOP).v --module $(TOP_TOP) || status=1;) \
+	$(if $(HANDOFF_PATTERNS),$(foreach set,$(HANDOFF_TEST_SETS),\
+	    python3 scripts/stil.py check $(HANDOFF_READ)/test/$(set).stil $(HANDOFF_PATTERNS)/$(set)/patterns.jsonl \
+	        --check handoff-stil-$(set) || status=1; \
+	    python3 scripts/test_program.py coverage --set $(HANDOFF_PATTERNS)/$(set) \
+	        --out $(HANDOFF_CHECKS)/coverage_$(set).rst > /dev/null && \
+	    { cmp $(HANDOFF_CHECKS)/coverage_$(set).rst $(HANDOFF_READ)/test/coverage_$(set).rst || \
+	      { echo "readback coverage_$(set).rst: FAIL, differs from $(HANDOFF_PATTERNS)/$(set)"; status=1; }; } || status=1;) \
+	    python3 scripts/test_program.py check $(HANDOFF_TEST_SETS:%=--set $(HANDOFF_PATTERNS)/%) \
+	        --out $(HANDOFF_READ)/test/test_program.rst || status=1;) \
 	if [ $$status -ne 0 ]; then echo "handoff-readback: FAIL on $(HANDOFF_READ)"; exit 1; fi; \
 	echo "handoff-readback: PASS on $(HANDOFF_READ)"

@@ -9,10 +9,10 @@ import json
 import os
 import sys
 
-ORDER = ["GDS", "black-boxes", "LEF", "Liberty", "netlist", "SPEF", "SDC", "UPF", "IR-map", "off-state", "spares"]
+ORDER = ["GDS", "black-boxes", "LEF", "Liberty", "netlist", "SPEF", "SDC", "UPF", "IR-map", "off-state", "spares", "test"]
 
 # Views that only some releases hand off; the check asks for them by name
-OPTIONAL = {"spares"}
+OPTIONAL = {"spares", "test"}
 
 
 def digest(path):

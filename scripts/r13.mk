@@ -1,0 +1,74 @@
+# ======================================================================
+# r13.mk  Release 1.3: stuck-at patterns and their checks
+# ======================================================================
+
+# Release 1.3 changes no layout. Its patterns are made from the routed
+# netlists of release 1.2, and each step reruns only when the content
+# of its netlists or its own sources change.
+R13_DIR := $(BUILD)/r13
+
+include atpg/atpg.mk
+include scripts/patterns.mk
+include scripts/proofs.mk
+
+# ----------------------------------------------------------------------
+# Pattern sets
+# ----------------------------------------------------------------------
+
+.PHONY: r13-patterns r13-checks r13-reports r13-capture-timing
+
+r13-patterns: atpg-part atpg-top atpg-top-unwrapped
+
+# Coverage report of each set and the test program notes
+R13_REPORTS := $(R13_DIR)/reports
+R13_SETS    := top top_unwrapped part
+
+r13-reports: r13-patterns
+	@mkdir -p $(R13_REPORTS)
+	for set in $(R13_SETS); do \
+	    python3 scripts/test_program.py coverage --set $(ATPG_DIR)/$$set --out $(R13_REPORTS)/coverage_$$set.rst || exit 1; \
+	done
+	python3 scripts/test_program.py notes $(R13_SETS:%=--set $(ATPG_DIR)/%) --out $(R13_REPORTS)/test_program.rst
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+# The planted claim must fail the proofs of the partition set
+R13_WRONG_CLAIM := tests/cases/proofs/part_wrong_claim.txt
+
+# Flat timing of the capture cases on the 1.2 sign-off runs' parasitics
+# and constraints
+r13-capture-timing:
+	$(R12_CHECK_MAKE) -j 2 flat-timing FLAT_MODES="capture1 capture0" FLAT_RUN_DIR=$(R13_DIR)/flat_capture \
+	    FLAT_PART_DIR=$(R12_PART_SIGNOFF_DIR) FLAT_TOP_DIR=$(R12_TOP_SIGNOFF_DIR)
+
+# Every step runs even after a failure, and the target fails at the end
+# if any did.
+r13-checks: r13-patterns
+	@status=0; \
+	$(MAKE) atpg-unit || status=1; \
+	$(MAKE) r13-reports || status=1; \
+	$(MAKE) patterns-checks || status=1; \
+	$(MAKE) patterns-bad-inputs || status=1; \
+	$(MAKE) proofs || status=1; \
+	$(MAKE) proofs-cases || status=1; \
+	if $(MAKE) proofs-part PROOF_CASE=$(R13_WRONG_CLAIM); then \
+	    echo "r13-checks: proofs-part passed the planted claim $(R13_WRONG_CLAIM)"; status=1; \
+	else \
+	    echo "r13-checks: proofs-part failed on the planted claim, as it must"; \
+	fi; \
+	$(MAKE) r13-capture-timing || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+
+# make handoff of release 1.2 (eco/r12.mk) also writes and reads back
+# the three pattern sets in STIL, their coverage reports and the test
+# program notes.
+handoff: r13-reports $(PATSIM_SETS:%=$(PATSIM)/stil/%/patterns.stil)
+handoff: export HANDOFF_PATTERNS := $(abspath $(ATPG_DIR))
+handoff: export HANDOFF_STIL     := $(abspath $(PATSIM)/stil)
+handoff: export HANDOFF_REPORTS  := $(abspath $(R13_REPORTS))
