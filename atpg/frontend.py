@@ -753,7 +753,7 @@ def fault_list(design):
         for sink in design["sinks"][net]:
             if sink[0] == "cell":
                 tied[2 * pin_id[(sink[1], sink[2], sink[3])] + constant] = True
-    return faults, tied
+    return faults, tied, pin_id
 
 
 def observable(design):
@@ -814,6 +814,59 @@ def shadows(design):
             if model.ops[node] not in (PI, CLK, STATE, MOUT):
                 stack.extend(model.fanins[node])
     return owner
+
+
+def clamp_faults(design, faults, pin_id):
+    """Pins of each clamp enable path, from a clamp_near flop to its clamp gates."""
+    flat = design["flat"]
+    cells = design["cells"]
+    driver = design["driver"]
+    sinks = design["sinks"]
+
+    def from_test_mode(net):
+        while True:
+            source = driver[net]
+            if source is None or source[0] == "const":
+                return False
+            if source[0] == "port":
+                return source[1] == "test_mode"
+            _, index, _, _ = source
+            path, cell, pins = flat.instances[index]
+            library = cells[cell]
+            if design["kinds"][cell] != "comb" or len(library.inputs) != 1:
+                return False
+            net = pins[library.inputs[0]][0]
+
+    rows = {}
+    for record in design["flops"]:
+        path, cell, pins = flat.instances[record["index"]]
+        if "clamp_near" not in path:
+            continue
+        found = set()
+        pending = list(pins.get("QN", []))
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for sink in sinks[net]:
+                if sink[0] != "cell":
+                    continue
+                _, index, pin, bit = sink
+                found.add(pin_id[(index, pin, bit)])
+                sink_path, sink_cell, sink_pins = flat.instances[index]
+                library = cells[sink_cell]
+                if design["kinds"][sink_cell] != "comb" or len(library.outputs) != 1:
+                    continue
+                others = [name for name in library.inputs if name != pin]
+                # Buffers, inverters and the gate with test_mode carry the enable on
+                if not others or all(from_test_mode(sink_pins[name][0]) for name in others):
+                    out = library.outputs[0]
+                    found.add(pin_id[(index, out, 0)])
+                    pending.extend(sink_pins.get(out, []))
+        rows[path] = sorted(found)
+    return rows
 
 
 # ======================================================================
@@ -912,7 +965,7 @@ def main():
     design = build(arguments)
     values = shift_values(design)
     chains = trace_chains(design, values)
-    faults, tied = fault_list(design)
+    faults, tied, pin_id = fault_list(design)
     classes, rows = write_model(out / "model.txt", design, chains, faults, tied, arguments.set)
     owner = shadows(design)
     print(f"atpg: {len(design['model'].ops)} nodes, {len(design['flops'])} flops, {len(chains)} chains, "
@@ -964,7 +1017,9 @@ def main():
     for fault in range(2 * len(faults.sites)):
         class_of[fault] = classes[faults.find(fault)]
     shadow = [owner[faults.nodes[root // 2]] for root, _ in rows]
-    side = {"header": header, "sites": faults.sites, "class_of": class_of,
+    clamps = {path: [2 * pin + value for pin in pins for value in (0, 1)]
+              for path, pins in clamp_faults(design, faults, pin_id).items()}
+    side = {"header": header, "sites": faults.sites, "class_of": class_of, "clamps": clamps,
             "pre": [pre for _, pre in rows], "rep": [root for root, _ in rows],
             "shadow": shadow, "cell_order": cell_order, "constraints": CONSTRAINTS}
     with open(out / "design.json", "w") as handle:

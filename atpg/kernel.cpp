@@ -31,7 +31,7 @@ typedef uint64_t u64;
 enum Op { PI, STATE, MOUT, C0, C1, XSRC, BUF, NOT, AND, OR, XOR, CLK, KEEP };
 enum Flag { CLOCK_FLAG = 1, TIE_FLAG = 2, ENABLE_FLAG = 4 };
 enum Mode { FREE, ZERO, ONE, XVAL, CLOCK_A, CLOCK_B };
-enum Class { UNDECIDED, DT, DI, UT, AU, ND };
+enum Class { UNDECIDED, DT, DI, UT, AU, ND, PRIOR };
 
 static const char *CONSTRAINTS[] = {"scan_en held 0", "single clock", "non-scan flop", "sram black box",
                                     "reset held",     "input unknown", "output unobserved"};
@@ -190,6 +190,7 @@ struct TestModel {
   vector<int> observe_flop;        // per flop, final new-state node
   vector<int> macro_inputs;        // first-frame macro inputs
   vector<int> copy0;               // base node -> first-frame node
+  vector<int> ram_known;           // per macro, the node that makes its read data known
 };
 
 static TestModel capture_model(const Base &base) {
@@ -237,6 +238,7 @@ static TestModel ram_model(const Base &base) {
           cond.push_back(g.add(NOT, 0, {x}));
         }
         int all = g.add(AND, 0, cond);
+        model.ram_known.push_back(all);
         for (size_t k = 0; k < groups[5].size(); k++) {
           int c = all;
           if (groups[4][k] >= 0) c = g.add(AND, 0, {all, at(0, groups[4][k])});
@@ -541,18 +543,22 @@ struct Workspace {
 typedef std::function<int(CaDiCaL::Solver &, const vector<std::pair<int, int>> &, int)> Probe;
 
 static SatResult solve_fault(const TestModel &model, const Config &config, int base_node, int value, bool clock_fault,
-                             int conflicts, int limit = 0, int budget = 0, const Probe *probe = nullptr) {
+                             int conflicts, int limit = 0, int budget = 0, const Probe *probe = nullptr,
+                             int objective = -1) {
   thread_local Workspace w;
   const Graph &g = model.g;
   w.fit(g.size());
   int epoch = ++w.epoch;
   SatResult result;
-  const vector<int> &sites = model.site[base_node];
+  static const vector<int> none;
+  // With an objective there is no fault: the node must be 1 in the good machine.
+  const vector<int> &sites = objective >= 0 ? none : model.site[base_node];
 
   // Fanout cone, nearest observation points first
   vector<int> cone(sites.begin(), sites.end());
   for (int node : sites) w.cone_mark[node] = epoch;
   vector<int> outs;
+  if (objective >= 0) outs.push_back(objective);
   for (size_t i = 0; i < cone.size(); i++) {
     int node = cone[i];
     if (config.observed[node] && (limit == 0 || (int)outs.size() < limit)) outs.push_back(node);
@@ -746,6 +752,10 @@ static SatResult solve_fault(const TestModel &model, const Config &config, int b
       encode(node, true);
     }
   }
+  if (objective >= 0) {
+    solver.add(w.good[objective].p), solver.add(0);
+    outs.clear();
+  }
   vector<int> miter;
   for (int node : outs) {
     Rail a = w.good[node], b = w.bad[node];
@@ -758,8 +768,10 @@ static SatResult solve_fault(const TestModel &model, const Config &config, int b
     clause({-d, x, y});
     miter.push_back(d);
   }
-  for (int d : miter) solver.add(d);
-  solver.add(0);
+  if (objective < 0) {
+    for (int d : miter) solver.add(d);
+    solver.add(0);
+  }
   int status;
   if (probe) {
     status = (*probe)(solver, source_var, clock_var);
@@ -1187,7 +1199,8 @@ struct Options {
   int random_batches = 400;
   int ram_conflicts = 3000;
   int ram_calls = 0;
-  string seeds;
+  int ram_fills = 128;
+  string seeds, prior;
 };
 
 struct Result {
@@ -1229,7 +1242,9 @@ int main(int argc, char **argv) {
     else if (a == "--random-batches") opt.random_batches = std::stoi(next());
     else if (a == "--ram-conflicts") opt.ram_conflicts = std::stoi(next());
     else if (a == "--ram-calls") opt.ram_calls = std::stoi(next());
+    else if (a == "--ram-fills") opt.ram_fills = std::stoi(next());
     else if (a == "--seeds") opt.seeds = next();
+    else if (a == "--prior") opt.prior = next();
     else fail("unknown option " + a);
   }
   if (opt.model.empty() || opt.out.empty()) fail("--model and --out are required");
@@ -1271,6 +1286,24 @@ int main(int argc, char **argv) {
     phase_time["chain test"] = now() - t;
     printf("kernel: chain test detects %d classes in %.1f s\n", found, now() - t);
     fflush(stdout);
+  }
+
+  // Claims carried over from the partition: untestable there means
+  // untestable in every copy, whose inputs are less free and whose
+  // outputs are observed only through the top.
+  vector<int> known_unsat(count, LEVELS);
+  if (!opt.prior.empty()) {
+    std::ifstream in(opt.prior);
+    if (!in) fail("cannot read " + opt.prior);
+    string kind, what;
+    int carried = 0;
+    for (int i = 0; i < count; i++) {
+      if (!(in >> kind >> what)) fail("prior file is short");
+      if (results[i].cls != UNDECIDED || kind == "-") continue;
+      if (kind == "U") results[i].cls = UT, results[i].cause = what, carried++;
+      else if (kind == "A") results[i].cls = PRIOR, known_unsat[i] = std::stoi(what), carried++;
+    }
+    printf("kernel: %d classes carried over as untestable\n", carried);
   }
 
   bool has_clock[2] = {false, false};
@@ -1421,7 +1454,11 @@ int main(int argc, char **argv) {
   };
   auto deterministic = [&](const TestModel &model, const Config &config, int group_hint, const vector<int> &list,
                            bool record_unsat, const char *label, int max_calls) {
-    const int lanes = 16, per_lane = 256, open_limit = 8, merge_conflicts = 50;
+    // RAM sequences come in smaller waves, so that each wave's patterns
+    // drop faults before the next, costlier, solves.
+    const int lanes = 16, merge_conflicts = 50;
+    const int per_lane = config.frames3 ? 64 : 256;
+    const int open_limit = config.frames3 ? 2 : 8;
     const int inputs = (int)base.inputs.size();
     const int slots = inputs + (int)base.flops.size();
     vector<int> slot_of(model.g.size(), -1);
@@ -1551,39 +1588,46 @@ int main(int argc, char **argv) {
   for (int i = 0; i < count; i++)
     if (results[i].cls == DT || results[i].cls == DI) results[i].bb_detected = true;
 
-  // Proofs
+  // Proofs: the smallest prefix of the constraints that makes the fault
+  // untestable, searched over the steps that change this set's model
   t = now();
   {
     vector<int> list;
     for (int i = 0; i < count; i++)
-      if (results[i].cls == UNDECIDED && unsat[i]) list.push_back(i);
+      if ((results[i].cls == UNDECIDED && unsat[i]) || results[i].cls == PRIOR) list.push_back(i);
     vector<Config> levels;
     for (int level = 0; level <= LEVELS; level++) levels.push_back(make_config(base, capture, level, false));
+    vector<int> steps = {0};
+    for (int level = 1; level <= LEVELS; level++)
+      if (levels[level].mode != levels[level - 1].mode || levels[level].observed != levels[level - 1].observed)
+        steps.push_back(level);
     vector<int> verdict(list.size(), -2);
     vector<char> blocked(list.size(), 0);
     parallel(opt.threads, (int)list.size(), [&](int, int k) {
       int i = list[k];
-      auto run = [&](int level) {
-        return solve_fault(capture, levels[level], base.faults[i].node, base.faults[i].value, clock_fault(i),
-                           opt.proof_conflicts);
+      auto run = [&](int step) {
+        SatResult r = solve_fault(capture, levels[steps[step]], base.faults[i].node, base.faults[i].value,
+                                  clock_fault(i), opt.proof_conflicts);
+        if (step == 0 && r.status == 20) blocked[k] = r.tie;
+        return r.status;
       };
-      SatResult open = run(0);
-      if (open.status == 20) {
-        verdict[k] = -1;
-        blocked[k] = open.tie;
-        return;
-      }
-      if (open.status != 10) return;
-      // Smallest prefix of the constraints that makes the fault untestable
-      int low = 1, high = LEVELS; // high is known unsat
-      while (low < high) {
-        int mid = (low + high) / 2;
-        SatResult r = run(mid);
-        if (r.status == 20) high = mid;
-        else if (r.status == 10) low = mid + 1;
+      int high = 0;
+      while (high + 1 < (int)steps.size() && steps[high + 1] <= known_unsat[i]) high++;
+      int low = 0;
+      if (high > 0) {
+        int status = run(high - 1);
+        if (status == 10) low = high;
+        else if (status == 20) high--;
         else return;
       }
-      verdict[k] = high;
+      while (low < high) {
+        int mid = (low + high) / 2;
+        int status = run(mid);
+        if (status == 20) high = mid;
+        else if (status == 10) low = mid + 1;
+        else return;
+      }
+      verdict[k] = high == 0 ? -1 : steps[high];
     });
     int ut = 0, au = 0;
     for (size_t k = 0; k < list.size(); k++) {
@@ -1623,6 +1667,32 @@ int main(int argc, char **argv) {
     vector<Result> before(results.begin(), results.end());
     for (int i : list) results[i].cls = UNDECIDED;
     if (!seed_ram.empty()) apply_seeds(ram, rc, seed_ram, "ramseq");
+    // A write and a read of one row per macro, filled at random, shows
+    // most of the shadow before any fault is targeted.
+    {
+      vector<SatResult> reads(ram.ram_known.size());
+      parallel(opt.threads, (int)reads.size(), [&](int, int m) {
+        reads[m] = solve_fault(ram, rc, 0, 0, false, 20000, 0, 0, nullptr, ram.ram_known[m]);
+      });
+      vector<Pattern> templates;
+      for (size_t m = 0; m < reads.size(); m++) {
+        if (reads[m].status != 10) continue;
+        for (int k = 0; k < opt.ram_fills; k++) {
+          std::mt19937_64 fill((u64)opt.seed * 7777777u + m * 1009u + (u64)k);
+          Pattern p = random_pattern(fill, 3);
+          for (size_t in = 0; in < base.inputs.size(); in++) {
+            auto hit = reads[m].assign.find(ram.pi_node[in]);
+            if (hit != reads[m].assign.end()) p.pi[in] = hit->second;
+          }
+          for (size_t f = 0; f < base.flops.size(); f++) {
+            auto hit = reads[m].assign.find(ram.state_node[f]);
+            if (hit != reads[m].assign.end() && base.flops[f].scan) p.state[f] = hit->second;
+          }
+          templates.push_back(p);
+        }
+      }
+      apply_seeds(ram, rc, templates, "RAM read");
+    }
     deterministic(ram, rc, 3, list, false, "ramseq", opt.ram_calls);
     // The black box is no constraint of this test: a shadow fault that no
     // sequence showed is open, not proved untestable.

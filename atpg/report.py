@@ -141,6 +141,15 @@ def main():
         sram = re.sub(r"^u_part\d+/", "u_part*/", sram)
         remaining[(f"{name} {cause}", logic, sram)] += 1
 
+    # Clamp enables: the faults of each clamp_near path and where they are detected
+    clamps = []
+    for path, members in sorted(design.get("clamps", {}).items()):
+        found = Counter()
+        for fault in members:
+            name, cause, pattern, _ = classes[class_of[fault]]
+            found[patterns[pattern]["group"] if name in ("DT", "DI") else f"{name} {cause}"] += 1
+        clamps.append({"flop": path, "faults_full": len(members), **dict(sorted(found.items()))})
+
     groups = Counter(pattern["group"] for pattern in patterns)
     longest = max(chain["length"] for chain in header["chains"])
     shift_cycles = (len(patterns) + 1) * longest
@@ -163,6 +172,7 @@ def main():
         "test_time_ms": round((shift_cycles + capture_cycles) * 1e-5, 6),
         "run_time_s": {name: round(seconds, 1) for name, seconds in times.items()},
         "sram_shadow": shadow,
+        "clamp_enables": clamps,
         "remaining_collapsed": [{"class": key[0], "logic": key[1], "sram": key[2], "faults": count}
                                 for key, count in remaining.most_common()],
     }

@@ -34,7 +34,7 @@ def main():
     parser.add_argument("--threads", type=int, default=6)
     parser.add_argument("--out", required=True)
     parser.add_argument("--kernel-option", action="append", default=[])
-    parser.add_argument("--seed-from", help="partition patterns to broadcast into the top")
+    parser.add_argument("--seed-from", help="partition set whose patterns and proofs the top starts from")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     work = out / "work"
@@ -47,9 +47,10 @@ def main():
     front = time.time() - start
     options = [item for option in arguments.kernel_option for item in option.split()]
     if arguments.seed_from:
-        step([sys.executable, str(HERE / "seeds.py"), "--part-patterns", arguments.seed_from,
-              "--design", str(work / "design.json"), "--set", arguments.set, "--out", str(work / "seeds.txt")])
-        options += ["--seeds", str(work / "seeds.txt")]
+        step([sys.executable, str(HERE / "seeds.py"), "--part", arguments.seed_from,
+              "--design", str(work / "design.json"), "--set", arguments.set,
+              "--seeds", str(work / "seeds.txt"), "--prior", str(work / "prior.txt")])
+        options += ["--seeds", str(work / "seeds.txt"), "--prior", str(work / "prior.txt")]
     step([arguments.kernel, "--model", str(work / "model.txt"), "--out", str(work / "kernel.txt"),
           "--threads", str(arguments.threads), *options], work / "kernel.log")
     step([sys.executable, str(HERE / "report.py"), "--work", str(work), "--out", str(out),

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ======================================================================
-# seeds.py  Partition patterns broadcast into the flat top
+# seeds.py  Partition patterns and proofs carried into the flat top
 # ======================================================================
 
 import argparse
@@ -16,15 +16,17 @@ from frontend import input_role  # noqa: E402
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Top seed patterns from the partition set")
-    parser.add_argument("--part-patterns", required=True)
+    parser = argparse.ArgumentParser(description="Top seed patterns and carried claims from the partition set")
+    parser.add_argument("--part", required=True, help="folder of the partition set")
     parser.add_argument("--design", required=True)
     parser.add_argument("--set", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--seeds", required=True)
+    parser.add_argument("--prior", required=True)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
-    lines = Path(arguments.part_patterns).read_text().split("\n")
+    part_dir = Path(arguments.part)
+    lines = (part_dir / "patterns.jsonl").read_text().split("\n")
     part = json.loads(lines[0])
     position = {cell["inst"]: number for number, cell in enumerate(part["scan_cells"])}
     design = json.loads(Path(arguments.design).read_text())
@@ -41,7 +43,7 @@ def main():
 
     generator = random.Random(arguments.seed)
     count = 0
-    with open(arguments.out, "w") as out:
+    with open(arguments.seeds, "w") as out:
         for line in lines[1:]:
             if not line:
                 continue
@@ -70,7 +72,42 @@ def main():
                     states.append(load[item])
             out.write(f"{pattern['group']} {pattern['clock']} {''.join(pi)} {''.join(states)}\n")
             count += 1
-    print(f"atpg: {count} seed patterns from {arguments.part_patterns}")
+    print(f"atpg: {count} seed patterns from {part_dir}")
+    carry_claims(part_dir / "faults.txt", design, arguments.prior)
+
+
+# A fault untestable in the partition is untestable in each copy. An ND
+# sram_sequence fault was proved untestable with the black box.
+LEVEL = {"scan_en_held_0": 1, "single_clock": 2, "non-scan_flop": 3, "sram_black_box": 4,
+         "reset_held": 5, "input_unknown": 6, "output_unobserved": 7, "sram_sequence": 4}
+
+
+def carry_claims(path, design, out_path):
+    part = {}
+    for line in Path(path).read_text().split("\n"):
+        if not line:
+            continue
+        site, value, name, cause, _, _ = line.split()
+        if name == "UT" and cause in ("redundant", "blocked"):
+            part[(site, value)] = ("U", cause)
+        elif name == "AU" or (name == "ND" and cause == "sram_sequence"):
+            part[(site, value)] = ("A", LEVEL[cause])
+    claims = [None] * len(design["rep"])
+    sites = design["sites"]
+    for fault, number in enumerate(design["class_of"]):
+        match = re.fullmatch(r"u_part\d+/(.*)", sites[fault // 2])
+        if not match:
+            continue
+        claim = part.get((match.group(1), str(fault % 2)))
+        if claim is None:
+            continue
+        held = claims[number]
+        if held is None or claim[0] == "U" and held[0] == "A" or (claim[0] == held[0] == "A" and claim[1] < held[1]):
+            claims[number] = claim
+    with open(out_path, "w") as out:
+        for claim in claims:
+            out.write("- 0\n" if claim is None else f"{claim[0]} {claim[1]}\n")
+    print(f"atpg: {sum(1 for claim in claims if claim)} classes carried from {path}")
 
 
 if __name__ == "__main__":

@@ -44,7 +44,8 @@ r13-capture-timing:
 	    FLAT_PART_DIR=$(R12_PART_SIGNOFF_DIR) FLAT_TOP_DIR=$(R12_TOP_SIGNOFF_DIR)
 
 # Every step runs even after a failure, and the target fails at the end
-# if any did.
+# if any did. make signoff runs the capture timing beside pattern
+# generation, ahead of these.
 r13-checks: r13-patterns
 	@status=0; \
 	$(MAKE) atpg-unit || status=1; \
@@ -58,7 +59,6 @@ r13-checks: r13-patterns
 	else \
 	    echo "r13-checks: proofs-part failed on the planted claim, as it must"; \
 	fi; \
-	$(MAKE) r13-capture-timing || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------
