@@ -19,7 +19,7 @@ PATSIM_SEED    ?= 1
 PATSIM_TIMEOUT ?= 3600
 
 # Longest piece of a chain that the direct load fills by shifting
-PATSIM_SEGMENT ?= 192
+PATSIM_SEGMENT ?= 64
 
 patsim_top      = $(if $(filter part,$(1)),$(PART_TOP),$(TOP_TOP))
 patsim_netlist  = $(if $(filter part,$(1)),$(PATSIM_PART_NETLIST),$(PATSIM_TOP_NETLIST))
@@ -149,7 +149,7 @@ $(PATSIM)/sim/%/verdict: FORCE
 
 $(PATSIM_SETS:%=patterns-stil-%): patterns-stil-%: $(PATSIM)/stil/%/verdict
 
-$(PATSIM)/stil/%/patterns.stil: $(ATPG_OUT)/%/patterns.jsonl
+$(PATSIM)/stil/%/patterns.stil: $(ATPG_OUT)/%/patterns.jsonl scripts/stil.py
 	@mkdir -p $(@D)
 	python3 scripts/stil.py write $< $@.new && mv $@.new $@
 

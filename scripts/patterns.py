@@ -246,6 +246,7 @@ def memory_models(paths):
 STATEMENT = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\((.*?)\);", re.M | re.S)
 MODULE = re.compile(r"^module\s+(\w+)\s*(\(.*?\);)(.*?)^endmodule", re.M | re.S)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
+PIN = re.compile(r"\.\s*(\w+)\s*\(")
 
 
 def pin_spans(text):
@@ -253,7 +254,7 @@ def pin_spans(text):
     spans = {}
     position = 0
     while True:
-        match = re.compile(r"\.\s*(\w+)\s*\(").search(text, position)
+        match = PIN.search(text, position)
         if not match:
             return spans
         depth = 1
@@ -293,11 +294,11 @@ class Fault:
         self.instance = None
         self.pin = None
         self.bit = None
-        self.base = None
+        self.place = None
         self.output = False
 
 
-def locate_faults(netlist, faults, bases):
+def locate_faults(netlist, faults, places):
     """Module, instance, pin and place of each fault site."""
     blocks = {plain(name): name for name, (cell, _) in netlist.top.instances.items()
               if cell in netlist.design.modules}
@@ -310,11 +311,11 @@ def locate_faults(netlist, faults, bases):
             module = netlist.design.modules[netlist.top.instances[block][0]]
             names = {plain(name): name for name in module.instances}
             instance = names.get(parts[1])
-            fault.base = bases[block]
+            fault.place = places[block]
         elif len(parts) == 2:
             module = netlist.top
             instance = top_names.get(parts[0])
-            fault.base = 0
+            fault.place = 0
         else:
             fail(f"fault site {fault.site} is not an instance pin of {netlist.top.name}")
         if instance is None:
@@ -333,25 +334,18 @@ def locate_faults(netlist, faults, bases):
         fault.output = fault.pin in netlist.design.outputs[cell]
 
 
-def simulation_copy(netlist, sources, out_dir, faults, heads):
-    """Netlist copies with a load mux on the SI pin of each piece's head,
-    and with patsim::fault selecting each sampled fault in turn.
-
-    heads maps (module, instance) to the head's bit in the module's own
-    patsim_heads vector."""
+def simulation_copy(netlist, sources, out_dir, faults):
+    """Netlist copies in which patsim::fault selects each fault in turn."""
     modules = netlist.design.modules
     top = netlist.top
-    bases = {}
+    places = {}
     for name, (cell, _) in top.instances.items():
         if cell in modules:
-            bases[name] = len(bases) + 1
-    locate_faults(netlist, faults, bases)
+            places[name] = len(places) + 1
+    locate_faults(netlist, faults, places)
     by_instance = {}
     for fault in faults:
         by_instance.setdefault((fault.module, fault.instance), []).append(fault)
-    head_counts = {}
-    for (module, _), bit in heads.items():
-        head_counts[module] = max(head_counts.get(module, 0), bit + 1)
 
     outputs = []
     for source in sources:
@@ -367,16 +361,15 @@ def simulation_copy(netlist, sources, out_dir, faults, heads):
             pieces.append("#(parameter int PATSIM_PLACE = 0) ")
             body = module_match.group(3)
             pieces.append(text[module_match.start(2):module_match.start(3)])
-            extra = [f"logic [{head_counts[name] - 1}:0] patsim_heads;"] if name in head_counts else []
+            extra = []
             cursor = 0
             for statement in STATEMENT.finditer(body):
                 cell, instance, pin_text = statement.groups()
-                key = (name, instance)
-                if cell in KEYWORDS or (key not in by_instance and key not in heads):
+                if cell in KEYWORDS or (name, instance) not in by_instance:
                     continue
                 changes = {}
-                for fault in by_instance.get(key, []):
-                    condition = f"(patsim::fault == {fault.number} && PATSIM_PLACE == {fault.base})"
+                for fault in by_instance[(name, instance)]:
+                    condition = f"(patsim::fault == {fault.number} && PATSIM_PLACE == {fault.place})"
                     bits = module.instances[instance][1][fault.pin]
                     chosen = fault.bit or 0
                     if fault.output:
@@ -395,15 +388,6 @@ def simulation_copy(netlist, sources, out_dir, faults, heads):
                         parts = changes.get(fault.pin) or [bit_text(bit, module) for bit in bits]
                         parts[chosen] = f"({condition} ? 1'b{fault.value} : {parts[chosen]})"
                         changes[fault.pin] = parts
-                if key in heads:
-                    inner = changes.get("SI")
-                    select = f"patsim::load ? patsim_heads[{heads[key]}] : "
-                    if inner is None:
-                        changes["SI"] = lambda expr, select=select: f"{select}({expr})"
-                    elif callable(inner):
-                        fail(f"{instance}: SI is no output")
-                    else:
-                        changes["SI"] = lambda expr, select=select, parts=inner: f"{select}{parts[0]}"
                 spans = pin_spans(pin_text)
                 missing = set(changes) - set(spans)
                 if missing:
@@ -428,7 +412,7 @@ def simulation_copy(netlist, sources, out_dir, faults, heads):
             position = module_match.end(3)
         pieces.append(text[position:])
         copy = "".join(pieces)
-        for block, place in bases.items():
+        for block, place in places.items():
             cell = top.instances[block][0]
             pattern = re.compile(rf"^([ \t]*{re.escape(cell)})([ \t]+{re.escape(block)}[ \t]*\()", re.M)
             copy, replaced = pattern.subn(rf"\1 #(.PATSIM_PLACE({place}))\2", copy)
@@ -441,8 +425,7 @@ def simulation_copy(netlist, sources, out_dir, faults, heads):
 
 
 PACKAGE = """package patsim;
-  logic load  = 1'b0;
-  int   fault = -1;
+  int fault = -1;
 endpackage
 """
 
@@ -520,29 +503,6 @@ def segments(cells, length):
     return heads, places
 
 
-def head_muxes(netlist, cells, heads):
-    """Bit of each head cell in its module's patsim_heads vector, and the
-    pieces that each placed module's vector carries, bit 0 first."""
-    where = {path: (owner.name, local, place) for path, _, _, owner, local, place in netlist.instances()}
-    chosen = {}
-    for piece, head in enumerate(heads):
-        module, local, place = where[cells[head]["inst"]]
-        chosen.setdefault(module, {}).setdefault(place, {})[local] = piece
-    local_heads = {}
-    scopes = {}
-    for module, places in chosen.items():
-        names = set().union(*(set(pieces) for pieces in places.values()))
-        order = [name for name in netlist.design.modules[module].instances if name in names]
-        for bit, name in enumerate(order):
-            local_heads[(module, name)] = bit
-        for place, pieces in places.items():
-            if set(pieces) != names:
-                fail(f"{place} of {module} has other chain pieces than its other places")
-            scope = f"{reference(place)}." if place else ""
-            scopes[scope] = [pieces[name] for name in order]
-    return local_heads, scopes
-
-
 def load_stream(load, places, heads, length):
     """Values forced on each piece's head, one row a shift."""
     stream = numpy.zeros((length, len(heads)), dtype=numpy.uint8)
@@ -550,7 +510,7 @@ def load_stream(load, places, heads, length):
     return stream
 
 
-def harness_text(netlist, header, cells, heads, scopes, length, memories):
+def harness_text(netlist, header, cells, heads, length, memories):
     lines = [f"localparam int CELLS    = {len(cells)};",
              f"localparam int INPUTS   = {max(len(header['inputs']), 1)};",
              f"localparam int OUTPUTS  = {max(len(header['outputs']), 1)};",
@@ -566,10 +526,12 @@ def harness_text(netlist, header, cells, heads, scopes, length, memories):
     lines.append("task automatic sample_cells(output logic [CELLS-1:0] seen);")
     for index, cell in enumerate(cells):
         lines.append(f"  seen[{index}] = !dut.{cell['ref']}.QN;")
-    lines += ["endtask", "", "task automatic drive_heads();"]
-    for scope, pieces in scopes.items():
-        bits = ", ".join(f"head_value[{piece}]" for piece in reversed(pieces))
-        lines.append(f"  dut.{scope}patsim_heads = {{{bits}}};")
+    lines += ["endtask", "", "task automatic hold_heads();"]
+    for piece, head in enumerate(heads):
+        lines.append(f"  force dut.{cells[head]['ref']}.SI = head_value[{piece}];")
+    lines += ["endtask", "", "task automatic free_heads();"]
+    for head in heads:
+        lines.append(f"  release dut.{cells[head]['ref']}.SI;")
     lines += ["endtask", ""]
 
     # Memories
@@ -669,13 +631,13 @@ def bench_command(arguments):
             number, site, value, claim, pattern = line.split()
             if claim == "DT":
                 faults.append(Fault(int(number), site, value, claim, pattern))
+    if faults:
+        copies = simulation_copy(netlist, arguments.netlist + arguments.block, out, faults)
+        (out / "netlists.f").write_text("\n".join(copies) + "\n")
     length = arguments.segment
     heads, places = segments(cells, length)
-    local_heads, scopes = head_muxes(netlist, cells, heads)
-    copies = simulation_copy(netlist, arguments.netlist + arguments.block, out, faults, local_heads)
-    (out / "netlists.f").write_text("\n".join(copies) + "\n")
     (out / "patsim_pkg.sv").write_text(PACKAGE)
-    (out / "harness.svh").write_text(harness_text(netlist, header, cells, heads, scopes, length, memories))
+    (out / "harness.svh").write_text(harness_text(netlist, header, cells, heads, length, memories))
 
     inputs = {name: index for index, name in enumerate(header["inputs"])}
     by_id = {str(pattern["id"]): (index, pattern) for index, pattern in enumerate(patterns)}
@@ -1149,7 +1111,7 @@ def main():
     bench.add_argument("--groups", help="pattern groups, comma separated")
     bench.add_argument("--fault-sample", help="sampled faults to inject, one run each")
     bench.add_argument("--shards", type=int, default=1, help="data files for parallel runs")
-    bench.add_argument("--segment", type=int, default=192, help="longest piece of a chain loaded by shifting")
+    bench.add_argument("--segment", type=int, default=64, help="longest piece of a chain loaded by shifting")
     bench.add_argument("--skip-md5", action="store_true")
 
     verdict = commands.add_parser("verdict", help="PASS or FAIL from a bench log")

@@ -175,14 +175,6 @@ def write_command(arguments):
             members = chains.members[index]
             write(f"  ScanChain {quoted('chain_' + str(index))} {{\n")
             write(f"    ScanLength {chain['length']};\n")
-            write(f"    ScanIn {quoted(chain['scan_in'])};\n")
-            write(f"    ScanOut {quoted(chain['scan_out'])};\n")
-            total = int(chains.invert_in[members[0]] ^ chains.invert_out[members[0]])
-            write(f"    ScanInversion {total};\n")
-            if "scan_en" in controls:
-                write(f"    ScanEnable {quoted('scan_en')};\n")
-            if chain.get("clock"):
-                write(f"    ScanMasterClock {quoted(chain['clock'])};\n")
             write("    ScanCells\n")
             previous = 0
             for cell in members:
@@ -191,6 +183,14 @@ def write_command(arguments):
                 write(f"      {bang}{quoted(header['scan_cells'][cell]['inst'])}\n")
                 previous = parity
             write("      ! ;\n" if int(chains.invert_out[members[-1]]) else "      ;\n")
+            write(f"    ScanIn {quoted(chain['scan_in'])};\n")
+            write(f"    ScanOut {quoted(chain['scan_out'])};\n")
+            if "scan_en" in controls:
+                write(f"    ScanEnable {quoted('scan_en')};\n")
+            if chain.get("clock"):
+                write(f"    ScanMasterClock {quoted(chain['clock'])};\n")
+            total = int(chains.invert_in[members[0]] ^ chains.invert_out[members[0]])
+            write(f"    ScanInversion {total};\n")
             write("  }\n")
         write("}\n\n")
 

@@ -126,12 +126,11 @@ module patsim_tb;
   // Patterns
   // ----------------------------------------------------------------------
 
-  // The chains are cut into pieces of at most SHIFTS cells. The SI pin
-  // of each piece's first cell has a mux in the simulation copy of the
-  // netlist, which takes a value of the bench while patsim::load is high,
-  // and every chain shifts SHIFTS times with scan_en high, so each piece
-  // fills from its own head. The clocks end low with every clock gate's
-  // latch open, and the states are read back before the capture.
+  // The chains are cut into pieces of at most SHIFTS cells. The SI net of
+  // each piece's first cell is forced and every chain shifts SHIFTS times
+  // with scan_en high, so each piece fills from its own head. The clocks
+  // end low with every clock gate's latch open, and the states are read
+  // back before the capture.
   //
   // A fault is switched on while the last load pulse is high. Switched on
   // with the clocks low, a clock pin stuck at 1 would see a rising edge
@@ -141,10 +140,9 @@ module patsim_tb;
 
     scan_enable = 1'b1;
     test_mode   = 1'b1;
-    patsim::load = 1'b1;
+    hold_heads();
     for (int shift = 0; shift < SHIFTS; shift++) begin
       head_value = load_stream[shift];
-      drive_heads();
       #4;
       clk_core = 1'b1;
       clk_reg  = 1'b1;
@@ -157,7 +155,7 @@ module patsim_tb;
       clk_reg  = 1'b0;
       #1;
     end
-    patsim::load = 1'b0;
+    free_heads();
     #1;
     sample_cells(loaded);
     if (loaded !== load_state) begin
