@@ -34,8 +34,8 @@ r13-reports: r13-patterns
 # Checks
 # ----------------------------------------------------------------------
 
-# The planted claim must fail the proofs of the partition set
-R13_WRONG_CLAIM := tests/cases/proofs/part_wrong_claim.txt
+# A planted wrong claim of each set must fail its proofs
+R13_WRONG_CLAIM = tests/cases/proofs/$(1)_wrong_claim.txt
 
 # Flat timing of the capture cases on the 1.2 sign-off runs' parasitics
 # and constraints
@@ -54,11 +54,13 @@ r13-checks: r13-patterns
 	$(MAKE) patterns-bad-inputs || status=1; \
 	$(MAKE) proofs || status=1; \
 	$(MAKE) proofs-cases || status=1; \
-	if $(MAKE) proofs-part PROOF_CASE=$(R13_WRONG_CLAIM); then \
-	    echo "r13-checks: proofs-part passed the planted claim $(R13_WRONG_CLAIM)"; status=1; \
-	else \
-	    echo "r13-checks: proofs-part failed on the planted claim, as it must"; \
-	fi; \
+	for set in $(PROOF_SETS); do \
+	    if $(MAKE) proofs-$$set PROOF_CASE=$(call R13_WRONG_CLAIM,$$set); then \
+	        echo "r13-checks: proofs-$$set passed the planted claim $(call R13_WRONG_CLAIM,$$set)"; status=1; \
+	    else \
+	        echo "r13-checks: proofs-$$set failed on the planted claim, as it must"; \
+	    fi; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------
