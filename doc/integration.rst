@@ -471,6 +471,9 @@ off-state simulation          the testbench, file list and result of the off-sta
                               on the handed-off top netlist
 spare lists (1.2)             the spare cells of each level with their places and clock
                               leaves (section 12.3)
+stuck-at test (1.3)           the ``top``, ``top_unwrapped`` and ``part`` pattern sets in
+                              STIL, a coverage report of each by class and cause, and the
+                              test program notes (section 13)
 ============================  ===========================================================
 
 9.2 What the views assume
@@ -732,3 +735,79 @@ against the released layout. It is handed over with new GDS, netlists,
 parasitics and Liberty views, and with spare lists from which the
 spares it used are removed. The procedure has been tried once, on the
 partition, in a trial that is not part of any release.
+
+13 Release 1.3: test program
+============================
+
+Release 1.3 adds the stuck-at patterns of the 1.2 layouts and changes
+no view of release 1.2 (Clamper-DCU specification, section 11). The
+chip's test program applies them through the 41 chains of section
+12.2.
+
+13.1 Protocol
+-------------
+
+Every pattern loads all chains, captures and unloads, and the unload
+of one pattern overlaps the load of the next. The pins are driven as
+the table below gives.
+
+====================  =========  ===========  ========================================================
+Step                  scan_en    test_mode    Clocks and pins
+====================  =========  ===========  ========================================================
+load and unload       1          1            1,884 cycles of both clocks at 10 ns, ``scan_in``
+                                              driven and ``scan_out`` strobed in every cycle
+dead cycle            changes    changes      both clocks stopped low
+capture               0          1 or 0       inputs applied and outputs strobed, then one pulse of
+                                              ``clk_core`` or ``clk_reg``, or up to three
+                                              ``clk_core`` pulses at 10 ns
+dead cycle            changes    changes      both clocks stopped low
+====================  =========  ===========  ========================================================
+
+``test_mode`` is 0 in capture only in the patterns of the ``tm0``
+group, which test the clamps. ``scan_en`` and ``test_mode`` change only
+in a dead cycle, so their transitions are not timed. The capture cases
+of flat timing (``capture1`` and ``capture0``: ``scan_en`` 0,
+``test_mode`` 1 or 0, both clocks at 10 ns) pass at SS and FF on the
+1.2 layouts, with hold at FF of +4.3 ps, the same as in ``shift``.
+
+13.2 What the chip must supply
+------------------------------
+
+The chip must provide the items below in test.
+
+* Direct control of ``scan_en``, ``test_mode``, ``clk_core``,
+  ``clk_reg`` and all 41 ``scan_in`` bits, and a strobe of all 41
+  ``scan_out`` bits, in every pattern.
+* VDD_CL on, since ``test_mode`` opens the clamps (section 8).
+* For the ``top`` set, boundary wrappers that drive every functional
+  input of the DCU and strobe every functional output. Without them
+  the ``top_unwrapped`` set applies, which needs ``rst_core_n`` and
+  ``rst_reg_n`` held high through the test and nothing else of the
+  neighbouring blocks.
+
+13.3 Pattern sets
+-----------------
+
+The sets are handed off in STIL (section 9.1) with a coverage report
+each, as listed below. Test time counts the shift cycles of every
+load at 100 MHz and the capture cycles, with the unload of the last
+pattern.
+
+=================  ===========  ===========  ==============  =====================================
+Set                Patterns     Test time    Test coverage   Port assumption
+=================  ===========  ===========  ==============  =====================================
+``top``            9,034        170.3 ms     88.96 %         wrapped: every functional input
+                                                             driven, every output strobed
+``top_unwrapped``  not final    not final    not final       every functional input unknown, no
+                                                             output strobed
+``part``           5,466        103.1 ms     94.11 %         the partition alone, its own ports
+=================  ===========  ===========  ==============  =====================================
+
+The figures are those of run ATPG 01 (``runs/atpg_01_r13.rst``), made
+with the ATPG of commit a85ed8b. Both targets of 98 % are missed.
+The unwrapped set's figures were not read in that run. The handed-off
+files carry the figures of the build that writes them.
+
+The fault classes and coverage figures are defined in Clamper-DCU
+specification, section 11.1. Test coverage counts the collapsed fault
+list.

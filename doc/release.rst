@@ -6,10 +6,79 @@
 Clamper-DCU releases
 ==========================
 
-1 Release 1.2
-=============
+1 Release 1.3 (open, not tagged)
+================================
 
 1.1 Change
+----------
+
+Release 1.3 adds the stuck-at test of both levels and changes no
+layout (Clamper-DCU specification, section 11). The layouts, netlists
+and sign-off are those of release 1.2. New in the repository:
+
+* the project's stuck-at ATPG (``atpg/``): a Liberty and netlist front
+  end that reads the kit's cell functions where the kit is installed,
+  and a compiled kernel (C++, with the CaDiCaL SAT solver) that runs
+  random-pattern fault simulation with fault dropping, deterministic
+  generation with an abort limit, RAM-sequential captures of up to
+  three ``clk_core`` pulses, proofs of untestable claims and
+  compaction, at a pinned thread count;
+* the pattern checks (``scripts/patterns.mk``): gate-level simulation
+  of every pattern on the routed netlists, STIL written and read back,
+  a serial sample through all 41 chains, fault injection of sampled
+  DT and DI claims, and bad inputs that must fail;
+* proofs of sampled UT and AU claims on the capture model with Yosys
+  and ABC (``scripts/proofs.mk``), with a planted wrong claim in each
+  set;
+* the capture cases of flat timing (``capture1`` and ``capture0``);
+* the test views of ``make handoff`` and the test program notes of the
+  integration notes, section 13.
+
+1.2 Figures
+-----------
+
+Run ATPG 01 (``runs/atpg_01_r13.rst``, ATPG of commit a85ed8b) gave
+the figures below. **Both 98 % targets are missed**: the flat top's
+test coverage is 88.96 % and the partition's 94.11 %, on the collapsed
+list. The record lists the remaining faults by cause and a costed
+design fix for a later release.
+
+==================  ==============  ==============  ==========  ==========
+Set                 Test coverage   Fault coverage  Patterns    Test time
+==================  ==============  ==============  ==========  ==========
+``top``             88.96 %         82.08 %         9,034       170.3 ms
+``part``            94.11 %         86.91 %         5,466       103.1 ms
+``top_unwrapped``   not read        not read        not read    not read
+==================  ==============  ==============  ==========  ==========
+
+The capture cases of flat timing passed at SS and FF on the 1.2
+layouts: setup +506.4 ps (SS), hold +25.3 ps (SS) and +4.3 ps (FF).
+
+1.3 Open items
+--------------
+
+Release 1.3 is not done, and v1.3 is not tagged.
+
+* The 98 % test coverage targets of the flat top and of the partition
+  are missed (figures above).
+* The unwrapped set's figures, its simulation with random functional
+  inputs (design review R22), the top's STIL, fault-injection and
+  proof checks, the proofs of the unwrapped set and the netlist with
+  one ``isolate`` held at 0 (design review R20) have not run to a
+  verdict.
+* No clean ``make signoff`` has yet run through release 1.3, so its
+  added time over release 1.2's 70 minutes (design review R21) is not
+  measured. From the separate runs of ATPG 01 alone, pattern
+  generation takes about 24 minutes for the partition, 50 for the top
+  and 41 for the unwrapped top at 6 threads, and the target of about an
+  hour is likely missed.
+* In the top set, the partitions other than ``u_part0`` reach far less
+  of the SRAM shadow than the partition set does.
+
+2 Release 1.2
+=============
+
+2.1 Change
 ----------
 
 Release 1.2 prepares the base layers for tapeout and changes no
@@ -41,11 +110,11 @@ not part of release 1.2. It shows the procedure of Clamper-DCU
 specification, section 10.3, and nothing that the release hands off
 depends on it.
 
-1.2 Views
+2.2 Views
 ---------
 
 ``make handoff`` writes release 1.2's views into
-``build/r12/handoff``, in the set and form of release 1.0 (section 3.2)
+``build/r12/handoff``, in the set and form of release 1.0 (section 4.2)
 with the spare list of each level added, and reads every one back.
 The read-back also matches each spare list against its level's netlist.
 After the clean run it wrote 47 views of 11 kinds and read all of them
@@ -55,7 +124,7 @@ view, and ran again after commit d7feee2 (``runs/signoff_03_clean.rst``).
 earlier releases. What changed for chip integration is listed in
 Clamper-DCU integration notes, section 12.
 
-1.3 Sign-off
+2.3 Sign-off
 ------------
 
 The release 1.2 configurations are ``signoff/dcu_part_r12.toml`` and
@@ -101,7 +170,7 @@ minutes, and every figure equals that of runs dcu_part 08 and dcu_top
 Power and static drop rest on typical-only SRAM views and are upper
 estimates, as in the earlier releases.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 Two open items of release 1.1 are closed by commit ac14f17. The
@@ -143,10 +212,10 @@ The points below stand open.
   the trial, and no fix has been tried at the top.
 * The SRAMs are black boxes with typical-only timing and power.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.1 removes release 1.0's one listed miss against the
@@ -169,16 +238,16 @@ only hold buffers (``runs/dcu_top_07_eco.rst``). ``make`` still builds
 release 1.0 from ``rtl/``, and ``make signoff-1.0`` runs its sign-off;
 there its ``stores`` run now fails on purpose, at the stream figure.
 
-2.2 Views
+3.2 Views
 ---------
 
 ``make handoff-1.1`` writes release 1.1's views into
-``build/eco/handoff``, in the set and form of release 1.0 (section 3.2),
+``build/eco/handoff``, in the set and form of release 1.0 (section 4.2),
 and reads every one back. ``make handoff-1.0`` writes release 1.0's.
 What changed for chip integration is listed in Clamper-DCU integration
 notes, section 11.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The release 1.1 configurations are ``signoff/dcu_part_eco.toml`` and
@@ -209,7 +278,7 @@ The main figures are given in the README's table of targets. Power and
 static drop rest on typical-only SRAM views and are upper estimates, as
 in release 1.0.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 No check fails, and ``signoff/pending`` is empty. The points below
@@ -244,10 +313,10 @@ stand open without failing a check.
   eight cycles keeps the design well inside either reading.
 * The SRAMs are black boxes with typical-only timing and power.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 hands over ``dcu_top``, with the eight copies of the
@@ -260,7 +329,7 @@ adds the recorded figures, the records and the documents, and is tagged
 ``signoff run --release`` on both levels at the release commit, run on
 the databases of the clean run.
 
-3.2 Views
+4.2 Views
 ---------
 
 ``make handoff-1.0`` writes the views below into ``build/handoff`` from
@@ -298,7 +367,7 @@ Every Liberty view rests on the kit's typical-only SRAM views, so its
 figures on paths through the SRAMs are estimates. The SRAMs have no
 layout in the kit and are empty cells in both GDS files.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The clean run gave the verdicts below. Every project check passed in
@@ -319,7 +388,7 @@ SRAM views, in which each SRAM draws 2.6 to 6.2 times the
 specification's figure, so they are upper estimates (Clamper-DCU
 specification, section 4.7).
 
-3.4 Open items
+4.4 Open items
 --------------
 
 No check fails, and ``signoff/pending`` is empty. The points below

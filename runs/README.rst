@@ -167,6 +167,10 @@ Record                               Decision
                                      sign-off's parasitics and constraints
 ``signoff_03_clean.rst``             releases 1.0, 1.1 and 1.2 from a clean clone in one make
                                      signoff: both 1.2 levels pass with --release
+``signoff_04_clean.rst``             the clean run of release 1.3, stopped before its 1.3 steps;
+                                     both 1.2 levels pass with --release again
+``atpg_01_r13.rst``                  release 1.3's stuck-at pattern sets: coverage by class,
+                                     SRAM shadow, slowest steps, checks, the 98 % misses
 ===================================  ===========================================================
 
 2 Layout

@@ -59,38 +59,63 @@ figures come from the clean run of release 1.1
 layout 06, top layout 19). Figures on the SRAMs rest on the kit's
 typical-only SRAM views and are estimates.
 
-| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|
-| clk_core, partition | 1.111 ns at SS, setup and hold slack >= 0 in both modes | setup +47.4 ps (func SS), hold +6.0 ps (func FF) | setup +50.9 ps (func SS), hold +6.3 ps (func FF) | setup +87.5 ps, hold +6.7 ps |
-| clk_core, top | 1.111 ns at SS, setup and hold slack >= 0 in both modes | setup +2.9 ps (func SS), hold +4.1 ps (func FF) | setup +1.8 ps (func SS), hold +1.8 ps (func FF) | setup +1.7 ps, hold +3.5 ps |
-| Flat timing across the hierarchy | slack >= 0, func and shift at SS and FF | setup +2.9 ps (func SS), hold +4.3 ps (func FF); worst path across a partition pin +49.3 ps setup at SS | setup +1.8 ps (func SS), hold +2.4 ps (func FF); worst path across a partition pin +48.7 ps setup at SS | setup +1.7 ps, hold +4.7 ps |
-| Store stream, one core | one load or store a cycle: >= 99 % of 32-bit stores to resident lines | 100.00 % | 100.00 % (`stream_store_accepts_pct`; credits after 3 cycles, L2 after 6) | 50.00 %, fails |
-| Full-mask store stream | >= 99 % | 100.00 % | 100.00 % | 100.00 % |
-| Scattered 32-bit stores | no lower than 1.0 | 50.00 % | 50.00 % | 50.00 % |
-| Stores at the interface's limits | 50 % (specification) | 50.00 % | 50.00 % (credits after 8 cycles, invalidations at the L2's rate) | 50.00 % |
-| Throughput | >= 99 % loads accepted per partition per cycle | 100.00 % | 100.00 %, invalidations at the L2's full rate | 100.00 % |
-| Request wait | <= `REQ_WAIT_MAX` = 220 cycles | 142 cycles | 142 cycles at the L2's rate and beyond it | 142 cycles |
-| Invalidation, pins to valid bits | <= 5 cycles | 2 | 2 (`inv_latency_max_cycles`) | 2 |
-| Peak workload | a fill or an invalidation on every return cycle | 99.97 % | 99.97 % of return cycles busy | 99.97 % |
-| Partition cells | 22,000 (limit 44,000) | 22,603 and 425 spares | 22,603, buffers and ties aside, at `SAB_DEPTH` 5 and 8 combining rows; 603 over the estimate (plan, section 8) | 21,593 at `SAB_DEPTH` 6 |
-| Top cells | 15,000 (limit 30,000) | 25,735, buffers and ties aside, from the 1.2 RTL, and 960 spares; the layout keeps 1.1's cells | 25,775, buffers and ties aside; over the estimate because of the queue storage (plan, section 8) | 25,775 |
-| Partition outline | 52 % utilization; die 18,200 to 18,950 um2 | 53.0 % of the frozen core with the tree, hold repair and spares (`--final`); 18,573 um2, released outline | 52.4 % after the tree and hold repair; die 18,573 um2, released outline | 51.2 %; 18,573 um2 |
-| Top outline | die at most 193,500 um2; channels <= 10 um | released outline | 189,131 um2; channels 9.936 and 9.990 um, released outline | the same |
-| SLVT share | <= 35 % of cells | 1.4 % partition, 11.9 % top | 1.5 % partition, 12.1 % top | 0.7 %, 12.1 % |
-| Static IR drop, partition | 0.8 % at the peak workload | VDD_CL 0.743 %, VSS 0.718 % (estimate) | VDD_CL 0.743 %, VSS 0.718 % (estimate) | 0.743 %, 0.718 % |
-| Static IR drop, top | 1.6 % at the peak workload | VDD 0.998 %, VDD_CL 1.464 %, VSS 1.115 % (estimate) | VDD 0.963 %, VDD_CL 1.460 %, VSS 1.112 % (estimate) | 0.964 %, 1.463 %, 1.114 % |
-| Clock window | port registers within 30 ps of the mean | partition 15.7 ps, top 16.2 ps (SS); clock slew at most 49.7 ps (TT) | partition 15.4 ps, top 16.4 ps (SS); partition registers within 27.0 ps of the top's mean | 15.1 ps, 16.4 ps |
-| Routing | partition to M6, top to M7 | 0 router violations at both levels | 0 router violations at both levels | the same |
-| DRC and LVS | no class beyond a stock block's | pass at both levels | pass at both levels | pass |
-| Off state | no top output or flop unknown, invalidations acknowledged | 24 of 24 acknowledged, 12,021 flops known, the 92 spare flops included | 24 of 24 acknowledged, 11,929 flops known | 24 of 24, 11,929 flops |
-| Coverage | 90 % lines and branches | partition 100 % and 100 %, top 99.8 % and 99.7 % | partition 100 % and 100 %, top 99.8 % and 99.7 % | 100/100 %, 99.8/99.7 % |
-| Mutants | 85 % of 30, 70 % of 20 in control | partition 100 % and 90 %, top 90 % and 100 % | partition 100 % and 90 %, top 90 % and 100 % | 96.7/85 %, 90/90 % |
-| Top scan chains (1.2) | none longer than the longest partition chain, 1,884 flops | 41 chains; the top's eight `clk_core` chains of 1,483 and 1,484 flops, scan flush of all 41 | two of 5,935 and 5,936 | the same |
-| Spare cells (1.2) | every standard-cell site within 25 um (partition) or 50 um (top) of a cluster | partition 25 clusters, farthest site 19.3 um; top 46 clusters, 38.3 um; spare check | none | none |
-| Top hold at FF (1.2) | at least release 1.0's +3.5 ps; setup no lower than 1.1's +1.8 ps | hold +4.1 ps, setup +2.9 ps (func FF and SS) | hold +1.8 ps, setup +1.8 ps | hold +3.5 ps |
-| Power (TT, peak workload) | for IR at 1.25 x | partition 32.50 mW, top 277.7 mW (estimate) | partition 32.42 mW, top 276.9 mW (estimate) | 32.48 mW, 277.4 mW |
+| Target | Specification | Release 1.3 (open) | Release 1.2 | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|---|
+| clk_core, partition | 1.111 ns at SS, setup and hold slack >= 0 in both modes | as 1.2 (the 1.2 layouts) | setup +47.4 ps (func SS), hold +6.0 ps (func FF) | setup +50.9 ps (func SS), hold +6.3 ps (func FF) | setup +87.5 ps, hold +6.7 ps |
+| clk_core, top | 1.111 ns at SS, setup and hold slack >= 0 in both modes | as 1.2 (the 1.2 layouts) | setup +2.9 ps (func SS), hold +4.1 ps (func FF) | setup +1.8 ps (func SS), hold +1.8 ps (func FF) | setup +1.7 ps, hold +3.5 ps |
+| Flat timing across the hierarchy | slack >= 0, func and shift at SS and FF | as 1.2 (the 1.2 layouts) | setup +2.9 ps (func SS), hold +4.3 ps (func FF); worst path across a partition pin +49.3 ps setup at SS | setup +1.8 ps (func SS), hold +2.4 ps (func FF); worst path across a partition pin +48.7 ps setup at SS | setup +1.7 ps, hold +4.7 ps |
+| Store stream, one core | one load or store a cycle: >= 99 % of 32-bit stores to resident lines | as 1.2 (the 1.2 layouts) | 100.00 % | 100.00 % (`stream_store_accepts_pct`; credits after 3 cycles, L2 after 6) | 50.00 %, fails |
+| Full-mask store stream | >= 99 % | as 1.2 (the 1.2 layouts) | 100.00 % | 100.00 % | 100.00 % |
+| Scattered 32-bit stores | no lower than 1.0 | as 1.2 (the 1.2 layouts) | 50.00 % | 50.00 % | 50.00 % |
+| Stores at the interface's limits | 50 % (specification) | as 1.2 (the 1.2 layouts) | 50.00 % | 50.00 % (credits after 8 cycles, invalidations at the L2's rate) | 50.00 % |
+| Throughput | >= 99 % loads accepted per partition per cycle | as 1.2 (the 1.2 layouts) | 100.00 % | 100.00 %, invalidations at the L2's full rate | 100.00 % |
+| Request wait | <= `REQ_WAIT_MAX` = 220 cycles | as 1.2 (the 1.2 layouts) | 142 cycles | 142 cycles at the L2's rate and beyond it | 142 cycles |
+| Invalidation, pins to valid bits | <= 5 cycles | as 1.2 (the 1.2 layouts) | 2 | 2 (`inv_latency_max_cycles`) | 2 |
+| Peak workload | a fill or an invalidation on every return cycle | as 1.2 (the 1.2 layouts) | 99.97 % | 99.97 % of return cycles busy | 99.97 % |
+| Partition cells | 22,000 (limit 44,000) | as 1.2 (the 1.2 layouts) | 22,603 and 425 spares | 22,603, buffers and ties aside, at `SAB_DEPTH` 5 and 8 combining rows; 603 over the estimate (plan, section 8) | 21,593 at `SAB_DEPTH` 6 |
+| Top cells | 15,000 (limit 30,000) | as 1.2 (the 1.2 layouts) | 25,735, buffers and ties aside, from the 1.2 RTL, and 960 spares; the layout keeps 1.1's cells | 25,775, buffers and ties aside; over the estimate because of the queue storage (plan, section 8) | 25,775 |
+| Partition outline | 52 % utilization; die 18,200 to 18,950 um2 | as 1.2 (the 1.2 layouts) | 53.0 % of the frozen core with the tree, hold repair and spares (`--final`); 18,573 um2, released outline | 52.4 % after the tree and hold repair; die 18,573 um2, released outline | 51.2 %; 18,573 um2 |
+| Top outline | die at most 193,500 um2; channels <= 10 um | as 1.2 (the 1.2 layouts) | released outline | 189,131 um2; channels 9.936 and 9.990 um, released outline | the same |
+| SLVT share | <= 35 % of cells | as 1.2 (the 1.2 layouts) | 1.4 % partition, 11.9 % top | 1.5 % partition, 12.1 % top | 0.7 %, 12.1 % |
+| Static IR drop, partition | 0.8 % at the peak workload | as 1.2 (the 1.2 layouts) | VDD_CL 0.743 %, VSS 0.718 % (estimate) | VDD_CL 0.743 %, VSS 0.718 % (estimate) | 0.743 %, 0.718 % |
+| Static IR drop, top | 1.6 % at the peak workload | as 1.2 (the 1.2 layouts) | VDD 0.998 %, VDD_CL 1.464 %, VSS 1.115 % (estimate) | VDD 0.963 %, VDD_CL 1.460 %, VSS 1.112 % (estimate) | 0.964 %, 1.463 %, 1.114 % |
+| Clock window | port registers within 30 ps of the mean | as 1.2 (the 1.2 layouts) | partition 15.7 ps, top 16.2 ps (SS); clock slew at most 49.7 ps (TT) | partition 15.4 ps, top 16.4 ps (SS); partition registers within 27.0 ps of the top's mean | 15.1 ps, 16.4 ps |
+| Routing | partition to M6, top to M7 | as 1.2 (the 1.2 layouts) | 0 router violations at both levels | 0 router violations at both levels | the same |
+| DRC and LVS | no class beyond a stock block's | as 1.2 (the 1.2 layouts) | pass at both levels | pass at both levels | pass |
+| Off state | no top output or flop unknown, invalidations acknowledged | as 1.2 (the 1.2 layouts) | 24 of 24 acknowledged, 12,021 flops known, the 92 spare flops included | 24 of 24 acknowledged, 11,929 flops known | 24 of 24, 11,929 flops |
+| Coverage | 90 % lines and branches | as 1.2 (the 1.2 layouts) | partition 100 % and 100 %, top 99.8 % and 99.7 % | partition 100 % and 100 %, top 99.8 % and 99.7 % | 100/100 %, 99.8/99.7 % |
+| Mutants | 85 % of 30, 70 % of 20 in control | as 1.2 (the 1.2 layouts) | partition 100 % and 90 %, top 90 % and 100 % | partition 100 % and 90 %, top 90 % and 100 % | 96.7/85 %, 90/90 % |
+| Top scan chains (1.2) | none longer than the longest partition chain, 1,884 flops | as 1.2 (the 1.2 layouts) | 41 chains; the top's eight `clk_core` chains of 1,483 and 1,484 flops, scan flush of all 41 | two of 5,935 and 5,936 | the same |
+| Spare cells (1.2) | every standard-cell site within 25 um (partition) or 50 um (top) of a cluster | as 1.2 (the 1.2 layouts) | partition 25 clusters, farthest site 19.3 um; top 46 clusters, 38.3 um; spare check | none | none |
+| Top hold at FF (1.2) | at least release 1.0's +3.5 ps; setup no lower than 1.1's +1.8 ps | as 1.2 (the 1.2 layouts) | hold +4.1 ps, setup +2.9 ps (func FF and SS) | hold +1.8 ps, setup +1.8 ps | hold +3.5 ps |
+| Power (TT, peak workload) | for IR at 1.25 x | as 1.2 (the 1.2 layouts) | partition 32.50 mW, top 277.7 mW (estimate) | partition 32.42 mW, top 276.9 mW (estimate) | 32.48 mW, 277.4 mW |
+| Stuck-at test coverage, flat top wrapped (1.3) | >= 98 % of the collapsed list | **88.96 %, missed** (fault coverage 82.08 %; 9,034 patterns, 170.3 ms at 100 MHz; run ATPG 01) | none | none | none |
+| Stuck-at test coverage, partition alone (1.3) | >= 98 % | **94.11 %, missed** (fault coverage 86.91 %; 5,466 patterns, 103.1 ms; run ATPG 01) | none | none | none |
+| Stuck-at test coverage, flat top unwrapped (1.3) | reported | not read: the run ended but its figures were lost with the build folder | none | none | none |
+| Pattern checks (1.3) | every pattern simulated on the routed netlist; samples injected and proved | part and top sets simulated with no mismatch; partition STIL, fault sample (120 of 120) and proofs (40 of 40) pass; the top's STIL, fault sample and proofs and every unwrapped check not yet run (run ATPG 01) | none | none | none |
+| Capture timing (1.3) | slack >= 0, `capture1` and `capture0` at SS and FF | setup +506.4 ps (SS), hold +25.3 ps (SS) and +4.3 ps (FF) (commit 986848c) | none | none | none |
+| Added `make signoff` time (1.3) | about an hour over release 1.2's 70 minutes | not measured: no clean run has yet reached the 1.3 steps | none | none | none |
 
 ## Status
+
+Release 1.3, the stuck-at test of both levels, is open and not
+tagged ([doc/release.rst](doc/release.rst), section 1). Its ATPG, pattern
+checks, proofs and test views are in the repository, and `make signoff`
+builds them after release 1.2. Its misses and open points:
+
+- **Test coverage target missed**: the flat top (ports wrapped) has
+  88.96 % and the partition 94.11 % on the collapsed list, against the
+  specification's 98 % (run ATPG 01,
+  [runs/atpg_01_r13.rst](runs/atpg_01_r13.rst), which gives the
+  remaining faults by cause and a costed design fix). A test figure
+  that misses its target is listed here and in the release notes; a
+  sign-off item that misses would stay in `signoff/pending`.
+- The unwrapped set's figures and checks, the top's STIL,
+  fault-injection and proof checks and the `isolate` netlist check
+  have not run to a verdict.
+- No clean `make signoff` has yet reached the 1.3 steps, so the added
+  time is not measured and is likely over the target of about an hour
+  ([runs/signoff_04_clean.rst](runs/signoff_04_clean.rst)).
 
 Release 1.2 is the current release, tagged `v1.2`. In its clean run one
 `make signoff` built releases 1.0, 1.1 and 1.2 from an empty build
@@ -107,7 +132,7 @@ fails on purpose, at its `stream_store_accepts_pct` of 50.00: that
 figure is the reason for release 1.1.
 
 Open points, none of which fails a check (each is in
-[doc/release.rst](doc/release.rst), section 1.4):
+[doc/release.rst](doc/release.rst), section 2.4):
 
 - Margins at the top are thin: setup at func SS keeps 2.9 ps into the
   return bus's first flop, and hold at FF keeps 4.1 ps into `u_part6`
@@ -148,7 +173,10 @@ which holds everything that is specific to them.
 | `make r12-part`, `make r12-top` | the 1.2 stage of each level, in `build/r12` |
 | `make r12-checks` | on the 1.2 layouts: scan flush of all 41 chains, the chain table, reset X, off state, parity, flat timing, UPF, IR maps, the spare checks and spare lists, the floorplan, scan and SLVT targets |
 | `make r12-pictures` | the layout pictures of both 1.2 levels with their spares |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, IR maps, the off-state simulation and the spare lists of release 1.2 in `build/r12/handoff`, each read back; `make handoff-1.1` and `make handoff-1.0` for the earlier releases |
+| `make r13-patterns` | the three stuck-at pattern sets (`top`, `top_unwrapped`, `part`) of the 1.2 routed netlists, in `build/r13/atpg` |
+| `make r13-checks` | the ATPG's unit tests, the coverage reports, every pattern check, the bad inputs, the proofs and their planted claims |
+| `make r13-capture-timing` | flat timing of the capture cases `capture1` and `capture0` at SS and FF |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, UPF, IR maps, the off-state simulation and the spare lists of release 1.2 and the stuck-at test views (STIL of the three sets, coverage reports, test program notes) in `build/r12/handoff`, each read back; `make handoff-1.1` and `make handoff-1.0` for the earlier releases |
 | `make trial-part`, `make signoff-trial`, `make trial-bench` | the metal-only trial on the 1.2 partition (not released), its sign-off and its partition-level bench |
 | `make eco-part`, `make eco-top`, `make eco-checks` | the 1.1 ECO of each level in `build/eco`, and the project checks on it |
 
