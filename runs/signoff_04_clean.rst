@@ -104,3 +104,24 @@ d68a2f9 in an empty build folder, with the locked limits beside the
 checkout. It cannot reach the end of the release 1.3 steps in the time
 left to this record, so it gives no added time either. Section 5 gives
 how far it got.
+
+5 How far the second start got
+==============================
+
+Times from the start, by the files that each step wrote:
+
+=====  ==========  ===========================================================
+Step   Done at     Work
+=====  ==========  ===========================================================
+1      00:00:00    start, commit d68a2f9, empty build folder
+2      00:41:45    release 1.2 partition (``build/r12/dcu_part/8_final.v``)
+3      01:07:03    ``signoff run signoff/dcu_part_r12.toml --release``
+=====  ==========  ===========================================================
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu_part_r12: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+With the locked limits beside the checkout, ``lock`` ran and passed
+this time. The 1.2 top was being routed when this record was written;
+its sign-off and every release 1.3 step are still to run.
