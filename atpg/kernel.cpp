@@ -1200,7 +1200,8 @@ struct Options {
   int ram_conflicts = 3000;
   int ram_calls = 0;
   int ram_fills = 128;
-  string seeds, prior;
+  int lane_targets = 0; // targets per lane in a wave; 0 takes 256, or 64 in RAM sequences
+  string seeds, prior, copies;
 };
 
 struct Result {
@@ -1243,8 +1244,10 @@ int main(int argc, char **argv) {
     else if (a == "--ram-conflicts") opt.ram_conflicts = std::stoi(next());
     else if (a == "--ram-calls") opt.ram_calls = std::stoi(next());
     else if (a == "--ram-fills") opt.ram_fills = std::stoi(next());
+    else if (a == "--lane-targets") opt.lane_targets = std::stoi(next());
     else if (a == "--seeds") opt.seeds = next();
     else if (a == "--prior") opt.prior = next();
+    else if (a == "--copies") opt.copies = next();
     else fail("unknown option " + a);
   }
   if (opt.model.empty() || opt.out.empty()) fail("--model and --out are required");
@@ -1304,6 +1307,35 @@ int main(int argc, char **argv) {
       else if (kind == "A") results[i].cls = PRIOR, known_unsat[i] = std::stoi(what), carried++;
     }
     printf("kernel: %d classes carried over as untestable\n", carried);
+  }
+
+  // Copies of one partition cell in the top's eight partitions, and the
+  // inputs of the top that feed each copy alike: a solved cube's bits
+  // are repeated in the other copies where the cube leaves them free,
+  // so that one cube can show the same fault in every copy. Free bits
+  // are random otherwise, so the target's own detection does not change.
+  // Slots are the inputs, then the flops; only free inputs and scan
+  // flops take part.
+  const int input_slots = (int)base.inputs.size();
+  vector<vector<int>> twins(base.inputs.size() + base.flops.size());
+  if (!opt.copies.empty()) {
+    std::ifstream in(opt.copies);
+    if (!in) fail("cannot read " + opt.copies);
+    std::map<int, vector<int>> members;
+    for (size_t slot = 0; slot < twins.size(); slot++) {
+      int key;
+      if (!(in >> key)) fail("copies file is short");
+      bool open = slot < base.inputs.size() ? base.inputs[slot].role == "free" : base.flops[slot - input_slots].scan;
+      if (key >= 0 && open) members[key].push_back((int)slot);
+    }
+    int extra;
+    if (in >> extra) fail("copies file is long");
+    size_t paired = 0;
+    for (auto &item : members)
+      for (int slot : item.second)
+        for (int other : item.second)
+          if (other != slot) twins[slot].push_back(other), paired++;
+    printf("kernel: %zu copy pairs among %zu groups of inputs and flops\n", paired, members.size());
   }
 
   bool has_clock[2] = {false, false};
@@ -1457,7 +1489,7 @@ int main(int argc, char **argv) {
     // RAM sequences come in smaller waves, so that each wave's patterns
     // drop faults before the next, costlier, solves.
     const int lanes = 16, merge_conflicts = 50;
-    const int per_lane = config.frames3 ? 64 : 256;
+    const int per_lane = opt.lane_targets > 0 ? opt.lane_targets : config.frames3 ? 64 : 256;
     const int open_limit = config.frames3 ? 2 : 8;
     const int inputs = (int)base.inputs.size();
     const int slots = inputs + (int)base.flops.size();
@@ -1544,6 +1576,14 @@ int main(int argc, char **argv) {
             if (cube.spec[slot] < 0) continue;
             if (slot < inputs) p.pi[slot] = cube.spec[slot];
             else if (base.flops[slot - inputs].scan) p.state[slot - inputs] = cube.spec[slot];
+          }
+          for (int slot = 0; slot < slots; slot++) {
+            if (cube.spec[slot] < 0) continue;
+            for (int other : twins[slot]) {
+              if (cube.spec[other] >= 0) continue;
+              if (other < inputs) p.pi[other] = cube.spec[slot];
+              else p.state[other - inputs] = cube.spec[slot];
+            }
           }
           if (group_hint != 3 && has_test_mode) {
             for (size_t in = 0; in < base.inputs.size(); in++)

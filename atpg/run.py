@@ -49,8 +49,10 @@ def main():
     if arguments.seed_from:
         step([sys.executable, str(HERE / "seeds.py"), "--part", arguments.seed_from,
               "--design", str(work / "design.json"), "--set", arguments.set,
-              "--seeds", str(work / "seeds.txt"), "--prior", str(work / "prior.txt")])
-        options += ["--seeds", str(work / "seeds.txt"), "--prior", str(work / "prior.txt")]
+              "--seeds", str(work / "seeds.txt"), "--prior", str(work / "prior.txt"),
+              "--copies", str(work / "copies.txt")])
+        options += ["--seeds", str(work / "seeds.txt"), "--prior", str(work / "prior.txt"),
+                    "--copies", str(work / "copies.txt")]
     step([arguments.kernel, "--model", str(work / "model.txt"), "--out", str(work / "kernel.txt"),
           "--threads", str(arguments.threads), *options], work / "kernel.log")
     step([sys.executable, str(HERE / "report.py"), "--work", str(work), "--out", str(out),

@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--set", required=True)
     parser.add_argument("--seeds", required=True)
     parser.add_argument("--prior", required=True)
+    parser.add_argument("--copies", required=True, help="copy group of each input and scan cell, for the kernel")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
@@ -40,6 +41,8 @@ def main():
             continue
         match = re.fullmatch(r"u_part\d+/(.*)", top["scan_cells"][slot]["inst"])
         source.append(position.get(match.group(1), -1) if match else -1)
+
+    write_copies(design, arguments.copies)
 
     generator = random.Random(arguments.seed)
     count = 0
@@ -74,6 +77,37 @@ def main():
             count += 1
     print(f"atpg: {count} seed patterns from {part_dir}")
     carry_claims(part_dir / "faults.txt", design, arguments.prior)
+
+
+# Names of the eight copies of one piece of logic, with the copy's
+# number taken out: the partitions' cells and the per-core input pins.
+COPY_NAMES = [re.compile(r"^u_part\d+/"), re.compile(r"^core\d+_")]
+
+
+def copy_key(name):
+    for pattern in COPY_NAMES:
+        if pattern.search(name):
+            return pattern.sub(lambda match: re.sub(r"\d+", "*", match.group(0)), name, count=1)
+    return None
+
+
+def write_copies(design, path):
+    """Write a copy group, or -1, for each input and then each flop of the
+    top: the kernel repeats a cube's bits in the rest of a group."""
+    top = design["header"]
+    group = {}
+
+    def number(name):
+        key = copy_key(name) if name is not None else None
+        return group.setdefault(key, len(group)) if key else -1
+
+    with open(path, "w") as out:
+        for bit in top["inputs"]:
+            out.write(f"{number(bit)}\n")
+        for slot in design["cell_order"]:
+            out.write(f"{number(top['scan_cells'][slot]['inst'] if slot >= 0 else None)}\n")
+    print(f"atpg: {len(group)} copy groups of inputs and scan cells")
+    return group
 
 
 # A fault untestable in the partition is untestable in each copy. An ND
