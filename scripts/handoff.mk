@@ -420,7 +420,7 @@ handoff-readback: $(HANDOFF_SEQ_LIBS)
 	    python3 scripts/stil.py check $(HANDOFF_READ)/test/$(set).stil $(HANDOFF_PATTERNS)/$(set)/patterns.jsonl \
 	        --check handoff-stil-$(set) || status=1; \
 	    python3 scripts/test_program.py coverage --set $(HANDOFF_PATTERNS)/$(set) \
-	        --out $(HANDOFF_CHECKS)/coverage_$(set).rst > /dev/null && \
+	        --units $(HANDOFF_REPORTS)/units_$(set).json --out $(HANDOFF_CHECKS)/coverage_$(set).rst > /dev/null && \
 	    { cmp $(HANDOFF_CHECKS)/coverage_$(set).rst $(HANDOFF_READ)/test/coverage_$(set).rst || \
 	      { echo "readback coverage_$(set).rst: FAIL, differs from $(HANDOFF_PATTERNS)/$(set)"; status=1; }; } || status=1;) \
 	    python3 scripts/test_program.py check $(HANDOFF_TEST_SETS:%=--set $(HANDOFF_PATTERNS)/%) \

@@ -23,11 +23,21 @@ r13-patterns: atpg-part atpg-top atpg-top-unwrapped
 R13_REPORTS := $(R13_DIR)/reports
 R13_SETS    := top top_unwrapped part
 
+# The netlists and top module of each set
+R13_NETLISTS_top           := $(ATPG_TOP_NETLIST) $(ATPG_PART_NETLIST)
+R13_NETLISTS_top_unwrapped := $(ATPG_TOP_NETLIST) $(ATPG_PART_NETLIST)
+R13_NETLISTS_part          := $(ATPG_PART_NETLIST)
+R13_MODULE_top             := dcu_top
+R13_MODULE_top_unwrapped   := dcu_top
+R13_MODULE_part            := dcu_part
+
 r13-reports: r13-patterns
 	@mkdir -p $(R13_REPORTS)
-	for set in $(R13_SETS); do \
-	    python3 scripts/test_program.py coverage --set $(ATPG_DIR)/$$set --out $(R13_REPORTS)/coverage_$$set.rst || exit 1; \
-	done
+	$(foreach set,$(R13_SETS),\
+	python3 scripts/fault_units.py --faults $(ATPG_DIR)/$(set)/faults.txt --top $(R13_MODULE_$(set)) \
+	    --netlist $(R13_NETLISTS_$(set)) --liberty $(ATPG_LIBS) --out $(R13_REPORTS)/units_$(set).json && \
+	python3 scripts/test_program.py coverage --set $(ATPG_DIR)/$(set) --units $(R13_REPORTS)/units_$(set).json \
+	    --out $(R13_REPORTS)/coverage_$(set).rst && ) true
 	python3 scripts/test_program.py notes $(R13_SETS:%=--set $(ATPG_DIR)/%) --out $(R13_REPORTS)/test_program.rst
 
 # ----------------------------------------------------------------------

@@ -74,7 +74,7 @@ def read_set(folder):
 # Coverage report
 # ======================================================================
 
-def coverage_lines(report, header, groups):
+def coverage_lines(report, header, groups, units=None):
     name = report["set"]
     lines = [f"Stuck-at coverage, set {name}", "=" * len(f"Stuck-at coverage, set {name}"), ""]
     lines.append(f"Set {name} is the {SETS.get(name, name)}. Netlists and their MD5 sums:")
@@ -122,6 +122,41 @@ def coverage_lines(report, header, groups):
             rows.append((f"``{macro['inst']}``", macro["cell"], number(macro["faults_collapsed"]),
                          f"{macro['test_coverage_black_box']:.1f}", f"{macro['test_coverage_ram']:.1f}"))
         lines += table(("Macro", "Cell", "Faults", "Black box (%)", "RAM (%)"), rows)
+    if "remaining_collapsed" not in report:
+        fail(f"report of set {name} has no 'remaining_collapsed'")
+    if units is None:
+        fail(f"set {name}: no unit listing of its faults left")
+    au_nd = sum(count for cls, count in report["causes_collapsed"].items() if cls.split()[0] in ("AU", "ND"))
+    if units.get("collapsed_au_nd") != au_nd:
+        fail(f"set {name}: the unit listing holds {units.get('collapsed_au_nd')} AU and ND faults, "
+             f"the report {au_nd}")
+    causes = sorted({cause for counts in units["units"].values() for cause in counts})
+    lines.append("")
+    lines.append("The collapsed faults left AU or ND are listed below by the unit behind them and by cause. "
+                 "A named cell belongs to the unit that starts its name, an unnamed gate or buffer to the unit "
+                 "of most of the cells it drives, and one that drives only output ports to ``ports``. "
+                 "``u_part*`` stands for all eight partitions in the top sets.")
+    lines.append("")
+    rows = []
+    for unit, counts in sorted(units["units"].items(), key=lambda entry: (-sum(entry[1].values()), entry[0])):
+        rows.append((f"``{unit}``", *(number(counts.get(cause, 0)) for cause in causes),
+                     number(sum(counts.values()))))
+    rows.append(("all", *(number(sum(counts.get(cause, 0) for counts in units["units"].values()))
+                          for cause in causes), number(au_nd)))
+    lines += table(("Unit", *causes, "All"), rows)
+    shadows = {}
+    for item in report["remaining_collapsed"]:
+        shadows.setdefault(item["sram"], {})
+        shadows[item["sram"]][item["class"]] = shadows[item["sram"]].get(item["class"], 0) + item["faults"]
+    causes = sorted({cause for counts in shadows.values() for cause in counts})
+    lines.append("")
+    lines.append("The same faults by the SRAM whose shadow holds them (``-`` outside every shadow):")
+    lines.append("")
+    rows = []
+    for sram, counts in sorted(shadows.items(), key=lambda entry: (entry[0] == "-", entry[0])):
+        rows.append((f"``{sram}``" if sram != "-" else "-", *(number(counts.get(cause, 0)) for cause in causes),
+                     number(sum(counts.values()))))
+    lines += table(("SRAM shadow", *causes, "All"), rows)
     return lines
 
 
@@ -197,6 +232,7 @@ def main():
     parser = argparse.ArgumentParser(description="Test program notes and coverage reports")
     parser.add_argument("command", choices=("notes", "coverage", "check"))
     parser.add_argument("--set", action="append", default=[], metavar="DIR", help="an ATPG output folder")
+    parser.add_argument("--units", help="coverage: the faults left by unit, from scripts/fault_units.py")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     if not args.set:
@@ -210,7 +246,9 @@ def main():
     if args.command == "coverage":
         if len(sets) != 1:
             fail("coverage takes one --set")
-        lines = coverage_lines(*next(iter(sets.values())))
+        if not args.units or not Path(args.units).is_file():
+            fail(f"coverage needs --units, the faults left by unit ({args.units} is missing)")
+        lines = coverage_lines(*next(iter(sets.values())), units=json.loads(Path(args.units).read_text()))
     elif args.command == "notes":
         lines = notes_lines(sets)
     else:
