@@ -65,10 +65,14 @@ r13-checks: r13-patterns
 	$(MAKE) proofs || status=1; \
 	$(MAKE) proofs-cases || status=1; \
 	for set in $(PROOF_SETS); do \
-	    if $(MAKE) proofs-$$set PROOF_CASE=$(call R13_WRONG_CLAIM,$$set); then \
-	        echo "r13-checks: proofs-$$set passed the planted claim $(call R13_WRONG_CLAIM,$$set)"; status=1; \
+	    claim=$(call R13_WRONG_CLAIM,$$set); results=$(PROOF_DIR)/$${set}_case/results.txt; \
+	    rm -f $$results; \
+	    if $(MAKE) proofs-$$set PROOF_CASE=$$claim; then \
+	        echo "r13-checks: proofs-$$set passed the planted claim $$claim"; status=1; \
+	    elif [ -f $$results ] && grep -F " $$(cut -d' ' -f1,2 $$claim) " $$results | grep -qE '^[0-9]+  SAT '; then \
+	        echo "r13-checks: proofs-$$set failed on the planted claim, which the solver disproved, as it must"; \
 	    else \
-	        echo "r13-checks: proofs-$$set failed on the planted claim, as it must"; \
+	        echo "r13-checks: proofs-$$set failed, but the planted claim $$claim was not disproved"; status=1; \
 	    fi; \
 	done; \
 	exit $$status
