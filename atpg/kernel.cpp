@@ -1696,12 +1696,18 @@ int main(int argc, char **argv) {
   if (opt.ram == "on" && !base.macros.empty()) {
     TestModel ram = ram_model(base);
     Config rc = make_config(base, ram, LEVELS, true);
-    // Only the black box and the unknown spare flops can hide a fault that a sequence shows.
+    // Only the black box and the unknown spare flops can hide a fault that
+    // a sequence shows. Those faults come first and the aborted ones after
+    // them, so that the cap on solver calls is spent on the SRAM shadows
+    // and not on logic that one pulse already failed to solve; in the top
+    // the top's own cells lead the fault list.
     vector<int> list;
-    for (int i = 0; i < count; i++) {
-      bool hidden = results[i].cls == AU && (results[i].cause == CONSTRAINTS[2] || results[i].cause == CONSTRAINTS[3]);
-      if (hidden || (results[i].cls == ND && results[i].cause == "aborted")) list.push_back(i);
-    }
+    for (int pass = 0; pass < 2; pass++)
+      for (int i = 0; i < count; i++) {
+        bool hidden = results[i].cls == AU && (results[i].cause == CONSTRAINTS[2] || results[i].cause == CONSTRAINTS[3]);
+        bool aborted_one = results[i].cls == ND && results[i].cause == "aborted";
+        if (pass == 0 ? hidden : aborted_one) list.push_back(i);
+      }
     printf("kernel: RAM model of %d nodes, %zu targets\n", ram.g.size(), list.size());
     fflush(stdout);
     vector<Result> before(results.begin(), results.end());

@@ -50,7 +50,7 @@ def main():
         step([sys.executable, str(HERE / "seeds.py"), "--part", arguments.seed_from,
               "--design", str(work / "design.json"), "--set", arguments.set,
               "--seeds", str(work / "seeds.txt"), "--prior", str(work / "prior.txt"),
-              "--copies", str(work / "copies.txt")])
+              "--copies", str(work / "copies.txt"), "--netlist", *arguments.netlist])
         options += ["--seeds", str(work / "seeds.txt"), "--prior", str(work / "prior.txt"),
                     "--copies", str(work / "copies.txt")]
     step([arguments.kernel, "--model", str(work / "model.txt"), "--out", str(work / "kernel.txt"),

@@ -12,7 +12,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from frontend import input_role  # noqa: E402
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scripts"))
+
+from frontend import clean, input_role  # noqa: E402
+from gate_netlist import BUFFER, INVERTER, SEQUENTIAL, parse_netlist  # noqa: E402
 
 
 def main():
@@ -23,6 +26,7 @@ def main():
     parser.add_argument("--seeds", required=True)
     parser.add_argument("--prior", required=True)
     parser.add_argument("--copies", required=True, help="copy group of each input and scan cell, for the kernel")
+    parser.add_argument("--netlist", nargs="+", required=True, help="netlists of the top")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
@@ -43,6 +47,8 @@ def main():
         source.append(position.get(match.group(1), -1) if match else -1)
 
     write_copies(design, arguments.copies)
+    driven = partition_drivers(arguments.netlist, design, part["inputs"])
+    top_inputs = {bit: number for number, bit in enumerate(top["inputs"])}
 
     generator = random.Random(arguments.seed)
     count = 0
@@ -73,10 +79,75 @@ def main():
                     states.append(str(generator.getrandbits(1)))
                 else:
                     states.append(load[item])
+            # A partition input driven from a top input or a top scan flop
+            # through buffers and inverters takes the partition pattern's value
+            for part_bit, kind, number, invert in driven:
+                value = pattern["pi"][part_bit]
+                if value not in "01":
+                    continue
+                value = str(int(value) ^ invert)
+                if kind == "input":
+                    if input_role(top["inputs"][number], arguments.set) == "free":
+                        pi[number] = value
+                elif source[number] == -1:
+                    states[number] = value
             out.write(f"{pattern['group']} {pattern['clock']} {''.join(pi)} {''.join(states)}\n")
             count += 1
     print(f"atpg: {count} seed patterns from {part_dir}")
     carry_claims(part_dir / "faults.txt", design, arguments.prior)
+
+
+def partition_drivers(netlists, design, part_inputs):
+    """Each partition input of each copy that a top input or a top scan flop
+    drives through buffers and inverters alone, as (partition input,
+    "input" or "flop", top input or flop number, inversion)."""
+    modules = {}
+    for path in netlists:
+        modules.update(parse_netlist(path))
+    header = design["header"]
+    top = modules.get(header["top"])
+    if top is None:
+        sys.exit(f"atpg: no module {header['top']} in {' '.join(netlists)}")
+    inputs = {bit: number for number, bit in enumerate(header["inputs"])}
+    flop_of = {}
+    for flop, slot in enumerate(design["cell_order"]):
+        if slot >= 0:
+            flop_of[header["scan_cells"][slot]["inst"]] = flop
+    part_bit = {bit: number for number, bit in enumerate(part_inputs)}
+
+    # Driver of each net of the top module: a buffer or an inverter with
+    # its input net, or a flop
+    through, flop_net = {}, {}
+    for name, (cell, pins) in top.instances.items():
+        if BUFFER.match(cell) or INVERTER.match(cell):
+            if len(pins.get("A", [])) == 1 and len(pins.get("Y", [])) == 1:
+                through[pins["Y"][0]] = (pins["A"][0], 1 if INVERTER.match(cell) else 0)
+        elif SEQUENTIAL.match(cell) and clean(name) in flop_of:
+            for net in pins.get("QN", []):
+                flop_net[net] = flop_of[clean(name)]
+    driven = []
+    for name, (cell, pins) in sorted(top.instances.items()):
+        if not re.fullmatch(r"u_part\d+", clean(name)):
+            continue
+        inner = modules.get(cell)
+        if inner is None:
+            sys.exit(f"atpg: no module {cell} for {name}")
+        for pin, bits in pins.items():
+            for formal, net in zip(inner.bits(pin), bits):
+                if formal not in part_bit:
+                    continue
+                invert, steps = 0, 0
+                while net in through and steps < 64:
+                    net, flip = through[net]
+                    invert ^= flip
+                    steps += 1
+                if net in inputs:
+                    driven.append((part_bit[formal], "input", inputs[net], invert))
+                elif net in flop_net:
+                    driven.append((part_bit[formal], "flop", flop_net[net], invert))
+    kinds = {kind: sum(1 for item in driven if item[1] == kind) for kind in ("input", "flop")}
+    print(f"atpg: partition inputs driven from top inputs {kinds['input']}, from top scan flops {kinds['flop']}")
+    return driven
 
 
 # Names of the eight copies of one piece of logic, with the copy's

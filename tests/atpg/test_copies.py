@@ -12,7 +12,7 @@ import pytest
 from test_classes import ROOT, CASES, environment
 
 sys.path.insert(0, str(ROOT / "atpg"))
-from seeds import write_copies  # noqa: E402
+from seeds import partition_drivers, write_copies  # noqa: E402
 
 NETLIST = CASES / "copies.v"
 WIDE = ("u_part0/u_wide/Y", "u_part1/u_wide/Y")
@@ -112,3 +112,20 @@ def test_copies_file_must_match(with_copies, change):
     result = kernel(model, ["--copies", str(bad)], check=False)
     assert result.returncode != 0
     assert "copies file is " + change in result.stderr
+
+
+# The partition inputs that a top input drives through buffers and
+# inverters alone: both en pins (one through an inverter pair) and the
+# first copy's si; the second copy's si comes from the first copy.
+def test_partition_drivers(with_copies):
+    _, _, model = with_copies
+    design = json.loads((model / "design.json").read_text())
+    inputs = design["header"]["inputs"]
+    part_inputs = ["clk_core", "scan_en", "en", "si"]
+    driven = partition_drivers([str(NETLIST)], design, part_inputs)
+    named = sorted((part_inputs[bit], kind, inputs[number], invert) for bit, kind, number, invert in driven)
+    assert named == sorted([
+        ("clk_core", "input", "clk_core", 0), ("clk_core", "input", "clk_core", 0),
+        ("scan_en", "input", "scan_en", 0), ("scan_en", "input", "scan_en", 0),
+        ("en", "input", "core0_en", 0), ("en", "input", "core1_en", 0),
+        ("si", "input", "scan_in[0]", 0)])

@@ -66,7 +66,13 @@ module unit_top (clk_core, scan_en, core0_en, core1_en, scan_in, scan_out);
  output [0:0] scan_out;
 
  wire link;
+ wire en1_n;
+ wire en1;
+
+ // core1_en reaches its copy through an inverter pair
+ INVx1_ASAP7_75t_R u_en1_n (.A(core1_en), .Y(en1_n));
+ INVx1_ASAP7_75t_R u_en1 (.A(en1_n), .Y(en1));
 
  copy_cell u_part0 (.clk_core(clk_core), .scan_en(scan_en), .en(core0_en), .si(scan_in[0]), .so(link));
- copy_cell u_part1 (.clk_core(clk_core), .scan_en(scan_en), .en(core1_en), .si(link), .so(scan_out[0]));
+ copy_cell u_part1 (.clk_core(clk_core), .scan_en(scan_en), .en(en1), .si(link), .so(scan_out[0]));
 endmodule
