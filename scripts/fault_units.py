@@ -8,7 +8,9 @@
 # repair add hold, rebuffer and input cells. A named cell belongs to the
 # unit that starts its name. An unnamed cell belongs to the unit that
 # most of the cells it drives belong to, taken through any chain of
-# unnamed cells; one that drives only output ports is put to "ports".
+# unnamed cells; one that drives only output ports is put to "ports",
+# and one that drives nothing to "unloaded". The spare cells of release
+# 1.2 (spare_...) are put to "spares".
 # Partition cells of the top are counted under u_part* for all eight.
 
 import argparse
@@ -40,6 +42,8 @@ def name_unit(path):
     match = re.match(r"(u_part)\d+/(.*)", path)
     if match:
         prefix, path = match.group(1) + "*/", match.group(2)
+    if clean(path).startswith("spare_"):
+        return prefix + "spares"
     parts = clean(path).split(".")
     if len(parts) < 2 or not re.match(r"[ug]_", parts[0]):
         return None
@@ -49,7 +53,7 @@ def name_unit(path):
     return prefix + unit
 
 
-def instance_units(flat, cells):
+def instance_units(flat, cells, port_nets):
     count = len(flat.instances)
     named = [name_unit(path) for path, _, _ in flat.instances]
     sinks = {}
@@ -94,8 +98,10 @@ def instance_units(flat, cells):
             tally = votes.pop(node)
             if tally:
                 unit[node] = sorted(tally.items(), key=lambda item: (-item[1], item[0]))[0][0]
-            else:
+            elif any(net in port_nets for net in outputs[node]):
                 unit[node] = "ports"
+            else:
+                unit[node] = "unloaded"
             state[node] = 2
             if stack:
                 parent = stack[-1][0]
@@ -117,14 +123,15 @@ def main():
         modules.update(parse_netlist(path))
     if arguments.top not in modules:
         fail(f"no module {arguments.top} in the netlists")
-    flat, _, _ = flatten(modules, arguments.top)
+    flat, top, ports = flatten(modules, arguments.top)
+    port_nets = {net for bit, net in ports.items() if top.directions.get(bit.split("[")[0]) == "output"}
     flat.instances = [item for item in flat.instances if not PHYSICAL.match(item[1])]
     used = {cell for _, cell, _ in flat.instances}
     cells = liberty.read_liberty(arguments.liberty, used)
     missing = sorted(used - set(cells))
     if missing:
         fail(f"no Liberty cell for {', '.join(missing[:5])}")
-    units = instance_units(flat, cells)
+    units = instance_units(flat, cells, port_nets)
 
     table = {}
     counted = 0

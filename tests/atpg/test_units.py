@@ -13,6 +13,8 @@ EXPECTED = {
     "u_a": {"AU scan_en_held_0": 1, "ND aborted": 1},
     "u_b": {"AU scan_en_held_0": 1, "ND sram_sequence": 1},
     "ports": {"AU scan_en_held_0": 1, "ND aborted": 1},
+    "unloaded": {"ND aborted": 1},
+    "spares": {"AU non-scan_flop": 1},
 }
 
 
@@ -31,7 +33,7 @@ def test_units():
     assert result.returncode == 0, result.stderr
     report = json.loads(out.read_text())
     assert report["units"] == EXPECTED
-    assert report["collapsed_au_nd"] == 6
+    assert report["collapsed_au_nd"] == 8
 
 
 def test_site_off_the_netlist_fails():

@@ -4,7 +4,8 @@
 
 // _1_ and _2_ drive only unit u_a's flop, through each other, so both
 // belong to u_a; _3_ drives two flops of u_b and one of u_a, so it
-// belongs to u_b; _4_ drives only the output port.
+// belongs to u_b; _4_ drives only the output port, _5_ drives nothing,
+// and spare_c0_INVx1_0 is a spare cell.
 module unit_top (clk_core, scan_en, a, b, scan_in, scan_out, y);
  input clk_core;
  input scan_en;
@@ -21,6 +22,8 @@ module unit_top (clk_core, scan_en, a, b, scan_in, scan_out, y);
  wire qa1;
  wire qb0;
  wire qb1;
+ wire n5;
+ wire n6;
 
  AND2x2_ASAP7_75t_R _1_ (.A(a), .B(b), .Y(n1));
  INVx1_ASAP7_75t_R _2_ (.A(n1), .Y(n2));
@@ -30,5 +33,7 @@ module unit_top (clk_core, scan_en, a, b, scan_in, scan_out, y);
  SDFHx1_ASAP7_75t_R \u_b.q0_reg (.CLK(clk_core), .D(n3), .SE(scan_en), .SI(qa1), .QN(qb0));
  SDFHx1_ASAP7_75t_R \u_b.q1_reg (.CLK(clk_core), .D(n3), .SE(scan_en), .SI(qb0), .QN(qb1));
  INVx1_ASAP7_75t_R _4_ (.A(qb0), .Y(y));
+ INVx1_ASAP7_75t_R _5_ (.A(qa1), .Y(n5));
+ INVx1_ASAP7_75t_R spare_c0_INVx1_0 (.A(qb1), .Y(n6));
  BUFx2_ASAP7_75t_R \u_b.so (.A(qb1), .Y(scan_out[0]));
 endmodule
