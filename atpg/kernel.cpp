@@ -1676,6 +1676,13 @@ int main(int argc, char **argv) {
         results[i].cls = UT;
         results[i].cause = blocked[k] ? "blocked" : "redundant";
         ut++;
+      } else if (verdict[k] >= 1 && string(CONSTRAINTS[verdict[k] - 1]) == "input unknown") {
+        // The model takes an unknown input as a third value, which cannot
+        // see an input that reaches a gate by two paths and cancels. A fault
+        // that only this step makes UNSAT may still be detected for every
+        // value of the inputs, so it is left open, not claimed untestable.
+        results[i].cls = ND;
+        results[i].cause = "input unknown";
       } else if (verdict[k] >= 1) {
         results[i].cls = AU;
         results[i].cause = CONSTRAINTS[verdict[k] - 1];

@@ -44,8 +44,8 @@ r13-reports: r13-patterns
 # Checks
 # ----------------------------------------------------------------------
 
-# A planted wrong claim of each set must fail its proofs
-R13_WRONG_CLAIM = tests/cases/proofs/$(1)_wrong_claim.txt
+# A planted wrong claim of each set, tests/cases/proofs/<set>_wrong_claim.txt,
+# must fail its proofs, and the solver must disprove it
 
 # Flat timing of the capture cases on the 1.2 sign-off runs' parasitics
 # and constraints
@@ -65,7 +65,8 @@ r13-checks: r13-patterns
 	$(MAKE) proofs || status=1; \
 	$(MAKE) proofs-cases || status=1; \
 	for set in $(PROOF_SETS); do \
-	    claim=$(call R13_WRONG_CLAIM,$$set); results=$(PROOF_DIR)/$${set}_case/results.txt; \
+	    claim=tests/cases/proofs/$${set}_wrong_claim.txt; results=$(PROOF_DIR)/$${set}_case/results.txt; \
+	    [ -f $$claim ] || { echo "r13-checks: no planted claim $$claim"; status=1; continue; }; \
 	    rm -f $$results; \
 	    if $(MAKE) proofs-$$set PROOF_CASE=$$claim; then \
 	        echo "r13-checks: proofs-$$set passed the planted claim $$claim"; status=1; \

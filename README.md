@@ -89,9 +89,9 @@ typical-only SRAM views and are estimates.
 | Spare cells (1.2) | every standard-cell site within 25 um (partition) or 50 um (top) of a cluster | as 1.2 (the 1.2 layouts) | partition 25 clusters, farthest site 19.3 um; top 46 clusters, 38.3 um; spare check | none | none |
 | Top hold at FF (1.2) | at least release 1.0's +3.5 ps; setup no lower than 1.1's +1.8 ps | as 1.2 (the 1.2 layouts) | hold +4.1 ps, setup +2.9 ps (func FF and SS) | hold +1.8 ps, setup +1.8 ps | hold +3.5 ps |
 | Power (TT, peak workload) | for IR at 1.25 x | as 1.2 (the 1.2 layouts) | partition 32.50 mW, top 277.7 mW (estimate) | partition 32.42 mW, top 276.9 mW (estimate) | 32.48 mW, 277.4 mW |
-| Stuck-at test coverage, flat top wrapped (1.3) | >= 98 % of the collapsed list | **88.96 %, missed** (fault coverage 82.08 %; 9,034 patterns, 170.3 ms at 100 MHz; run ATPG 01) | none | none | none |
-| Stuck-at test coverage, partition alone (1.3) | >= 98 % | **94.11 %, missed** (fault coverage 86.91 %; 5,466 patterns, 103.1 ms; run ATPG 01) | none | none | none |
-| Stuck-at test coverage, flat top unwrapped (1.3) | reported | not read: the run ended but its figures were lost with the build folder | none | none | none |
+| Stuck-at test coverage, flat top wrapped (1.3) | >= 98 % of the collapsed list | **94.46 %, missed** (full list 95.51 %; fault coverage 87.15 %; 7,296 patterns, 137.6 ms at 100 MHz; run ATPG 02 in clean run 05) | none | none | none |
+| Stuck-at test coverage, partition alone (1.3) | >= 98 % | **94.79 %, missed** (full list 95.52 %; fault coverage 87.54 %; 5,570 patterns, 105.0 ms; run ATPG 02) | none | none | none |
+| Stuck-at test coverage, flat top unwrapped (1.3) | reported | 84.68 % (full list 85.02 %; fault coverage 78.12 %; 5,496 patterns, 103.6 ms; run ATPG 02) | none | none | none |
 | Pattern checks (1.3) | every pattern simulated on the routed netlist; samples injected and proved | part and top sets simulated with no mismatch; partition STIL, fault sample (120 of 120) and proofs (40 of 40) pass; the top's STIL, fault sample and proofs and every unwrapped check not yet run (run ATPG 01) | none | none | none |
 | Capture timing (1.3) | slack >= 0, `capture1` and `capture0` at SS and FF | setup +506.4 ps (SS), hold +25.3 ps (SS) and +4.3 ps (FF) (commit 986848c) | none | none | none |
 | Added `make signoff` time (1.3) | about an hour over release 1.2's 70 minutes | not measured: no clean run has yet reached the 1.3 steps | none | none | none |
