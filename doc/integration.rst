@@ -796,17 +796,17 @@ pattern.
 =================  ===========  ===========  ==============  =====================================
 Set                Patterns     Test time    Test coverage   Port assumption
 =================  ===========  ===========  ==============  =====================================
-``top``            9,034        170.3 ms     88.96 %         wrapped: every functional input
+``top``            7,296        137.6 ms     94.46 %         wrapped: every functional input
                                                              driven, every output strobed
-``top_unwrapped``  not final    not final    not final       every functional input unknown, no
+``top_unwrapped``  5,496        103.6 ms     84.68 %         every functional input unknown, no
                                                              output strobed
-``part``           5,466        103.1 ms     94.11 %         the partition alone, its own ports
+``part``           5,570        105.0 ms     94.79 %         the partition alone, its own ports
 =================  ===========  ===========  ==============  =====================================
 
-The figures are those of run ATPG 01 (``runs/atpg_01_r13.rst``), made
-with the ATPG of commit a85ed8b. Both targets of 98 % are missed.
-The unwrapped set's figures were not read in that run. The handed-off
-files carry the figures of the build that writes them.
+The figures are those of run ATPG 02 (``runs/atpg_02_r13.rst``), made
+in clean run 05 with the ATPG of commit 4710a11 and again at commit
+13bfa6a. Both targets of 98 % are missed. The handed-off files carry
+the figures of the build that writes them.
 
 The fault classes and coverage figures are defined in Clamper-DCU
 specification, section 11.1. Test coverage counts the collapsed fault

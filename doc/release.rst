@@ -37,43 +37,58 @@ and sign-off are those of release 1.2. New in the repository:
 1.2 Figures
 -----------
 
-Run ATPG 01 (``runs/atpg_01_r13.rst``, ATPG of commit a85ed8b) gave
-the figures below. **Both 98 % targets are missed**: the flat top's
-test coverage is 88.96 % and the partition's 94.11 %, on the collapsed
-list. The record lists the remaining faults by cause and a costed
-design fix for a later release.
+The sets of the release are those of run ATPG 02
+(``runs/atpg_02_r13.rst``), made in clean run 05
+(``runs/signoff_05_clean.rst``) and made again at commit 13bfa6a, which
+changed only the class of some unwrapped faults (section 4 of that
+record). **Both 98 % targets are missed**: the flat top's test coverage
+is 94.46 % and the partition's 94.79 %, on the collapsed list. The
+record lists the faults left by unit and by cause, with the costed
+design fix of run ATPG 01 for a later release.
 
 ==================  ==============  ==============  ==========  ==========
 Set                 Test coverage   Fault coverage  Patterns    Test time
 ==================  ==============  ==============  ==========  ==========
-``top``             88.96 %         82.08 %         9,034       170.3 ms
-``part``            94.11 %         86.91 %         5,466       103.1 ms
-``top_unwrapped``   not read        not read        not read    not read
+``top``             94.46 %         87.15 %         7,296       137.6 ms
+``part``            94.79 %         87.54 %         5,570       105.0 ms
+``top_unwrapped``   84.68 %         78.12 %         5,496       103.6 ms
 ==================  ==============  ==============  ==========  ==========
 
-The capture cases of flat timing passed at SS and FF on the 1.2
-layouts: setup +506.4 ps (SS), hold +25.3 ps (SS) and +4.3 ps (FF).
+Against run ATPG 01 the flat top gains 5.50 points with 1,738 fewer
+patterns: its patterns now repeat their care bits in all eight
+partitions, its seeds drive the partition inputs from the top's inputs
+and flops, and its RAM sequences target the SRAM shadows before the
+aborted faults.
+
+The capture cases of flat timing pass at SS and FF on the 1.2 layouts:
+setup +506.4 ps (SS), hold +25.3 ps (SS) and +4.3 ps (FF). Every pattern
+of the three sets passes gate-level simulation on the routed netlists
+with no mismatch, and the STIL, serial, fault-injection and proof
+checks and their bad inputs give the verdicts of clean run 05,
+section 4.
 
 1.3 Open items
 --------------
 
-Release 1.3 is not done, and v1.3 is not tagged.
-
-* The 98 % test coverage targets of the flat top and of the partition
-  are missed (figures above).
-* The unwrapped set's figures, its simulation with random functional
-  inputs (design review R22), the top's STIL, fault-injection and
-  proof checks, the proofs of the unwrapped set and the netlist with
-  one ``isolate`` held at 0 (design review R20) have not run to a
-  verdict.
-* No clean ``make signoff`` has yet run through release 1.3, so its
-  added time over release 1.2's 70 minutes (design review R21) is not
-  measured. From the separate runs of ATPG 01 alone, pattern
-  generation takes about 24 minutes for the partition, 50 for the top
-  and 41 for the unwrapped top at 6 threads, and the target of about an
-  hour is likely missed.
-* In the top set, the partitions other than ``u_part0`` reach far less
-  of the SRAM shadow than the partition set does.
+* **The 98 % test coverage targets of the flat top and of the
+  partition are missed** (figures above). A test figure that misses its
+  target is listed here and in the README; it is not a sign-off item,
+  and ``signoff/pending`` stays empty.
+* **The added ``make signoff`` time of design review R21 is missed**:
+  the release 1.3 steps took 1 hour 27 minutes in clean run 05,
+  against about an hour. The two top sets wait for the partition set,
+  whose patterns seed them.
+* **v1.3 is not tagged.** Clean run 05 ended failed in two 1.3
+  checks, both fixed in commit 13bfa6a and run again in the same build
+  folder (clean run 05, sections 3 and 4). One ``make signoff`` from an
+  empty build folder that passes every check at the fixed commit is
+  still to be made, and the tag waits for it.
+* The AU ``output_unobserved`` claims of the unwrapped set rest on the
+  ATPG's three-valued model of unknown inputs, as the ``input_unknown``
+  claims that the proofs disproved did; they passed their sampled
+  proofs (7 of 7).
+* The unwrapped set's RAM sequences find no sequence of their own; its
+  SRAM shadows stay near their black-box figures.
 
 2 Release 1.2
 =============

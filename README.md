@@ -92,30 +92,36 @@ typical-only SRAM views and are estimates.
 | Stuck-at test coverage, flat top wrapped (1.3) | >= 98 % of the collapsed list | **94.46 %, missed** (full list 95.51 %; fault coverage 87.15 %; 7,296 patterns, 137.6 ms at 100 MHz; run ATPG 02 in clean run 05) | none | none | none |
 | Stuck-at test coverage, partition alone (1.3) | >= 98 % | **94.79 %, missed** (full list 95.52 %; fault coverage 87.54 %; 5,570 patterns, 105.0 ms; run ATPG 02) | none | none | none |
 | Stuck-at test coverage, flat top unwrapped (1.3) | reported | 84.68 % (full list 85.02 %; fault coverage 78.12 %; 5,496 patterns, 103.6 ms; run ATPG 02) | none | none | none |
-| Pattern checks (1.3) | every pattern simulated on the routed netlist; samples injected and proved | part and top sets simulated with no mismatch; partition STIL, fault sample (120 of 120) and proofs (40 of 40) pass; the top's STIL, fault sample and proofs and every unwrapped check not yet run (run ATPG 01) | none | none | none |
+| Pattern checks (1.3) | every pattern simulated on the routed netlist; samples injected and proved | all three sets simulated with no mismatch (unwrapped with random functional inputs), STIL read back, serial sample, fault samples (120 of 120 each), `isolate` held at 0 caught, bad inputs caught; proofs 40 of 40 for part and top; unwrapped proofs **36 of 40 in clean run 05** (four AU `input_unknown` claims wrong, fixed in 13bfa6a; rerun: signoff 05, section 4) | none | none | none |
 | Capture timing (1.3) | slack >= 0, `capture1` and `capture0` at SS and FF | setup +506.4 ps (SS), hold +25.3 ps (SS) and +4.3 ps (FF) (commit 986848c) | none | none | none |
-| Added `make signoff` time (1.3) | about an hour over release 1.2's 70 minutes | not measured: no clean run has yet reached the 1.3 steps | none | none | none |
+| Added `make signoff` time (1.3) | about an hour over release 1.2's 70 minutes | **1 h 27 min, missed** (clean run 05: 2 h 41 min in all) | none | none | none |
 
 ## Status
 
 Release 1.3, the stuck-at test of both levels, is open and not
 tagged ([doc/release.rst](doc/release.rst), section 1). Its ATPG, pattern
 checks, proofs and test views are in the repository, and `make signoff`
-builds them after release 1.2. Its misses and open points:
+builds them after release 1.2. Clean run 05
+([runs/signoff_05_clean.rst](runs/signoff_05_clean.rst)) rebuilt
+everything from an empty build folder: both 1.2 levels give SIGNOFF
+PASS with `--release`, and the pattern sets are those of run ATPG 02
+([runs/atpg_02_r13.rst](runs/atpg_02_r13.rst)). Its misses and open
+points:
 
-- **Test coverage target missed**: the flat top (ports wrapped) has
-  88.96 % and the partition 94.11 % on the collapsed list, against the
-  specification's 98 % (run ATPG 01,
-  [runs/atpg_01_r13.rst](runs/atpg_01_r13.rst), which gives the
-  remaining faults by cause and a costed design fix). A test figure
+- **Test coverage targets missed**: the flat top (ports wrapped) has
+  94.46 % and the partition 94.79 % on the collapsed list, against the
+  specification's 98 % (run ATPG 02, which lists the faults left by
+  unit and cause and points to a costed design fix). A test figure
   that misses its target is listed here and in the release notes; a
   sign-off item that misses would stay in `signoff/pending`.
-- The unwrapped set's figures and checks, the top's STIL,
-  fault-injection and proof checks and the `isolate` netlist check
-  have not run to a verdict.
-- No clean `make signoff` has yet reached the 1.3 steps, so the added
-  time is not measured and is likely over the target of about an hour
-  ([runs/signoff_04_clean.rst](runs/signoff_04_clean.rst)).
+- **Added time missed**: the 1.3 steps added 1 h 27 min to `make
+  signoff`, against about an hour.
+- Clean run 05 ended failed in two 1.3 checks: the unwrapped set's
+  proofs disproved four AU `input_unknown` claims, and the
+  planted-claim check named no claims file. Commit 13bfa6a fixes both,
+  and the 1.3 steps were run again in the same build folder; a clean
+  run from an empty folder at that commit is still owed, and `v1.3`
+  waits for it.
 
 Release 1.2 is the current release, tagged `v1.2`. In its clean run one
 `make signoff` built releases 1.0, 1.1 and 1.2 from an empty build
