@@ -171,6 +171,11 @@ Record                               Decision
                                      both 1.2 levels pass with --release again
 ``atpg_01_r13.rst``                  release 1.3's stuck-at pattern sets: coverage by class,
                                      SRAM shadow, slowest steps, checks, the 98 % misses
+``signoff_05_clean.rst``             release 1.3 from an empty build folder in one make signoff:
+                                     1.2 passes with --release and lock, 1.3 adds 1 h 27 min,
+                                     two 1.3 checks fail and are fixed and run again
+``atpg_02_r13.rst``                  the three sets of that run: copy groups, driven seeds and
+                                     the RAM target order, faults left by unit
 ===================================  ===========================================================
 
 2 Layout
