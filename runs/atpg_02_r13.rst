@@ -62,7 +62,11 @@ Against run ATPG 01, the flat top gains 5.50 points (88.96 % to
 2 Coverage by class
 ===================
 
-Each set's collapsed faults are classed as below.
+Each set's collapsed faults are classed as below, as the sets were
+made again at commit 13bfa6a (section 5). In the clean run the
+unwrapped set's 11,846 ``input_unknown`` faults were AU; that commit
+makes them ND, since the three-valued model of the unknown inputs
+proves nothing, and changes no other figure.
 
 ==============================  ============  ==============  ==============
 Class and cause                 part          top             top_unwrapped
@@ -75,10 +79,10 @@ UT unused                       1,199         12,181          12,181
 AU ``scan_en_held_0``           2,697         25,738          26,866
 AU ``non-scan_flop``            175           1,716           1,716
 AU ``reset_held``               0             0               2
-AU ``input_unknown``            0             0               11,846
 AU ``output_unobserved``        0             0               3,142
 ND ``sram_sequence``            5,025         50,603          193,152
 ND aborted                      1,931         16,957          25,952
+ND ``input_unknown``            0             0               11,846
 total                           204,316       1,858,176       1,858,176
 ==============================  ============  ==============  ==============
 
@@ -165,11 +169,19 @@ With every functional input unknown, the solver finds no write and
 read that does not depend on an input. This is listed, not fixed; the
 set has no coverage target.
 
-5 Checks of the sets
-====================
+5 Checks of the sets and the rerun
+==================================
 
 The checks of ``make r13-checks`` in clean run 05 are listed with
-their verdicts in ``runs/signoff_05_clean.rst``, section 3.
+their verdicts in ``runs/signoff_05_clean.rst``, section 3. The
+unwrapped set's proofs disproved four of seven sampled AU
+``input_unknown`` claims there. Commit 13bfa6a classes such faults ND,
+and ``make -j 2 r13-patterns`` made the three sets again at that
+commit in the same build folder, from 19:25 to 20:25, beside a CI run.
+The partition and top sets came out identical in every count and
+pattern figure, and the unwrapped set differs only in those 11,846
+faults' class. The run times of section 3 are those of the clean
+run.
 
 6 The 98 % target
 =================
