@@ -149,4 +149,33 @@ The kernel changed, so ``make -j 2 r13-patterns`` made all three sets
 again in the same build folder, and ``make r13-checks`` ran every
 check again.
 
-(Filled in when the rerun ends.)
+It ran from 19:25:12 to 20:57:09 (patterns done at 20:24:48), beside a
+CI run of 19 minutes, so its times are not those of a clean run. The
+partition and top sets came out with the same counts and pattern
+figures as in the clean run, and the unwrapped set differs only in its
+11,846 ``input_unknown`` faults, now ND (``runs/atpg_02_r13.rst``).
+``make r13-checks`` passed:
+
+.. code-block:: text
+
+   patterns-sim-part: PASS 5570 patterns, 42498133 bits compared, 0 mismatches (part, 4 jobs, 43 s)
+   patterns-sim-top: PASS 7296 patterns, 525828596 bits compared, 0 mismatches (top, 4 jobs, 733 s)
+   patterns-sim-top_unwrapped: PASS 5496 patterns, 386091058 bits compared, 0 mismatches
+   patterns-stil-part, -top, -top_unwrapped: PASS (88, 1086 and 819 MB read back)
+   patterns-serial-top: PASS patterns 0, 1, 5271, 5336 serially, 9438 cycles, 0 mismatches
+   patterns-faults-part, -top, -top_unwrapped: PASS DT 100 of 100 detected, DI 20 of 20 detected
+   patterns-case-*: PASS, each of the seven checks failed on its bad input (isolate_held:
+                    14488 mismatches in the 65 tm0 patterns)
+   proofs-part: PASS 40 of 40 claims proved
+   proofs-top: PASS 40 of 40 claims proved
+   proofs-top_unwrapped: PASS 40 of 40 claims proved (AU non-scan_flop 8/8, AU output_unobserved 8/8,
+                         AU reset_held 8/8, AU scan_en_held_0 8/8, UT redundant 8/8)
+   r13-checks: proofs-part failed on the planted claim, which the solver disproved, as it must
+   r13-checks: proofs-top failed on the planted claim, which the solver disproved, as it must
+   r13-checks: proofs-top_unwrapped failed on the planted claim, which the solver disproved, as it must
+   proofs cases: six of six as expected; ATPG unit tests: 24 passed
+
+Every release 1.3 check has now passed on the sets of commit 13bfa6a,
+but not within one ``make signoff`` from an empty build folder: the
+clean run that the release asks for is still to be made at that
+commit, and v1.3 waits for it.
