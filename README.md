@@ -92,7 +92,7 @@ typical-only SRAM views and are estimates.
 | Stuck-at test coverage, flat top wrapped (1.3) | >= 98 % of the collapsed list | **94.46 %, missed** (full list 95.51 %; fault coverage 87.15 %; 7,296 patterns, 137.6 ms at 100 MHz; run ATPG 02 in clean run 05) | none | none | none |
 | Stuck-at test coverage, partition alone (1.3) | >= 98 % | **94.79 %, missed** (full list 95.52 %; fault coverage 87.54 %; 5,570 patterns, 105.0 ms; run ATPG 02) | none | none | none |
 | Stuck-at test coverage, flat top unwrapped (1.3) | reported | 84.68 % (full list 85.02 %; fault coverage 78.12 %; 5,496 patterns, 103.6 ms; run ATPG 02) | none | none | none |
-| Pattern checks (1.3) | every pattern simulated on the routed netlist; samples injected and proved | all three sets simulated with no mismatch (unwrapped with random functional inputs), STIL read back, serial sample, fault samples (120 of 120 each), `isolate` held at 0 caught, bad inputs caught; proofs 40 of 40 for part and top; unwrapped proofs **36 of 40 in clean run 05** (four AU `input_unknown` claims wrong, fixed in 13bfa6a; rerun: signoff 05, section 4) | none | none | none |
+| Pattern checks (1.3) | every pattern simulated on the routed netlist; samples injected and proved | all three sets simulated with no mismatch (unwrapped with random functional inputs), STIL read back, serial sample, fault samples (120 of 120 each), `isolate` held at 0 caught, bad inputs caught; proofs 40 of 40 for part and top; unwrapped proofs **36 of 40 in clean run 05** (four AU `input_unknown` claims wrong), 40 of 40 after the fix of 13bfa6a, with every planted claim disproved (rerun in the same build folder: signoff 05, section 4) | none | none | none |
 | Capture timing (1.3) | slack >= 0, `capture1` and `capture0` at SS and FF | setup +506.4 ps (SS), hold +25.3 ps (SS) and +4.3 ps (FF) (commit 986848c) | none | none | none |
 | Added `make signoff` time (1.3) | about an hour over release 1.2's 70 minutes | **1 h 27 min, missed** (clean run 05: 2 h 41 min in all) | none | none | none |
 
