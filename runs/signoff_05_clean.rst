@@ -175,6 +175,21 @@ figures as in the clean run, and the unwrapped set differs only in its
    r13-checks: proofs-top_unwrapped failed on the planted claim, which the solver disproved, as it must
    proofs cases: six of six as expected; ATPG unit tests: 24 passed
 
+``make handoff`` then wrote and read back the views of release 1.2 and
+the test views on these sets, from 21:00:53 to 21:05:37:
+
+.. code-block:: text
+
+   handoff-stil-top: PASS 7296 patterns, 41 chains, 1086 MB read back in 18 s
+   handoff-stil-top_unwrapped: PASS 5496 patterns, 41 chains, 819 MB read back in 12 s
+   handoff-stil-part: PASS 5570 patterns, 4 chains, 88 MB read back in 2 s
+   test_program: build/r12/handoff/test/test_program.rst agrees with top, top_unwrapped, part
+   handoff-readback: PASS on build/r12/handoff
+
+The coverage reports of this rerun put the spare cells' faults under
+``spares`` (commit 2d0ea1f); in the clean run's reports, written
+before that commit, they stood under ``ports``.
+
 Every release 1.3 check has now passed on the sets of commit 13bfa6a,
 but not within one ``make signoff`` from an empty build folder: the
 clean run that the release asks for is still to be made at that
