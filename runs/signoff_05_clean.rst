@@ -190,6 +190,12 @@ The coverage reports of this rerun put the spare cells' faults under
 ``spares`` (commit 2d0ea1f); in the clean run's reports, written
 before that commit, they stood under ``ports``.
 
+``.ci/run`` passed in a fresh clone of commit dec2c6a, which holds
+every source change above, with an empty HOME: ``CI rc=0 in 1124 s``,
+on the machine shared with the rerun. A first attempt with the whole
+environment emptied, not HOME alone, stopped in synthesis because
+``FLOW_HOME``, which the machine sets, was missing.
+
 Every release 1.3 check has now passed on the sets of commit 13bfa6a,
 but not within one ``make signoff`` from an empty build folder: the
 clean run that the release asks for is still to be made at that
