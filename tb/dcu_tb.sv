@@ -4954,10 +4954,11 @@ module dcu_tb;
       if (!$value$plusargs("release=%s", release_name)) begin
         release_name = "1.0";
       end
-      // Release 1.2 changes no function and takes the rules of 1.1
+      // Releases 1.2 and 1.2.1 take the rules of 1.1, and 1.2.1 also
+      // those of its mended register and power sequences
       case (release_name)
-        "1.0":        release_1_1 = 1'b0;
-        "1.1", "1.2": release_1_1 = 1'b1;
+        "1.0":                 release_1_1 = 1'b0;
+        "1.1", "1.2", "1.2.1": release_1_1 = 1'b1;
         default: begin
           fail($sformatf("unknown release %s", release_name));
           end_run();

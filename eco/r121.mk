@@ -1,0 +1,59 @@
+# ======================================================================
+# r121.mk  Release 1.2.1: the top's register and power sequences mended
+# ======================================================================
+
+# Release 1.2.1 mends three faults of the top's register port and of the
+# sequences that use it (eco/top_sequences.patch, applied after the
+# patches of release 1.2). The partition is that of release 1.2, and the
+# top is laid out again from the mended RTL in two stages:
+#
+#   base  the top's own flow, floorplan to GDS, from the mended RTL in
+#         its release 1.1 form (35 scan bits), on the views of the 1.2
+#         partition and with the released bump plan;
+#   r12   the release 1.2 stage on that layout: the six new scan pins,
+#         the eight clk_core chains, the spares, the hold ECO on
+#         sign-off's parasitics, fill and the merged GDS.
+#
+# Outline, pins, partition places, grid and bumps are those of release
+# 1.2, and sign-off compares outline and pins with the released top.
+R121_DIR          := $(BUILD)/r121
+R121_PATCHES      := eco/combine.patch eco/scan_ports.patch eco/top_sequences.patch
+R121_BASE_PATCHES := eco/combine.patch eco/top_sequences.patch
+R121_BASE_DIR     := $(R121_DIR)/base
+R121_BASE_SRC     := $(R121_BASE_DIR)/src
+R121_SRC          := $(R121_DIR)/r12/src
+R121_TOP          := $(R121_DIR)/r12/dcu_top
+R121_TOP_SIGNOFF  := signoff/dcu_top_r121.toml
+R121_TOP_SIGNOFF_DIR := $(BUILD)/signoff/dcu_top_r121
+
+# The RTL of both forms, as lists of the copy's files
+r121_files = $(1)/rtl/common/dcu_pkg.sv \
+             $(filter-out $(1)/rtl/common/dcu_pkg.sv,$(patsubst %,$(1)/%,$(sort $(filter rtl/common/%,$(ECO_RTL_IN))))) \
+             $(patsubst %,$(1)/%,$(sort $(filter rtl/$(2)/%,$(ECO_RTL_IN))))
+
+# ----------------------------------------------------------------------
+# Patched RTL
+# ----------------------------------------------------------------------
+
+.PHONY: r121-rtl r121-base-rtl
+
+$(R121_BASE_SRC)/rtl.key: FORCE
+	$(call write_key,patch -p1 $(R121_BASE_PATCHES),$(ECO_RTL_IN) $(R121_BASE_PATCHES) eco/r121.mk)
+
+$(R121_BASE_SRC)/rtl.stamp: $(R121_BASE_SRC)/rtl.key
+	rm -rf $(R121_BASE_SRC)/rtl
+	cp -r rtl $(R121_BASE_SRC)/rtl
+	set -e; for patch in $(R121_BASE_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -d $(R121_BASE_SRC) --no-backup-if-mismatch -s < $$patch; \
+	done
+	touch $@
+
+r121-base-rtl: $(R121_BASE_SRC)/rtl.stamp
+
+# The sign-off form is the release 1.2 stage's own copy, made by its rule
+# with the mend added to its patches.
+R121_MAKE = $(MAKE) BUILD=$(R121_DIR) R12_PATCHES="$(R121_PATCHES)"
+
+r121-rtl:
+	$(R121_MAKE) r12-rtl
