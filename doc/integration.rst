@@ -280,10 +280,13 @@ invalidation rate           at most ``INV_RATE_COUNT`` = 4 invalidations in any
                             ``INV_RATE_WINDOW`` = 8 consecutive ``clk_core`` cycles
 outstanding invalidations   at most ``INV_QUEUE_DEPTH`` = 16 unacknowledged, each with an 8-bit
                             identifier distinct from the others
-store acknowledgment        sent only after the DCU has acknowledged every invalidation that the
-                            store caused
+store acknowledgment        sent only after the DCU has acknowledged every invalidation of the
+                            store's 64-byte block that the L2 created before it processed the
+                            store, and every one that the store caused
 answer order                the requests of one core are answered in the order sent, and the
-                            crossbar keeps that order on the return port
+                            crossbar keeps that order on the return port. An invalidation that
+                            names core c reaches the return port before every answer to core c of
+                            a request that the L2 processes after creating it.
 directory                   per core, the L1 lines by set and way. An installing load replaces the
                             record of its set and way and removes every other record of its line,
                             and a non-allocating load changes none. An invalidation names every set

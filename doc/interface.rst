@@ -145,8 +145,9 @@ transferred may be changed or withdrawn in the next cycle.
 
 Each thread has at most one request inside the partition's pipeline, so
 ``req_ready[t]`` falls in the cycle after thread t's request is
-transferred. It stays low while thread t's load miss is outstanding,
-while all of thread t's ``SAB_DEPTH`` store entries are in use (6 in
+transferred. It stays low while thread t's load miss holds its LMB
+entry, which the fill's replay frees up to two cycles before the
+load's response, while all of thread t's ``SAB_DEPTH`` store entries are in use (6 in
 release 1.0, 5 in release 1.1), and while the partition holds too few
 request credits for the requests in its pipeline. It also falls for one
 cycle when the fill queue takes an SRAM slot (section 7).
@@ -247,7 +248,8 @@ by its window of ``INV_QUEUE_DEPTH`` unacknowledged invalidations.
    entry         ``[120:117]``   lowest free store-acknowledgment entry of the thread
    mask          ``[116:109]``   byte mask
    dword         ``[108:72]``    dword address
-   data          ``[63:0]``      store data
+   data          ``[63:0]``      store data, ``req_wdata`` as transferred. The bytes
+                                 outside the mask carry no meaning.
    ============  ==============  ==================================================
 
 An acknowledgment carries the invalidation's identifier in ``[7:0]``.
@@ -264,8 +266,10 @@ L2 removes those records when it sends the invalidation.
 The L2 answers the requests of one core in the order they are sent, and
 the crossbar keeps that order on the return port. A thread's store
 acknowledgments therefore return in the order of its stores, each for
-the thread's oldest outstanding entry. Returns of different cores may
-be interleaved.
+the thread's oldest outstanding entry. An invalidation that names core
+c reaches the return port before every answer to core c of a request
+that the L2 processes after creating it. Returns of different cores may
+otherwise be interleaved.
 
 5 Crossbar return port
 ======================
@@ -305,6 +309,8 @@ at ``[12c + 3p + 2 : 12c + 3p]`` hold a valid bit (the upper bit) and
 a way. The set base ``addr[10:6]`` is in ``[100:96]`` and the
 identifier in ``[111:104]``. Kind 3 is reserved and ignored.
 
+Bits that the packet's kind does not name are ignored.
+
 Every partition applies each invalidation within five ``clk_core``
 edges of the one that launches it outside the DCU: its pairs' valid
 bits are cleared, and every outstanding load miss and store entry with
@@ -319,9 +325,11 @@ invalidation done at the fixed latency, no acknowledgment is sent and
 ``STATUS`` bit 16 is set.
 
 The L2 must send a store's acknowledgment only after the DCU has
-acknowledged every invalidation that the store caused. The DCU relies
-on this order, because a core that sees its store acknowledged can
-signal other cores, whose loads must no longer hit the old copies.
+acknowledged every invalidation of the store's 64-byte block that the
+L2 created before it processed the store, and every one that the store
+caused. The DCU relies on this order, because a core that sees its
+store acknowledged can signal other cores, whose loads must no longer
+hit the old copies.
 
 The L2 must send at most ``INV_RATE_COUNT`` = 4 invalidations in any
 ``INV_RATE_WINDOW`` = 8 consecutive ``clk_core`` cycles, besides the
@@ -500,8 +508,9 @@ L2 answers them in that order. Their acknowledgments are replayed in
 arrival order. In release 1.1 they merge in arrival order and a later
 merge overwrites the earlier one's bytes under its own mask, also when
 it falls in the cycle in which the row is written. Stores of two cores
-are ordered by the L2, and the later store's invalidations (section 5)
-remove the other core's copy before it is acknowledged. A load between
+are ordered by the L2, and the later store is acknowledged only after
+every invalidation of its block that removes the other core's copy
+(section 5). A load between
 the two stores may return the bytes of either, as section 8.1 allows.
 
 8.3 Store rates
