@@ -57,3 +57,32 @@ R121_MAKE = $(MAKE) BUILD=$(R121_DIR) R12_PATCHES="$(R121_PATCHES)"
 
 r121-rtl:
 	$(R121_MAKE) r12-rtl
+
+# ----------------------------------------------------------------------
+# Top, base stage
+# ----------------------------------------------------------------------
+
+.PHONY: r121-base r121-top
+
+R121_BASE_MAKE = $(MAKE) BUILD=$(R121_BASE_DIR) \
+                 COMMON_RTL="$(call r121_files,$(R121_BASE_SRC),none)" \
+                 PART_SOURCES="$(filter $(R121_BASE_SRC)/rtl/part/%,$(call r121_files,$(R121_BASE_SRC),part))" \
+                 TOP_SOURCES="$(filter $(R121_BASE_SRC)/rtl/top/%,$(call r121_files,$(R121_BASE_SRC),top))" \
+                 PART_VIEWS=routed ROUTED_VIEWS=$(R12_PART)/views PART_GDS=$(R12_PART)/final.gds \
+                 TOP_BUMP_PLAN=$(TOP)
+
+# The 1.2 partition and the released bump plan are read as files.
+r121-base: $(R121_BASE_SRC)/rtl.stamp
+	@test -f $(R12_PART)/final.gds -a -f $(R12_PART)/views/dcu_part_FF.lib || { echo "$(R12_PART) is not finished: make r12-part"; exit 1; }
+	@test -f $(TOP)/bumps.csv || { echo "$(TOP)/bumps.csv is missing: make place-top"; exit 1; }
+	$(R121_BASE_MAKE) finish-top $(R121_BASE_DIR)/dcu_top/bumps.csv
+
+# ----------------------------------------------------------------------
+# Top, release 1.2 stage
+# ----------------------------------------------------------------------
+
+R121_TOP_MAKE = $(R121_MAKE) R12_TOP_START=$(R121_BASE_DIR)/dcu_top R12_PART_BUILD=$(R12_PART) \
+                R12_TOP_SIGNOFF=$(R121_TOP_SIGNOFF)
+
+r121-top: r121-base
+	$(R121_TOP_MAKE) r12-synth-top r12-top

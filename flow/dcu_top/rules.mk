@@ -95,7 +95,12 @@ $(TOP)/3_power.odb: $(TOP)/power.key
 
 # Bumps are divided between the rails by their power, from the placed
 # top and the partition's estimate, and sit on the M9 straps.
-ifeq ($(TOP_START_DB),)
+# TOP_BUMP_PLAN names a released top whose bump plan a new layout keeps.
+ifneq ($(TOP_BUMP_PLAN),)
+$(TOP)/bumps.csv: $(TOP_BUMP_PLAN)/bumps.csv $(TOP_BUMP_PLAN)/bumps.toml $(TOP)/4_place.odb
+	cp $(TOP_BUMP_PLAN)/bumps.csv $@
+	cp $(TOP_BUMP_PLAN)/bumps.toml $(TOP)/bumps.toml
+else ifeq ($(TOP_START_DB),)
 $(TOP)/bumps.csv: $(TOP)/4_place.odb flow/dcu_top/bumps.py $(TOP_SETTINGS) signoff/dcu_top.toml
 	set -o pipefail; python3 flow/dcu_top/bumps.py $(TOP)/4_place.def $(TOP)/floorplan_plan.json $(TOP_SETTINGS) \
 	    --signoff signoff/dcu_top.toml --top-power $(TOP)/reports/place_power.rpt \
