@@ -22,3 +22,7 @@ SIM_INCLUDE = +incdir+$(1)
 # parallel do not each compile it again.
 # $(call SIM_CACHE,dir)
 SIM_CACHE = --cache $(1)
+
+# Time unit of sources that set none, as the sign-off bench runs
+# $(call SIM_TIMESCALE,unit/precision)
+SIM_TIMESCALE = --timescale $(1)
