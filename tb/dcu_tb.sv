@@ -8,7 +8,8 @@
 // is applied:
 //   - the apply edge, when core c's directory holds no record of the line;
 //   - the launch edge of the invalidation naming core c's pair, plus the
-//     five-edge bound, when core c records the line, or had it removed
+//     five-edge bound, less the two edges from a load's transfer to its
+//     valid-bit read, when core c records the line, or had it removed
 //     by an invalidation that is not yet in effect;
 //   - for the core that wrote the new value and still records the line,
 //     the first edge at which the writing thread's store_pending is seen
@@ -553,6 +554,15 @@ module dcu_tb;
       return 1'b0;
     endfunction
 
+    // First transfer edge of a load that must miss an invalidated way.
+    // The launch is the edge on which the L2 drives the packet onto the
+    // return pins, and rtn_s0 takes it on the next. The clear is due on
+    // launch + INV_BOUND, and a load reads the valid bits VALID_READ_EDGE
+    // after its transfer, so the kill falls that much before the bound.
+    function longint inv_kill_edge(longint launch);
+      return launch + INV_BOUND - VALID_READ_EDGE;
+    endfunction
+
     // An invalidation that removed the record but is not yet in effect
     function int pending_removal(int c, logic [35:0] line);
       int g;
@@ -560,7 +570,7 @@ module dcu_tb;
         return -1;
       end
       g = removed_by[{3'(c), line}];
-      if (inv_launch[g] < 0 || inv_launch[g] + INV_BOUND > cycle) begin
+      if (inv_launch[g] < 0 || inv_kill_edge(inv_launch[g]) > cycle) begin
         return g;
       end
       return -1;
@@ -626,7 +636,7 @@ module dcu_tb;
 
     function void add_kill(int g, int c, int vid);
       if (inv_launch[g] >= 0) begin
-        set_kill(c, vid, inv_launch[g] + INV_BOUND);
+        set_kill(c, vid, inv_kill_edge(inv_launch[g]));
       end else begin
         inv_kills[g].push_back((longint'(c) << 32) | longint'(vid));
       end
@@ -902,6 +912,7 @@ module dcu_tb;
             pr.core   = c;
             pr.thread = t;
             pr.xfer   = ld.xfer;
+            pr.answer = cycle;
             pr.dword  = ld.dword;
             pr.value  = rsp_rdata[c];
             probe_log.push_back(pr);
@@ -1376,7 +1387,7 @@ module dcu_tb;
       end
       if (inv_kills.exists(g)) begin
         foreach (inv_kills[g][k]) begin
-          set_kill(int'(inv_kills[g][k] >> 32), int'(inv_kills[g][k][31:0]), cycle + INV_BOUND);
+          set_kill(int'(inv_kills[g][k] >> 32), int'(inv_kills[g][k][31:0]), inv_kill_edge(cycle));
         end
       end
       invs_sent++;
@@ -4180,6 +4191,7 @@ module dcu_tb;
     // Five-edge bound: loads at every offset after an invalidation launch
     task run_invalidate();
       int stale_max;
+      int latency;
       stale_max = -1;
       for (int trial = 0; trial < 12; trial++) begin
         logic [39:0] x;
@@ -4218,10 +4230,9 @@ module dcu_tb;
           end
         end
       end
-      $display("FIGURE inv_latency_max_cycles %0d", stale_max + 1);
-      if (stale_max + 1 > INV_BOUND) begin
-        fail($sformatf("a load %0d cycles after an invalidation launch returned the old value", stale_max));
-      end
+      // A stale load at offset k read valid bits not yet cleared on edge
+      // k + VALID_READ_EDGE, so the clear came one edge later at best.
+      latency = stale_max + VALID_READ_EDGE + 1;
 
       // an invalidation swept over every cycle of a fill
       for (int round = 0; round < 2; round++) begin
@@ -4251,14 +4262,44 @@ module dcu_tb;
           push_load(c, 6, x, launch_at + 20);
           push_load(c, 7, x, launch_at + 40);
         end
+        probe_log.delete();
+        probe_on = 1'b1;
         wait_idle(3000, "fill sweep");
+        probe_on = 1'b0;
         directed_returns = 1'b0;
+
+        // Marks of the load-miss entries. An old value after a fill means
+        // the fill set its valid bit past the clear with its entry still
+        // unmarked, so the mark came after that install edge.
+        for (int c = 0; c < CORES; c++) begin
+          longint answer;
+          bit     stale;
+          answer = -1;
+          stale  = 1'b0;
+          foreach (probe_log[i]) begin
+            if (probe_log[i].core == c && probe_log[i].thread == 3) begin
+              answer = probe_log[i].answer;
+            end
+            if (probe_log[i].core == c && probe_log[i].thread >= 4 && probe_log[i].value != ver_value[vid]) begin
+              stale = 1'b1;
+            end
+          end
+          if (stale && answer >= 0 && answer - FILL_INSTALL_LEAD - inv_launch[g] + 1 > latency) begin
+            latency = int'(answer - FILL_INSTALL_LEAD - inv_launch[g] + 1);
+          end
+        end
         for (int c = 0; c < CORES; c++) begin
           rtn_release_at[c] = 0;
           push_load(c, 0, x, 0);
           push_load(c, 1, x + 8, 0);
         end
         wait_idle(3000, "fill sweep");
+      end
+
+      $display("FIGURE inv_latency_max_cycles %0d", latency);
+      if (latency > INV_BOUND) begin
+        fail($sformatf("an invalidation took %0d edges from the return pins to its valid bits and marks, over the %0d allowed",
+                       latency, INV_BOUND));
       end
       finish_run();
     endtask

@@ -43,6 +43,13 @@ package dcu_tb_pkg;
 
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
+  // Partition pipeline edges behind the invalidation checks. A load
+  // takes its hit from the valid bits on the edge that latches P2, two
+  // after its transfer. A fill sets its valid bit in slot B, at least
+  // two edges before its word reaches the core port.
+  localparam int VALID_READ_EDGE   = 2;
+  localparam int FILL_INSTALL_LEAD = 2;
+
   // Bench limits, not part of the contract
   localparam int INV_ACK_LIMIT  = 64;
   localparam int REG_ACK_LIMIT  = 40;
@@ -138,6 +145,7 @@ package dcu_tb_pkg;
     int           core;
     int           thread;
     longint       xfer;
+    longint       answer;
     logic [36:0]  dword;
     logic [63:0]  value;
   } probe_t;
