@@ -174,3 +174,9 @@ parity-test:
 	$(if $(PARITY_CASE),python3 $(PARITY_CASE) $(PARITY_DIR)/files.f)
 	@$(call bench_run,parity-test,$(PARITY_DIR),parity_tb,)
 	@$(call verdict,parity-test,PASS $$(grep -o 'set [0-9]* way.*' $(PARITY_DIR)/sim.log))
+
+# ======================================================================
+# Invalidation bound
+# ======================================================================
+
+include scripts/inv_bound.mk
