@@ -70,7 +70,7 @@ typical-only SRAM views and are estimates.
 | Stores at the interface's limits | 50 % (specification) | as 1.2 (the 1.2 layouts) | 50.00 % | 50.00 % (credits after 8 cycles, invalidations at the L2's rate) | 50.00 % |
 | Throughput | >= 99 % loads accepted per partition per cycle | as 1.2 (the 1.2 layouts) | 100.00 % | 100.00 %, invalidations at the L2's full rate | 100.00 % |
 | Request wait | <= `REQ_WAIT_MAX` = 220 cycles | as 1.2 (the 1.2 layouts) | 142 cycles | 142 cycles at the L2's rate and beyond it | 142 cycles |
-| Invalidation, pins to valid bits | <= 5 cycles | as 1.2 (the 1.2 layouts) | 2 | 2 (`inv_latency_max_cycles`) | 2 |
+| Invalidation, pins to valid bits | <= 5 cycles | as 1.2 (the 1.2 layouts) | 4 | 4 (`inv_latency_max_cycles`) | 4 |
 | Peak workload | a fill or an invalidation on every return cycle | as 1.2 (the 1.2 layouts) | 99.97 % | 99.97 % of return cycles busy | 99.97 % |
 | Partition cells | 22,000 (limit 44,000) | as 1.2 (the 1.2 layouts) | 22,603 and 425 spares | 22,603, buffers and ties aside, at `SAB_DEPTH` 5 and 8 combining rows; 603 over the estimate (plan, section 8) | 21,593 at `SAB_DEPTH` 6 |
 | Top cells | 15,000 (limit 30,000) | as 1.2 (the 1.2 layouts) | 25,735, buffers and ties aside, from the 1.2 RTL, and 960 spares; the layout keeps 1.1's cells | 25,775, buffers and ties aside; over the estimate because of the queue storage (plan, section 8) | 25,775 |
