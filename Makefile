@@ -321,7 +321,7 @@ SIGNOFF_J  ?= 4
 
 # make signoff SIGNOFF_FLAGS=--record keeps the run's figures in runs/signoff.csv
 SIGNOFF_FLAGS ?=
-CI_CHECKS  ?= lock,design,bench,mutants
+CI_CHECKS  ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-bench ci-early ci-eco ci-model ci-atpg
 
@@ -329,16 +329,21 @@ ci: ci-bench ci-flow equiv-part ci-early ci-eco ci-model ci-atpg
 
 ci-atpg: atpg-unit proofs-cases
 
-# The bench and mutants run on the release 1.2 RTL, which is that of
-# release 1.1 with the top's wider scan ports. On release 1.0 the stores
+# The bench, mutants and coverage run on the released RTL: the partition
+# of release 1.2 and the top of release 1.2.1. On release 1.0 the stores
 # run fails by design, below its stream_store_accepts_pct floor.
-ci-bench: eco-rtl r12-rtl
+ci-bench: eco-rtl r12-rtl r121-rtl
 	$(SIGNOFF) run signoff/dcu_part_r12.toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_part
-	$(SIGNOFF) run signoff/dcu_top_r12.toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) run $(R121_TOP_SIGNOFF) --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_top
 
-ci-early: $(PART)/4_place.odb $(TOP)/synth.v
-	$(SIGNOFF) run signoff/dcu_part.toml --early $(PART)/4_place.def -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_part_early
-	$(SIGNOFF) run signoff/dcu_top.toml --early $(TOP)/synth.v -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_top_early
+# The early sign-off reads the released configurations and constraints:
+# the partition's on the ECO partition that ci-eco places, and the top's
+# on its synthesized 1.2.1 netlist.
+ci-early: ci-eco r121-rtl
+	$(R121_MAKE) r12-synth-top
+	$(SIGNOFF) run signoff/dcu_part_r12.toml --early $(ECO_DIR)/ci/dcu_part/4_place.def -j $(SIGNOFF_J) \
+	    --out $(BUILD)/signoff/ci_part_early
+	$(SIGNOFF) run $(R121_TOP_SIGNOFF) --early $(R121_TOP)/synth.v -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_top_early
 
 ci-model:
 	python3 -m pytest -q tests/model
@@ -349,14 +354,16 @@ ci-model:
 
 # Release 1.0 of both levels from the sources to GDS, the ECO of release
 # 1.1 on it and release 1.2 on that, the sign-off command on each 1.2
-# level, the project's own checks on the 1.2 layouts, then the stuck-at
-# patterns of release 1.3 and their checks. Pattern generation and the
+# level, the project's own checks on the 1.2 layouts, the top of release
+# 1.2.1 with its sign-off and checks, then the stuck-at patterns of
+# release 1.3 on the 1.2 netlists and their checks. Pattern generation and the
 # capture timing run side by side. Every step runs even after a
 # failure, and the target fails at the end if any did.
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
 signoff:
 	@status=0; \
 	$(MAKE) signoff-1.2 || status=1; \
+	$(MAKE) signoff-1.2.1 || status=1; \
 	$(MAKE) -j 2 r13-patterns r13-capture-timing || status=1; \
 	$(MAKE) r13-checks || status=1; \
 	exit $$status

@@ -353,11 +353,14 @@ listed below.
 Address   Name            Access  Reset value      Bits
 ========  ==============  ======  ===============  ================================================
 ``0x00``  ``CLAMP``       RW      ``0xff``         ``[7:0]`` 1 clamps every output of partition N
-``0x04``  ``PART_RESET``  RW      ``0xff``         ``[7:0]`` 1 holds partition N in reset
+``0x04``  ``PART_RESET``  RW      ``0xff``         ``[7:0]`` 1 holds partition N in reset. A bit
+                                                   stays 1 while ``CLAMP[N]`` is 1 outside test
+                                                   mode.
 ``0x08``  ``STATUS``      RO                       ``[7:0]`` partition N in reset, drain included.
-                                                   ``[15:8]`` partition N has loads or stores at
-                                                   the crossbar. ``[16]`` an invalidation missed
-                                                   its result, sticky, cleared by a write of 1.
+                                                   ``[15:8]`` partition N has loads or stores in
+                                                   its top queue, on the row bus or at the
+                                                   crossbar. ``[16]`` an invalidation missed its
+                                                   result, sticky, cleared by a write of 1.
 ``0x0c``  ``ID``          RO      ``0x0dc0_0001``  identifier
 ========  ==============  ======  ===============  ================================================
 
@@ -373,24 +376,36 @@ After ``rst_core_n`` every partition is clamped and held in reset.
 Software writes ``0x00`` to ``CLAMP`` and then, in a later access,
 ``0x00`` to ``PART_RESET``. The clamps must open first, because a
 partition that runs behind a closed clamp can accept a request whose
-ready its core never saw and lose its own responses and requests.
+ready its core never saw and lose its own responses and requests. The
+DCU keeps a ``PART_RESET`` bit at 1 while its clamp is closed, so a
+write of ``0x00`` that takes effect before the ``CLAMP`` write, or after
+a clk_core reset has closed the clamps again, leaves the partitions in
+reset.
+
+An access that ``rst_core_n`` cuts is performed exactly once, either
+before the reset, which then clears it, or after it (Clamper-DCU
+interface, section 2.1). Software that sees a clk_core reset during the
+sequence reads ``CLAMP`` and ``PART_RESET`` back and starts again from
+the ``CLAMP`` write.
 
 7.3 Power off
 -------------
 
 VDD_CL serves all eight partitions, so they are turned off together.
 The cores must be idle, with no request offered and no load
-outstanding. Software then turns the rail off in the steps below.
+outstanding. Stores may still be outstanding. Software then turns the
+rail off in the steps below.
 
 1. Write ``0xff`` to ``CLAMP``.
-2. Write ``0xff`` to ``PART_RESET``.
-3. Read ``STATUS`` until bits ``[15:8]`` are 0, so that no load or
-   store of any partition is still at the crossbar.
+2. Read ``STATUS`` until bits ``[15:8]`` are 0, so that no load or
+   store of any partition is still in the top queues, on the row buses
+   or at the crossbar.
+3. Write ``0xff`` to ``PART_RESET``.
 4. Switch VDD_CL off at its regulator.
 
 While VDD_CL is off, every clamp holds its partition's outputs at 0
 except ``inv_done``, which is held at 1, so every invalidation is
-still acknowledged. The top queues are cleared and no top output or
+still acknowledged. The top queues are empty and no top output or
 flop is unknown. The off-state check passed on the final netlist of
 the released top.
 

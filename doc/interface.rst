@@ -81,9 +81,13 @@ low. The DCU keeps no state of earlier requests after the reset.
   that this DCU has not acknowledged, together with those it created
   while ``xbar_rtn_ready`` was low.
 
-A register access in progress during a clk_core reset completes after
-the reset ends. Its write is applied once the reset has ended, or not at
-all if the request had already been withdrawn. The order is free.
+A register access that the host begins before or during a clk_core
+reset is performed exactly once, on a ``clk_core`` edge outside the
+reset, and ``reg_ack`` follows. A write performed before the reset is
+cleared by it, and a write performed after it is applied. A read
+returns the value that the register held on the edge at which it was
+performed, and ``reg_rdata`` is stable when it is captured. Software
+that sees a clk_core reset reads the registers back before it goes on.
 
 2.2 Reset of clk_reg alone
 --------------------------
@@ -99,14 +103,14 @@ on the clk_core side or not at all. Its ``reg_ack`` is not given.
 --------------------------
 
 Writing 1 to bit N of ``PART_RESET`` holds partition N in reset. Its
-core port then accepts nothing, and its top request queue and its
-credits are cleared with it, one cycle after the partition's reset
-asserts. A request granted in that first cycle is still sent. A grant
-that finds the queue cleared sends nothing and gives its crossbar
-credit back. The partition stays in
-reset, even after bit N is cleared, until every load and store that it
-had sent to the crossbar has returned, so no return of an older request
-can reach it afterwards. ``STATUS`` shows this drain. While a partition
+core port then accepts nothing and its credits are reset, while its top
+request queue keeps draining, so every request that it had passed to
+the top is still sent. The partition stays in reset, even after bit N
+is cleared, until every load and store that it had passed to the top
+has been sent and has returned, so no return of an older request can
+reach it afterwards. ``STATUS`` shows this drain. Bit N does not clear
+while partition N's clamp enable (``CLAMP[N]`` and not ``test_mode``)
+is set, so a partition never leaves reset behind a closed clamp. While a partition
 is in reset, and for ``INV_GUARD`` cycles after it leaves reset, its
 invalidation result is taken as done, so every invalidation in those
 cycles is still acknowledged.
@@ -385,11 +389,14 @@ about five ``clk_reg`` cycles.
    ========  ==============  ======  ======================================================
    ``0x00``  ``CLAMP``       RW      ``[7:0]`` 1 clamps every output of partition N;
                                      reset ``0xff``
-   ``0x04``  ``PART_RESET``  RW      ``[7:0]`` 1 holds partition N in reset; reset ``0xff``
+   ``0x04``  ``PART_RESET``  RW      ``[7:0]`` 1 holds partition N in reset, and a bit
+                                     stays 1 while ``CLAMP[N]`` is 1 outside test mode;
+                                     reset ``0xff``
    ``0x08``  ``STATUS``      RO      ``[7:0]`` partition N is in reset, drain included;
-                                     ``[15:8]`` partition N has loads or stores at the
-                                     crossbar; ``[16]`` an invalidation missed its
-                                     result (sticky, cleared by a write of 1)
+                                     ``[15:8]`` partition N has loads or stores in its
+                                     top queue, on the row bus or at the crossbar;
+                                     ``[16]`` an invalidation missed its result
+                                     (sticky, cleared by a write of 1)
    ``0x0c``  ``ID``          RO      ``0x0dc0_0001``
    ========  ==============  ======  ======================================================
 

@@ -620,9 +620,13 @@ are taken only while it is high. Meanwhile the crossbar performs the
 reset exchange of Clamper-DCU interface, section 2.1. It discards this
 DCU's requests and returns, resets both credit pools, and has the L2
 send every unacknowledged invalidation again. No state of an earlier
-request survives. A register access in progress completes after the
-reset, because the ``clk_core`` side sees the request that is still
-held and performs the access again.
+request survives. The ``clk_core`` side of the register handshake has
+no ``clk_core`` reset, so a register access that ``rst_core_n`` cuts is
+performed exactly once, on one ``clk_core`` edge outside the reset, and
+then acknowledged. A write performed before the reset is cleared by
+it, and one performed after it is applied. A read returns the value
+that the register held on that edge. The read data is loaded only on
+that edge and stays stable until ``clk_reg`` has taken it.
 
 3.2 Reset of clk_reg
 --------------------
@@ -638,21 +642,24 @@ the synchronized acknowledge low.
 3.3 Reset of one partition
 --------------------------
 
-Writing 1 to bit N of ``PART_RESET`` holds partition N in reset. Its
-top queue and the arbiter's copy of that queue are cleared together,
-one cycle after the partition's reset asserts, and its credits return
-to their reset values. The arbiter grants the queue nothing from the
-cycle in which the reset asserts. A grant that reaches the queue in
-that first cycle, before the clear, is still sent and is counted by the
-drain below. A grant that finds the queue cleared or empty sends
-nothing and returns its crossbar request credit to the arbiter's
-counter.
+Writing 1 to bit N of ``PART_RESET`` holds partition N in reset, and
+its credits return to their reset values. Its top queue keeps the
+requests that the partition passed to it, and the arbiter goes on
+granting them, so every transferred store is sent. Only ``rst_core_n``
+clears the queues and the arbiter's copies.
 
-The top counts, per core, the loads and stores sent to the crossbar
-whose fill or acknowledgment has not yet returned. The partition stays
-in reset, even after bit N is cleared, until that count is zero. No
-return of an older request can then reach it. ``STATUS`` shows both the
-reset and the count.
+Per core, the top counts a load or store as busy from the edge that
+writes it into the top queue until its fill or acknowledgment returns:
+in the queue, on the row bus and at the crossbar. The partition stays
+in reset, even after bit N is cleared, until nothing of it is busy. No
+return of an older request can then reach it, and its queue is empty
+when its credits start again. ``STATUS`` shows both the reset and the
+busy flag.
+
+A bit of ``PART_RESET`` does not clear while the partition's clamp
+enable (``CLAMP[N]`` and not ``test_mode``) is set. A write of 0 then
+leaves the bit at 1, so no partition leaves reset behind a closed
+clamp, in whatever order the writes arrive.
 
 While the partition is clamped or in reset, and for ``INV_GUARD``
 cycles after it leaves reset, its ``inv_done`` is forced to 1. Four
@@ -665,13 +672,19 @@ four edges after ``rtn_s0``.
 
 VDD_CL serves all eight partitions, so every partition is turned off
 and on together. The cores must be idle, with no request offered and no
-load outstanding. Software then turns the rail off in the steps below.
+load outstanding. Stores may still be in the top queues or at the
+crossbar. Software then turns the rail off in the steps below.
 
 1. Write ``0xff`` to ``CLAMP``.
-2. Write ``0xff`` to ``PART_RESET``.
-3. Read ``STATUS`` until bits ``[15:8]`` are 0, which shows that no
-   load or store of any partition is still at the crossbar.
+2. Read ``STATUS`` until bits ``[15:8]`` are 0, which shows that no
+   load or store of any partition is still in the top queues, on the
+   row buses or at the crossbar.
+3. Write ``0xff`` to ``PART_RESET``.
 4. Switch VDD_CL off at its regulator.
+
+A partition passes a transferred request to its top queue within four
+cycles, far less than one register access, so every store is in the
+top queue by the time the clamps close.
 
 Software turns the rail on in the steps below. ``clk_core`` must run
 throughout.
@@ -700,7 +713,7 @@ sequences need no wait beyond the accesses themselves.
 While the partitions are off, every clamp holds its partition's outputs
 at the clamp value. Every output is ANDed to 0 except ``inv_done``,
 which is ORed to 1, so the responder still acknowledges every
-invalidation. The top queues are cleared and no top output or flop is
+invalidation. The top queues are empty and no top output or flop is
 unknown. The clamp enable of partition N is ``CLAMP[N]`` AND NOT
 ``test_mode``, so ``test_mode`` opens every clamp during test.
 
@@ -962,10 +975,13 @@ access crosses into ``clk_core`` by a four-phase level handshake. The
 ``clk_reg`` side holds the direction, address and data and raises a
 request level, which the ``clk_core`` side sees through a two-stage
 synchronizer. That side applies the access in one cycle, when it sees
-the request and has not yet acknowledged it, and raises an acknowledge
-level, which returns through a second two-stage synchronizer. Both
-levels then fall in the same way. A write is acknowledged with read
-data 0.
+the request, has not yet acknowledged it and is not in reset, and
+raises an acknowledge level, which returns through a second two-stage
+synchronizer. Both levels then fall in the same way. A write is
+acknowledged with read data 0. The request synchronizer and the
+acknowledge of the ``clk_core`` side have no ``clk_core`` reset, and the
+acknowledge can fall but not rise during the reset, so a request still
+held after a reset is never performed again.
 
 The crossing signals are listed below.
 
@@ -977,14 +993,15 @@ Signal                                   From        To          Scheme
                                                                  value 1
 ``hold_write``, ``hold_addr``,           clk_reg     clk_core    data word, no reset, launched with the request
 ``hold_wdata``                                                   level
-``core_rdata`` to ``reg_rdata``          clk_core    clk_reg     data word, no reset, loaded only by an access and
-                                                                 launched with the acknowledge level
+``core_rdata`` to ``reg_rdata``          clk_core    clk_reg     data word, no reset, loaded only on the edge at
+                                                                 which the acknowledge rises
 =======================================  ==========  ==========  ===================================================
 
 Each data word is launched on the same edge as its request or
 acknowledge level and stays stable for at least two cycles of the
 destination clock after that level is seen, so the words need no
-synchronizer. Every path between the two clocks is constrained with a
+synchronizer. ``core_rdata`` changes again only with the next access,
+which needs the request to fall after ``clk_reg`` has taken the word. Every path between the two clocks is constrained with a
 maximum delay of one ``clk_core`` period, which keeps the skew between
 a word and its level below the two synchronizer stages.
 

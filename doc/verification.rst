@@ -404,20 +404,24 @@ with ``SAB_DEPTH`` 8.
 ==============  ==========================================================================
 Target          Content
 ==============  ==========================================================================
-``ci-bench``    the release 1.1 RTL from ``make eco-rtl``, then the sign-off command's lock,
-                design, bench and mutant checks on the 1.1 configurations of the partition
-                and the top, so every run has ``+release=1.1``
+``ci-bench``    the sign-off command's lock, design, bench, mutant and coverage checks on
+                the released configurations, ``signoff/dcu_part_r12.toml`` (the release
+                1.2 partition) and ``signoff/dcu_top_r121.toml`` (the release 1.2.1 top),
+                on the RTL that make patches for them
 ``ci-flow``     the release 1.0 partition through placement, with its checks
 ``equiv-part``  the proof of the placed 1.0 partition netlist against its RTL
-``ci-early``    the early sign-off of both 1.0 levels before routing
-``ci-eco``      the ECO partition from the released routed partition through placement,
+``ci-eco``      the ECO partition from the release 1.0 routed partition through placement,
                 with the same checks and proof, against the specification's budgets
+``ci-early``    the early sign-off of the released configurations, with their constraints:
+                the partition's on the placed ECO partition of ``ci-eco``, and the top's on
+                its netlist synthesized from the release 1.2.1 RTL
 ``ci-model``    the reference model's tests
+``ci-atpg``     the stuck-at ATPG's unit tests and the small cases of its proofs
 ==============  ==========================================================================
 
-The bench and the mutants no longer run on release 1.0 in CI, because
-its ``stores`` run fails by design. The protocol models and their
-variants run outside CI.
+The bench, the mutants and coverage no longer run on release 1.0 in CI,
+because its ``stores`` run fails by design. The protocol models and
+their variants run outside CI.
 
 5 Open points
 =============

@@ -86,3 +86,56 @@ R121_TOP_MAKE = $(R121_MAKE) R12_TOP_START=$(R121_BASE_DIR)/dcu_top R12_PART_BUI
 
 r121-top: r121-base
 	$(R121_TOP_MAKE) r12-synth-top r12-top
+
+# ----------------------------------------------------------------------
+# Sign-off and checks of release 1.2.1
+# ----------------------------------------------------------------------
+
+# The top's checks read the 1.2 partition where release 1.2's read it,
+# so no partition target differs from release 1.2's and none is rebuilt.
+R121_CHECK_MAKE = $(MAKE) BUILD=$(R121_DIR)/r12 PART=$(R12_PART) \
+                  COMMON_RTL="$(call r121_files,$(R121_SRC),none)" \
+                  PART_SOURCES="$(filter $(R121_SRC)/rtl/part/%,$(call r121_files,$(R121_SRC),part))" \
+                  TOP_SOURCES="$(filter $(R121_SRC)/rtl/top/%,$(call r121_files,$(R121_SRC),top))" \
+                  PART_SETTINGS=$(R12_PART_SETTINGS) TOP_SETTINGS=$(R121_TOP)/settings.tcl \
+                  SIM_DEFINES=+define+DCU_SCAN_CHAINS=41 SCAN_LONGEST=1884
+
+R121_CHAIN_REPORT := $(R121_DIR)/r12/simchecks/scan/top/chains.rpt
+R121_CHAIN_TABLE  := doc/chain_table_r121.rst
+
+.PHONY: r121-signoff r121-checks chain-table-r121
+
+r121-signoff: r121-top
+	$(SIGNOFF) run $(R121_TOP_SIGNOFF) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS)
+
+chain-table-r121:
+	python3 scripts/chain_table.py $(R121_CHAIN_REPORT) --netlist 8_final.v --out $(R121_CHAIN_TABLE)
+
+# The project's own checks on the 1.2.1 top. Every step runs even after
+# a failure, and the target fails at the end if any did.
+r121-checks: r121-rtl
+	@status=0; \
+	$(R121_CHECK_MAKE) -j $(R12_CHECK_JOBS) simchecks SCAN_RUNS="top" || status=1; \
+	python3 scripts/chain_table.py $(R121_CHAIN_REPORT) --netlist 8_final.v --out $(R121_DIR)/chain_table.rst \
+	    && diff $(R121_CHAIN_TABLE) $(R121_DIR)/chain_table.rst || { echo "r121-checks: $(R121_CHAIN_TABLE) differs from the scan flush"; status=1; }; \
+	$(R121_CHECK_MAKE) -j $(R12_CHECK_JOBS) flat-timing FLAT_PART_DIR=$(R12_PART_SIGNOFF_DIR) FLAT_TOP_DIR=$(R121_TOP_SIGNOFF_DIR) || status=1; \
+	$(R121_CHECK_MAKE) upf-check || status=1; \
+	$(R121_CHECK_MAKE) ir-maps IR_PART_DIR=$(R12_PART_SIGNOFF_DIR) IR_TOP_DIR=$(R121_TOP_SIGNOFF_DIR) IR_MAP_TAG=_r121 || status=1; \
+	$(R121_TOP_MAKE) r12-top-checks || status=1; \
+	exit $$status
+
+# Release 1.2.1 as it is signed off, after release 1.2
+.PHONY: signoff-1.2.1 handoff-1.2.1
+signoff-1.2.1:
+	@status=0; \
+	$(MAKE) r121-top || status=1; \
+	$(SIGNOFF) run $(R121_TOP_SIGNOFF) -j $(SIGNOFF_J) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) r121-checks || status=1; \
+	exit $$status
+
+# Hand-off views of release 1.2.1, the 1.2 partition's included, in
+# $(R121_DIR)/r12/handoff
+handoff-1.2.1: r121-rtl
+	$(R121_CHECK_MAKE) PART_SDC=$(PART_SDC) TOP_SDC=$(R121_TOP)/flow.sdc handoff-build \
+	    HANDOFF_PART_DIR=$(R12_PART) HANDOFF_PART_SIGNOFF=$(R12_PART_SIGNOFF_DIR) HANDOFF_TOP_SIGNOFF=$(R121_TOP_SIGNOFF_DIR) \
+	    HANDOFF_PART_SPARES=$(R12_PART)/spares.csv HANDOFF_TOP_SPARES=$(R121_TOP)/spares.csv
