@@ -174,3 +174,61 @@ parity-test:
 	$(if $(PARITY_CASE),python3 $(PARITY_CASE) $(PARITY_DIR)/files.f)
 	@$(call bench_run,parity-test,$(PARITY_DIR),parity_tb,)
 	@$(call verdict,parity-test,PASS $$(grep -o 'set [0-9]* way.*' $(PARITY_DIR)/sim.log))
+
+# ======================================================================
+# Register read data across a clk_core reset
+# ======================================================================
+
+# tests/regs/regs_tb.sv runs top_regs alone, with clk_reg at 10 ns and
+# clk_core at 1.111 ns, and cuts reads of CLAMP and STATUS with clk_core
+# resets of 1 to 20 cycles, from the cycle in which reg_req rises to 36
+# cycles later, at six phases of clk_core against clk_reg. It fails when
+# core_rdata changes less than one clk_core period before the clk_reg
+# edge that loads reg_rdata, or after the acknowledge level was seen
+# (Clamper-DCU specification, section 5.2), and when a read returns a
+# value that the register did not hold during the access. Release 1.2
+# must FAIL with late changes and no other error, and release 1.2.1
+# must PASS. The target rebuilds neither copy of the RTL, so make
+# r12-rtl and r121-rtl first.
+.PHONY: regs-bench
+
+REGS_BENCH      := $(SIMCHECKS)/regs
+REGS_BENCH_RUNS := r12 r121
+REGS_UNIT       := rtl/common/dcu_pkg.sv rtl/common/sync_bit.sv rtl/top/top_regs.sv
+REGS_SRC_r12     = $(R12_SRC)
+REGS_SRC_r121    = $(R121_SRC)
+
+# Outcome that each run must have
+REGS_EXPECT_r12  ?= FAIL
+REGS_EXPECT_r121 ?= PASS
+
+# Runs one release and writes its verdict, without failing the recipe.
+# $(call regs_bench_case,run)
+define regs_bench_case
+	@rm -rf $(REGS_BENCH)/$(1) && mkdir -p $(REGS_BENCH)/$(1)
+	@dir=$(REGS_BENCH)/$(1); files="$(addprefix $(REGS_SRC_$(1))/,$(REGS_UNIT))"; missing=; \
+	for file in $$files; do test -f $$file || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then \
+	    outcome=BROKEN; detail="missing$$missing"; \
+	else \
+	    printf '%s\n' $$files tests/regs/regs_tb.sv > $$dir/files.f && \
+	    timeout $(SIM_TIMEOUT) $(call SIM_RUN,$$dir/files.f,regs_tb,$$dir/sim.log,); status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^REGS-BENCH PASS' $$dir/sim.log; then \
+	        outcome=PASS; detail=$$(grep -o '[0-9]* trials, .*' $$dir/sim.log); \
+	    elif [ $$status -ne 0 ] && grep -q 'REGS-BENCH FAIL: [1-9][0-9]* late changes and [0-9]* changes after the acknowledge was seen in [0-9]* trials, 0 other errors' $$dir/sim.log; then \
+	        outcome=FAIL; detail=$$(grep -o '[0-9]* late changes and .*' $$dir/sim.log); \
+	    else \
+	        outcome=BROKEN; detail="status $$status, see $$dir"; \
+	    fi; \
+	fi; \
+	if [ $$outcome = $(REGS_EXPECT_$(1)) ]; then verdict="as expected"; else verdict="but $(REGS_EXPECT_$(1)) expected"; fi; \
+	echo "regs-bench $(1): $$outcome $$verdict, $$detail" | tee $$dir/verdict
+endef
+
+regs-bench:
+	$(call regs_bench_case,r12)
+	$(call regs_bench_case,r121)
+	@for run in $(REGS_BENCH_RUNS); do \
+	    grep -q ' as expected,' $(REGS_BENCH)/$$run/verdict || { echo "regs-bench: FAIL"; exit 1; }; \
+	done
+	@echo "regs-bench: PASS"
