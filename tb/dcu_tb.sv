@@ -237,6 +237,7 @@ module dcu_tb;
     int          seed;
     string       release_name;
     bit          release_1_1;
+    bit          release_1_2_1;
     int          sab_depth;
     longint      cycle;
     longint      max_cycles = 60000;
@@ -2058,6 +2059,7 @@ module dcu_tb;
     localparam int GEN_STREAM_FULL = 9;
     localparam int GEN_SCATTER     = 10;
     localparam int GEN_POOL        = 11;
+    localparam int GEN_STORE_FRESH = 12;
 
     int          gen_mode    [CORES];
     longint      gen_count   [CORES];
@@ -2154,6 +2156,13 @@ module dcu_tb;
         end
         GEN_POOL: begin
           op.addr = load_pool[c][t][pick(0, load_pool[c][t].size() - 1)];
+        end
+        GEN_STORE_FRESH: begin
+
+          // 32 bits to a line that no core holds, another line every time
+          op.store = 1'b1;
+          op.addr  = fresh_line(c, t) + 40'(4 * pick(0, 3));
+          op.mask  = op.addr[2] ? 8'hf0 : 8'h0f;
         end
         default: begin
           op.addr = '0;
@@ -4744,7 +4753,7 @@ module dcu_tb;
       finish_run();
     endtask
 
-    task run_power();
+    task power_cycle();
       logic [31:0] status;
       longint invs_before;
       int n;
@@ -4825,6 +4834,170 @@ module dcu_tb;
       start_traffic(8'hff);
       tick(600);
       stop_traffic();
+    endtask
+
+    task run_power();
+      power_cycle();
+      finish_run();
+    endtask
+
+    // ====================================================================
+    // Power-off with stores queued in the top
+    // ====================================================================
+
+    // Bench limit on the STATUS reads of a power-off, about 2,400 cycles
+    localparam int STATUS_POLL_LIMIT = 40;
+
+    // Stores that core c transferred and that are not yet on xbar_req
+    function int unsent_stores(int c);
+      int n;
+      n = 0;
+      for (int t = 0; t < THREADS; t++) begin
+        foreach (store_queue[c][t][i]) begin
+          if (!store_queue[c][t][i].sent) begin
+            n++;
+          end
+        end
+      end
+      return n;
+    endfunction
+
+    // Every core stores 32 bits on every cycle to lines that it does not
+    // hold. Credits come back in cycle P + 8 and invalidations arrive at
+    // the L2's rate, so the acknowledgments take part of the request port
+    // and the top queues fill. Then every core stops offering, and
+    // software turns the rail off with stores still queued. With
+    // reset_first the steps are those of Clamper-DCU specification,
+    // section 3.4 (CLAMP, PART_RESET, then STATUS until bits [15:8] are
+    // 0); without it those of release 1.2.1 (CLAMP, STATUS until bits
+    // [15:8] are 0, then PART_RESET). When the poll ends, every store
+    // that a core transferred must have been on xbar_req and none of any
+    // partition may still be at the crossbar. The rail then goes off and
+    // on again, and traffic follows.
+    task power_drain(bit reset_first, string label);
+      logic [31:0] status;
+      int queued;
+      int lost;
+      int reads;
+      credit_return    = REQ_CREDIT_RETURN - 1;
+      ack_credit_delay = 7;
+      l2_delay_min     = 1;
+      l2_delay_max     = 3;
+      rtn_delay_min    = 1;
+      rtn_delay_max    = 3;
+      inv_pct          = 100;
+      inv_fill         = 1'b1;
+      for (int c = 0; c < CORES; c++) begin
+        gen_mode[c] = GEN_STORE_FRESH;
+      end
+      run_generators(pick(300, 600));
+      stop_generators();
+      queued = 0;
+      for (int c = 0; c < CORES; c++) begin
+        queued += unsent_stores(c);
+      end
+      $display("%s: %0d stores transferred and not yet sent when the cores stop", label, queued);
+      if (queued < CORES * (REQ_QUEUE_DEPTH - 1)) begin
+        fail($sformatf("bench: %s: only %0d stores waiting when the cores stop, the top queues were not full",
+                       label, queued));
+      end
+
+      // off: the clamps hide store_pending while stores are still out
+      for (int c = 0; c < CORES; c++) begin
+        hold_checks[c] = 1'b1;
+      end
+      reg_write_check(REG_CLAMP, 32'h0000_00ff);
+      tick(4);
+      for (int c = 0; c < CORES; c++) begin
+        expect_clamped[c] = 1'b1;
+      end
+      if (reset_first) begin
+        reg_write_check(REG_PART_RESET, 32'h0000_00ff);
+      end
+      reads = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        reads++;
+      end while (status[15:8] != 8'h00 && reads < STATUS_POLL_LIMIT);
+      if (status[15:8] != 8'h00) begin
+        fail($sformatf("%s: STATUS reads %h after %0d reads", label, status, reads));
+      end
+
+      // nothing of any partition queued or at the crossbar
+      lost = 0;
+      for (int c = 0; c < CORES; c++) begin
+        int unsent;
+        unsent = unsent_stores(c);
+        lost += unsent;
+        if (unsent > 0) begin
+          fail($sformatf("%s: core %0d: %0d of its transferred stores not on xbar_req when STATUS reads %h",
+                         label, c, unsent, status));
+        end
+        if (at_xbar[c] > 0) begin
+          fail($sformatf("%s: core %0d: %0d requests at the crossbar when STATUS reads %h",
+                         label, c, at_xbar[c], status));
+        end
+      end
+      $display("%s: STATUS %h after %0d reads, %0d of the %0d waiting stores not sent", label, status, reads,
+               lost, queued);
+      if (!reset_first) begin
+        reg_write_check(REG_PART_RESET, 32'h0000_00ff);
+      end
+      reg_read(REG_STATUS, status);
+      if (status[7:0] !== 8'hff) begin
+        fail($sformatf("%s: STATUS %h after PART_RESET was set", label, status));
+      end
+
+      // rail off, invalidations still acknowledged
+      for (int c = 0; c < CORES; c++) begin
+        drop_core(c);
+        hold_checks[c] = 1'b0;
+        drive_junk[c]  = 1'b1;
+      end
+      tick(100);
+      inv_fill = 1'b0;
+      wait_idle(2000, label);
+
+      // rail on: reset acts, clamps open, reset released
+      for (int c = 0; c < CORES; c++) begin
+        drive_junk[c] = 1'b0;
+      end
+      tick(10);
+      reg_read(REG_STATUS, status);
+      if (status[15:0] !== 16'h00ff) begin
+        fail($sformatf("%s: STATUS %h at power-on, every partition in reset and idle", label, status));
+      end
+      for (int c = 0; c < CORES; c++) begin
+        expect_clamped[c] = 1'b0;
+      end
+      l2_defaults();
+      open_partitions();
+      for (int c = 0; c < CORES; c++) begin
+        for (int n = 0; n < 100 && in_reset[c]; n++) begin
+          tick(1);
+        end
+        if (in_reset[c]) begin
+          fail($sformatf("%s: core %0d not ready 100 cycles after the partitions were opened", label, c));
+        end
+      end
+      bg_store_pct = 20;
+      start_traffic(8'hff);
+      tick(300);
+      stop_traffic();
+      bg_store_pct = 0;
+      wait_idle(4000, label);
+    endtask
+
+    // The power-off of Clamper-DCU specification, section 3.4, and in
+    // release 1.2.1 also its own order, then the steps of the power run
+    task run_power_drain();
+      power_drain(1'b1, "power_drain, PART_RESET before the poll");
+      if (release_1_2_1) begin
+        l2_defaults();
+        power_drain(1'b0, "power_drain, poll before PART_RESET");
+      end
+      l2_defaults();
+      power_cycle();
       finish_run();
     endtask
 
@@ -4964,6 +5137,7 @@ module dcu_tb;
           end_run();
         end
       endcase
+      release_1_2_1 = release_name == "1.2.1";
       sab_depth = release_1_1 ? SAB_DEPTH_1_1 : SAB_DEPTH_1_0;
       rng_state = rng_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
       for (int k = 0; k < 8; k++) begin
@@ -4981,6 +5155,7 @@ module dcu_tb;
         "full":         run_full();
         "resets":       run_resets();
         "power":        run_power();
+        "power_drain":  run_power_drain();
         "random":       run_random();
         "sweep":        run_sweep();
         "request_wait": run_request_wait();
