@@ -71,7 +71,7 @@
       "+test=invalidate +release=1.2.1",
       "+test=full +seed=5 +release=1.2.1",
       "+test=full +seed=8 +release=1.2.1",
-      "+test=resets +release=1.2.1",
+      "+test=reset_cut +release=1.2.1",
       "+test=power_drain +release=1.2.1",
       "+test=random +seed=1 +release=1.2.1",
       "+test=sweep +release=1.2.1",

@@ -4740,7 +4740,7 @@ module dcu_tb;
       end
     endtask
 
-    task run_resets();
+    task reset_cases();
       core_clock_reset();
       l2_defaults();
       reg_clock_reset();
@@ -4750,6 +4750,160 @@ module dcu_tb;
         l2_defaults();
         partition_reset_rows();
       end
+    endtask
+
+    task run_resets();
+      reset_cases();
+      finish_run();
+    endtask
+
+    // ====================================================================
+    // PART_RESET write cut by a clk_core reset
+    // ====================================================================
+
+    // Starts of the reset from the cycle in which reg_req rises, and its
+    // lengths in clk_core cycles
+    localparam int CUT_START_MAX  = 40;
+    localparam int CUT_LENGTH_MIN = 3;
+    localparam int CUT_LENGTH_MAX = 8;
+
+    // Points whose reset began before reg_ack rose
+    int cuts;
+
+    // Clamper-DCU integration, section 7.2: after rst_core_n software
+    // writes 0x00 to CLAMP and then, in a later access, 0x00 to
+    // PART_RESET, so the clamps open first. Here a clk_core reset of
+    // length cycles cuts the second access, start cycles after reg_req
+    // rises and before the host has seen reg_ack, and the access
+    // completes after it. Meanwhile every core holds a request with its
+    // ready low, 32-bit stores on cores 0 to 3 and load misses on cores 4
+    // to 7. After the access the reset has closed every clamp, and no
+    // partition may be out of reset behind one. Software then opens the
+    // clamps, which must leave every partition in reset with nothing
+    // taken, and then the resets, after which every held request must be
+    // transferred, sent and answered.
+    task reset_cut(int start, int length, real phase);
+      logic [31:0] rdata;
+      logic [31:0] clamp;
+      logic [31:0] part_reset;
+      logic [31:0] status;
+      logic [7:0]  released;
+      bit          done;
+      string       label;
+      label = $sformatf("reset_cut start %0d length %0d", start, length);
+
+      // every partition clamped and held in reset
+      #(phase);
+      set_resets(1'b0, 1'b1);
+      tick(CUT_LENGTH_MAX);
+      #(phase);
+      set_resets(1'b1, 1'b1);
+      for (int n = 0; !seen_rtn_ready; n++) begin
+        tick(1);
+        if (n > 100) begin
+          fail($sformatf("%s: xbar_rtn_ready not high 100 cycles after the clk_core reset", label));
+          end_run();
+        end
+      end
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          if (c < CORES / 2) begin
+            push_store(c, t, fresh_line(c, t) + 40'(4 * (t % 4)), rnd64(), t % 2 == 0 ? 8'h0f : 8'hf0, 0);
+          end else begin
+            push_load(c, t, fresh_line(c, t) + 40'(8 * (t % 2)), 0);
+          end
+        end
+      end
+      offer_unready_pct = 100;
+      reg_write_check(REG_CLAMP, 32'h0000_0000);
+
+      // the reset in the second access
+      done = 1'b0;
+      fork
+        begin
+          reg_access(1'b1, REG_PART_RESET, 32'h0000_0000, rdata, done);
+        end
+      join_none
+      while (reg_req !== 1'b1) begin
+        tick(1);
+      end
+      tick(start);
+      if (reg_ack !== 1'b1) begin
+        cuts++;
+      end
+      #(phase);
+      set_resets(1'b0, 1'b1);
+      tick(length);
+      #(phase);
+      set_resets(1'b1, 1'b1);
+      for (int n = 0; n < 2000 && done !== 1'b1; n++) begin
+        tick(1);
+      end
+      if (done !== 1'b1) begin
+        fail($sformatf("%s: the PART_RESET write did not complete after the reset", label));
+        end_run();
+      end
+      for (int c = 0; c < CORES; c++) begin
+        expect_clamped[c] = 1'b1;
+      end
+
+      // every partition clamped and in reset
+      reg_read(REG_CLAMP, clamp);
+      reg_read(REG_PART_RESET, part_reset);
+      reg_read(REG_STATUS, status);
+      released = clamp[7:0] & ~(part_reset[7:0] & status[7:0]);
+      if (clamp !== 32'h0000_00ff) begin
+        fail($sformatf("%s: CLAMP reads %h after the clk_core reset", label, clamp));
+      end
+      if (released != 8'h00 || part_reset[31:8] !== '0) begin
+        fail($sformatf("%s: CLAMP %h, PART_RESET %h, STATUS %h: partitions %h out of reset behind closed clamps",
+                       label, clamp, part_reset, status, released));
+      end
+
+      // clamps first: partitions still in reset, and nothing taken
+      for (int c = 0; c < CORES; c++) begin
+        expect_clamped[c] = 1'b0;
+      end
+      reg_write_check(REG_CLAMP, 32'h0000_0000);
+      tick(4);
+      for (int c = 0; c < CORES; c++) begin
+        logic [7:0] taken;
+        if (seen_ready[c] !== 8'h00) begin
+          fail($sformatf("%s: core %0d ready %h with its PART_RESET bit still set", label, c, seen_ready[c]));
+        end
+        taken = '0;
+        for (int t = 0; t < THREADS; t++) begin
+          taken[t] = seen_pending[c][t] !== 1'b0 && store_queue[c][t].size() == 0;
+        end
+        if (taken != '0) begin
+          fail($sformatf("%s: core %0d: store_pending %h for stores taken while ready was low", label, c, taken));
+        end
+      end
+
+      // then the resets: every held request transferred and answered
+      reg_write_check(REG_PART_RESET, 32'h0000_0000);
+      for (int c = 0; c < CORES; c++) begin
+        for (int n = 0; n < 100 && in_reset[c]; n++) begin
+          tick(1);
+        end
+        if (in_reset[c]) begin
+          fail($sformatf("%s: core %0d not ready 100 cycles after the partitions were opened", label, c));
+        end
+      end
+      offer_unready_pct = 0;
+      wait_idle(1500, label);
+    endtask
+
+    // Every start from 0 to CUT_START_MAX, each length in turn, at
+    // several phases of the reset edges, then the steps of the resets run
+    task run_reset_cut();
+      for (int s = 0; s <= CUT_START_MAX; s++) begin
+        reset_cut(s, CUT_LENGTH_MIN + s % (CUT_LENGTH_MAX - CUT_LENGTH_MIN + 1), 0.05 + 0.1 * real'(s % 10));
+      end
+      $display("reset_cut: %0d starts, lengths %0d to %0d, %0d resets before reg_ack rose", CUT_START_MAX + 1,
+               CUT_LENGTH_MIN, CUT_LENGTH_MAX, cuts);
+      l2_defaults();
+      reset_cases();
       finish_run();
     endtask
 
@@ -5156,6 +5310,7 @@ module dcu_tb;
         "resets":       run_resets();
         "power":        run_power();
         "power_drain":  run_power_drain();
+        "reset_cut":    run_reset_cut();
         "random":       run_random();
         "sweep":        run_sweep();
         "request_wait": run_request_wait();
