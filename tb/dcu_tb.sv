@@ -4902,6 +4902,9 @@ module dcu_tb;
       end
       $display("reset_cut: %0d starts, lengths %0d to %0d, %0d resets before reg_ack rose", CUT_START_MAX + 1,
                CUT_LENGTH_MIN, CUT_LENGTH_MAX, cuts);
+      if (2 * cuts < CUT_START_MAX + 1) begin
+        fail($sformatf("bench: reset_cut: only %0d of %0d resets before reg_ack rose", cuts, CUT_START_MAX + 1));
+      end
       l2_defaults();
       reset_cases();
       finish_run();
