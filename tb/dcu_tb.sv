@@ -238,6 +238,7 @@ module dcu_tb;
     int          seed;
     string       release_name;
     bit          release_1_1;
+    bit          release_1_2_1;
     int          sab_depth;
     longint      cycle;
     longint      max_cycles = 60000;
@@ -2069,6 +2070,7 @@ module dcu_tb;
     localparam int GEN_STREAM_FULL = 9;
     localparam int GEN_SCATTER     = 10;
     localparam int GEN_POOL        = 11;
+    localparam int GEN_STORE_FRESH = 12;
 
     int          gen_mode    [CORES];
     longint      gen_count   [CORES];
@@ -2165,6 +2167,13 @@ module dcu_tb;
         end
         GEN_POOL: begin
           op.addr = load_pool[c][t][pick(0, load_pool[c][t].size() - 1)];
+        end
+        GEN_STORE_FRESH: begin
+
+          // 32 bits to a line that no core holds, another line every time
+          op.store = 1'b1;
+          op.addr  = fresh_line(c, t) + 40'(4 * pick(0, 3));
+          op.mask  = op.addr[2] ? 8'hf0 : 8'h0f;
         end
         default: begin
           op.addr = '0;
@@ -4772,7 +4781,7 @@ module dcu_tb;
       end
     endtask
 
-    task run_resets();
+    task reset_cases();
       core_clock_reset();
       l2_defaults();
       reg_clock_reset();
@@ -4782,10 +4791,167 @@ module dcu_tb;
         l2_defaults();
         partition_reset_rows();
       end
+    endtask
+
+    task run_resets();
+      reset_cases();
       finish_run();
     endtask
 
-    task run_power();
+    // ====================================================================
+    // PART_RESET write cut by a clk_core reset
+    // ====================================================================
+
+    // Starts of the reset from the cycle in which reg_req rises, and its
+    // lengths in clk_core cycles
+    localparam int CUT_START_MAX  = 40;
+    localparam int CUT_LENGTH_MIN = 3;
+    localparam int CUT_LENGTH_MAX = 8;
+
+    // Points whose reset began before reg_ack rose
+    int cuts;
+
+    // Clamper-DCU integration, section 7.2: after rst_core_n software
+    // writes 0x00 to CLAMP and then, in a later access, 0x00 to
+    // PART_RESET, so the clamps open first. Here a clk_core reset of
+    // length cycles cuts the second access, start cycles after reg_req
+    // rises and before the host has seen reg_ack, and the access
+    // completes after it. Meanwhile every core holds a request with its
+    // ready low, 32-bit stores on cores 0 to 3 and load misses on cores 4
+    // to 7. After the access the reset has closed every clamp, and no
+    // partition may be out of reset behind one. Software then opens the
+    // clamps, which must leave every partition in reset with nothing
+    // taken, and then the resets, after which every held request must be
+    // transferred, sent and answered.
+    task reset_cut(int start, int length, real phase);
+      logic [31:0] rdata;
+      logic [31:0] clamp;
+      logic [31:0] part_reset;
+      logic [31:0] status;
+      logic [7:0]  released;
+      bit          done;
+      string       label;
+      label = $sformatf("reset_cut start %0d length %0d", start, length);
+
+      // every partition clamped and held in reset
+      #(phase);
+      set_resets(1'b0, 1'b1);
+      tick(CUT_LENGTH_MAX);
+      #(phase);
+      set_resets(1'b1, 1'b1);
+      for (int n = 0; !seen_rtn_ready; n++) begin
+        tick(1);
+        if (n > 100) begin
+          fail($sformatf("%s: xbar_rtn_ready not high 100 cycles after the clk_core reset", label));
+          end_run();
+        end
+      end
+      for (int c = 0; c < CORES; c++) begin
+        for (int t = 0; t < THREADS; t++) begin
+          if (c < CORES / 2) begin
+            push_store(c, t, fresh_line(c, t) + 40'(4 * (t % 4)), rnd64(), t % 2 == 0 ? 8'h0f : 8'hf0, 0);
+          end else begin
+            push_load(c, t, fresh_line(c, t) + 40'(8 * (t % 2)), 0);
+          end
+        end
+      end
+      offer_unready_pct = 100;
+      reg_write_check(REG_CLAMP, 32'h0000_0000);
+
+      // the reset in the second access
+      done = 1'b0;
+      fork
+        begin
+          reg_access(1'b1, REG_PART_RESET, 32'h0000_0000, rdata, done);
+        end
+      join_none
+      while (reg_req !== 1'b1) begin
+        tick(1);
+      end
+      tick(start);
+      if (reg_ack !== 1'b1) begin
+        cuts++;
+      end
+      #(phase);
+      set_resets(1'b0, 1'b1);
+      tick(length);
+      #(phase);
+      set_resets(1'b1, 1'b1);
+      for (int n = 0; n < 2000 && done !== 1'b1; n++) begin
+        tick(1);
+      end
+      if (done !== 1'b1) begin
+        fail($sformatf("%s: the PART_RESET write did not complete after the reset", label));
+        end_run();
+      end
+      for (int c = 0; c < CORES; c++) begin
+        expect_clamped[c] = 1'b1;
+      end
+
+      // every partition clamped and in reset
+      reg_read(REG_CLAMP, clamp);
+      reg_read(REG_PART_RESET, part_reset);
+      reg_read(REG_STATUS, status);
+      released = clamp[7:0] & ~(part_reset[7:0] & status[7:0]);
+      if (clamp !== 32'h0000_00ff) begin
+        fail($sformatf("%s: CLAMP reads %h after the clk_core reset", label, clamp));
+      end
+      if (released != 8'h00 || part_reset[31:8] !== '0) begin
+        fail($sformatf("%s: CLAMP %h, PART_RESET %h, STATUS %h: partitions %h out of reset behind closed clamps",
+                       label, clamp, part_reset, status, released));
+      end
+
+      // clamps first: partitions still in reset, and nothing taken
+      for (int c = 0; c < CORES; c++) begin
+        expect_clamped[c] = 1'b0;
+      end
+      reg_write_check(REG_CLAMP, 32'h0000_0000);
+      tick(4);
+      for (int c = 0; c < CORES; c++) begin
+        logic [7:0] taken;
+        if (seen_ready[c] !== 8'h00) begin
+          fail($sformatf("%s: core %0d ready %h with its PART_RESET bit still set", label, c, seen_ready[c]));
+        end
+        taken = '0;
+        for (int t = 0; t < THREADS; t++) begin
+          taken[t] = seen_pending[c][t] !== 1'b0 && store_queue[c][t].size() == 0;
+        end
+        if (taken != '0) begin
+          fail($sformatf("%s: core %0d: store_pending %h for stores taken while ready was low", label, c, taken));
+        end
+      end
+
+      // then the resets: every held request transferred and answered
+      reg_write_check(REG_PART_RESET, 32'h0000_0000);
+      for (int c = 0; c < CORES; c++) begin
+        for (int n = 0; n < 100 && in_reset[c]; n++) begin
+          tick(1);
+        end
+        if (in_reset[c]) begin
+          fail($sformatf("%s: core %0d not ready 100 cycles after the partitions were opened", label, c));
+        end
+      end
+      offer_unready_pct = 0;
+      wait_idle(1500, label);
+    endtask
+
+    // Every start from 0 to CUT_START_MAX, each length in turn, at
+    // several phases of the reset edges, then the steps of the resets run
+    task run_reset_cut();
+      for (int s = 0; s <= CUT_START_MAX; s++) begin
+        reset_cut(s, CUT_LENGTH_MIN + s % (CUT_LENGTH_MAX - CUT_LENGTH_MIN + 1), 0.05 + 0.1 * real'(s % 10));
+      end
+      $display("reset_cut: %0d starts, lengths %0d to %0d, %0d resets before reg_ack rose", CUT_START_MAX + 1,
+               CUT_LENGTH_MIN, CUT_LENGTH_MAX, cuts);
+      if (2 * cuts < CUT_START_MAX + 1) begin
+        fail($sformatf("bench: reset_cut: only %0d of %0d resets before reg_ack rose", cuts, CUT_START_MAX + 1));
+      end
+      l2_defaults();
+      reset_cases();
+      finish_run();
+    endtask
+
+    task power_cycle();
       logic [31:0] status;
       longint invs_before;
       int n;
@@ -4866,6 +5032,170 @@ module dcu_tb;
       start_traffic(8'hff);
       tick(600);
       stop_traffic();
+    endtask
+
+    task run_power();
+      power_cycle();
+      finish_run();
+    endtask
+
+    // ====================================================================
+    // Power-off with stores queued in the top
+    // ====================================================================
+
+    // Bench limit on the STATUS reads of a power-off, about 2,400 cycles
+    localparam int STATUS_POLL_LIMIT = 40;
+
+    // Stores that core c transferred and that are not yet on xbar_req
+    function int unsent_stores(int c);
+      int n;
+      n = 0;
+      for (int t = 0; t < THREADS; t++) begin
+        foreach (store_queue[c][t][i]) begin
+          if (!store_queue[c][t][i].sent) begin
+            n++;
+          end
+        end
+      end
+      return n;
+    endfunction
+
+    // Every core stores 32 bits on every cycle to lines that it does not
+    // hold. Credits come back in cycle P + 8 and invalidations arrive at
+    // the L2's rate, so the acknowledgments take part of the request port
+    // and the top queues fill. Then every core stops offering, and
+    // software turns the rail off with stores still queued. With
+    // reset_first the steps are those of Clamper-DCU specification,
+    // section 3.4 (CLAMP, PART_RESET, then STATUS until bits [15:8] are
+    // 0); without it those of release 1.2.1 (CLAMP, STATUS until bits
+    // [15:8] are 0, then PART_RESET). When the poll ends, every store
+    // that a core transferred must have been on xbar_req and none of any
+    // partition may still be at the crossbar. The rail then goes off and
+    // on again, and traffic follows.
+    task power_drain(bit reset_first, string label);
+      logic [31:0] status;
+      int queued;
+      int lost;
+      int reads;
+      credit_return    = REQ_CREDIT_RETURN - 1;
+      ack_credit_delay = 7;
+      l2_delay_min     = 1;
+      l2_delay_max     = 3;
+      rtn_delay_min    = 1;
+      rtn_delay_max    = 3;
+      inv_pct          = 100;
+      inv_fill         = 1'b1;
+      for (int c = 0; c < CORES; c++) begin
+        gen_mode[c] = GEN_STORE_FRESH;
+      end
+      run_generators(pick(300, 600));
+      stop_generators();
+      queued = 0;
+      for (int c = 0; c < CORES; c++) begin
+        queued += unsent_stores(c);
+      end
+      $display("%s: %0d stores transferred and not yet sent when the cores stop", label, queued);
+      if (queued < CORES * (REQ_QUEUE_DEPTH - 1)) begin
+        fail($sformatf("bench: %s: only %0d stores waiting when the cores stop, the top queues were not full",
+                       label, queued));
+      end
+
+      // off: the clamps hide store_pending while stores are still out
+      for (int c = 0; c < CORES; c++) begin
+        hold_checks[c] = 1'b1;
+      end
+      reg_write_check(REG_CLAMP, 32'h0000_00ff);
+      tick(4);
+      for (int c = 0; c < CORES; c++) begin
+        expect_clamped[c] = 1'b1;
+      end
+      if (reset_first) begin
+        reg_write_check(REG_PART_RESET, 32'h0000_00ff);
+      end
+      reads = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        reads++;
+      end while (status[15:8] != 8'h00 && reads < STATUS_POLL_LIMIT);
+      if (status[15:8] != 8'h00) begin
+        fail($sformatf("%s: STATUS reads %h after %0d reads", label, status, reads));
+      end
+
+      // nothing of any partition queued or at the crossbar
+      lost = 0;
+      for (int c = 0; c < CORES; c++) begin
+        int unsent;
+        unsent = unsent_stores(c);
+        lost += unsent;
+        if (unsent > 0) begin
+          fail($sformatf("%s: core %0d: %0d of its transferred stores not on xbar_req when STATUS reads %h",
+                         label, c, unsent, status));
+        end
+        if (at_xbar[c] > 0) begin
+          fail($sformatf("%s: core %0d: %0d requests at the crossbar when STATUS reads %h",
+                         label, c, at_xbar[c], status));
+        end
+      end
+      $display("%s: STATUS %h after %0d reads, %0d of the %0d waiting stores not sent", label, status, reads,
+               lost, queued);
+      if (!reset_first) begin
+        reg_write_check(REG_PART_RESET, 32'h0000_00ff);
+      end
+      reg_read(REG_STATUS, status);
+      if (status[7:0] !== 8'hff) begin
+        fail($sformatf("%s: STATUS %h after PART_RESET was set", label, status));
+      end
+
+      // rail off, invalidations still acknowledged
+      for (int c = 0; c < CORES; c++) begin
+        drop_core(c);
+        hold_checks[c] = 1'b0;
+        drive_junk[c]  = 1'b1;
+      end
+      tick(100);
+      inv_fill = 1'b0;
+      wait_idle(2000, label);
+
+      // rail on: reset acts, clamps open, reset released
+      for (int c = 0; c < CORES; c++) begin
+        drive_junk[c] = 1'b0;
+      end
+      tick(10);
+      reg_read(REG_STATUS, status);
+      if (status[15:0] !== 16'h00ff) begin
+        fail($sformatf("%s: STATUS %h at power-on, every partition in reset and idle", label, status));
+      end
+      for (int c = 0; c < CORES; c++) begin
+        expect_clamped[c] = 1'b0;
+      end
+      l2_defaults();
+      open_partitions();
+      for (int c = 0; c < CORES; c++) begin
+        for (int n = 0; n < 100 && in_reset[c]; n++) begin
+          tick(1);
+        end
+        if (in_reset[c]) begin
+          fail($sformatf("%s: core %0d not ready 100 cycles after the partitions were opened", label, c));
+        end
+      end
+      bg_store_pct = 20;
+      start_traffic(8'hff);
+      tick(300);
+      stop_traffic();
+      bg_store_pct = 0;
+      wait_idle(4000, label);
+    endtask
+
+    // The power-off of Clamper-DCU specification, section 3.4, and in
+    // release 1.2.1 also its own order, then the steps of the power run
+    task run_power_drain();
+      power_drain(1'b1, "power_drain, PART_RESET before the poll");
+      if (release_1_2_1) begin
+        l2_defaults();
+        power_drain(1'b0, "power_drain, poll before PART_RESET");
+      end
+      l2_defaults();
+      power_cycle();
       finish_run();
     endtask
 
@@ -5005,6 +5335,7 @@ module dcu_tb;
           end_run();
         end
       endcase
+      release_1_2_1 = release_name == "1.2.1";
       sab_depth = release_1_1 ? SAB_DEPTH_1_1 : SAB_DEPTH_1_0;
       rng_state = rng_state ^ (64'(seed) * 64'h9e37_79b9_7f4a_7c15);
       for (int k = 0; k < 8; k++) begin
@@ -5022,6 +5353,8 @@ module dcu_tb;
         "full":         run_full();
         "resets":       run_resets();
         "power":        run_power();
+        "power_drain":  run_power_drain();
+        "reset_cut":    run_reset_cut();
         "random":       run_random();
         "sweep":        run_sweep();
         "request_wait": run_request_wait();
