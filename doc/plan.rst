@@ -122,6 +122,12 @@ one. Both levels start from their routed 1.1 databases: placed cells
 keep their places, and only new cells and the nets they touch are
 placed and routed.
 
+Release 1.2.1 mends the top's register and power sequences (sections
+3.1, 3.3, 3.4 and 5.2), as a third patch applied after those of release
+1.2. The partition is that of release 1.2. The top is placed and routed
+again from the mended RTL inside the outline, pins, grid and bumps of
+release 1.2, by the top's own flow followed by the release 1.2 stage.
+
 Release 1.3 adds the stuck-at test of the 1.2 layouts at both levels
 (section 11): pattern sets for the flat top and the partition, made by
 the project's own ATPG and checked against the routed netlists. It
@@ -1561,6 +1567,12 @@ and the metal layers only:
 
 11 Manufacturing test (release 1.3)
 ===================================
+
+Release 1.2.1 mends the top's register and power sequences (sections
+3.1, 3.3, 3.4 and 5.2), as a third patch applied after those of release
+1.2. The partition is that of release 1.2. The top is placed and routed
+again from the mended RTL inside the outline, pins, grid and bumps of
+release 1.2, by the top's own flow followed by the release 1.2 stage.
 
 Release 1.3 adds the stuck-at test of the 1.2 layouts at both levels
 and changes no layout. The patterns are made by the project's own

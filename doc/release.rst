@@ -6,10 +6,52 @@
 Clamper-DCU releases
 ==========================
 
-1 Release 1.3 (open, not tagged)
-================================
+1 Release 1.2.1
+===============
 
 1.1 Change
+----------
+
+Release 1.2.1 mends three faults of the top's register port and of the
+power sequences that use it. Releases 1.0, 1.1 and 1.2 carry all three.
+The partition is that of release 1.2 and is not changed.
+
+.. table:: Faults mended in release 1.2.1
+
+   ==================================  ==========================================  ==========================================
+   Fault                               Cause in release 1.2                        Release 1.2.1
+   ==================================  ==========================================  ==========================================
+   stores lost at power-off            a partition reset cleared its top queue,    only ``rst_core_n`` clears the queues,
+                                       and ``STATUS[15:8]`` counted only requests  which drain under a partition reset, and
+                                       at the crossbar                             ``STATUS[15:8]`` counts the queue and the
+                                                                                   row bus too
+   partitions released behind closed   a ``PART_RESET`` write that ``rst_core_n``  the handshake's ``clk_core`` side has no
+   clamps after ``rst_core_n``         cut was performed again after the reset     ``clk_core`` reset, and a ``PART_RESET``
+                                                                                   bit stays 1 while its clamp enable is set
+   read data changing while            the repeated access reloaded                each access is performed once, so
+   ``clk_reg`` captures it             ``core_rdata``                              ``core_rdata`` holds until it is taken
+   ==================================  ==========================================  ==========================================
+
+The RTL change is ``eco/top_sequences.patch``, applied after the two
+patches of release 1.2 (``make r121-rtl``). It touches ``top_regs``,
+``top_drain``, ``top_arb``, ``top_reqq`` and ``dcu_top``, and no port
+of the top or of the partition. The power-off sequence now polls
+``STATUS`` before the ``PART_RESET`` write (Clamper-DCU integration
+notes, section 7.3).
+
+The top is laid out again from the mended RTL inside the outline, pins,
+partition places, grid and bump plan of release 1.2. The base stage
+runs the top's flow from the mended RTL in its release 1.1 form on the
+views of the 1.2 partition, and the release 1.2 stage then adds the six
+scan pins, cuts the eight ``clk_core`` chains, places the spares and
+runs its hold ECO as in release 1.2 (``make r121-top``). The release 1.2
+top's own stage (``eco/r12_top.mk`` on the 1.1 top) stays in the tree
+and in ``make signoff-1.2``, which rebuilds release 1.2 as signed off.
+
+2 Release 1.3 (open, not tagged)
+================================
+
+2.1 Change
 ----------
 
 Release 1.3 adds the stuck-at test of both levels and changes no
@@ -34,7 +76,7 @@ and sign-off are those of release 1.2. New in the repository:
 * the test views of ``make handoff`` and the test program notes of the
   integration notes, section 13.
 
-1.2 Figures
+2.2 Figures
 -----------
 
 The sets of the release are those of run ATPG 02
@@ -67,7 +109,7 @@ with no mismatch, and the STIL, serial, fault-injection and proof
 checks and their bad inputs give the verdicts of clean run 05,
 section 4.
 
-1.3 Open items
+2.3 Open items
 --------------
 
 * **The 98 % test coverage targets of the flat top and of the
@@ -90,10 +132,10 @@ section 4.
 * The unwrapped set's RAM sequences find no sequence of their own; its
   SRAM shadows stay near their black-box figures.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.2 prepares the base layers for tapeout and changes no
@@ -125,11 +167,11 @@ not part of release 1.2. It shows the procedure of Clamper-DCU
 specification, section 10.3, and nothing that the release hands off
 depends on it.
 
-2.2 Views
+3.2 Views
 ---------
 
 ``make handoff`` writes release 1.2's views into
-``build/r12/handoff``, in the set and form of release 1.0 (section 4.2)
+``build/r12/handoff``, in the set and form of release 1.0 (section 5.2)
 with the spare list of each level added, and reads every one back.
 The read-back also matches each spare list against its level's netlist.
 After the clean run it wrote 47 views of 11 kinds and read all of them
@@ -139,7 +181,7 @@ view, and ran again after commit d7feee2 (``runs/signoff_03_clean.rst``).
 earlier releases. What changed for chip integration is listed in
 Clamper-DCU integration notes, section 12.
 
-2.3 Sign-off
+3.3 Sign-off
 ------------
 
 The release 1.2 configurations are ``signoff/dcu_part_r12.toml`` and
@@ -185,7 +227,7 @@ minutes, and every figure equals that of runs dcu_part 08 and dcu_top
 Power and static drop rest on typical-only SRAM views and are upper
 estimates, as in the earlier releases.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 Two open items of release 1.1 are closed by commit ac14f17. The
@@ -227,10 +269,10 @@ The points below stand open.
   the trial, and no fix has been tried at the top.
 * The SRAMs are black boxes with typical-only timing and power.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.1 removes release 1.0's one listed miss against the
@@ -253,16 +295,16 @@ only hold buffers (``runs/dcu_top_07_eco.rst``). ``make`` still builds
 release 1.0 from ``rtl/``, and ``make signoff-1.0`` runs its sign-off;
 there its ``stores`` run now fails on purpose, at the stream figure.
 
-3.2 Views
+4.2 Views
 ---------
 
 ``make handoff-1.1`` writes release 1.1's views into
-``build/eco/handoff``, in the set and form of release 1.0 (section 4.2),
+``build/eco/handoff``, in the set and form of release 1.0 (section 5.2),
 and reads every one back. ``make handoff-1.0`` writes release 1.0's.
 What changed for chip integration is listed in Clamper-DCU integration
 notes, section 11.
 
-3.3 Sign-off
+4.3 Sign-off
 ------------
 
 The release 1.1 configurations are ``signoff/dcu_part_eco.toml`` and
@@ -293,7 +335,7 @@ The main figures are given in the README's table of targets. Power and
 static drop rest on typical-only SRAM views and are upper estimates, as
 in release 1.0.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 No check fails, and ``signoff/pending`` is empty. The points below
@@ -328,10 +370,10 @@ stand open without failing a check.
   eight cycles keeps the design well inside either reading.
 * The SRAMs are black boxes with typical-only timing and power.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 hands over ``dcu_top``, with the eight copies of the
@@ -344,7 +386,7 @@ adds the recorded figures, the records and the documents, and is tagged
 ``signoff run --release`` on both levels at the release commit, run on
 the databases of the clean run.
 
-4.2 Views
+5.2 Views
 ---------
 
 ``make handoff-1.0`` writes the views below into ``build/handoff`` from
@@ -382,7 +424,7 @@ Every Liberty view rests on the kit's typical-only SRAM views, so its
 figures on paths through the SRAMs are estimates. The SRAMs have no
 layout in the kit and are empty cells in both GDS files.
 
-4.3 Sign-off
+5.3 Sign-off
 ------------
 
 The clean run gave the verdicts below. Every project check passed in
@@ -403,7 +445,7 @@ SRAM views, in which each SRAM draws 2.6 to 6.2 times the
 specification's figure, so they are upper estimates (Clamper-DCU
 specification, section 4.7).
 
-4.4 Open items
+5.4 Open items
 --------------
 
 No check fails, and ``signoff/pending`` is empty. The points below

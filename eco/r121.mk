@@ -122,6 +122,8 @@ r121-checks: r121-rtl
 	$(R121_CHECK_MAKE) upf-check || status=1; \
 	$(R121_CHECK_MAKE) ir-maps IR_PART_DIR=$(R12_PART_SIGNOFF_DIR) IR_TOP_DIR=$(R121_TOP_SIGNOFF_DIR) IR_MAP_TAG=_r121 || status=1; \
 	$(R121_TOP_MAKE) r12-top-checks || status=1; \
+	$(MAKE) r12-rtl regs-bench || status=1; \
+	$(MAKE) r12-inv-bound || status=1; \
 	exit $$status
 
 # Release 1.2.1 as it is signed off, after release 1.2
@@ -139,3 +141,13 @@ handoff-1.2.1: r121-rtl
 	$(R121_CHECK_MAKE) PART_SDC=$(PART_SDC) TOP_SDC=$(R121_TOP)/flow.sdc handoff-build \
 	    HANDOFF_PART_DIR=$(R12_PART) HANDOFF_PART_SIGNOFF=$(R12_PART_SIGNOFF_DIR) HANDOFF_TOP_SIGNOFF=$(R121_TOP_SIGNOFF_DIR) \
 	    HANDOFF_PART_SPARES=$(R12_PART)/spares.csv HANDOFF_TOP_SPARES=$(R121_TOP)/spares.csv
+
+# Layout picture of the 1.2.1 top with the spares of both levels marked
+.PHONY: r121-pictures
+r121-pictures:
+	@for file in $(R121_TOP)/final.gds $(R121_TOP)/8_final.def $(R12_PART)/8_final.def $(R12_VIEW_LEF); do \
+	    test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	done
+	$(R12_PICTURE_RUN) --gds $(R121_TOP)/final.gds --width 1600 --out $(R121_TOP)/layout_spares.png \
+	    --spares dcu_top $(R121_TOP)/8_final.def --spares dcu_part $(R12_PART)/8_final.def
+	cp $(R121_TOP)/layout_spares.png runs/dcu_top_r121_layout.png
