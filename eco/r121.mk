@@ -82,7 +82,7 @@ r121-base: $(R121_BASE_SRC)/rtl.stamp
 # ----------------------------------------------------------------------
 
 R121_TOP_MAKE = $(R121_MAKE) R12_TOP_START=$(R121_BASE_DIR)/dcu_top R12_PART_BUILD=$(R12_PART) \
-                R12_TOP_SIGNOFF=$(R121_TOP_SIGNOFF)
+                R12_TOP_SIGNOFF=$(R121_TOP_SIGNOFF) R12_EXTRA_SETTINGS=flow/dcu_top/r121_settings.tcl
 
 r121-top: r121-base
 	$(R121_TOP_MAKE) r12-synth-top r12-top

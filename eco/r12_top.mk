@@ -34,7 +34,10 @@ R12_TOP_COMMON := flow/corners.tcl $(R12_TOP_SETTINGS) $(R12_TOP_SDC) $(R12_VIEW
 # Settings, constraints and start
 # ----------------------------------------------------------------------
 
-$(R12_TOP_SETTINGS): $(TOP_SETTINGS) flow/dcu_top/r12_settings.tcl
+# R12_EXTRA_SETTINGS names a later release's settings, read last.
+R12_EXTRA_SETTINGS ?=
+
+$(R12_TOP_SETTINGS): $(TOP_SETTINGS) flow/dcu_top/r12_settings.tcl $(R12_EXTRA_SETTINGS)
 	@mkdir -p $(@D)
 	cat $^ > $@
 
@@ -183,7 +186,7 @@ r12-top-checks: $(R12_TOP)/final.gds
 	$(if $(SPARES_CASE),python3 $(SPARES_CASE) $(R12_TOP)/8_final.def $(R12_TOP)/spoiled.def)
 	set -o pipefail; python3 scripts/check_spares.py $(R12_TOP_SPARE_DEF) $(TECH_LEF) $(CELL_LEFS) $(R12_VIEW_LEF) \
 	    --radius 50 --clock clk_core --start $(R12_TOP_START)/8_final.def --csv $(R12_TOP_SPARE_LIST) \
-	    --other 'scan_repeater_(in|out)_[0-9]+_[0-9]+|r12_hold_[0-9]+' \
+	    --other 'scan_repeater_(in|out)_[0-9]+_[0-9]+|r12_hold_[0-9]+|clkbuf_spare_[0-9]+_[01]' \
 	    | tee $(R12_TOP)/reports/spares_check.txt
 	set -o pipefail; python3 scripts/check_floorplan.py $(R12_TOP)/8_final.def $(R12_TOP_SETTINGS) \
 	    $(TECH_LEF) $(CELL_LEFS) $(R12_VIEW_LEF) | tee $(R12_TOP)/reports/floorplan_final.txt

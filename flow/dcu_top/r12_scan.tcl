@@ -368,6 +368,69 @@ foreach inst $spare_insts {
     incr moved_clocks
 }
 puts "r12 scan: $moved_clocks spare flops moved to a nearer clock leaf"
+
+# Few ungated leaves reach the strips, so a spare flop can still lie far
+# from its leaf's driver. Its wire then slows every clock pin of the leaf,
+# and through the full strips it climbs the layers many times. Where
+# spare_clock_reach is set, the spare flops of a cluster that lie farther
+# than that from their leaf's driver are clocked through two buffers of
+# their own: one beside the driver, so the leaf keeps its own wire, and
+# one beside the flops, so the long wire ends on a buffer input.
+set clock_buffers {}
+if {[info exists spare_clock_reach]} {
+    set far [dict create]
+    foreach inst $spare_insts {
+        if {[$inst getMaster] ne $flop_master} continue
+        set leaf [[$inst findITerm CLK] getNet]
+        set driver [[$leaf getFirstOutput] getInst]
+        lassign [centre $inst] x y
+        lassign [centre $driver] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $spare_clock_reach * $dbu} {
+            regexp {^spare_c(\d+)_} [$inst getName] - cluster
+            dict lappend far [list [$leaf getName] $cluster] $inst
+        }
+    }
+    set buffer_master [[ord::get_db] findMaster $spare_clock_buffer]
+    dict for {key flops} $far {
+        lassign $key leaf_name cluster
+        set net [$block findNet $leaf_name]
+        set driver [[$net getFirstOutput] getInst]
+        foreach index {0 1} place [list $driver [lindex $flops 0]] {
+            set buffer [odb::dbInst_create $block $buffer_master "clkbuf_spare_${cluster}_$index"]
+            $buffer setLocation {*}[$place getLocation]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            touch $net
+            set net [odb::dbNet_create $block "clknet_spare_${cluster}_$index"]
+            $net setSigType CLOCK
+            [$buffer findITerm Y] connect $net
+            lappend clock_buffers $buffer
+        }
+        foreach inst $flops {
+            $inst setDoNotTouch 0
+            [$inst findITerm CLK] disconnect
+            [$inst findITerm CLK] connect $net
+            $inst setDoNotTouch 1
+        }
+        touch $net
+        puts [format "r12 scan: %d spare flops of cluster %s clocked from %s through two buffers" \
+                  [llength $flops] $cluster $leaf_name]
+    }
+    if {[llength $clock_buffers]} {
+        foreach inst [$block getInsts] {
+            if {$inst ni $clock_buffers && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+    }
+}
+puts "r12 scan: [llength $clock_buffers] clock buffers for far spare flops"
 global_connect
 check_placement -verbose
 
