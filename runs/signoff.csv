@@ -6,7 +6,7 @@ dcu_part,bench_beyond_request_wait_max_cycles,142
 dcu_part,bench_bound_inv_return_cycles_pct,50
 dcu_part,bench_cycles,4207
 dcu_part,bench_inv_ack_latency_max_cycles,13
-dcu_part,bench_inv_latency_max_cycles,2
+dcu_part,bench_inv_latency_max_cycles,4
 dcu_part,bench_inv_return_cycles_pct,50
 dcu_part,bench_partial_store_accepts_pct,100
 dcu_part,bench_request_wait_max_cycles,142
@@ -32,7 +32,7 @@ dcu_part_eco,bench_beyond_request_wait_max_cycles,142
 dcu_part_eco,bench_bound_inv_return_cycles_pct,50
 dcu_part_eco,bench_cycles,4207
 dcu_part_eco,bench_inv_ack_latency_max_cycles,13
-dcu_part_eco,bench_inv_latency_max_cycles,2
+dcu_part_eco,bench_inv_latency_max_cycles,4
 dcu_part_eco,bench_inv_return_cycles_pct,50
 dcu_part_eco,bench_limit_store_accepts_pct,50
 dcu_part_eco,bench_partial_store_accepts_pct,100
@@ -62,7 +62,7 @@ dcu_part_r12,bench_beyond_request_wait_max_cycles,142
 dcu_part_r12,bench_bound_inv_return_cycles_pct,50
 dcu_part_r12,bench_cycles,4207
 dcu_part_r12,bench_inv_ack_latency_max_cycles,13
-dcu_part_r12,bench_inv_latency_max_cycles,2
+dcu_part_r12,bench_inv_latency_max_cycles,4
 dcu_part_r12,bench_inv_return_cycles_pct,50
 dcu_part_r12,bench_limit_store_accepts_pct,50
 dcu_part_r12,bench_partial_store_accepts_pct,100
@@ -122,7 +122,7 @@ dcu_top,bench_beyond_request_wait_max_cycles,142
 dcu_top,bench_bound_inv_return_cycles_pct,50
 dcu_top,bench_cycles,4207
 dcu_top,bench_inv_ack_latency_max_cycles,13
-dcu_top,bench_inv_latency_max_cycles,2
+dcu_top,bench_inv_latency_max_cycles,4
 dcu_top,bench_inv_return_cycles_pct,50
 dcu_top,bench_partial_store_accepts_pct,100
 dcu_top,bench_request_wait_max_cycles,142
@@ -149,7 +149,7 @@ dcu_top_eco,bench_beyond_request_wait_max_cycles,142
 dcu_top_eco,bench_bound_inv_return_cycles_pct,50
 dcu_top_eco,bench_cycles,4207
 dcu_top_eco,bench_inv_ack_latency_max_cycles,13
-dcu_top_eco,bench_inv_latency_max_cycles,2
+dcu_top_eco,bench_inv_latency_max_cycles,4
 dcu_top_eco,bench_inv_return_cycles_pct,50
 dcu_top_eco,bench_limit_store_accepts_pct,50
 dcu_top_eco,bench_partial_store_accepts_pct,100
@@ -180,7 +180,7 @@ dcu_top_r12,bench_beyond_request_wait_max_cycles,142
 dcu_top_r12,bench_bound_inv_return_cycles_pct,50
 dcu_top_r12,bench_cycles,4207
 dcu_top_r12,bench_inv_ack_latency_max_cycles,13
-dcu_top_r12,bench_inv_latency_max_cycles,2
+dcu_top_r12,bench_inv_latency_max_cycles,4
 dcu_top_r12,bench_inv_return_cycles_pct,50
 dcu_top_r12,bench_limit_store_accepts_pct,50
 dcu_top_r12,bench_partial_store_accepts_pct,100
@@ -204,3 +204,33 @@ dcu_top_r12,setup_slack_ns,0.002919
 dcu_top_r12,synth_cells,25746
 dcu_top_r12,timed_endpoints,53984
 dcu_top_r12,wire_length_um,709395
+dcu_top_r121,bench_accepts_per_cycle_pct,100
+dcu_top_r121,bench_beyond_inv_ack_latency_max_cycles,32
+dcu_top_r121,bench_beyond_inv_return_cycles_pct,50.33
+dcu_top_r121,bench_beyond_request_wait_max_cycles,142
+dcu_top_r121,bench_bound_inv_return_cycles_pct,50
+dcu_top_r121,bench_cycles,4207
+dcu_top_r121,bench_inv_ack_latency_max_cycles,13
+dcu_top_r121,bench_inv_latency_max_cycles,4
+dcu_top_r121,bench_inv_return_cycles_pct,50
+dcu_top_r121,bench_limit_store_accepts_pct,50
+dcu_top_r121,bench_partial_store_accepts_pct,100
+dcu_top_r121,bench_request_wait_max_cycles,142
+dcu_top_r121,bench_return_busy_pct,99.97
+dcu_top_r121,bench_sab_entries_max,5
+dcu_top_r121,bench_scattered_store_accepts_pct,50
+dcu_top_r121,bench_store_accepts_pct,96.67
+dcu_top_r121,bench_stream_full_store_accepts_pct,100
+dcu_top_r121,bench_stream_store_accepts_pct,100
+dcu_top_r121,cell_area_um2,8744.02
+dcu_top_r121,core_area_um2,187140
+dcu_top_r121,die_area_um2,189131
+dcu_top_r121,excepted_endpoints,300
+dcu_top_r121,exceptions,8
+dcu_top_r121,hold_slack_ns,0.006282
+dcu_top_r121,max_delays_ns,1.111
+dcu_top_r121,period_ns,1.111
+dcu_top_r121,setup_slack_ns,0.006388
+dcu_top_r121,synth_cells,25855
+dcu_top_r121,timed_endpoints,54008
+dcu_top_r121,wire_length_um,705034
