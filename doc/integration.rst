@@ -697,17 +697,20 @@ Port             Layer  y (um)   Port              Layer  y (um)
 ----------------
 
 Each of the top's two ``clk_core`` chains is cut into four pieces in
-its release 1.1 order. The first piece of chain 32 keeps bit 32, and
+its stitched order. The first piece of chain 32 keeps bit 32, and
 the next three take bits 35, 36 and 37 in shift order. Chain 33 keeps
 bit 33 and continues on bits 38, 39 and 40. The partition chains 0 to
 31 and the ``clk_reg`` chain 34 are unchanged. Every chain lies within
 one supply and one clock, and the shift conditions of section 8 stand.
 
-The table below is generated from the scan flush of the 1.2 top
-(``make chain-table-r12``), and ``make r12-checks`` fails when it no
-longer matches that run.
+The table below is generated from the scan flush of the release 1.2.1
+top (``make chain-table-r121``), and ``make r121-checks`` fails when it
+no longer matches that run. The 1.2.1 top is placed again, so its
+``clk_core`` pieces hold 1,484 or 1,485 flops and some invert their
+output where release 1.2's did not (``doc/chain_table_r12.rst``, which
+``make r12-checks`` holds to the 1.2 top).
 
-.. include:: chain_table_r12.rst
+.. include:: chain_table_r121.rst
 
 The chip's test program must take the 41 chains with the lengths and
 polarities of the table. The shift cycles of each pattern are set by

@@ -387,9 +387,11 @@ release 1.1 against 2.0 in release 1.0, and 50 % store acceptance at the
 interface's limits. It leaves out fill slot stealing and the one-cycle
 ready drop, and the order between replay and core access is free. It
 accepts any legal way that the design chooses for a miss, and applies
-tag parity errors to loads only. A grant that reaches a queue cleared
-by a partition reset sends nothing and returns its credit, and the
-``INV_GUARD`` window starts in the cycle the partition leaves reset.
+tag parity errors to loads only. It keeps the partition reset of
+release 1.2, in which a grant that reaches a queue cleared by the reset
+sends nothing and returns its credit. The RTL of release 1.2.1 clears
+no queue on a partition reset. The ``INV_GUARD`` window starts in the
+cycle the partition leaves reset.
 
 One of its choices differs from the design. It allocates store entries
 in rotation rather than lowest free first. Its sizes are the design's,

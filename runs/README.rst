@@ -101,6 +101,16 @@ clean run 03       73fd9a8, releases 1.0, 1.1  GDS, views, whole    +47.4 and   
                    build folder in one make    --release, PASS at
                    signoff                     both levels, own
                                                checks PASS
+dcu_top 22         33058ea, release 1.2.1      GDS, flow only       +5.3 (1)    0           +6.2 (1)     0         0      n/a
+                   RTL, top's own flow
+dcu_top 23a        001fa89, release 1.2 stage  GDS, whole sign-off  n/a (6)     n/a         n/a (6)      0         0      n/a
+                   on run 22                   (clocks fail, 85.8
+                                               ps at TT)
+dcu_top 23b        as 23a, one buffer beside   scan stage, its own  n/a (6)     n/a         n/a (6)      0         0      n/a
+                   the leaf driver             extraction (184 ps
+                                               at spare flops)
+dcu_top 23         7f517cf, two buffers for    GDS, whole sign-off  +6.4        0           +6.3         0         0      8,744
+                   far spare flops             PASS (7), flat PASS
 =================  ==========================  ===================  ==========  ==========  ===========  ========  =====  ==========
 
 (1) The flow's slack, on global-route estimates or, for runs 08, 12,
@@ -119,6 +129,9 @@ commits are listed in ``signoff_02_clean.rst``.
 
 (6) Not kept: the run was stopped in its rule deck once its setup or
 clock checks had failed, and its report was not written.
+
+(7) Recorded with ``--record``, then signed off with ``--release``
+against that record (``dcu_top_09_r121.rst``, section 4).
 
 The records are listed below.
 
@@ -176,6 +189,10 @@ Record                               Decision
                                      two 1.3 checks fail and are fixed and run again
 ``atpg_02_r13.rst``                  the three sets of that run: copy groups, driven seeds and
                                      the RAM target order, faults left by unit
+``dcu_top_09_r121.rst``              release 1.2.1: the top laid out again from the mended RTL in
+                                     the outline and pins of release 1.2, far spare flops clocked
+                                     through two buffers of their own, the clock window missed at
+                                     one scan chain end
 ===================================  ===========================================================
 
 2 Layout
@@ -204,6 +221,13 @@ magenta, over the dimmed metal of the layout, with the SRAMs in blue.
 .. image:: dcu_top_r12_layout.png
    :width: 600
 
+The top of release 1.2.1 (layout 23, ``make r121-pictures``) is drawn
+in the same way. It keeps the outline, pins and partition places of
+release 1.2, with its cells placed and routed again.
+
+.. image:: dcu_top_r121_layout.png
+   :width: 600
+
 The routed top of release 1.1 (layout 20) is shown below; release 1.0's
 is ``dcu_top_layout.png``.
 
@@ -220,10 +244,21 @@ cells in the strips and the east column, and each partition is one load
 on VDD_CL, drawn over its outline at the drop of its supply pins. The
 SRAMs count with their typical Liberty power, which is 2.6 to 6.2 times
 the specification's figure, so every map is an upper estimate. The
-maps named ``*_r12_*`` are those of release 1.2 (runs dcu_part 08 and
+maps named ``*_r121_*`` are those of the release 1.2.1 top (run dcu_top
+23, its IR run, ``make r121-checks``; its partition is release 1.2's), those
+named ``*_r12_*`` are those of release 1.2 (runs dcu_part 08 and
 dcu_top 21, from ``make r12-checks``), those named ``*_eco_*`` of
 release 1.1 (runs dcu_part 07 and dcu_top 20, from ``make
 eco-checks``), and the others are release 1.0's clean run.
+
+.. image:: dcu_top_r121_ir_VDD.png
+   :width: 600
+
+.. image:: dcu_top_r121_ir_VDD_CL.png
+   :width: 600
+
+.. image:: dcu_top_r121_ir_VSS.png
+   :width: 600
 
 .. image:: dcu_part_r12_ir_VDD_CL.png
    :width: 400
