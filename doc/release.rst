@@ -6,8 +6,8 @@
 Clamper-DCU releases
 ==========================
 
-1 Release 1.2.1
-===============
+1 Release 1.2.1 (not signed off, not tagged)
+============================================
 
 1.1 Change
 ----------
@@ -47,6 +47,68 @@ scan pins, cuts the eight ``clk_core`` chains, places the spares and
 runs its hold ECO as in release 1.2 (``make r121-top``). The release 1.2
 top's own stage (``eco/r12_top.mk`` on the 1.1 top) stays in the tree
 and in ``make signoff-1.2``, which rebuilds release 1.2 as signed off.
+
+1.2 Sign-off
+------------
+
+The release 1.2.1 configuration of the top is
+``signoff/dcu_top_r121.toml``. It includes the locked limits, keeps the
+goal on ``bench_stream_store_accepts_pct``, and has a ``[frozen]``
+table that holds the outline and every pin to the final layout of the
+release 1.2 top. Its bench runs ``power_drain`` and ``reset_cut`` in
+place of ``power`` and ``resets``, since a bench holds at most twelve
+runs, and each of them makes the steps of the run it replaces as well.
+The partition is signed off again with ``signoff/dcu_part_r12.toml``.
+
+.. table:: Verdicts of release 1.2.1
+
+   ====================  =======================================================
+   Level                 Verdict
+   ====================  =======================================================
+   ``dcu_part_r12``      SIGNOFF PASS with ``--release``, 30 checks passed,
+                         4 not applicable
+   ``dcu_top_r121``      SIGNOFF FAIL with ``--release``: 30 checks passed,
+                         ``record`` failed on ``power_mw``, not recorded
+   ====================  =======================================================
+
+``make r121-checks`` passes: the scan flush of all 41 chains and the
+chain table of the integration notes, reset X, the off state, parity,
+flat timing (setup +6.4 ps at func SS, hold +6.3 ps at func FF), the
+UPF check, the spare, floorplan, SLVT and IR-source checks,
+``regs-bench`` and the invalidation bound on spoiled RTL. The runs, the
+sign-off figures and what failed on the way are in run record dcu_top
+22 and 23 (``runs/dcu_top_09_r121.rst``). They were made target by
+target in a build folder that started empty, not by one ``make
+signoff``.
+
+1.3 Open items
+--------------
+
+* **The top is not signed off yet.** Its ``--release`` run failed only
+  in ``record``: ``power_mw`` (275.46 mW in a run of its own) is
+  missing from ``runs/signoff.csv``, because the later whole recorded
+  run left it out. It needs ``--only power --record`` and the
+  ``--release`` run again. v1.2.1 is not tagged.
+* **The clock window of the specification is missed at one port
+  register.** ``u_regs.core_rdata[18]``, the last flop of chain 37, is
+  clocked 44.5 ps after the mean of the port registers at SS, against
+  the 30 ps of Clamper-DCU specification, section 5.1. Sign-off's limit
+  of 55.6 ps passes. Release 1.2's worst was 16.2 ps.
+* One ``make signoff`` from an empty build folder has not been run on
+  this release.
+* Release 1.3's pattern sets are of the 1.2 netlists and must be made
+  again on the 1.2.1 top before that release.
+* The reference model and its tests keep the partition reset of release
+  1.2, which clears the top queue (Clamper-DCU verification plan,
+  section 3).
+* The top bench takes 50 to 66 s of simulation in all, over the 40 s
+  at which sign-off notes that gate-level runs and mutants slow down.
+  ``reset_cut`` takes about 11 s of it.
+* ``regs-bench`` watches ``top_regs`` inside, so it runs as a project
+  check and not in the sign-off bench. The invalidation bound sees the
+  load-miss marks but not the store-entry marks, which no port shows.
+* ``runs/signoff.csv`` keeps the old invalidation figure of the
+  metal-only trial (``dcu_part_trial``), whose bench was not run again.
 
 2 Release 1.3 (open, not tagged)
 ================================
