@@ -230,6 +230,7 @@ dcu_top_r121,exceptions,8
 dcu_top_r121,hold_slack_ns,0.006282
 dcu_top_r121,max_delays_ns,1.111
 dcu_top_r121,period_ns,1.111
+dcu_top_r121,power_mw,275.459
 dcu_top_r121,setup_slack_ns,0.006388
 dcu_top_r121,synth_cells,25855
 dcu_top_r121,timed_endpoints,54008
