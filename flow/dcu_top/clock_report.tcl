@@ -63,8 +63,10 @@ proc clock_latency_of {pin corner clock_name} {
 # For each clock and corner: the top's own registers (latency, spread and
 # the worst distance from their mean), then every partition, whose
 # registers see the pin's latency plus the view's insertion delay. Each
-# line is held to the window around the top registers' mean. Returns the
-# count of failed lines.
+# line is held to the window around the top registers' mean. Spare flops
+# (cells named spare_*, which the spares script places) are on no path
+# until an ECO uses them, so they are listed apart and not judged.
+# Returns the count of failed lines.
 proc write_top_clock_report {file views} {
     global clock_window part_master part_clock_pin
     set block [ord::get_db_block]
@@ -74,13 +76,17 @@ proc write_top_clock_report {file views} {
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
         set registers {}
+        set spares {}
         foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
             set inst [[sta::sta_to_db_pin $pin] getInst]
-            if {![[$inst getMaster] isBlock]} {
+            if {[[$inst getMaster] isBlock]} continue
+            if {[string match spare_* [$inst getName]]} {
+                lappend spares $pin
+            } else {
                 lappend registers $pin
             }
         }
-        puts $out "==== $clock_name, [llength $registers] top registers"
+        puts $out "==== $clock_name, [llength $registers] top registers, [llength $spares] spare flops"
         puts $out [format "%-6s %-22s %9s %9s %9s %9s %9s  %s" \
             corner sinks min_ps mean_ps max_ps skew_ps worst_ps verdict]
 
@@ -108,6 +114,23 @@ proc write_top_clock_report {file views} {
             puts $out [format "%-6s %-22s %9.1f %9.1f %9.1f %9.1f %9.1f  %s" \
                 $corner registers $low $mean $high [expr {$high - $low}] $worst $verdict]
 
+            # Spare flops are on no path until an ECO uses one, so they are
+            # listed against the registers' mean but not judged.
+            set spare_times {}
+            foreach pin $spares {
+                set latency [clock_latency_of $pin $corner $clock_name]
+                if {$latency ne ""} {
+                    lappend spare_times $latency
+                }
+            }
+            if {[llength $spare_times]} {
+                set spare_low [tcl::mathfunc::min {*}$spare_times]
+                set spare_high [tcl::mathfunc::max {*}$spare_times]
+                puts $out [format "%-6s %-22s %9.1f %9s %9.1f  from mean %+6.1f to %+6.1f  not judged" \
+                    $corner "spare flops" $spare_low "" $spare_high \
+                    [expr {$spare_low - $mean}] [expr {$spare_high - $mean}]]
+            }
+
             # Partitions on this clock
             foreach inst [$block getInsts] {
                 if {[[$inst getMaster] getName] ne $part_master} continue
@@ -130,7 +153,7 @@ proc write_top_clock_report {file views} {
         puts $out ""
     }
     puts $out "limit: every top register, and every partition's registers, within $clock_window ps of the"
-    puts $out "mean of the top registers of their clock, at each corner"
+    puts $out "mean of the top registers of their clock, at each corner; spare flops are listed, not judged"
     close $out
     puts "clock report: [file tail $file], [expr {$failed ? "FAIL" : "PASS"}]"
     return $failed

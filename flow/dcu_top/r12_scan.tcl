@@ -431,6 +431,39 @@ if {[info exists spare_clock_reach]} {
     }
 }
 puts "r12 scan: [llength $clock_buffers] clock buffers for far spare flops"
+
+# Where clock_leaf_moves is set, each clock leaf buffer that it names
+# takes its input from the named net of the tree instead. It serves a
+# leaf that the tree builder hung far from its registers, so that the
+# registers see their clock late. Both must exist, and both nets must be
+# clock nets.
+set leaf_moves 0
+if {[info exists clock_leaf_moves]} {
+    foreach {buffer_name net_name} $clock_leaf_moves {
+        set buffer [$block findInst $buffer_name]
+        set net [$block findNet $net_name]
+        if {$buffer eq "NULL" || $net eq "NULL"} {
+            error "r12 scan: clock_leaf_moves names $buffer_name and $net_name, which are not both in the layout"
+        }
+        set input [$buffer findITerm A]
+        set old_net [$input getNet]
+        if {[$net getSigType] ne "CLOCK" || [$old_net getSigType] ne "CLOCK"} {
+            error "r12 scan: $buffer_name may move only between clock nets"
+        }
+        lassign [centre $buffer] x y
+        lassign [centre [[$old_net getFirstOutput] getInst]] old_x old_y
+        lassign [centre [[$net getFirstOutput] getInst]] new_x new_y
+        $input disconnect
+        $input connect $net
+        touch $old_net
+        touch $net
+        incr leaf_moves
+        puts [format "r12 scan: %s driven from %s (%.1f um away) in place of %s (%.1f um away)" \
+                  $buffer_name $net_name [expr {double(abs($x - $new_x) + abs($y - $new_y)) / $dbu}] \
+                  [$old_net getName] [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]]
+    }
+}
+puts "r12 scan: $leaf_moves clock leaves moved"
 global_connect
 check_placement -verbose
 
