@@ -44,8 +44,12 @@ partition places, grid and bump plan of release 1.2. The base stage
 runs the top's flow from the mended RTL in its release 1.1 form on the
 views of the 1.2 partition, and the release 1.2 stage then adds the six
 scan pins, cuts the eight ``clk_core`` chains, places the spares and
-runs its hold ECO as in release 1.2 (``make r121-top``). The release 1.2
-top's own stage (``eco/r12_top.mk`` on the 1.1 top) stays in the tree
+runs its hold ECO as in release 1.2 (``make r121-top``). In that stage
+the clock leaf of the register port's flops in the west strip takes its
+input from a tree net 73 um away in place of one 160 um away, which
+had clocked them 45 ps after the mean of the top's registers
+(``clock_leaf_moves`` in ``flow/dcu_top/r121_settings.tcl``). The
+release 1.2 top's own stage (``eco/r12_top.mk`` on the 1.1 top) stays in the tree
 and in ``make signoff-1.2``, which rebuilds release 1.2 as signed off.
 
 1.2 Sign-off
@@ -67,33 +71,38 @@ The partition is signed off again with ``signoff/dcu_part_r12.toml``.
    ====================  =======================================================
    ``dcu_part_r12``      SIGNOFF PASS with ``--release``, 30 checks passed,
                          4 not applicable
-   ``dcu_top_r121``      SIGNOFF FAIL with ``--release``: 30 checks passed,
-                         ``record`` failed on ``power_mw``, not recorded
+   ``dcu_top_r121``      SIGNOFF PASS with ``--release``, 31 checks passed,
+                         3 not applicable
    ====================  =======================================================
 
-``make r121-checks`` passes: the scan flush of all 41 chains and the
-chain table of the integration notes, reset X, the off state, parity,
-flat timing (setup +6.4 ps at func SS, hold +6.3 ps at func FF), the
-UPF check, the spare, floorplan, SLVT and IR-source checks,
-``regs-bench`` and the invalidation bound on spoiled RTL. The runs, the
-sign-off figures and what failed on the way are in run record dcu_top
-22 and 23 (``runs/dcu_top_09_r121.rst``). They were made target by
-target in a build folder that started empty, not by one ``make
-signoff``.
+``make r121-checks`` passes on the signed-off layout (run dcu_top 24):
+the scan flush of all 41 chains and the chain table of the integration
+notes, reset X, the off state, parity, flat timing (setup +7.0 ps at
+func SS, hold +7.3 ps at func FF), the UPF check, the spare, floorplan,
+SLVT and IR-source checks, ``regs-bench`` and the invalidation bound on
+spoiled RTL. The runs, the sign-off figures and what failed on the way
+are in run record dcu_top 22 to 25 (``runs/dcu_top_09_r121.rst``).
+They were made target by target in a build folder that started empty,
+not by one ``make signoff``.
 
 1.3 Open items
 --------------
 
-* **The top is not signed off yet.** Its ``--release`` run failed only
-  in ``record``: ``power_mw`` (275.46 mW in a run of its own) is
-  missing from ``runs/signoff.csv``, because the later whole recorded
-  run left it out. It needs ``--only power --record`` and the
-  ``--release`` run again. v1.2.1 is not tagged.
-* **The clock window of the specification is missed at one port
-  register.** ``u_regs.core_rdata[18]``, the last flop of chain 37, is
-  clocked 44.5 ps after the mean of the port registers at SS, against
-  the 30 ps of Clamper-DCU specification, section 5.1. Sign-off's limit
-  of 55.6 ps passes. Release 1.2's worst was 16.2 ps.
+* **The clock window of the specification is missed by 1.2 ps at
+  SS.** Clamper-DCU specification, section 5.1, holds every register
+  on a port path or a partition-boundary path within 30 ps of the mean
+  arrival. At SS ``g_queue[2].clamp_near``, a port register, is 31.2 ps
+  after the mean of the top's registers (31.1 ps in sign-off's port
+  window, whose limit of 55.6 ps passes), and three registers of
+  ``g_queue[5]``'s entry 5, which take requests from partition 5, are
+  30.1 to 30.3 ps after it. TT and FF are within 25.6 ps. The flow's
+  own clock report reads 30.9 ps at slow and fails. Release 1.2's port
+  window was 16.2 ps. Resizing the two clock buffers above them was
+  tried and made other port registers 37 ps late (run dcu_top 25).
+* The spare flops of the top are clocked up to 107.6 ps after the mean
+  at SS, since the far ones take two buffers of their own. They are on
+  no path; an ECO that puts one on a port or boundary path must bring
+  its clock into the window.
 * One ``make signoff`` from an empty build folder has not been run on
   this release.
 * Release 1.3's pattern sets are of the 1.2 netlists and must be made

@@ -191,8 +191,9 @@ Record                               Decision
                                      the RAM target order, faults left by unit
 ``dcu_top_09_r121.rst``              release 1.2.1: the top laid out again from the mended RTL in
                                      the outline and pins of release 1.2, far spare flops clocked
-                                     through two buffers of their own, the clock window missed at
-                                     one scan chain end
+                                     through two buffers of their own, the register port's clock
+                                     leaf driven from a near tree net, the window missed by 1.2 ps
+                                     at SS, a buffer resize that was dropped
 ===================================  ===========================================================
 
 2 Layout

@@ -3,7 +3,7 @@
 .. ======================================================================
 
 ================================================================
-Runs dcu_top 22 and 23: the release 1.2.1 top, laid out again
+Runs dcu_top 22 to 25: the release 1.2.1 top, laid out again
 ================================================================
 
 1 Runs
@@ -88,8 +88,8 @@ every register                            85.8 ps         45.6 ps
 pins over 60 ps                           13              0
 ========================================  ==============  ==============
 
-4 Sign-off
-==========
+4 Sign-off of run 23
+====================
 
 The sign-off command cannot record figures and apply the release bars
 in one run, so run 23 was signed off three times. A whole run with
@@ -172,7 +172,116 @@ The flow's own clock report of run 23 holds every top register to
 behind their two buffers are clocked late. They drive nothing, and no
 sign-off check holds them to the window.
 
-5 Not checked
+5 Runs 24 and 25: the clock window
+==================================
+
+Sign-off's ``clocks`` check holds the port registers to 5 % of the
+period (55.6 ps) around their mean; the specification holds every
+register on a port path or a partition-boundary path to 30 ps
+(Clamper-DCU specification, section 5.1). The table below reads every
+top register but the spare flops against the mean of all of them, from
+sign-off's ``sink`` lines of the func mode.
+
+The late registers of run 23 were the 23 sinks of ``clkbuf_leaf_120``,
+the register port's flops in the west strip at y = 153 um, among them
+``u_regs.core_rdata[18]`` and ``[6]``, which end scan chains 37 and 40.
+The tree had hung that leaf buffer on ``clkbuf_11_4__f`` at
+y = 299 um, 160 um of wire from it, and ``clkbuf_11_4__f`` itself on
+``clkbuf_leaf_89``, 140 um east. The leaf buffer's input slew was
+113 ps at SS.
+
+Run 24 (commit 3c8cf84) drives that leaf buffer from
+``clknet_12_2__f_clk_core``, 72.6 um away, whose other leaf clocks the
+register port's flops beside them 1.3 ps after the mean. The scan stage
+makes the change (``clock_leaf_moves`` in
+``flow/dcu_top/r121_settings.tcl``) before its incremental route, so
+the hold ECO and every later stage see it; the ECO added no buffer.
+The same commit lists spare flops on a line of their own in the top's
+clock report, since they are on no path. The base stage ran again for
+that report and wrote the same DEF as run 22. The flow's final slack
+is +5.8 ps setup and +6.2 ps hold.
+
+=====================================  ==================  ==================
+Top registers from their mean          Run 23              Run 24
+=====================================  ==================  ==================
+SS, latest and earliest                +45.1 and -27.1 ps  +31.2 and -26.8 ps
+TT                                     +41.1 and -25.0 ps  +25.6 and -24.9 ps
+FF                                     +38.6 and -23.4 ps  +25.0 and -23.3 ps
+registers over 30 ps, SS / TT / FF     36 / 23 / 23        4 / 0 / 0
+sign-off's port registers, SS          44.5 ps             31.1 ps
+spare flops, latest at SS              +108.0 ps           +107.6 ps
+=====================================  ==================  ==================
+
+Four registers remain over 30 ps at SS: ``g_queue[2].clamp_near``
+(+31.2 ps, a port register, 31.1 ps in sign-off's port window) and
+``g_queue[5].u_reqq.g_entry[5].value[52]``, ``[66]`` and ``[69]``
+(+30.1 to +30.3 ps), which take requests from partition 5. Both sat at
+the same place in run 23, behind the register port's leaf. The flow's
+own report, on its own extraction, reads 30.9 ps at slow and fails;
+at fast it reads 23.5 ps. ``clamp_near``'s leaf hangs on
+``clkbuf_11_1__f``, which drives 78 fF over seven branches with a
+98 ps slew; the entry's clock gate sits on ``clkbuf_leaf_92``, which
+drives 48 fF.
+
+Run 25 resized those two buffers from BUFx12f to BUFx16f in the scan
+stage. Timed on run 24's sign-off parasitics with only the cells
+swapped, ``clamp_near`` came 3.4 ps earlier and the entry's registers
+1.1 ps earlier. The stage then routed the two buffers' nets again, and
+on its own sign-off parasitics ``u_arb.xbar_req_data[95]`` to ``[128]``
+and registers of ``u_drain`` arrived 35.7 to 36.9 ps after the mean,
+the flow's report read 37.4 ps at slow, and hold at FF missed by
+2.5 ps from ``clamp_near`` before the ECO. The estimate had kept the
+old wires of nets that the route changed. Run 25 was dropped, and run
+24 was built again from its commit, which gave the same DEF
+(SHA-256 641da48c...). The remaining miss is listed in the README and
+the release notes.
+
+6 Sign-off of run 24
+====================
+
+Run 24 was signed off twice at commit 3c8cf84. The first ``--release``
+run, on the layout as first built, passed every check. The figures
+that had moved since run 23 (slack and wire length) were then recorded
+with ``--only slack,routing --record``, run 24 was built again after
+run 25 (same DEF), and the second ``--release`` run, which the release
+stands on, ends:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 1737 s
+   PASS  mutants      2 of 2 items passed, 2123 s
+   PASS  drc          3 of 3 items passed, 3301 s
+           note: the deck ran on 385 of the die's 1922 windows; --seed draws others
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF PASS dcu_top_r121: 31 passed; not applicable: antenna, rebuilt, faults
+
+=====================================  ==================  ==================
+Figure                                 Run 23              Run 24
+=====================================  ==================  ==================
+setup, func SS                         +6.4 ps             +7.0 ps
+hold, func FF                          +6.3 ps             +5.7 ps
+flat timing, setup and hold            +6.4 and +6.3 ps    +7.0 and +7.3 ps
+worst boundary path, flat              +19.9 ps            +20.7 ps (SS setup)
+port registers from the mean, SS       44.5 ps             31.1 ps
+clock slew at TT, worst                45.6 ps             46.7 ps
+static drop, VDD, VDD_CL, VSS          1.341, 1.464,       1.341, 1.464,
+                                       1.112 %             1.112 %
+power, top at TT                       275.5 mW            275.5 mW
+wire length                            705,034 um          704,961 um
+=====================================  ==================  ==================
+
+``make r121-checks`` passes on run 24 with the verdicts of section 4
+but for flat timing, which reads:
+
+.. code-block:: text
+
+   run             setup       hold  cross setup   cross hold  verdict
+   func_SS           7.0       23.9         20.7         48.2  PASS
+   func_FF         169.9        7.3        281.9          7.3  PASS
+   shift_SS        301.6       23.9       8909.7         48.2  PASS
+   shift_FF        681.0        7.3       9170.9          7.3  PASS
+
+7 Not checked
 =============
 
 The release 1.2 stage's other choices (the leaf with the nearest sink,

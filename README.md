@@ -65,10 +65,10 @@ release 1.0, and make builds 1.1 and 1.2 on it.
 
 ## Targets and results
 
-The 1.2.1 figures come from runs dcu_top 22 and 23
+The 1.2.1 figures come from run dcu_top 24
 ([runs/dcu_top_09_r121.rst](runs/dcu_top_09_r121.rst)): the top's
-recorded sign-off run and its `--release` run, `make r121-checks`, and
-the 1.2 partition's sign-off run again with `--release`. The 1.2
+`--release` sign-off run, `make r121-checks`, and the 1.2 partition's
+sign-off run again with `--release`. The 1.2
 figures come from the clean run of release 1.2
 ([runs/signoff_03_clean.rst](runs/signoff_03_clean.rst): partition layout
 08, top layout 21), in which both 1.2 levels were signed off with
@@ -100,7 +100,7 @@ typical-only SRAM views and are estimates.
 | SLVT share | <= 35 % of cells | 1.4 % partition, 10.1 % top | as 1.2 (the 1.2 layouts) | 1.4 % partition, 11.9 % top | 1.5 % partition, 12.1 % top | 0.7 %, 12.1 % |
 | Static IR drop, partition | 0.8 % at the peak workload | as 1.2 | as 1.2 (the 1.2 layouts) | VDD_CL 0.743 %, VSS 0.718 % (estimate) | VDD_CL 0.743 %, VSS 0.718 % (estimate) | 0.743 %, 0.718 % |
 | Static IR drop, top | 1.6 % at the peak workload | VDD 1.341 %, VDD_CL 1.464 %, VSS 1.112 % (estimate) | as 1.2 (the 1.2 layouts) | VDD 0.998 %, VDD_CL 1.464 %, VSS 1.115 % (estimate) | VDD 0.963 %, VDD_CL 1.460 %, VSS 1.112 % (estimate) | 0.964 %, 1.463 %, 1.114 % |
-| Clock window | port registers within 30 ps of the mean | **top 44.5 ps (SS) at `u_regs.core_rdata[18]`, the last flop of chain 37, missed** (sign-off's limit of 55.6 ps passes); clock slew at most 45.6 ps (TT) | as 1.2 (the 1.2 layouts) | partition 15.7 ps, top 16.2 ps (SS); clock slew at most 49.7 ps (TT) | partition 15.4 ps, top 16.4 ps (SS); partition registers within 27.0 ps of the top's mean | 15.1 ps, 16.4 ps |
+| Clock window | port registers within 30 ps of the mean | **top 31.1 ps (SS) at `g_queue[2].clamp_near`, missed by 1.1 ps** (sign-off's limit of 55.6 ps passes; 25.5 ps at TT, 23.7 ps at FF); clock slew at most 46.7 ps (TT) | as 1.2 (the 1.2 layouts) | partition 15.7 ps, top 16.2 ps (SS); clock slew at most 49.7 ps (TT) | partition 15.4 ps, top 16.4 ps (SS); partition registers within 27.0 ps of the top's mean | 15.1 ps, 16.4 ps |
 | Routing | partition to M6, top to M7 | 0 router violations | as 1.2 (the 1.2 layouts) | 0 router violations at both levels | 0 router violations at both levels | the same |
 | DRC and LVS | no class beyond a stock block's | pass | as 1.2 (the 1.2 layouts) | pass at both levels | pass at both levels | pass |
 | Off state | no top output or flop unknown, invalidations acknowledged | 24 of 24 acknowledged, 12,027 flops known | as 1.2 (the 1.2 layouts) | 24 of 24 acknowledged, 12,021 flops known, the 92 spare flops included | 24 of 24 acknowledged, 11,929 flops known | 24 of 24, 11,929 flops |
@@ -108,7 +108,7 @@ typical-only SRAM views and are estimates.
 | Mutants | 85 % of 30, 70 % of 20 in control | top 90 % and 100 % | as 1.2 (the 1.2 layouts) | partition 100 % and 90 %, top 90 % and 100 % | partition 100 % and 90 %, top 90 % and 100 % | 96.7/85 %, 90/90 % |
 | Top scan chains (1.2) | none longer than the longest partition chain, 1,884 flops | 41 chains; the top's eight `clk_core` chains of 1,484 and 1,485 flops, scan flush of all 41 | as 1.2 (the 1.2 layouts) | 41 chains; the top's eight `clk_core` chains of 1,483 and 1,484 flops, scan flush of all 41 | two of 5,935 and 5,936 | the same |
 | Spare cells (1.2) | every standard-cell site within 25 um (partition) or 50 um (top) of a cluster | partition as 1.2; top 46 clusters, spare check | as 1.2 (the 1.2 layouts) | partition 25 clusters, farthest site 19.3 um; top 46 clusters, 38.3 um; spare check | none | none |
-| Top hold at FF (1.2) | at least release 1.0's +3.5 ps; setup no lower than 1.1's +1.8 ps | hold +6.3 ps, setup +6.4 ps (func FF and SS) | as 1.2 (the 1.2 layouts) | hold +4.1 ps, setup +2.9 ps (func FF and SS) | hold +1.8 ps, setup +1.8 ps | hold +3.5 ps |
+| Top hold at FF (1.2) | at least release 1.0's +3.5 ps; setup no lower than 1.1's +1.8 ps | hold +5.7 ps, setup +7.0 ps (func FF and SS) | as 1.2 (the 1.2 layouts) | hold +4.1 ps, setup +2.9 ps (func FF and SS) | hold +1.8 ps, setup +1.8 ps | hold +3.5 ps |
 | Power (TT, peak workload) | for IR at 1.25 x | top 275.5 mW (estimate) | as 1.2 (the 1.2 layouts) | partition 32.50 mW, top 277.7 mW (estimate) | partition 32.42 mW, top 276.9 mW (estimate) | 32.48 mW, 277.4 mW |
 | Stuck-at test coverage, flat top wrapped (1.3) | >= 98 % of the collapsed list | not made (release 1.3 is of the 1.2 netlists) | **94.46 %, missed** (full list 95.51 %; fault coverage 87.15 %; 7,296 patterns, 137.6 ms at 100 MHz; run ATPG 02 in clean run 05) | none | none | none |
 | Stuck-at test coverage, partition alone (1.3) | >= 98 % | not made (release 1.3 is of the 1.2 netlists) | **94.79 %, missed** (full list 95.52 %; fault coverage 87.54 %; 5,570 patterns, 105.0 ms; run ATPG 02) | none | none | none |
@@ -119,26 +119,27 @@ typical-only SRAM views and are estimates.
 
 ## Status
 
-Release 1.2.1 is built and checked but **not signed off and not
-tagged**. Its top's `--release` run on `signoff/dcu_top_r121.toml`
-passed 30 checks and failed only `record`: the figure `power_mw`
-(275.46 mW, from a `power` run of its own) is missing from
-`runs/signoff.csv`, because the later whole recorded run left it out.
-It needs `signoff run signoff/dcu_top_r121.toml --only power --record`
-and the `--release` run again. The 1.2 partition passes again on
-`signoff/dcu_part_r12.toml` (SIGNOFF PASS with `--release`), and
-`make r121-checks` passes
+Release 1.2.1 (`make signoff-1.2.1`, tag `v1.2.1`) is signed off:
+its top gives SIGNOFF PASS with `--release` on
+`signoff/dcu_top_r121.toml`, the 1.2 partition again on
+`signoff/dcu_part_r12.toml`, and `make r121-checks` passes on the same
+layout, run dcu_top 24
 ([runs/dcu_top_09_r121.rst](runs/dcu_top_09_r121.rst)). The runs were
 made target by target in a build folder that started empty; one `make
 signoff` from an empty build folder has not been run on this release.
 [signoff/pending](signoff/pending) is empty. Its misses and open
 points (each in [doc/release.rst](doc/release.rst), section 1.3):
 
-- **Clock window missed at one port register**: `u_regs.core_rdata[18]`,
-  the last flop of scan chain 37, is clocked 44.5 ps after the mean of
-  the port registers at SS, against the specification's 30 ps
-  ([doc/plan.rst](doc/plan.rst), section 5.1). Sign-off's limit of
-  55.6 ps passes.
+- **Clock window missed by 1.2 ps at SS**: `g_queue[2].clamp_near`, a
+  port register, is clocked 31.2 ps after the mean of the top's
+  registers, and three registers of `g_queue[5]`'s entry 5, on the
+  boundary with partition 5, 30.1 to 30.3 ps after it, against the
+  specification's 30 ps ([doc/plan.rst](doc/plan.rst), section 5.1).
+  Sign-off's port window (31.1 ps, limit 55.6 ps) passes, TT and FF
+  are within 25.6 ps, and the flow's own clock report fails at 30.9 ps.
+- The top's spare flops are clocked up to 107.6 ps after the mean at
+  SS. They are on no path; an ECO that uses one must bring its clock
+  into the window.
 - The stuck-at patterns of release 1.3 are of the 1.2 netlists and must
   be made again on the 1.2.1 top.
 - The reference model keeps the partition reset of release 1.2, which
@@ -185,7 +186,7 @@ Open points of release 1.2, none of which fails a check (each is in
 
 - Margins at the top are thin: setup at func SS keeps 2.9 ps into the
   return bus's first flop, and hold at FF keeps 4.1 ps into `u_part6`
-  (4.3 ps flat). Release 1.2.1 keeps +6.4 ps and +6.3 ps.
+  (4.3 ps flat). Release 1.2.1 keeps +7.0 ps and +5.7 ps (7.3 ps flat).
 - The partition is 603 cells over the specification's estimate of
   22,000 (plan, section 8), and with its spares it fills 52.96 % of its
   frozen core, 0.04 points under the band's top.
