@@ -136,8 +136,10 @@ signoff-1.2.1:
 	exit $$status
 
 # Hand-off views of release 1.2.1, the 1.2 partition's included, in
-# $(R121_DIR)/r12/handoff
+# $(R121_DIR)/r12/handoff. The partition's spare list is written by its
+# release 1.2 checks, which run first.
 handoff-1.2.1: r121-rtl
+	$(MAKE) r12-part-checks
 	$(R121_CHECK_MAKE) PART_SDC=$(PART_SDC) TOP_SDC=$(R121_TOP)/flow.sdc handoff-build \
 	    HANDOFF_PART_DIR=$(R12_PART) HANDOFF_PART_SIGNOFF=$(R12_PART_SIGNOFF_DIR) HANDOFF_TOP_SIGNOFF=$(R121_TOP_SIGNOFF_DIR) \
 	    HANDOFF_PART_SPARES=$(R12_PART)/spares.csv HANDOFF_TOP_SPARES=$(R121_TOP)/spares.csv

@@ -83,8 +83,8 @@ typical-only SRAM views and are estimates.
 | Target | Specification | Release 1.2.1 | Release 1.3 (open) | Release 1.2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|---|---|
 | clk_core, partition | 1.111 ns at SS, setup and hold slack >= 0 in both modes | the 1.2 partition, signed off again: setup +47.4 ps (func SS), hold +6.0 ps (func FF) | as 1.2 (the 1.2 layouts) | setup +47.4 ps (func SS), hold +6.0 ps (func FF) | setup +50.9 ps (func SS), hold +6.3 ps (func FF) | setup +87.5 ps, hold +6.7 ps |
-| clk_core, top | 1.111 ns at SS, setup and hold slack >= 0 in both modes | setup +6.4 ps (func SS), hold +6.3 ps (func FF) | as 1.2 (the 1.2 layouts) | setup +2.9 ps (func SS), hold +4.1 ps (func FF) | setup +1.8 ps (func SS), hold +1.8 ps (func FF) | setup +1.7 ps, hold +3.5 ps |
-| Flat timing across the hierarchy | slack >= 0, func and shift at SS and FF | setup +6.4 ps (func SS), hold +6.3 ps (func FF); worst path across a partition pin +19.9 ps setup at SS | as 1.2 (the 1.2 layouts) | setup +2.9 ps (func SS), hold +4.3 ps (func FF); worst path across a partition pin +49.3 ps setup at SS | setup +1.8 ps (func SS), hold +2.4 ps (func FF); worst path across a partition pin +48.7 ps setup at SS | setup +1.7 ps, hold +4.7 ps |
+| clk_core, top | 1.111 ns at SS, setup and hold slack >= 0 in both modes | setup +7.0 ps (func SS), hold +5.7 ps (func FF) | as 1.2 (the 1.2 layouts) | setup +2.9 ps (func SS), hold +4.1 ps (func FF) | setup +1.8 ps (func SS), hold +1.8 ps (func FF) | setup +1.7 ps, hold +3.5 ps |
+| Flat timing across the hierarchy | slack >= 0, func and shift at SS and FF | setup +7.0 ps (func SS), hold +7.3 ps (func FF); worst path across a partition pin +20.7 ps setup at SS | as 1.2 (the 1.2 layouts) | setup +2.9 ps (func SS), hold +4.3 ps (func FF); worst path across a partition pin +49.3 ps setup at SS | setup +1.8 ps (func SS), hold +2.4 ps (func FF); worst path across a partition pin +48.7 ps setup at SS | setup +1.7 ps, hold +4.7 ps |
 | Store stream, one core | one load or store a cycle: >= 99 % of 32-bit stores to resident lines | 100.00 % | as 1.2 (the 1.2 layouts) | 100.00 % | 100.00 % (`stream_store_accepts_pct`; credits after 3 cycles, L2 after 6) | 50.00 %, fails |
 | Full-mask store stream | >= 99 % | 100.00 % | as 1.2 (the 1.2 layouts) | 100.00 % | 100.00 % | 100.00 % |
 | Scattered 32-bit stores | no lower than 1.0 | 50.00 % | as 1.2 (the 1.2 layouts) | 50.00 % | 50.00 % | 50.00 % |
