@@ -43,7 +43,7 @@ the like
 ECO record                              the run record of the release 1.1 partition ECO, with its synthesis count
                                         and the floorplan check's utilization
 ``dcu_part_r12``, ``dcu_top_r12``       the sign-off configurations of release 1.2 (Clamper-DCU releases,
-                                        section 1.3)
+                                        section 3.3)
 spare check                             the project's check of the spare clusters of a 1.2 layout, which writes
                                         that level's spare list
 1.2 top record                          the run record of the release 1.2 top, with its list of new scan nets

@@ -6,8 +6,8 @@
 Clamper-DCU releases
 ==========================
 
-1 Release 1.2.1 (not signed off, not tagged)
-============================================
+1 Release 1.2.1
+===============
 
 1.1 Change
 ----------
@@ -85,7 +85,20 @@ are in run record dcu_top 22 to 25 (``runs/dcu_top_09_r121.rst``).
 They were made target by target in a build folder that started empty,
 not by one ``make signoff``.
 
-1.3 Open items
+1.3 Views
+---------
+
+``make handoff-1.2.1`` writes release 1.2.1's views into
+``build/r121/r12/handoff``, in the set and form of release 1.2
+(section 3.2): the 1.2 partition's and the 1.2.1 top's GDS, abstracts,
+Liberty views for both modes at three corners, netlists, parasitics,
+constraints, UPF, IR results, off-state files and spare lists. It
+first runs the 1.2 partition's checks, which write that level's spare
+list. On run dcu_top 24 it wrote 47 views of 11 kinds and read all of
+them back (``handoff-readback: PASS``), the spare lists matched against
+both netlists.
+
+1.4 Open items
 --------------
 
 * **The clock window of the specification is missed by 1.2 ps at

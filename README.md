@@ -128,7 +128,7 @@ layout, run dcu_top 24
 made target by target in a build folder that started empty; one `make
 signoff` from an empty build folder has not been run on this release.
 [signoff/pending](signoff/pending) is empty. Its misses and open
-points (each in [doc/release.rst](doc/release.rst), section 1.3):
+points (each in [doc/release.rst](doc/release.rst), section 1.4):
 
 - **Clock window missed by 1.2 ps at SS**: `g_queue[2].clamp_near`, a
   port register, is clocked 31.2 ps after the mean of the top's
