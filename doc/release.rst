@@ -118,6 +118,9 @@ both netlists.
   its clock into the window.
 * One ``make signoff`` from an empty build folder has not been run on
   this release.
+* ``.ci/run`` took 30 minutes 43 seconds in a fresh clone at commit
+  9e1a945, over the 20 minutes that Clamper-DCU verification plan,
+  section 4, aims at.
 * Release 1.3's pattern sets are of the 1.2 netlists and must be made
   again on the 1.2.1 top before that release.
 * The reference model and its tests keep the partition reset of release
