@@ -261,16 +261,12 @@ The cases of the second review are listed below.
      - A partition reset between a grant and the queue read leaks a
        crossbar request credit.
      - high
-     - The queue and the arbiter's copy of it are cleared together, one
-       cycle after the partition's reset asserts, and the arbiter
-       grants the queue nothing from that assertion. A grant that
-       reaches the queue in the first cycle is still sent and counted
-       by the drain. A grant that finds the queue cleared sends nothing
-       and returns its credit.
-     - ``resets`` (reset while credits return to filled queues,
-       then every credit pool checked),
-       ``test_grant_to_reset_queue_returns_credit``. Not in the
-       protocol models.
+     - Only ``rst_core_n`` clears a top queue, its copy and the
+       grants, so every granted slot reaches the output register,
+       which an assertion of the arbiter checks.
+     - ``resets`` on the release 1.2.1 top (partition reset while
+       credits return to filled queues, then every credit pool
+       checked), with that assertion. Not in the protocol models.
 
 4 Review of release 1.1
 =======================
