@@ -170,14 +170,18 @@ $(R12_TOP)/final.gds: $(R12_TOP)/gds.key
 
 r12-top: $(R12_TOP)/final.gds
 
+
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
 # Spare spacing, clocks and ties with the spare list, then the
-# floorplan, scan and SLVT targets and the IR sources of the 1.2
-# configuration. SPARES_CASE spoils a copy of the final DEF, as at the
-# partition.
+# floorplan, scan and SLVT targets, the IR sources of the 1.2
+# configuration, and the clock window of Clamper-DCU specification,
+# section 5.1 (30 ps), on the final clock report, which must fail on a
+# copy with one register past it. SPARES_CASE spoils a copy of the
+# final DEF, as at the partition.
+CLOCK_WINDOW_PS    = 30
 R12_TOP_SPARE_DEF  = $(if $(SPARES_CASE),$(R12_TOP)/spoiled.def,$(R12_TOP)/8_final.def)
 R12_TOP_SPARE_LIST = $(if $(SPARES_CASE),$(R12_TOP)/spoiled.csv,$(R12_TOP)/spares.csv)
 
@@ -192,3 +196,13 @@ r12-top-checks: $(R12_TOP)/final.gds
 	    $(TECH_LEF) $(CELL_LEFS) $(R12_VIEW_LEF) | tee $(R12_TOP)/reports/floorplan_final.txt
 	python3 scripts/vt_share.py --check $(R12_TOP)/8_final.def
 	python3 scripts/ir_sources.py $(R12_TOP_SIGNOFF) $(R12_TOP)/bumps.toml --check
+	set -o pipefail; python3 scripts/check_clock_window.py $(R12_TOP)/reports/final_clock.rpt \
+	    --window $(CLOCK_WINDOW_PS) | tee $(R12_TOP)/reports/clock_window.txt
+	python3 tests/cases/clock_report_late.py $(R12_TOP)/reports/final_clock.rpt \
+	    $(R12_TOP)/reports/clock_late.rpt $(CLOCK_WINDOW_PS)
+	@if python3 scripts/check_clock_window.py $(R12_TOP)/reports/clock_late.rpt --window $(CLOCK_WINDOW_PS) \
+	    > $(R12_TOP)/reports/clock_late.txt; then \
+	    echo "r12-top-checks: the clock window check passed clock_report_late.py's copy"; exit 1; \
+	else \
+	    echo "clock window: clock_report_late.py's copy fails, as it must"; \
+	fi
