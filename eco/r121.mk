@@ -87,6 +87,10 @@ R121_TOP_MAKE = $(R121_MAKE) R12_TOP_START=$(R121_BASE_DIR)/dcu_top R12_PART_BUI
 r121-top: r121-base
 	$(R121_TOP_MAKE) r12-synth-top r12-top
 
+.PHONY: r121-clock-late
+r121-clock-late:
+	$(R121_TOP_MAKE) r12-clock-late
+
 # ----------------------------------------------------------------------
 # Sign-off and checks of release 1.2.1
 # ----------------------------------------------------------------------

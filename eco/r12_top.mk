@@ -170,6 +170,13 @@ $(R12_TOP)/final.gds: $(R12_TOP)/gds.key
 
 r12-top: $(R12_TOP)/final.gds
 
+# Late top registers at the slow corner and the tree above them, on the
+# final stage and its extraction, with candidate nets for
+# clock_leaf_moves. Changes nothing.
+.PHONY: r12-clock-late
+r12-clock-late:
+	$(R12_TOP_ENV) $(call PNR_RUN,flow/dcu_top/clock_late.tcl,$(R12_TOP)/clock_late.log)
+	cat $(R12_TOP)/reports/clock_late.rpt
 
 # ----------------------------------------------------------------------
 # Checks
