@@ -197,7 +197,7 @@ r12-top-checks: $(R12_TOP)/final.gds
 	$(if $(SPARES_CASE),python3 $(SPARES_CASE) $(R12_TOP)/8_final.def $(R12_TOP)/spoiled.def)
 	set -o pipefail; python3 scripts/check_spares.py $(R12_TOP_SPARE_DEF) $(TECH_LEF) $(CELL_LEFS) $(R12_VIEW_LEF) \
 	    --radius 50 --clock clk_core --start $(R12_TOP_START)/8_final.def --csv $(R12_TOP_SPARE_LIST) \
-	    --other 'scan_repeater_(in|out)_[0-9]+_[0-9]+|r12_hold_[0-9]+|clkbuf_spare_[0-9]+_[01]' \
+	    --other 'scan_repeater_(in|out)_[0-9]+_[0-9]+|r12_hold_[0-9]+|clkbuf_spare_[0-9]+_[01]|clkbuf_window_[0-9]+' \
 	    | tee $(R12_TOP)/reports/spares_check.txt
 	set -o pipefail; python3 scripts/check_floorplan.py $(R12_TOP)/8_final.def $(R12_TOP_SETTINGS) \
 	    $(TECH_LEF) $(CELL_LEFS) $(R12_VIEW_LEF) | tee $(R12_TOP)/reports/floorplan_final.txt

@@ -432,38 +432,120 @@ if {[info exists spare_clock_reach]} {
 }
 puts "r12 scan: [llength $clock_buffers] clock buffers for far spare flops"
 
-# Where clock_leaf_moves is set, each clock leaf buffer that it names
-# takes its input from the named net of the tree instead. It serves a
-# leaf that the tree builder hung far from its registers, so that the
-# registers see their clock late. Both must exist, and both nets must be
-# clock nets.
+# The clock gate above a clock net, or "" on the ungated tree. A cell of
+# the tree may change its driving net only to one under the same gate,
+# so that every register keeps its enable.
+proc clock_gate_above {net} {
+    while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        if {[$inst findITerm ENA] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# The clock input of a buffer (A) or a clock gate (CLK) of the tree
+proc clock_input_of {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    error "r12 scan: [$inst getName] has no clock input"
+}
+
+# Where clock_leaf_moves is set, each cell of the tree that it names, a
+# leaf buffer or a clock gate, takes its input from the named net of the
+# tree instead. It serves a cell that the tree builder hung far from its
+# registers, so that the registers see their clock late. Both must
+# exist, both nets must be clock nets, and both must lie under the same
+# clock gate, or under none.
+proc move_clock_input {buffer_name net_name} {
+    global block dbu
+    set buffer [$block findInst $buffer_name]
+    set net [$block findNet $net_name]
+    if {$buffer eq "NULL" || $net eq "NULL"} {
+        error "r12 scan: $buffer_name and $net_name are not both in the layout"
+    }
+    set input [clock_input_of $buffer]
+    set old_net [$input getNet]
+    if {[$net getSigType] ne "CLOCK" || [$old_net getSigType] ne "CLOCK"} {
+        error "r12 scan: $buffer_name may move only between clock nets"
+    }
+    if {[clock_gate_above $net] ne [clock_gate_above $old_net]} {
+        error "r12 scan: $net_name and [$old_net getName] lie under different clock gates"
+    }
+    lassign [centre $buffer] x y
+    lassign [centre [[$old_net getFirstOutput] getInst]] old_x old_y
+    lassign [centre [[$net getFirstOutput] getInst]] new_x new_y
+    $input disconnect
+    $input connect $net
+    touch $old_net
+    touch $net
+    puts [format "r12 scan: %s driven from %s (%.1f um away) in place of %s (%.1f um away)" \
+              $buffer_name $net_name [expr {double(abs($x - $new_x) + abs($y - $new_y)) / $dbu}] \
+              [$old_net getName] [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]]
+}
+
 set leaf_moves 0
 if {[info exists clock_leaf_moves]} {
     foreach {buffer_name net_name} $clock_leaf_moves {
-        set buffer [$block findInst $buffer_name]
-        set net [$block findNet $net_name]
-        if {$buffer eq "NULL" || $net eq "NULL"} {
-            error "r12 scan: clock_leaf_moves names $buffer_name and $net_name, which are not both in the layout"
-        }
-        set input [$buffer findITerm A]
-        set old_net [$input getNet]
-        if {[$net getSigType] ne "CLOCK" || [$old_net getSigType] ne "CLOCK"} {
-            error "r12 scan: $buffer_name may move only between clock nets"
-        }
-        lassign [centre $buffer] x y
-        lassign [centre [[$old_net getFirstOutput] getInst]] old_x old_y
-        lassign [centre [[$net getFirstOutput] getInst]] new_x new_y
-        $input disconnect
-        $input connect $net
-        touch $old_net
-        touch $net
+        move_clock_input $buffer_name $net_name
         incr leaf_moves
-        puts [format "r12 scan: %s driven from %s (%.1f um away) in place of %s (%.1f um away)" \
-                  $buffer_name $net_name [expr {double(abs($x - $new_x) + abs($y - $new_y)) / $dbu}] \
-                  [$old_net getName] [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]]
     }
 }
 puts "r12 scan: $leaf_moves clock leaves moved"
+
+# Where clock_leaf_drivers is set, each entry {name master net x y
+# cells} adds a clock buffer of that master at x, y (um), driven from
+# the named net of the tree, and moves the named cells of the tree onto
+# its output, under the same rules as clock_leaf_moves. It serves a
+# driver that the tree builder gave a long net with far branches: the
+# far branches get a driver of their own, from the driver's own input
+# net, and the driver keeps the near ones.
+set window_buffers {}
+if {[info exists clock_leaf_drivers]} {
+    foreach entry $clock_leaf_drivers {
+        lassign $entry name master net_name x y cells
+        set from_net [$block findNet $net_name]
+        set buffer_master [[ord::get_db] findMaster $master]
+        if {$from_net eq "NULL" || $buffer_master eq "NULL" || [$from_net getSigType] ne "CLOCK"} {
+            error "r12 scan: clock_leaf_drivers: $net_name is no clock net or $master no master"
+        }
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $from_net
+        touch $from_net
+        set out_net [odb::dbNet_create $block clknet_$name]
+        $out_net setSigType CLOCK
+        [$buffer findITerm Y] connect $out_net
+        foreach cell $cells {
+            move_clock_input $cell clknet_$name
+        }
+        lappend window_buffers $buffer
+        puts "r12 scan: $name ($master) from $net_name drives [llength $cells] cells of the tree"
+    }
+    foreach inst [$block getInsts] {
+        if {$inst ni $window_buffers && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+puts "r12 scan: [llength $window_buffers] clock buffers added for the clock window"
 global_connect
 check_placement -verbose
 

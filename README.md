@@ -119,26 +119,17 @@ typical-only SRAM views and are estimates.
 
 ## Status
 
-Release 1.2.1 (`make signoff-1.2.1`, tag `v1.2.1`) is **not signed
-off**. On its layout, run dcu_top 24
-([runs/dcu_top_09_r121.rst](runs/dcu_top_09_r121.rst)), the top gives
-SIGNOFF PASS with `--release` on `signoff/dcu_top_r121.toml` and the
-1.2 partition on `signoff/dcu_part_r12.toml`, but the project's own
-clock window check fails, and no `make signoff` from an empty build
-folder has run on the release. Both stand in
-[signoff/pending](signoff/pending), and with the other open points in
-[doc/release.rst](doc/release.rst), section 1.4:
+Release 1.2.1 (`make signoff-1.2.1`) is **not signed off**: no `make
+signoff` from an empty build folder has run on its present layout,
+run dcu_top 26, which mends the clock window that run 24 missed
+([runs/dcu_top_10_window.rst](runs/dcu_top_10_window.rst)). That run
+stands in [signoff/pending](signoff/pending). On run 26 the flow's
+final clock report holds every top register within 25.7 ps of the mean
+at slow and 22.9 ps at fast, and `scripts/check_clock_window.py`
+passes on that report; sign-off has not yet run on it. The
+other open points are in [doc/release.rst](doc/release.rst), section
+1.4:
 
-- **Clock window missed by 1.2 ps at SS**: `g_queue[2].clamp_near`, a
-  port register, is clocked 31.2 ps after the mean of the top's
-  registers, and three registers of `g_queue[5]`'s entry 5, on the
-  boundary with partition 5, 30.1 to 30.3 ps after it, against the
-  specification's 30 ps ([doc/plan.rst](doc/plan.rst), section 5.1).
-  Sign-off's port window (31.1 ps, limit 55.6 ps) passes, TT and FF
-  are within 25.6 ps, and the flow's clock report (30.9 ps at slow)
-  fails in `make r121-checks`.
-- **No clean run**: `make signoff` from an empty build folder has not
-  run on release 1.2.1.
 - The top's spare flops are clocked up to 107.6 ps after the mean at
   SS. They are on no path; an ECO that uses one must bring its clock
   into the window.
