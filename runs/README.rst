@@ -111,11 +111,19 @@ dcu_top 23b        as 23a, one buffer beside   scan stage, its own  n/a (6)     
                                                at spare flops)
 dcu_top 23         7f517cf, two buffers for    GDS, whole sign-off  +6.4        0           +6.3         0         0      8,744
                    far spare flops             PASS (7), flat PASS
+dcu_top 24         3c8cf84, the register       GDS, whole sign-off  +7.0        0           +5.7         0         0      n/a
+                   port's leaf on a near net   PASS, flat PASS;
+                                               window 30.9 ps (8)
+dcu_top 25         as 24, two clock buffers    GDS, flow's reports  n/a         n/a         n/a          0         n/a    n/a
+                   resized to BUFx16f          (window 37.4 ps)
+dcu_top 26         098f0a8, clkbuf_window_0    GDS, flow's reports  +6.0 (1)    0           +6.2 (1)     0         0      n/a
+                   and entry 5's clock gate    (window 25.7 ps)
+                   on a near net
 =================  ==========================  ===================  ==========  ==========  ===========  ========  =====  ==========
 
 (1) The flow's slack, on global-route estimates or, for runs 08, 12,
-13 and 16, on the flow's own extraction, since these runs did not reach
-the sign-off command's timing.
+13, 16 and 26, on the flow's own extraction, since these runs did not
+reach the sign-off command's timing when they were listed.
 
 (2) Every check passed but ``record``, since the run was not recorded.
 
@@ -132,6 +140,9 @@ clock checks had failed, and its report was not written.
 
 (7) Recorded with ``--record``, then signed off with ``--release``
 against that record (``dcu_top_09_r121.rst``, section 4).
+
+(8) The flow's final clock report at slow, against the specification's
+30 ps; ``scripts/check_clock_window.py`` fails on it.
 
 The records are listed below.
 
@@ -194,6 +205,9 @@ Record                               Decision
                                      through two buffers of their own, the register port's clock
                                      leaf driven from a near tree net, the window missed by 1.2 ps
                                      at SS, a buffer resize that was dropped
+``dcu_top_10_window.rst``            the window's cause in run 24 (a driver of seven leaves over
+                                     240 um, a clock gate on a leaf 73 um away); a buffer of their
+                                     own for three leaves and the gate on a near net, run 26
 ===================================  ===========================================================
 
 2 Layout
