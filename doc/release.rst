@@ -44,11 +44,19 @@ partition places, grid and bump plan of release 1.2. The base stage
 runs the top's flow from the mended RTL in its release 1.1 form on the
 views of the 1.2 partition, and the release 1.2 stage then adds the six
 scan pins, cuts the eight ``clk_core`` chains, places the spares and
-runs its hold ECO as in release 1.2 (``make r121-top``). In that stage
-the clock leaf of the register port's flops in the west strip takes its
-input from a tree net 73 um away in place of one 160 um away, which
-had clocked them 45 ps after the mean of the top's registers
-(``clock_leaf_moves`` in ``flow/dcu_top/r121_settings.tcl``). The
+runs its hold ECO as in release 1.2 (``make r121-top``). In that stage,
+before its incremental route, three places of the tree where a cell
+hung far from its driver are mended, so that every top register sees
+its clock within the 30 ps of Clamper-DCU specification, section 5.1
+(``clock_leaf_moves`` and ``clock_leaf_drivers`` in
+``flow/dcu_top/r121_settings.tcl``): the clock leaf of the register
+port's flops in the west strip takes its input from a tree net 73 um
+away in place of one 160 um away; the clock gate of ``g_queue[5]``'s
+entry 5 takes its clock from a net 11 um away in place of one 73 um
+away; and a BUFx4f of its own, ``clkbuf_window_0``, drives the three
+western leaves of ``clkbuf_11_1__f``, among them those of
+``g_queue[2].clamp_near`` and ``g_queue[3].clamp_near``, which that
+buffer fed over 87 to 125 um. The
 release 1.2 top's own stage (``eco/r12_top.mk`` on the 1.1 top) stays in the tree
 and in ``make signoff-1.2``, which rebuilds release 1.2 as signed off.
 
