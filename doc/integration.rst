@@ -825,8 +825,8 @@ Set                Patterns     Test time    Test coverage   Port assumption
 =================  ===========  ===========  ==============  =====================================
 
 The figures are those of run ATPG 02 (``runs/atpg_02_r13.rst``), made
-in clean run 05 with the ATPG of commit 4710a11 and again at commit
-13bfa6a. Both targets of 98 % are missed. The handed-off files carry
+again with the same figures in clean run 06
+(``runs/signoff_06_clean.rst``). Both targets of 98 % are missed. The handed-off files carry
 the figures of the build that writes them.
 
 The fault classes and coverage figures are defined in Clamper-DCU

@@ -83,15 +83,18 @@ The partition is signed off again with ``signoff/dcu_part_r12.toml``.
                          3 not applicable
    ====================  =======================================================
 
-``make r121-checks`` passes on the signed-off layout (run dcu_top 24):
+``make r121-checks`` passes on the signed-off layout (run dcu_top 26):
 the scan flush of all 41 chains and the chain table of the integration
 notes, reset X, the off state, parity, flat timing (setup +7.0 ps at
-func SS, hold +7.3 ps at func FF), the UPF check, the spare, floorplan,
-SLVT and IR-source checks, ``regs-bench`` and the invalidation bound on
-spoiled RTL. The runs, the sign-off figures and what failed on the way
-are in run record dcu_top 22 to 25 (``runs/dcu_top_09_r121.rst``).
-They were made target by target in a build folder that started empty,
-not by one ``make signoff``.
+func SS, hold +5.6 ps at func FF), the UPF check, the spare, floorplan,
+SLVT and IR-source checks, the clock window of Clamper-DCU
+specification, section 5.1, on the flow's final clock report (every
+top register within 25.7 ps of the mean at slow and 22.9 ps at fast),
+``regs-bench`` and the invalidation bound on spoiled RTL. Sign-off's
+port window of the top is 20.1 ps at SS. The verdicts and checks above
+come from clean run 06 (``runs/signoff_06_clean.rst``), one ``make
+signoff`` from an empty build folder; the layout runs are in
+``runs/dcu_top_09_r121.rst`` and ``runs/dcu_top_10_window.rst``.
 
 1.3 Views
 ---------
@@ -102,30 +105,19 @@ not by one ``make signoff``.
 Liberty views for both modes at three corners, netlists, parasitics,
 constraints, UPF, IR results, off-state files and spare lists. It
 first runs the 1.2 partition's checks, which write that level's spare
-list. On run dcu_top 24 it wrote 47 views of 11 kinds and read all of
-them back (``handoff-readback: PASS``), the spare lists matched against
-both netlists.
+list. After clean run 06, on its build of run dcu_top 26, it wrote 47
+views of 11 kinds and read all of them back in 4 minutes
+(``handoff-readback: PASS``), the spare lists (425 of the partition,
+932 of the top) matched against both netlists.
 
 1.4 Open items
 --------------
 
-* **The clock window of the specification is missed by 1.2 ps at
-  SS.** Clamper-DCU specification, section 5.1, holds every register
-  on a port path or a partition-boundary path within 30 ps of the mean
-  arrival. At SS ``g_queue[2].clamp_near``, a port register, is 31.2 ps
-  after the mean of the top's registers (31.1 ps in sign-off's port
-  window, whose limit of 55.6 ps passes), and three registers of
-  ``g_queue[5]``'s entry 5, which take requests from partition 5, are
-  30.1 to 30.3 ps after it. TT and FF are within 25.6 ps. The flow's
-  own clock report reads 30.9 ps at slow and fails. Release 1.2's port
-  window was 16.2 ps. Resizing the two clock buffers above them was
-  tried and made other port registers 37 ps late (run dcu_top 25).
-* The spare flops of the top are clocked up to 107.6 ps after the mean
-  at SS, since the far ones take two buffers of their own. They are on
+* The spare flops of the top are clocked up to 109.6 ps after the mean
+  of the top's registers at slow (flow's final clock report), since the
+  far ones take two buffers of their own. They are on
   no path; an ECO that puts one on a port or boundary path must bring
   its clock into the window.
-* One ``make signoff`` from an empty build folder has not been run on
-  this release.
 * ``.ci/run`` took 30 minutes 43 seconds in a fresh clone at commit
   9e1a945, over the 20 minutes that Clamper-DCU verification plan,
   section 4, aims at.
@@ -175,11 +167,11 @@ and sign-off are those of release 1.2. New in the repository:
 -----------
 
 The sets of the release are those of run ATPG 02
-(``runs/atpg_02_r13.rst``), made in clean run 05
-(``runs/signoff_05_clean.rst``) and made again at commit 13bfa6a, which
-changed only the class of some unwrapped faults (section 4 of that
-record). **Both 98 % targets are missed**: the flat top's test coverage
-is 94.46 % and the partition's 94.79 %, on the collapsed list. The
+(``runs/atpg_02_r13.rst``), made again with the same figures in clean
+run 06 (``runs/signoff_06_clean.rst``), one ``make signoff`` from an
+empty build folder. **Both 98 % targets are missed**: the flat top's
+test coverage is 94.46 % and the partition's 94.79 %, on the collapsed
+list. The
 record lists the faults left by unit and by cause, with the costed
 design fix of run ATPG 01 for a later release.
 
@@ -201,8 +193,8 @@ The capture cases of flat timing pass at SS and FF on the 1.2 layouts:
 setup +506.4 ps (SS), hold +25.3 ps (SS) and +4.3 ps (FF). Every pattern
 of the three sets passes gate-level simulation on the routed netlists
 with no mismatch, and the STIL, serial, fault-injection and proof
-checks and their bad inputs give the verdicts of clean run 05,
-section 4.
+checks and their bad inputs pass, every planted claim disproved
+(clean run 06, section 4).
 
 2.3 Open items
 --------------
@@ -212,18 +204,15 @@ section 4.
   target is listed here and in the README; it is not a sign-off item,
   and ``signoff/pending`` stays empty.
 * **The added ``make signoff`` time of design review R21 is missed**:
-  the release 1.3 steps took 1 hour 27 minutes in clean run 05,
+  the release 1.3 steps took 1 hour 48 minutes in clean run 06,
   against about an hour. The two top sets wait for the partition set,
   whose patterns seed them.
-* **v1.3 is not tagged.** Clean run 05 ended failed in two 1.3
-  checks, both fixed in commit 13bfa6a and run again in the same build
-  folder (clean run 05, sections 3 and 4). One ``make signoff`` from an
-  empty build folder that passes every check at the fixed commit is
-  still to be made, and the tag waits for it.
+* **v1.3 is not tagged.** Its sets are of the 1.2 netlists and must be
+  made again on the release 1.2.1 top before the tag.
 * The AU ``output_unobserved`` claims of the unwrapped set rest on the
   ATPG's three-valued model of unknown inputs, as the ``input_unknown``
   claims that the proofs disproved did; they passed their sampled
-  proofs (7 of 7).
+  proofs (8 of 8 in clean run 06).
 * The unwrapped set's RAM sequences find no sequence of their own; its
   SRAM shadows stay near their black-box figures.
 

@@ -116,13 +116,19 @@ dcu_top 24         3c8cf84, the register       GDS, whole sign-off  +7.0        
                                                window 30.9 ps (8)
 dcu_top 25         as 24, two clock buffers    GDS, flow's reports  n/a         n/a         n/a          0         n/a    n/a
                    resized to BUFx16f          (window 37.4 ps)
-dcu_top 26         098f0a8, clkbuf_window_0    GDS, flow's reports  +6.0 (1)    0           +6.2 (1)     0         0      n/a
-                   and entry 5's clock gate    (window 25.7 ps)
-                   on a near net
+dcu_top 26         098f0a8, clkbuf_window_0    GDS, whole sign-off  +7.0        0           +5.4         0         0      8,744
+                   and entry 5's clock gate    PASS (9), flat PASS
+                   on a near net               window 25.7 ps
+clean run 06       e867fb4, releases 1.0 to    GDS, whole sign-off  +47.4 and   0 and 0     +6.0 and     0 and 0   0, 0   5,165 and
+(part and top)     1.2.1 from an empty build   with --release,      +7.0                    +5.4                            8,744
+                   folder in one make signoff  PASS at the 1.2
+                                               partition and the
+                                               1.2.1 top, own
+                                               checks PASS
 =================  ==========================  ===================  ==========  ==========  ===========  ========  =====  ==========
 
 (1) The flow's slack, on global-route estimates or, for runs 08, 12,
-13, 16 and 26, on the flow's own extraction, since these runs did not
+13 and 16, on the flow's own extraction, since these runs did not
 reach the sign-off command's timing when they were listed.
 
 (2) Every check passed but ``record``, since the run was not recorded.
@@ -143,6 +149,9 @@ against that record (``dcu_top_09_r121.rst``, section 4).
 
 (8) The flow's final clock report at slow, against the specification's
 30 ps; ``scripts/check_clock_window.py`` fails on it.
+
+(9) Signed off in clean run 06 (``signoff_06_clean.rst``), which laid
+the top out again from its committed settings and gave the same DEF.
 
 The records are listed below.
 
@@ -208,6 +217,9 @@ Record                               Decision
 ``dcu_top_10_window.rst``            the window's cause in run 24 (a driver of seven leaves over
                                      240 um, a clock gate on a leaf 73 um away); a buffer of their
                                      own for three leaves and the gate on a near net, run 26
+``signoff_06_clean.rst``             release 1.2.1 from an empty build folder in one make signoff:
+                                     the 1.2 partition and the 1.2.1 top pass with --release, every
+                                     project check passes, the 1.3 steps on the 1.2 netlists
 ===================================  ===========================================================
 
 2 Layout

@@ -105,3 +105,34 @@ hold ECO                               none            3 buffers at
 The hold ECO put one BUFx2 on each of three scan inputs of
 ``g_queue[2]``, whose chain predecessors the western leaves now clock
 earlier (shift mode at FF, -7.3 to +2.3 ps before the ECO).
+
+5 Sign-off of run 26
+====================
+
+Clean run 06 (``signoff_06_clean.rst``), one ``make signoff`` from an
+empty build folder at commit e867fb4, laid the top out again from the
+committed settings and gave run 26's DEF (SHA-256 401cb245...) and the
+same hold ECO. On it:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu_top_r121: 31 passed; not applicable: antenna, rebuilt, faults
+     clk_core slow: top registers within 25.7 ps of their mean
+     clk_core fast: top registers within 22.9 ps of their mean
+   clock window: PASS, build/r121/r12/dcu_top/reports/final_clock.rpt, window 30.0 ps, 0 misses
+
+=====================================  ==============  ==============
+Sign-off figure                        Run 24          Run 26
+=====================================  ==============  ==============
+setup, func SS                         +7.0 ps         +7.0 ps
+hold, func FF                          +5.7 ps         +5.4 ps
+port window of ``clk_core``, SS        31.1 ps         20.1 ps
+port window of ``clk_core``, TT, FF    25.5, 23.7 ps   13.4, 15.1 ps
+flat timing, hold at func FF           +7.3 ps         +5.6 ps
+worst path across a partition pin      +20.7 ps        +20.6 ps
+static IR drop, VDD                    1.341 %         1.340 %
+power, TT (estimate)                   275.5 mW        275.4 mW
+=====================================  ==============  ==============
+
+The worst hold at func FF is ``core0_req_thread[0]`` into
+``u_part0``, 0.3 ps below run 24's worst.

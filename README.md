@@ -30,7 +30,10 @@ captured it after such a reset. The RTL change is
 patches of release 1.2. The partition is that of release 1.2. The top
 is placed and routed again from the mended RTL inside the outline,
 pins, grid and bump plan of release 1.2
-([runs/dcu_top_09_r121.rst](runs/dcu_top_09_r121.rst)). The power-off
+([runs/dcu_top_09_r121.rst](runs/dcu_top_09_r121.rst)), with three
+places of its clock tree mended so that every top register sees its
+clock within the specification's 30 ps window
+([runs/dcu_top_10_window.rst](runs/dcu_top_10_window.rst)). The power-off
 sequence now reads `STATUS` before the `PART_RESET` write
 ([doc/integration.rst](doc/integration.rst), section 7.3). No earlier
 script or patch drops out of the build: the 1.2.1 top runs the release
@@ -65,10 +68,11 @@ release 1.0, and make builds 1.1 and 1.2 on it.
 
 ## Targets and results
 
-The 1.2.1 figures come from run dcu_top 24
-([runs/dcu_top_09_r121.rst](runs/dcu_top_09_r121.rst)): the top's
-`--release` sign-off run, `make r121-checks`, and the 1.2 partition's
-sign-off run again with `--release`. The 1.2
+The 1.2.1 figures come from clean run 06
+([runs/signoff_06_clean.rst](runs/signoff_06_clean.rst): top layout
+26, [runs/dcu_top_10_window.rst](runs/dcu_top_10_window.rst)): the
+top's `--release` sign-off run, `make r121-checks`, and the 1.2
+partition's sign-off run again with `--release`. The 1.2
 figures come from the clean run of release 1.2
 ([runs/signoff_03_clean.rst](runs/signoff_03_clean.rst): partition layout
 08, top layout 21), in which both 1.2 levels were signed off with
@@ -83,8 +87,8 @@ typical-only SRAM views and are estimates.
 | Target | Specification | Release 1.2.1 | Release 1.3 (open) | Release 1.2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|---|---|
 | clk_core, partition | 1.111 ns at SS, setup and hold slack >= 0 in both modes | the 1.2 partition, signed off again: setup +47.4 ps (func SS), hold +6.0 ps (func FF) | as 1.2 (the 1.2 layouts) | setup +47.4 ps (func SS), hold +6.0 ps (func FF) | setup +50.9 ps (func SS), hold +6.3 ps (func FF) | setup +87.5 ps, hold +6.7 ps |
-| clk_core, top | 1.111 ns at SS, setup and hold slack >= 0 in both modes | setup +7.0 ps (func SS), hold +5.7 ps (func FF) | as 1.2 (the 1.2 layouts) | setup +2.9 ps (func SS), hold +4.1 ps (func FF) | setup +1.8 ps (func SS), hold +1.8 ps (func FF) | setup +1.7 ps, hold +3.5 ps |
-| Flat timing across the hierarchy | slack >= 0, func and shift at SS and FF | setup +7.0 ps (func SS), hold +7.3 ps (func FF); worst path across a partition pin +20.7 ps setup at SS | as 1.2 (the 1.2 layouts) | setup +2.9 ps (func SS), hold +4.3 ps (func FF); worst path across a partition pin +49.3 ps setup at SS | setup +1.8 ps (func SS), hold +2.4 ps (func FF); worst path across a partition pin +48.7 ps setup at SS | setup +1.7 ps, hold +4.7 ps |
+| clk_core, top | 1.111 ns at SS, setup and hold slack >= 0 in both modes | setup +7.0 ps (func SS), hold +5.4 ps (func FF) | as 1.2 (the 1.2 layouts) | setup +2.9 ps (func SS), hold +4.1 ps (func FF) | setup +1.8 ps (func SS), hold +1.8 ps (func FF) | setup +1.7 ps, hold +3.5 ps |
+| Flat timing across the hierarchy | slack >= 0, func and shift at SS and FF | setup +7.0 ps (func SS), hold +5.6 ps (func FF); worst path across a partition pin +20.6 ps setup at SS | as 1.2 (the 1.2 layouts) | setup +2.9 ps (func SS), hold +4.3 ps (func FF); worst path across a partition pin +49.3 ps setup at SS | setup +1.8 ps (func SS), hold +2.4 ps (func FF); worst path across a partition pin +48.7 ps setup at SS | setup +1.7 ps, hold +4.7 ps |
 | Store stream, one core | one load or store a cycle: >= 99 % of 32-bit stores to resident lines | 100.00 % | as 1.2 (the 1.2 layouts) | 100.00 % | 100.00 % (`stream_store_accepts_pct`; credits after 3 cycles, L2 after 6) | 50.00 %, fails |
 | Full-mask store stream | >= 99 % | 100.00 % | as 1.2 (the 1.2 layouts) | 100.00 % | 100.00 % | 100.00 % |
 | Scattered 32-bit stores | no lower than 1.0 | 50.00 % | as 1.2 (the 1.2 layouts) | 50.00 % | 50.00 % | 50.00 % |
@@ -99,8 +103,8 @@ typical-only SRAM views and are estimates.
 | Top outline | die at most 193,500 um2; channels <= 10 um | outline and pins of release 1.2 (`frozen`) | as 1.2 (the 1.2 layouts) | released outline | 189,131 um2; channels 9.936 and 9.990 um, released outline | the same |
 | SLVT share | <= 35 % of cells | 1.4 % partition, 10.1 % top | as 1.2 (the 1.2 layouts) | 1.4 % partition, 11.9 % top | 1.5 % partition, 12.1 % top | 0.7 %, 12.1 % |
 | Static IR drop, partition | 0.8 % at the peak workload | as 1.2 | as 1.2 (the 1.2 layouts) | VDD_CL 0.743 %, VSS 0.718 % (estimate) | VDD_CL 0.743 %, VSS 0.718 % (estimate) | 0.743 %, 0.718 % |
-| Static IR drop, top | 1.6 % at the peak workload | VDD 1.341 %, VDD_CL 1.464 %, VSS 1.112 % (estimate) | as 1.2 (the 1.2 layouts) | VDD 0.998 %, VDD_CL 1.464 %, VSS 1.115 % (estimate) | VDD 0.963 %, VDD_CL 1.460 %, VSS 1.112 % (estimate) | 0.964 %, 1.463 %, 1.114 % |
-| Clock window | port registers within 30 ps of the mean | **top 31.1 ps (SS) at `g_queue[2].clamp_near`, missed by 1.1 ps** (sign-off's limit of 55.6 ps passes; 25.5 ps at TT, 23.7 ps at FF); clock slew at most 46.7 ps (TT) | as 1.2 (the 1.2 layouts) | partition 15.7 ps, top 16.2 ps (SS); clock slew at most 49.7 ps (TT) | partition 15.4 ps, top 16.4 ps (SS); partition registers within 27.0 ps of the top's mean | 15.1 ps, 16.4 ps |
+| Static IR drop, top | 1.6 % at the peak workload | VDD 1.340 %, VDD_CL 1.464 %, VSS 1.112 % (estimate) | as 1.2 (the 1.2 layouts) | VDD 0.998 %, VDD_CL 1.464 %, VSS 1.115 % (estimate) | VDD 0.963 %, VDD_CL 1.460 %, VSS 1.112 % (estimate) | 0.964 %, 1.463 %, 1.114 % |
+| Clock window | port registers within 30 ps of the mean | top port registers 20.1 ps (SS), 13.4 ps (TT), 15.1 ps (FF); every top register within 25.7 ps at slow and 22.9 ps at fast (flow's final clock report); clock slew at most 45.7 ps (TT) | as 1.2 (the 1.2 layouts) | partition 15.7 ps, top 16.2 ps (SS); clock slew at most 49.7 ps (TT) | partition 15.4 ps, top 16.4 ps (SS); partition registers within 27.0 ps of the top's mean | 15.1 ps, 16.4 ps |
 | Routing | partition to M6, top to M7 | 0 router violations | as 1.2 (the 1.2 layouts) | 0 router violations at both levels | 0 router violations at both levels | the same |
 | DRC and LVS | no class beyond a stock block's | pass | as 1.2 (the 1.2 layouts) | pass at both levels | pass at both levels | pass |
 | Off state | no top output or flop unknown, invalidations acknowledged | 24 of 24 acknowledged, 12,027 flops known | as 1.2 (the 1.2 layouts) | 24 of 24 acknowledged, 12,021 flops known, the 92 spare flops included | 24 of 24 acknowledged, 11,929 flops known | 24 of 24, 11,929 flops |
@@ -108,31 +112,30 @@ typical-only SRAM views and are estimates.
 | Mutants | 85 % of 30, 70 % of 20 in control | top 90 % and 100 % | as 1.2 (the 1.2 layouts) | partition 100 % and 90 %, top 90 % and 100 % | partition 100 % and 90 %, top 90 % and 100 % | 96.7/85 %, 90/90 % |
 | Top scan chains (1.2) | none longer than the longest partition chain, 1,884 flops | 41 chains; the top's eight `clk_core` chains of 1,484 and 1,485 flops, scan flush of all 41 | as 1.2 (the 1.2 layouts) | 41 chains; the top's eight `clk_core` chains of 1,483 and 1,484 flops, scan flush of all 41 | two of 5,935 and 5,936 | the same |
 | Spare cells (1.2) | every standard-cell site within 25 um (partition) or 50 um (top) of a cluster | partition as 1.2; top 46 clusters, spare check | as 1.2 (the 1.2 layouts) | partition 25 clusters, farthest site 19.3 um; top 46 clusters, 38.3 um; spare check | none | none |
-| Top hold at FF (1.2) | at least release 1.0's +3.5 ps; setup no lower than 1.1's +1.8 ps | hold +5.7 ps, setup +7.0 ps (func FF and SS) | as 1.2 (the 1.2 layouts) | hold +4.1 ps, setup +2.9 ps (func FF and SS) | hold +1.8 ps, setup +1.8 ps | hold +3.5 ps |
-| Power (TT, peak workload) | for IR at 1.25 x | top 275.5 mW (estimate) | as 1.2 (the 1.2 layouts) | partition 32.50 mW, top 277.7 mW (estimate) | partition 32.42 mW, top 276.9 mW (estimate) | 32.48 mW, 277.4 mW |
-| Stuck-at test coverage, flat top wrapped (1.3) | >= 98 % of the collapsed list | not made (release 1.3 is of the 1.2 netlists) | **94.46 %, missed** (full list 95.51 %; fault coverage 87.15 %; 7,296 patterns, 137.6 ms at 100 MHz; run ATPG 02 in clean run 05) | none | none | none |
+| Top hold at FF (1.2) | at least release 1.0's +3.5 ps; setup no lower than 1.1's +1.8 ps | hold +5.4 ps, setup +7.0 ps (func FF and SS) | as 1.2 (the 1.2 layouts) | hold +4.1 ps, setup +2.9 ps (func FF and SS) | hold +1.8 ps, setup +1.8 ps | hold +3.5 ps |
+| Power (TT, peak workload) | for IR at 1.25 x | top 275.4 mW (estimate) | as 1.2 (the 1.2 layouts) | partition 32.50 mW, top 277.7 mW (estimate) | partition 32.42 mW, top 276.9 mW (estimate) | 32.48 mW, 277.4 mW |
+| Stuck-at test coverage, flat top wrapped (1.3) | >= 98 % of the collapsed list | not made (release 1.3 is of the 1.2 netlists) | **94.46 %, missed** (full list 95.51 %; fault coverage 87.15 %; 7,296 patterns, 137.6 ms at 100 MHz; run ATPG 02, made again in clean run 06) | none | none | none |
 | Stuck-at test coverage, partition alone (1.3) | >= 98 % | not made (release 1.3 is of the 1.2 netlists) | **94.79 %, missed** (full list 95.52 %; fault coverage 87.54 %; 5,570 patterns, 105.0 ms; run ATPG 02) | none | none | none |
 | Stuck-at test coverage, flat top unwrapped (1.3) | reported | not made (release 1.3 is of the 1.2 netlists) | 84.68 % (full list 85.02 %; fault coverage 78.12 %; 5,496 patterns, 103.6 ms; run ATPG 02) | none | none | none |
-| Pattern checks (1.3) | every pattern simulated on the routed netlist; samples injected and proved | not made (release 1.3 is of the 1.2 netlists) | all three sets simulated with no mismatch (unwrapped with random functional inputs), STIL read back, serial sample, fault samples (120 of 120 each), `isolate` held at 0 caught, bad inputs caught; proofs 40 of 40 for part and top; unwrapped proofs **36 of 40 in clean run 05** (four AU `input_unknown` claims wrong), 40 of 40 after the fix of 13bfa6a, with every planted claim disproved (rerun in the same build folder: signoff 05, section 4) | none | none | none |
+| Pattern checks (1.3) | every pattern simulated on the routed netlist; samples injected and proved | not made (release 1.3 is of the 1.2 netlists) | all three sets simulated with no mismatch (unwrapped with random functional inputs), STIL read back, serial sample, fault samples (120 of 120 each), `isolate` held at 0 caught, bad inputs caught; proofs 40 of 40 in each set, every planted claim disproved (clean run 06) | none | none | none |
 | Capture timing (1.3) | slack >= 0, `capture1` and `capture0` at SS and FF | not made (release 1.3 is of the 1.2 netlists) | setup +506.4 ps (SS), hold +25.3 ps (SS) and +4.3 ps (FF) (commit 986848c) | none | none | none |
-| Added `make signoff` time (1.3) | about an hour over release 1.2's 70 minutes | not made (release 1.3 is of the 1.2 netlists) | **1 h 27 min, missed** (clean run 05: 2 h 41 min in all) | none | none | none |
+| Added `make signoff` time (1.3) | about an hour over release 1.2's 70 minutes | not made (release 1.3 is of the 1.2 netlists) | **1 h 48 min, missed** (clean run 06, after 1 h 24 min of release 1.2 and 54 min of 1.2.1) | none | none | none |
 
 ## Status
 
-Release 1.2.1 (`make signoff-1.2.1`) is **not signed off**: no `make
-signoff` from an empty build folder has run on its present layout,
-run dcu_top 26, which mends the clock window that run 24 missed
-([runs/dcu_top_10_window.rst](runs/dcu_top_10_window.rst)). That run
-stands in [signoff/pending](signoff/pending). On run 26 the flow's
-final clock report holds every top register within 25.7 ps of the mean
-at slow and 22.9 ps at fast, and `scripts/check_clock_window.py`
-passes on that report; sign-off has not yet run on it. The
-other open points are in [doc/release.rst](doc/release.rst), section
-1.4:
+Release 1.2.1 (`make signoff-1.2.1`) is signed off. In clean run 06
+([runs/signoff_06_clean.rst](runs/signoff_06_clean.rst)), one `make
+signoff` from an empty build folder at commit e867fb4, the 1.2
+partition and the 1.2.1 top (layout 26,
+[runs/dcu_top_10_window.rst](runs/dcu_top_10_window.rst)) give SIGNOFF
+PASS with `--release`, and every check of `make r121-checks` passes,
+the clock window of the specification among them. `signoff/pending`
+is empty. Its open points are in [doc/release.rst](doc/release.rst),
+section 1.4:
 
-- The top's spare flops are clocked up to 107.6 ps after the mean at
-  SS. They are on no path; an ECO that uses one must bring its clock
-  into the window.
+- The top's spare flops are clocked up to 109.6 ps after the mean of
+  the top's registers at slow. They are on no path; an ECO that uses
+  one must bring its clock into the window.
 - The stuck-at patterns of release 1.3 are of the 1.2 netlists and must
   be made again on the 1.2.1 top.
 - The reference model keeps the partition reset of release 1.2, which
@@ -141,10 +144,8 @@ other open points are in [doc/release.rst](doc/release.rst), section
 Release 1.3, the stuck-at test of both levels, is open and not
 tagged ([doc/release.rst](doc/release.rst), section 2). Its ATPG, pattern
 checks, proofs and test views are in the repository, and `make signoff`
-builds them on the 1.2 netlists. Clean run 05
-([runs/signoff_05_clean.rst](runs/signoff_05_clean.rst)) rebuilt
-everything from an empty build folder: both 1.2 levels give SIGNOFF
-PASS with `--release`, and the pattern sets are those of run ATPG 02
+builds them on the 1.2 netlists. In clean run 06 every release 1.3
+check passes, and the pattern sets have the figures of run ATPG 02
 ([runs/atpg_02_r13.rst](runs/atpg_02_r13.rst)). Its misses and open
 points:
 
@@ -154,11 +155,10 @@ points:
   unit and cause and points to a costed design fix). A test figure
   that misses its target is listed here and in the release notes; a
   sign-off item that misses would stay in `signoff/pending`.
-- **Added time missed**: the 1.3 steps added 1 h 27 min to `make
-  signoff`, against about an hour.
-- Clean run 05 ended failed in two 1.3 checks, which commit 13bfa6a
-  fixes; a clean run from an empty folder at that commit is still
-  owed, and `v1.3` waits for it.
+- **Added time missed**: the 1.3 steps added 1 h 48 min to `make
+  signoff` in clean run 06, against about an hour.
+- Its sets are of the 1.2 netlists and must be made again on the
+  1.2.1 top; `v1.3` is not tagged until then.
 
 Release 1.2 (`make signoff-1.2`, tag `v1.2`) carries the three faults
 that 1.2.1 mends, as do releases 1.0 and 1.1. In its clean run one
@@ -179,7 +179,7 @@ Open points of release 1.2, none of which fails a check (each is in
 
 - Margins at the top are thin: setup at func SS keeps 2.9 ps into the
   return bus's first flop, and hold at FF keeps 4.1 ps into `u_part6`
-  (4.3 ps flat). Release 1.2.1 keeps +7.0 ps and +5.7 ps (7.3 ps flat).
+  (4.3 ps flat). Release 1.2.1 keeps +7.0 ps and +5.4 ps (5.6 ps flat).
 - The partition is 603 cells over the specification's estimate of
   22,000 (plan, section 8), and with its spares it fills 52.96 % of its
   frozen core, 0.04 points under the band's top.
@@ -214,11 +214,11 @@ which holds everything that is specific to them.
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | release 1.0 of every level from a clean checkout to GDS, the ECO of release 1.1 on it and release 1.2 on that, the sign-off command on each 1.2 level and every project check on the 1.2 layouts, the 1.2.1 top with its sign-off and checks, then the 1.3 patterns of the 1.2 netlists |
 | `make signoff-1.2.1` | the release 1.2.1 top (`make r121-top`: base stage and release 1.2 stage), its sign-off and `make r121-checks`, on a built release 1.2 |
-| `make r121-checks` | on the 1.2.1 top: scan flush of all 41 chains and the chain table, reset X, off state, parity, flat timing, UPF, IR maps, the spare, floorplan, SLVT and IR-source checks, `regs-bench` and the invalidation bound on spoiled RTL |
+| `make r121-checks` | on the 1.2.1 top: scan flush of all 41 chains and the chain table, reset X, off state, parity, flat timing, UPF, IR maps, the spare, floorplan, SLVT, IR-source and clock window checks, `regs-bench` and the invalidation bound on spoiled RTL |
 | `make handoff-1.2.1` | the hand-off views of release 1.2.1 (the 1.2 partition's and the 1.2.1 top's) in `build/r121/r12/handoff`, each read back |
 | `make signoff-1.1`, `make signoff-1.0` | release 1.1 or 1.0 alone, as it was signed off |
 | `make r12-part`, `make r12-top` | the 1.2 stage of each level, in `build/r12` |
-| `make r12-checks` | on the 1.2 layouts: scan flush of all 41 chains, the chain table, reset X, off state, parity, flat timing, UPF, IR maps, the spare checks and spare lists, the floorplan, scan and SLVT targets |
+| `make r12-checks` | on the 1.2 layouts: scan flush of all 41 chains, the chain table, reset X, off state, parity, flat timing, UPF, IR maps, the spare checks and spare lists, the floorplan, scan and SLVT targets, the top's clock window |
 | `make r12-pictures` | the layout pictures of both 1.2 levels with their spares |
 | `make r13-patterns` | the three stuck-at pattern sets (`top`, `top_unwrapped`, `part`) of the 1.2 routed netlists, in `build/r13/atpg` |
 | `make r13-checks` | the ATPG's unit tests, the coverage reports, every pattern check, the bad inputs, the proofs and their planted claims |
