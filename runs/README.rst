@@ -272,7 +272,8 @@ on VDD_CL, drawn over its outline at the drop of its supply pins. The
 SRAMs count with their typical Liberty power, which is 2.6 to 6.2 times
 the specification's figure, so every map is an upper estimate. The
 maps named ``*_r121_*`` are those of the release 1.2.1 top (run dcu_top
-23, its IR run, ``make r121-checks``; its partition is release 1.2's), those
+26 in clean run 06, ``make r121-checks``; its partition is release
+1.2's), those
 named ``*_r12_*`` are those of release 1.2 (runs dcu_part 08 and
 dcu_top 21, from ``make r12-checks``), those named ``*_eco_*`` of
 release 1.1 (runs dcu_part 07 and dcu_top 20, from ``make

@@ -222,16 +222,16 @@ dcu_top_r121,bench_scattered_store_accepts_pct,50
 dcu_top_r121,bench_store_accepts_pct,96.67
 dcu_top_r121,bench_stream_full_store_accepts_pct,100
 dcu_top_r121,bench_stream_store_accepts_pct,100
-dcu_top_r121,cell_area_um2,8744.02
+dcu_top_r121,cell_area_um2,8744.28
 dcu_top_r121,core_area_um2,187140
 dcu_top_r121,die_area_um2,189131
 dcu_top_r121,excepted_endpoints,300
 dcu_top_r121,exceptions,8
-dcu_top_r121,hold_slack_ns,0.0057
+dcu_top_r121,hold_slack_ns,0.005362
 dcu_top_r121,max_delays_ns,1.111
 dcu_top_r121,period_ns,1.111
-dcu_top_r121,power_mw,275.459
-dcu_top_r121,setup_slack_ns,0.007026
+dcu_top_r121,power_mw,275.436
+dcu_top_r121,setup_slack_ns,0.007025
 dcu_top_r121,synth_cells,25855
 dcu_top_r121,timed_endpoints,54008
-dcu_top_r121,wire_length_um,704961
+dcu_top_r121,wire_length_um,704858
