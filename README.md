@@ -118,7 +118,7 @@ typical-only SRAM views and are estimates.
 | Stuck-at test coverage, partition alone (1.3) | >= 98 % | not made (release 1.3 is of the 1.2 netlists) | **94.79 %, missed** (full list 95.52 %; fault coverage 87.54 %; 5,570 patterns, 105.0 ms; run ATPG 02) | none | none | none |
 | Stuck-at test coverage, flat top unwrapped (1.3) | reported | not made (release 1.3 is of the 1.2 netlists) | 84.68 % (full list 85.02 %; fault coverage 78.12 %; 5,496 patterns, 103.6 ms; run ATPG 02) | none | none | none |
 | Pattern checks (1.3) | every pattern simulated on the routed netlist; samples injected and proved | not made (release 1.3 is of the 1.2 netlists) | all three sets simulated with no mismatch (unwrapped with random functional inputs), STIL read back, serial sample, fault samples (120 of 120 each), `isolate` held at 0 caught, bad inputs caught; proofs 40 of 40 in each set, every planted claim disproved (clean run 06) | none | none | none |
-| Capture timing (1.3) | slack >= 0, `capture1` and `capture0` at SS and FF | not made (release 1.3 is of the 1.2 netlists) | setup +506.4 ps (SS), hold +25.3 ps (SS) and +4.3 ps (FF) (commit 986848c) | none | none | none |
+| Capture timing (1.3) | slack >= 0, `capture1` and `capture0` at SS and FF | not made (release 1.3 is of the 1.2 netlists) | setup +506.4 ps (SS), hold +25.3 ps (SS) and +4.3 ps (FF) (clean run 06) | none | none | none |
 | Added `make signoff` time (1.3) | about an hour over release 1.2's 70 minutes | not made (release 1.3 is of the 1.2 netlists) | **1 h 48 min, missed** (clean run 06, after 1 h 24 min of release 1.2 and 54 min of 1.2.1) | none | none | none |
 
 ## Status
