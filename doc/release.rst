@@ -115,12 +115,14 @@ views of 11 kinds and read all of them back in 4 minutes
 
 * The spare flops of the top are clocked up to 109.6 ps after the mean
   of the top's registers at slow (flow's final clock report), since the
-  far ones take two buffers of their own. They are on
-  no path; an ECO that puts one on a port or boundary path must bring
-  its clock into the window.
-* ``.ci/run`` took 30 minutes 43 seconds in a fresh clone at commit
-  9e1a945, over the 20 minutes that Clamper-DCU verification plan,
-  section 4, aims at.
+  far ones take two buffers of their own. They are on no path; an ECO
+  that puts one on a port or boundary path must bring its clock into
+  the window.
+* ``.ci/run`` passed in 17 minutes 16 seconds in a fresh clone of
+  commit e867fb4 with an empty HOME, beside the hand-off views and a
+  sign-off run, within the 20 minutes that Clamper-DCU verification
+  plan, section 4, aims at; at commit 9e1a945 it took 30 minutes
+  43 seconds. Its time depends on the machine, and the margin is small.
 * Release 1.3's pattern sets are of the 1.2 netlists and must be made
   again on the 1.2.1 top before that release.
 * The reference model and its tests keep the partition reset of release
