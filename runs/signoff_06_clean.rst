@@ -226,3 +226,15 @@ layouts:
    handoff-readback: PASS on build/r121/r12/handoff
 
 
+
+6 After the run
+===============
+
+Beside the hand-off views, two more runs used the same build:
+
+* ``signoff run signoff/dcu_top_r121.toml --only
+  placement,routing,power,slack --record`` (06:35:44 to 06:47:07) wrote
+  the eight ``dcu_top_r121`` figures of ``runs/signoff.csv`` from run
+  26 in place of run 24's; its four checks passed.
+* ``.ci/run`` passed in a fresh clone of commit e867fb4 with an empty
+  HOME, in 17 minutes 16 seconds (``CI rc=0``).
