@@ -332,9 +332,12 @@ ci-atpg: atpg-unit proofs-cases
 # The bench, mutants and coverage run on the released RTL: the partition
 # of release 1.2 and the top of release 1.2.1. On release 1.0 the stores
 # run fails by design, below its stream_store_accepts_pct floor.
+# The register handshake check then shows that the top bench catches a
+# DONE state that lowers reg_ack while reg_req is high.
 ci-bench: eco-rtl r12-rtl r121-rtl
 	$(SIGNOFF) run signoff/dcu_part_r12.toml --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_part
 	$(SIGNOFF) run $(R121_TOP_SIGNOFF) --only $(CI_CHECKS) -j $(SIGNOFF_J) --out $(BUILD)/signoff/ci_top
+	$(MAKE) r121-reg-handshake
 
 # The early sign-off reads the released configurations and constraints:
 # the partition's on the ECO partition that ci-eco places, and the top's

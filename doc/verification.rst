@@ -409,7 +409,10 @@ Target          Content
 ``ci-bench``    the sign-off command's lock, design, bench, mutant and coverage checks on
                 the released configurations, ``signoff/dcu_part_r12.toml`` (the release
                 1.2 partition) and ``signoff/dcu_top_r121.toml`` (the release 1.2.1 top),
-                on the RTL that make patches for them
+                on the RTL that make patches for them; then ``make r121-reg-handshake``,
+                the top bench's ``workload`` run on the 1.2.1 RTL, which must pass, and
+                on a spoiled copy whose DONE state lowers ``reg_ack`` while ``reg_req``
+                is high, which must fail with the handshake message alone
 ``ci-flow``     the release 1.0 partition through placement, with its checks
 ``equiv-part``  the proof of the placed 1.0 partition netlist against its RTL
 ``ci-eco``      the ECO partition from the release 1.0 routed partition through placement,

@@ -128,6 +128,7 @@ r121-checks: r121-rtl
 	$(R121_TOP_MAKE) r12-top-checks || status=1; \
 	$(MAKE) r12-rtl regs-bench || status=1; \
 	$(MAKE) r12-inv-bound || status=1; \
+	$(MAKE) r121-reg-handshake || status=1; \
 	exit $$status
 
 # Release 1.2.1 as it is signed off, after release 1.2

@@ -180,6 +180,7 @@ parity-test:
 # ======================================================================
 
 include scripts/inv_bound.mk
+include scripts/reg_handshake.mk
 
 # ======================================================================
 # Register read data across a clk_core reset

@@ -1837,14 +1837,28 @@ module dcu_tb;
 
     bit     reg_reset_expected;
     int     reg_reset_edges;
+    int     reg_run_edges;
     logic   reg_ack_last;
+    logic   reg_req_last;
 
     // Handshake rules, checked on every clk_reg edge
     function void on_reg_edge();
       if (rst_reg_n !== 1'b1) begin
         reg_reset_edges++;
+        reg_run_edges = 0;
       end else begin
         reg_reset_edges = 0;
+        if (reg_run_edges < SYNC_CYCLES + 1) begin
+          reg_run_edges++;
+        end
+      end
+      // The DCU lowers reg_ack only after the host has lowered reg_req
+      // (Clamper-DCU interface, section 6). reg_ack as read here was set on
+      // the previous edge, at which the DCU took reg_req_last. The clk_reg
+      // reset reaches the DCU through its synchronizer, so an edge within
+      // SYNC_CYCLES of one at which rst_reg_n was low is left out.
+      if (reg_run_edges > SYNC_CYCLES && reg_ack === 1'b0 && reg_ack_last === 1'b1 && reg_req_last === 1'b1) begin
+        fail("reg_ack fell while reg_req was high");
       end
       if (reg_reset_edges > SYNC_CYCLES && reg_ack !== 1'b0) begin
         fail("reg_ack high during the clk_reg reset");
@@ -1856,6 +1870,7 @@ module dcu_tb;
         fail("register access completed during the clk_core reset");
       end
       reg_ack_last = reg_ack;
+      reg_req_last = reg_req;
     endfunction
 
     task reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,

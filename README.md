@@ -210,11 +210,11 @@ which holds everything that is specific to them.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage of the released configurations (the 1.2 partition, the 1.2.1 top), the partition's flow through placement with its checks and equivalence proof for releases 1.0 and 1.1, early sign-off of the released configurations, the reference model's tests, the ATPG's unit tests |
+| `make ci` | the test command: bench, mutants and coverage of the released configurations (the 1.2 partition, the 1.2.1 top), the top bench's register handshake check on a spoiled `top_regs.sv`, the partition's flow through placement with its checks and equivalence proof for releases 1.0 and 1.1, early sign-off of the released configurations, the reference model's tests, the ATPG's unit tests |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | release 1.0 of every level from a clean checkout to GDS, the ECO of release 1.1 on it and release 1.2 on that, the sign-off command on each 1.2 level and every project check on the 1.2 layouts, the 1.2.1 top with its sign-off and checks, then the 1.3 patterns of the 1.2 netlists |
 | `make signoff-1.2.1` | the release 1.2.1 top (`make r121-top`: base stage and release 1.2 stage), its sign-off and `make r121-checks`, on a built release 1.2 |
-| `make r121-checks` | on the 1.2.1 top: scan flush of all 41 chains and the chain table, reset X, off state, parity, flat timing, UPF, IR maps, the spare, floorplan, SLVT, IR-source and clock window checks, `regs-bench` and the invalidation bound on spoiled RTL |
+| `make r121-checks` | on the 1.2.1 top: scan flush of all 41 chains and the chain table, reset X, off state, parity, flat timing, UPF, IR maps, the spare, floorplan, SLVT, IR-source and clock window checks, `regs-bench`, and the invalidation bound and register handshake on spoiled RTL |
 | `make handoff-1.2.1` | the hand-off views of release 1.2.1 (the 1.2 partition's and the 1.2.1 top's) in `build/r121/r12/handoff`, each read back |
 | `make signoff-1.1`, `make signoff-1.0` | release 1.1 or 1.0 alone, as it was signed off |
 | `make r12-part`, `make r12-top` | the 1.2 stage of each level, in `build/r12` |
