@@ -118,10 +118,11 @@ views of 11 kinds and read all of them back in 4 minutes
   far ones take two buffers of their own. They are on no path; an ECO
   that puts one on a port or boundary path must bring its clock into
   the window.
-* ``.ci/run`` passed in 17 minutes 16 seconds in a fresh clone of
-  commit e867fb4 with an empty HOME, beside the hand-off views and a
-  sign-off run, within the 20 minutes that Clamper-DCU verification
-  plan, section 4, aims at; at commit 9e1a945 it took 30 minutes
+* ``.ci/run`` passed in 12 minutes 48 seconds in a fresh clone of
+  commit c72d84f with an empty HOME and nothing else running, within
+  the 20 minutes that Clamper-DCU verification plan, section 4, aims
+  at; at commit e867fb4, beside the hand-off views and a sign-off run,
+  it took 17 minutes 16 seconds, and at commit 9e1a945 30 minutes
   43 seconds. Its time depends on the machine, and the margin is small.
 * Release 1.3's pattern sets are of the 1.2 netlists and must be made
   again on the 1.2.1 top before that release.
@@ -131,6 +132,12 @@ views of 11 kinds and read all of them back in 4 minutes
 * The top bench takes 50 to 66 s of simulation in all, over the 40 s
   at which sign-off notes that gate-level runs and mutants slow down.
   ``reset_cut`` takes about 11 s of it.
+* The top bench's host lowers ``reg_req`` half a clk_reg cycle after
+  it reads ``reg_ack`` high and never holds it longer. The bench fails
+  when ``reg_ack`` falls on an edge at which ``reg_req`` is high, and
+  ``make r121-reg-handshake`` shows this on a spoiled ``top_regs.sv``
+  (commit c72d84f, after clean run 06), but no run reaches the second
+  access that such a DCU would start for a request held high.
 * ``regs-bench`` watches ``top_regs`` inside, so it runs as a project
   check and not in the sign-off bench. The invalidation bound sees the
   load-miss marks but not the store-entry marks, which no port shows.

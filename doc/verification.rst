@@ -424,12 +424,12 @@ Target          Content
 ``ci-atpg``     the stuck-at ATPG's unit tests and the small cases of its proofs
 ==============  ==========================================================================
 
-A run of ``.ci/run`` in a fresh clone at commit 9e1a945, with an empty
-``HOME`` and nothing else running on the machine after its first
-minute, took 30 minutes 43 seconds and passed, against the 20 minutes
-aimed at; at commit 539f1ec, beside a ``--release`` sign-off run at 12
-threads, it had taken 29 minutes 6 seconds. Where the time goes was not
-measured. The bench, the mutants and
+A run of ``.ci/run`` in a fresh clone at commit c72d84f, with an empty
+``HOME`` and nothing else running on the machine, took 12 minutes
+48 seconds and passed, against the 20 minutes aimed at; its top
+mutants took 433 s and the partition's 136 s. At commit 9e1a945, also
+alone on the machine after its first minute, it had taken 30 minutes
+43 seconds. Where the rest of the time goes was not measured. The bench, the mutants and
 coverage no longer run on release 1.0 in CI,
 because its ``stores`` run fails by design. The protocol models and
 their variants run outside CI.
